@@ -1,0 +1,865 @@
+========================
+fft_engine specification
+========================
+
+The fft_engine computes one node's share of a distributed 3D FFT for the long-range electrostatics of the
+molecular-dynamics node ASIC. The machine has 512 nodes in an 8x8x8 torus, one engine per node, and each node
+holds an 8x8x8 brick of the 64^3 grid. A transform runs the three axes in a configured order. On an axis with P
+nodes (4, 8 or 16) a line has N = 8P points, so every axis has three local radix-2 stages followed by log2 P
+exchange rounds. In a round the node trades half its brick with one partner over the torus router and computes
+its half of the butterflies.
+
+Two butterfly lanes each finish one butterfly a cycle, so a stage of 256 butterflies takes 128 cycles. Three
+pairs of 128x64 macros hold bricks and two more hold partner data. The block runs at 1.125 GHz in ASAP7, is
+implemented flat and is handed to chip integration as one hard macro. What is seen at the ports and registers is
+specified in doc/interface.rst, and the bit-exact model in model/ is the executable form of the rules below.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 48 15
+
+   * - module (one per file)
+     - job
+     - logic cells (estimate)
+   * - ``fft_lane`` (``u_lane0``, ``u_lane1``)
+     - complex multiply by the twiddle, add and subtract at full width, scale, round half to even, saturate
+     - 2 x 7,500
+   * - ``fft_twiddle``
+     - one twiddle a lane a cycle from a one-eighth-wave table
+     - 1,500
+   * - ``fft_sequencer``
+     - axis order, stage and round walk, issue order, pair roles, issue stops
+     - 4,000
+   * - ``fft_xbar``
+     - eight macros to the lane inputs, lane outputs to the write pair and the transmitter
+     - 6,000
+   * - ``fft_exch_tx``, ``fft_exch_rx``
+     - flit assembly, transmit FIFO and credits, receive FIFO, header check, credit grants
+     - 6,000
+   * - ``fft_stream_in``, ``fft_stream_out``
+     - brick load into the free pair, result drain
+     - 2,500
+   * - ``fft_regs``
+     - AXI4-Lite registers on cfg_clk
+     - 1,500
+   * - ``sram_128x64``, ``clock_gate``, ``reset_sync``
+     - wrappers around fakeram7_128x64, the ICG cell and the reset synchronizer
+     -
+
+The logic comes to about 37,000 cells. Taps, clock buffers and repair bring the placed count to about 45,000,
+against the 48,000 of the requirements. One lane instead of two is the fallback if the first synthesis lands far
+over the estimate, and its cycle count is given under Throughput. Nothing is added to reach a size.
+
+
+Sharing the grid
+================
+
+A point is complex with Q1.15 parts in two's complement, so a part v stands for v / 32768. Along an axis with P
+nodes, the node at coordinate c holds the points c, c + P, c + 2P and so on of every line through its brick. Local
+index l (0 to 7) on that axis holds global point g = c + P * l. This cyclic share is what lets the three local
+stages come first (review finding R1). A brick point has local index i = 64 z + 8 y + x, so the three local bits
+of the x axis are index bits 0 to 2, those of y bits 3 to 5 and those of z bits 6 to 8. On node (cx, cy, cz) the
+brick point (x, y, z) holds grid point (cx + Px x, cy + Py y, cz + Pz z) before a forward transform.
+
+We describe every stage through the n = log2 N bits of a point's position g on its axis. Some of these bits are
+held by the three local index bits of the axis, which we call slots 0, 1 and 2, and the rest by the p = log2 P
+bits of the node coordinate. The mapping table L gives, for each slot u, the position bit L[u] that it holds, and
+C gives, for each coordinate bit k, the position bit C[k]. Before a forward transform every axis is in its natural
+state L = [p, p+1, p+2], C = [0, ..., p-1], which is the cyclic share.
+
+After a forward transform position g holds frequency X[bitrev_n(g)], and every axis ends with C[k] = 3 + k, so
+node c holds positions 8c to 8c + 7, a contiguous block of bit-reversed frequencies. The inverse expects exactly
+that arrangement and returns the natural state.
+
+.. list-table:: Global index of local index l = (l2 l1 l0) on node c
+   :header-rows: 1
+
+   * - P
+     - N
+     - rounds
+     - natural L, C
+     - before a forward
+     - L, C after a forward
+     - after a forward
+   * - 4
+     - 32
+     - 2
+     - [2,3,4], [0,1]
+     - x[c + 4 l]
+     - [2,0,1], [3,4]
+     - X[bitrev5(8c + 4 l0 + l1 + 2 l2)]
+   * - 8
+     - 64
+     - 3
+     - [3,4,5], [0,1,2]
+     - x[c + 8 l]
+     - [0,1,2], [3,4,5]
+     - X[bitrev6(8c + l)]
+   * - 16
+     - 128
+     - 4
+     - [4,5,6], [0,1,2,3]
+     - x[c + 16 l]
+     - [1,2,0], [3,4,5,6]
+     - X[bitrev7(8c + 2 l0 + 4 l1 + l2)]
+
+For example, with 8 nodes the node at c = 5 starts with x[5], x[13], ..., x[61] at l = 0 to 7 and ends with
+X[5], X[37], X[21], X[53], X[13], X[45], X[29], X[61]. The three axes are independent, so each takes its own row
+of this table.
+
+
+Arithmetic
+==========
+
+Every stage of both directions applies the same butterfly to a pair (a, b) with twiddle w and stage scale s
+(0 or 1)::
+
+   p  = w b                        complex product at full width
+   A  = a 2^15 + p,  B = a 2^15 - p
+   A' = sat16(round(A / 2^(15+s))),  B' = sat16(round(B / 2^(15+s)))   for each part
+
+Rounding is to nearest with ties to even, and sat16 clamps to [-32768, 32767]. A' goes to the position whose pair
+bit is 0 and B' to the one whose pair bit is 1. Each part of p lies within 2^31 - 2^15, so it fits 32 bits, and A
+and B lie within 3 x 2^30 and fit 33 bits. Nothing is rounded before the final shift. For example, with s = 0 a
+part of A of 49,152 (1.5 x 2^15) gives 2, 16,384 gives 0, -16,384 gives 0 and -49,152 gives -2. With a = b = w =
+(32767, 0) and s = 0 the real part of A is 2,147,385,345, about 65,533 after the shift, and saturates to 32,767.
+
+Twiddles
+--------
+
+The forward uses W_N^e = cos(2 pi e/N) - j sin(2 pi e/N) and the inverse its conjugate. The generator works in
+e128 = e 128/N, the angle in units of 2 pi/128, which covers lines of 32 to 128 points. Each part is
+clamp(round_half_away(32768 v), -32768, 32767), where v is the exact cosine or sine (exactly 0, 1 or -1 at the
+quarter turns). So +1 is held as 32,767 and -1 as -32,768 (review finding R8).
+
+.. list-table:: Quarter turns (real, imaginary)
+   :header-rows: 1
+
+   * - e128
+     - forward
+     - inverse
+   * - 0
+     - (32767, 0)
+     - (32767, 0)
+   * - 32
+     - (0, -32768)
+     - (0, 32767)
+   * - 64
+     - (-32768, 0)
+     - (-32768, 0)
+   * - 96
+     - (0, 32767)
+     - (0, -32768)
+
+The value -32,768 is needed. With W = -j held as (0, -32767), the butterfly a = 0, b = (0, 30000) gives
+29,999 where the exact product gives 30,000. The inverse must still give +j as 32,767, because the 16-bit
+negation of -32,768 is -32,768 again. The generator therefore applies signs to magnitudes and maps a magnitude of
+32,768 to 32,767 when positive.
+
+The table holds round(32768 cos(2 pi k/128)) and round(32768 sin(2 pi k/128)) for k = 0 to 16.
+
+======  =======  ======  ======  =======  ======  ======  =======  ======
+k       cos      sin     k       cos      sin     k       cos      sin
+======  =======  ======  ======  =======  ======  ======  =======  ======
+0       32768    0       6       31357    9512    12      27246    18205
+1       32729    1608    7       30853    11039   13      26320    19520
+2       32610    3212    8       30274    12540   14      25330    20788
+3       32413    4808    9       29622    14010   15      24279    22006
+4       32138    6393    10      28899    15447   16      23170    23170
+5       31786    7962    11      28106    16846
+======  =======  ======  ======  =======  ======  ======  =======  ======
+
+For e128 = 32q + r (quadrant q, r from 0 to 31) the generator reads k = r when r <= 16 and k = 32 - r otherwise,
+and swaps cosine and sine when exactly one of r > 16 and q odd holds. The real part is negative in quadrants 1 and
+2, and the imaginary part is negative in quadrants 0 and 1 for the forward and in quadrants 2 and 3 for the
+inverse. For example, e128 = 40 gives (-12540, -30274) forward and (-12540, 30274) inverse. Because rounding half
+away from zero is symmetric, the folded table gives exactly the rule above at all 128 angles.
+
+
+Stage order
+===========
+
+Forward
+-------
+
+The forward takes natural order in and gives bit-reversed order out, with the multiply-first butterfly above.
+Stage s (0 to n-1) pairs position bit n-1-s. The twiddle of a pair comes from the bit-reversed number of the block
+of 2^(n-s) positions that it lies in::
+
+   e128 = (64 >> s) * bitrev_s(g >> (n - s))
+
+where g is the position of the a point and bitrev_s reverses s bits (e128 = 0 at s = 0). In the natural state
+stages 0, 1 and 2 pair the position bits held by slots 2, 1 and 0, so they are local. Stage 3 + r is round r,
+which pairs coordinate bit k = p-1-r and uses slot m = (2 - r) mod 3.
+
+The textbook decimation in frequency computes (a + b, (a - b) w) and can't run on these lanes (review case S6).
+This form gives the same spectrum with the multiplication first. For an 8-point line with only x[5] = 1, stage 0
+(w = 1) leaves 1 at position 1 and -1 at position 5, stage 1 leaves 1, 1, -1, -1 at positions 1, 3, 5, 7, and
+stage 2 leaves W8^(5k) at position bitrev3(k) for every k, which is the DFT. With the DIF twiddle W8^1 on the
+pair (1, 5) in stage 0, position 1 would hold W8^1 instead of 1 and every even frequency would come out turned by
+45 degrees.
+
+Inverse
+-------
+
+The inverse is decimation in time from the forward's output order. Stage s pairs position bit s, with the
+conjugate twiddle of::
+
+   e128 = (g mod 2^s) * (64 >> s)
+
+In the forward's final state position bits 0 to 2 sit in the slots, so stages 0 to 2 are local again. Round r
+pairs coordinate bit k = r and uses the slot m that holds position bit k at that point.
+
+Rounds
+------
+
+A round (coordinate bit k, slot m) on the node at coordinate c works as follows.
+
+- The node keeps the points whose slot-m bit equals c_k and sends the others to the partner c ^ (1 << k) on the
+  same axis. It receives the partner's points at the same local indices.
+- Each butterfly takes its a point from the node whose c_k is 0, so the own point is a when c_k = 0 and b
+  otherwise. The round's pair bit is C[k], and the a point's position has it at 0.
+- A' goes to the local index with slot-m bit 0 and B' to the one with slot-m bit 1.
+- Then L[m] and C[k] swap.
+
+The forward's choice of m makes the inverse's first three stages local, and the inverse's choice brings every
+axis back to the natural state. Scale bit s of an axis applies to its stage s, local stages first.
+
+.. list-table:: Stage order on one axis, with L and C as they stand before each stage
+   :header-rows: 1
+
+   * - P
+     - stage
+     - forward pair bit
+     - forward slot or (k, m)
+     - forward L, C
+     - inverse pair bit
+     - inverse slot or (k, m)
+     - inverse L, C
+   * - 4
+     - 0, 1, 2
+     - 4, 3, 2
+     - slots 2, 1, 0
+     - [2,3,4], [0,1]
+     - 0, 1, 2
+     - slots 1, 2, 0
+     - [2,0,1], [3,4]
+   * - 4
+     - 3
+     - 1
+     - (1, 2)
+     - [2,3,4], [0,1]
+     - 3
+     - (0, 1)
+     - [2,0,1], [3,4]
+   * - 4
+     - 4
+     - 0
+     - (0, 1)
+     - [2,3,1], [0,4]
+     - 4
+     - (1, 2)
+     - [2,3,1], [0,4]
+   * - 8
+     - 0, 1, 2
+     - 5, 4, 3
+     - slots 2, 1, 0
+     - [3,4,5], [0,1,2]
+     - 0, 1, 2
+     - slots 0, 1, 2
+     - [0,1,2], [3,4,5]
+   * - 8
+     - 3
+     - 2
+     - (2, 2)
+     - [3,4,5], [0,1,2]
+     - 3
+     - (0, 0)
+     - [0,1,2], [3,4,5]
+   * - 8
+     - 4
+     - 1
+     - (1, 1)
+     - [3,4,2], [0,1,5]
+     - 4
+     - (1, 1)
+     - [3,1,2], [0,4,5]
+   * - 8
+     - 5
+     - 0
+     - (0, 0)
+     - [3,1,2], [0,4,5]
+     - 5
+     - (2, 2)
+     - [3,4,2], [0,1,5]
+   * - 16
+     - 0, 1, 2
+     - 6, 5, 4
+     - slots 2, 1, 0
+     - [4,5,6], [0,1,2,3]
+     - 0, 1, 2
+     - slots 2, 0, 1
+     - [1,2,0], [3,4,5,6]
+   * - 16
+     - 3
+     - 3
+     - (3, 2)
+     - [4,5,6], [0,1,2,3]
+     - 3
+     - (0, 2)
+     - [1,2,0], [3,4,5,6]
+   * - 16
+     - 4
+     - 2
+     - (2, 1)
+     - [4,5,3], [0,1,2,6]
+     - 4
+     - (1, 0)
+     - [1,2,3], [0,4,5,6]
+   * - 16
+     - 5
+     - 1
+     - (1, 0)
+     - [4,2,3], [0,1,5,6]
+     - 5
+     - (2, 1)
+     - [4,2,3], [0,1,5,6]
+   * - 16
+     - 6
+     - 0
+     - (0, 2)
+     - [1,2,3], [0,4,5,6]
+     - 6
+     - (3, 2)
+     - [4,5,3], [0,1,2,6]
+
+The transform runs the axes in the order of the AXIS_ORDER register, with the forward expecting every axis in
+its natural state and the inverse every axis in the forward's final state. model/schedule.py (axis_stages) gives
+the same tables.
+
+Worked example, 8 nodes
+-----------------------
+
+Take the x axis of the node at cx = 5 (c2 c1 c0 = 101) with 8 nodes, so n = 6, and write x0, x1, x2 for the local
+bits. Substituting the tables into the exponent rules gives these stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - forward: keeps, partner
+     - forward e128
+     - inverse: keeps, partner
+     - inverse e128
+   * - 0
+     - local, pairs x2
+     - 0
+     - local, pairs x0
+     - 0
+   * - 1
+     - local, pairs x1
+     - 32 x2
+     - local, pairs x1
+     - 32 x0
+   * - 2
+     - local, pairs x0
+     - 16 x2 + 32 x1
+     - local, pairs x2
+     - 16 x0 + 32 x1
+   * - 3
+     - x2 = 1, node 1
+     - 8 x2 + 16 x1 + 32 x0
+     - x0 = 1, node 4
+     - 8 x0 + 16 x1 + 32 x2
+   * - 4
+     - x1 = 0, node 7
+     - 4 c2 + 8 x1 + 16 x0 + 32 x2
+     - x1 = 0, node 7
+     - 4 c0 + 8 x1 + 16 x2 + 32 x0
+   * - 5
+     - x0 = 1, node 4
+     - 2 c2 + 4 c1 + 8 x0 + 16 x2 + 32 x1
+     - x2 = 1, node 1
+     - 2 c0 + 4 c1 + 8 x2 + 16 x0 + 32 x1
+
+In a round the coordinate bits in the exponent are those of the a point's node, which has the round's bit at 0.
+In forward round 0 node 5 keeps its points with x2 = 1. The point at x = 5 has position 5 + 8 x 5 = 45, which has
+pair bit 2 set, so it is the b point, and its a point (position 41) arrives from node 1 at the same local index.
+The twiddle is e128 = 8 + 32 = 40, which is W64^20 and (-12540, -30274). A' (position 41) goes to x = 1 and B'
+(position 45) to x = 5. With L = [3,4,2] and C = [0,1,5] after the swap, x = 1 on node 5 is indeed position
+8 + 1 + 32 = 41. Node 1 meanwhile keeps x2 = 0 and computes the pairs (9, 13) and so on.
+
+
+Memories and bank map
+=====================
+
+The six brick macros form three pairs, ``u_brick0_ram0/ram1`` to ``u_brick2_ram0/ram1``, which rotate through
+three roles: read pair, write pair, and load and drain. The read and write pairs swap after every stage. When a
+transform ends, the pair that holds its result becomes the drain pair, the other one becomes free, and the next
+transform takes the loaded pair as its first read pair and a free pair as its first write pair.
+
+A 64-bit word holds two points. Brick point i lives in macro ram[parity(i)] of its pair, where parity is the XOR
+of the nine index bits, at word address i[8:2], in half i[1] (half 0 is bits 31:0). A word therefore holds points
+i and i ^ 3, for example 45 and 46 in ram0 at address 11. Butterfly partners differ in one index bit, so they lie
+in different macros. Every local stage reads one word from each macro of its read pair, and every stage writes one
+word to each macro of its write pair. A stream beat j carries points 4j to 4j+3. Its points 4j and 4j+3 form
+the word at address j of ram[parity(j)], and 4j+1 and 4j+2 the word at address j of the other macro.
+
+The two exchange macros ``u_exch0`` and ``u_exch1`` hold partner points. Rounds are numbered g from 0 across the
+whole transform, and round g uses buffer half g mod 2. Word n of a round, counted in arrival order, goes to
+u_exch[n[0]] at address {g mod 2, n[6:1]}. A round stage reads word n in its cycle n, so the lanes read one
+exchange macro while the receiver writes the other. Splitting by round alone would make the lanes and the
+receiver meet on one single-port macro every cycle (review finding R4).
+
+The macros are single-port and a read and a write can't share a cycle. Every wrapper asserts that its read and
+write requests never meet (review finding R2). Roles never overlap, so the load writes and drain reads never meet
+the lanes' accesses.
+
+
+Issue order and flits
+=====================
+
+Groups
+------
+
+The sequencer issues one group a cycle, four points and two butterflies. For a stage whose pair bit is index bit
+t with T = 1 << t, a group is:
+
+- for t not x0 or x1: {b, b^3, b|T, (b^3)|T}, where the base b has bits t and 1 clear. Lane 0 takes (b, b|T) and
+  lane 1 takes (b^3, (b^3)|T).
+- for t = x0: the x-quad 4q to 4q+3, with lane 0 on (4q, 4q+1) and lane 1 on (4q+2, 4q+3).
+- for t = x1: the same quad, with lane 0 on (4q, 4q+2) and lane 1 on (4q+1, 4q+3).
+
+Each group reads at most one word from each macro and writes exactly one full word to each macro of the write
+pair. In a round, group n is partner word n (lo, hi). Lane 0 takes the butterfly of lo and lane 1 that of hi,
+each with the own point at the same index, and the results go to the two indices that differ in the round's slot
+bit.
+
+Issue order
+-----------
+
+A 7-bit group counter runs from 0 to 127, and each counter bit drives one index bit of the base. The free bits
+are index bits 2 to 8 for t = x0 or x1, and otherwise bits 0 and 2 to 8 without t. Counter bits 0 to 6 take them
+in this order:
+
+- x axis: ascending. A round whose pair bit is x2 also inverts index bit 0 of every base.
+- y and z axes, in the local stage just before the first round: counter bit 0 drives that round's slot bit,
+  counter bit 1 the axis's third bit (neither t nor that slot bit), and the rest ascending.
+- y and z axes, in a round: counter bit 0 drives the previous stage's pair bit, counter bit 1 the axis's third bit,
+  and the rest ascending.
+- y and z axes, other local stages: ascending.
+
+model/schedule.py (counter_map, stage_bases) is the reference. With this order a round stage takes its partner
+words exactly in the order in which the partner sends them, and every stage before a round sends evenly, one word
+a group on average and never more than two words behind. The model check shows both for every stage of every size
+and direction. Where the butterflies of a stage are all kept or all sent, counter bit 0 alternates the two kinds.
+
+Flit packing
+------------
+
+In the stage before a round, an output point is sent when its bit in the next round's slot is not the node's kept
+value for that round. Sent points pair into words of the next round: for slot bit x0 the word is (i with x1 = 0,
+i with x1 = 1), for x1 it is (i with x0 = 0, i with x0 = 1), and otherwise (i, i^3) with the point whose x1 is 0
+low. A word is complete when both of its points have left the lanes, taking each group's outputs in the order
+lane 0 A', lane 0 B', lane 1 A', lane 1 B', and words are numbered in that completion order. Flit f carries words
+2f (bits 63:0) and 2f+1 (bits 127:64), each with its low point in the lower 32 bits. A round has 128 words in 64
+flits. model/schedule.py (sent_words) is the reference.
+
+For example, on y with 8 nodes and order x y z, the node at cy = 2 (c2 = 0) keeps y2 = 0 in the first y round and
+sends y2 = 1 to the node at cy = 6. In its last local y stage (t = y0, counter bits driving y2, y1, x0, x2, z0,
+z1, z2) group 0 is (0, 8), (3, 11), all kept, and group 1 is (32, 40), (35, 43), all sent, which completes words
+(32, 35) and (40, 43). Flit 0 therefore has point 32 in bits 31:0, 35 in 63:32, 40 in 95:64 and 43 in 127:96.
+Node cy = 6 sends (0, 3) and (8, 11) as its flit 0. In the round, node 2 takes word 0 = (0, 3) in its cycle 0,
+with lane 0 on own point 0 as a and the partner's point 0 as b, writing A' to 0 and B' to 32. The y rounds are
+g = 3 to 5, so word 0 goes to u_exch0 and word 1 to u_exch1, both at address 64.
+
+
+Lane pipeline
+=============
+
+Cycles count from the one in which a group sits in the sequencer's issue register.
+
+=====  ==================================================================================================
+cycle  work
+=====  ==================================================================================================
+0      issue register drives the macro address and enable pins, the twiddle exponents enter fft_twiddle
+1      macro read (output after the edge that starts cycle 1), crossbar select, operand registers in fft_xbar
+2      partial products of the 16x16 multiplies, twiddle arrives from fft_twiddle
+3      compression
+4      products
+5      complex combine
+6      a 2^15 + p and a 2^15 - p at full width
+7      shift, round half to even, saturate, lane output register
+8      write crossbar, write registers and transmitter input
+9      write registers drive the macro, which writes at the edge that ends cycle 9
+=====  ==================================================================================================
+
+The macro reads at the edge that ends cycle 0 and writes at the edge that ends cycle 9, so read to write is nine
+cycles, or ten counted from the issue register. That meets the requirement's limit of ten. The lanes never stall.
+Valid bits travel with the data, and each stage's clock gate and the isolation of each multiplier input come from
+the valid bit of the stage before, registered once a lane so that no flop drives both lanes.
+
+
+Issue stops
+===========
+
+Issue is the only place that stops. The sequencer holds its next group for these reasons and no others.
+
+Stage turn
+   The write pair of a stage is the read pair of the next, and the last group of a stage writes every macro of
+   it. The first group of a stage therefore issues no earlier than ten cycles after the last group of the stage
+   before, leaving nine idle issue slots. A read of a word still in the lanes can only happen at a stage turn,
+   since within a stage the reads and writes go to different pairs, so this stop is also the whole hazard window.
+   It sizes directly from the ten-cycle read-to-write latency (review finding R2).
+
+Round wait
+   Group n of a round stage issues only after partner word n has been written into its exchange macro, counted
+   as the write lands.
+
+Transmit room
+   In a stage that sends, a group issues only while at least 12 of the 16 transmit FIFO slots are free. Up to 12
+   groups are between the sequencer's decision and the FIFO (eleven in flight and the one deciding), and each
+   completes at most one flit. The FIFO then never overflows, and withheld router credits stop issue instead.
+
+The receiver writes a partner word into an exchange macro only in a cycle in which the lanes don't read that
+macro, so the lanes win that conflict and the receiver waits.
+
+
+Exchange link
+=============
+
+The port rules are in doc/interface.rst. Inside, the receiver follows the transform's round list: for each axis
+in order, rounds r = 0 to p-1 with k = p-1-r forward or k = r inverse, numbered g from 0 across the transform. At
+the start rounds 0 and 1 own the two buffer halves. When the lanes issue the last group of round g, its half is
+released and round g + 2 takes it. Flits of a round that has no half yet wait in the router on their own channel.
+
+A round stage consumes one partner word a cycle, so the link carries one flit every two cycles, half its rate.
+The 8-flit receive FIFO allows 8 credits in flight, which sustains that rate as long as each credit comes back
+within 16 cycles. From a flit's arrival at our port to the credit that its write frees takes about 6 cycles, so
+the router must turn a credit into a flit at our port within about 10 cycles (estimate). A slower router stretches
+the rounds and loses nothing. On the transmit side, 4 of the 16 slots can hold flits that wait for credit before
+issue stops, which covers about 8 cycles of credit delay at the send rate.
+
+
+Throughput and latency
+======================
+
+End to end is counted from the cycle in which the first group of a transform is in the issue register to the
+cycle in which its last result word is written into its macro, both included. The CYCLES register holds it for
+the last transform. The requirement limits it to 2,800 cycles for a forward transform on 8 nodes an axis when the
+router returns every partner flit at most 150 cycles after ours. Back-to-back transforms start at that interval
+plus at most 8 cycles of sequencer start-up, because the previous result drains and the next brick loads in the
+third pair meanwhile (review finding R5).
+
+Round wait. A flit is at the port 12 cycles after the group that completes it issued (nine to the write
+registers, then the transmitter's input register, FIFO and output register). The partner's matching flit arrives
+at most 150 cycles later, and the group that needs it can issue 5 cycles after that (input register, FIFO, write
+register, macro write, issue). The first flit of a round is completed by group 0 or 1 of the stage before, so the
+round's first group issues at most 1 + 12 + 150 + 5 = 168 cycles after that stage started, where a plain stage
+turn would allow 137. The round therefore costs about 40 idle issue slots, the turn included, and then runs in
+step with the arriving flits, which come one every two cycles as the lanes use them. The sending order can run a
+word or two behind (see Issue order), which may add a cycle here and there.
+
+=====================================================  ============
+part (forward, 8 nodes an axis, flits at 150 cycles)    cycles
+=====================================================  ============
+18 stages of 128 groups                                 2,304
+9 rounds, about 40 idle slots each                      360
+8 stage turns that follow no round, 9 idle slots each   72
+last group's issue to its write                         9
+end to end, expected                                    2,745
+=====================================================  ============
+
+That leaves 55 cycles against 2,800. The figure is an estimate until ``test=workload`` runs. That run prints
+``FIGURE cycles N``, the CYCLES register, and ``FIGURE transform_cycles N``, the longest interval between
+back-to-back results at the output, and both must be at most 2,800. It also prints ``FIGURE latency_cycles N``,
+the first brick beat in to the last result beat out of one transform, expected near 128 + 2,745 + 128, or about
+3,000 cycles with port and start-up delays. Latency is reported and is not a target.
+
+With one lane, a stage takes 256 cycles, partner data arrive before they are needed, and all 17 turns cost nine
+slots: 4,608 + 153 + 9, about 4,770 cycles against 5,200.
+
+
+Power plan
+==========
+
+Every register group sits behind a ``clock_gate`` (ICGx1 cell) whose enable is the valid bit of the stage before,
+and every multiplier input is ANDed with a registered valid, so idle lanes neither clock nor toggle. The flow must
+keep at least 90% of the flops behind gates. A macro is enabled only in the cycles in which it is read or written.
+At full load about four macros are busy in an average cycle (about 11,100 accesses per transform), which at 2 mW
+per macro accessed every cycle is about 8 mW of SRAM power (estimate).
+
+Energy per transform is fixed, so power follows the transform rate. The loads are defined as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 55 30
+
+   * - load
+     - workload
+     - target (standard cells, of full load)
+   * - full
+     - back-to-back forward transforms, 8 nodes an axis, every partner flit 150 cycles after ours
+       (``test=workload``)
+     - reference
+   * - partial
+     - the same transforms started at about half that rate, so bricks and partner data both arrive at half rate
+       and the engine waits gated in between (``test=idle_partial``)
+     - at most 60%
+   * - idle
+     - clocks running, CTRL.enable set, no brick offered (the idle window of ``test=idle_partial``)
+     - at most 15%
+   * - stretched rounds
+     - bricks back to back with partner flits at half rate, so only the rounds slow down (``test=stretched``)
+     - reported, no target
+
+Partial load at half the work gives at most 0.5 + 0.5 x 0.15 = 57.5% when idle meets its 15%. Reading partial load
+as partner data at half rate with bricks back to back instead stretches every round to 256 cycles and a transform
+to about 2,745 + 9 x 128, or 3,900 cycles, and then power is about 0.70 x 0.85 + 0.15, or 75% of full load, for
+any design (review finding R10). That case is reported as stretched rounds. The three loads and the stretched case
+are computed at the typical corner from the final netlist with parasitics, using the activity of those runs, by the
+project's power-load script. signoff's power check gives full load from ``test=workload``.
+
+
+Clock plan
+==========
+
+``core_clk`` runs at 889 ps. ``cfg_clk`` (1,778 ps) comes from the chip's clock controller as core_clk divided by
+two with rising edges aligned, so the AXI4-Lite port gets its own clock at the boundary. The SDC declares it as a
+generated clock of the core_clk port, divided by two. The two clock ports may arrive up to 40 ps apart in either
+direction, which the SDC states with set_clock_latency -source (-40 early, +40 late) on cfg_clk. Both trees are
+built to the same insertion delay, so the crossings between the domains are ordinary single-cycle paths with no
+synchronizer. A crossing has 889 - 40 - 25 = 824 ps for setup in the worst phase and needs at least 40 + 8 = 48 ps
+of minimum delay for hold.
+
+The eight macros are clocked about 60 ps before the registers that drive their address, enable and data pins.
+The macro holds its inputs for about 50 ps after its edge. With the macros 60 ps late instead, hold at a macro pin
+would need 60 + 50 + 8 = 118 ps after the register's edge, against about 44 ps from a DFFHQNx1 at the fast corner,
+which needs five or more hold buffers on each of 584 macro inputs (review finding R6). Early, new data reach the
+pins well after the hold window with no buffer, and the read path gains the same 60 ps. The clock enters on the
+south edge below the brick channel, runs as a trunk to the inside corner of the L and branches into both arms.
+
+In scan shift both clock ports carry the tester's 100 MHz clock, and the shift SDC declares cfg_clk as core_clk
+divided by one with the same 40 ps skew. Every clock gate's test enable is scan_en.
+
+
+Reset plan
+==========
+
+Each domain has its own active-low reset port, ``core_rst_n`` and ``cfg_rst_n``. A ``reset_sync`` of two flops
+with asynchronous clear asserts the domain's reset at once and releases it at the second rising edge of its clock
+after the port rises. test_mode holds both synchronizer outputs released so that the chains shift. Every other flop
+has a synchronous reset from its domain's synchronized reset or no reset at all (datapath), because the ASAP7 scan
+flops have no asynchronous clear. The port behaviour during and after each reset, and the software sequence after
+a core reset, are in doc/interface.rst. The four-state reset simulation shows that no control output is unknown
+after reset.
+
+
+Floorplan
+=========
+
+Outline and utilization
+-----------------------
+
+The outline is a square of side S with its northeast quarter removed for the torus router. The core is inset by
+1.08 um on every side and ends at the notch, so the L-shaped core has an area of 0.75 (S - 2.16)^2. Utilization
+is the area of standard cells, taps and macros over that L, as the project's floorplan check measures it
+(``make check-floorplan`` in CI), and it starts at 53%. The estimate is 8 macros of 16.72 x 21.60 um (2,889 um2)
+and about 6,055 um2 of cells for 45,000 placed instances, 8,944 um2 in all, which gives::
+
+   S = 2.16 + sqrt(8944 / (0.75 x 0.53)) = 152 um      (estimate)
+
+The flow starts at S = 150 um, where the same estimate gives 54.6%, within the check's tolerance of 3 points. S is
+fixed from the first placement's measured area at RTL freeze and never grows afterwards. signoff's
+utilisation_pct divides by the bounding square, so it will read about 40% for the same design (review finding R9).
+The brick block sets a floor on S. It needs 73.44 x 72.80 um in the southwest quadrant, whose core part is
+S/2 - 1.08 on a side, so S can't go below 149.1 um whatever the cell area. The figures below are at S = 150.
+
+Placement
+---------
+
+- The six brick macros stand in the southwest quadrant in two columns of three, one pair per row, with their pins
+  facing a channel between the columns. The west column (mirrored) is flush with the core's west edge. Stacked
+  macros are 2 um halos apart, so the column is 3 x 21.6 + 2 x 4 = 72.8 um tall.
+- The channel is 40 um wide. The quadrant's core part is 73.92 um wide, and two macros take 33.44 um, which
+  leaves 40.48 um. It holds the bank address and write registers, the read crossbar and the operand
+  registers, about 800 um2 of cells (estimate) in 2,912 um2, and keeps every macro pin within 20 um of the
+  crossbar.
+- Lane 0 lies north of the channel in the west arm and lane 1 east of it in the south arm, both against the inside
+  corner, with the twiddle generator and the sequencer at the corner between them.
+- The exchange macros lie in the south arm under the notch's horizontal edge, 20 um apart, the eastern one flush
+  with the core's east edge, pins facing west to the lanes. The receiver takes the 14 um band between them and the
+  exchange-in pins, and the transmitter sits behind the exchange-out pins on the notch's vertical edge.
+- The stream logic lies along the west edge of the west arm, north of the brick macros.
+- Nothing is placed or routed in the notch, on any layer.
+
+Pins
+----
+
+The 695 signal pins are spread evenly along their stretch of edge, on every other track of the edge's layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layer
+     - stretch
+     - room (every other track)
+   * - west, north of the brick macros
+     - brick_in, result_out
+     - 262
+     - M4
+     - 71 um
+     - 738
+   * - notch, vertical edge
+     - exch_out_valid, exch_out_head, exch_out_data, exch_out_credit
+     - 149
+     - M4
+     - 71 um
+     - 738
+   * - notch, horizontal edge, over the exchange macros
+     - exch_in_valid, exch_in_head, exch_in_data, exch_in_credit, exch_ready
+     - 150
+     - M5
+     - 52.5 um
+     - 547
+   * - south, under the brick channel
+     - core_clk, cfg_clk, core_rst_n, cfg_rst_n, scan_en, test_mode, scan_in, scan_out
+     - 22
+     - M5
+     - 36 um
+     - 375
+   * - south, under the south arm
+     - axil_*
+     - 112
+     - M5
+     - 71 um
+     - 739
+
+Layers and power grid
+---------------------
+
+Signals route on M2 to M7, with M1 left to the cells' own pins. M8 and M9 carry only power, and the block's supply
+pins are its M9 straps (1.6 um wide at a 21.6 um pitch). M1 and M2 follow the rows, M5 and M6 carry the
+standard-cell straps at a 5.4 um pitch, and because M6 and M8 are both horizontal, M7 straps at 10.8 um join them.
+Each macro's supply pins are horizontal M4 bars, which M5 straps at 2.7 um cross and join to M6. Static IR drop is
+held to 3% per rail from the M9 pins, with every SRAM counted at 2 mW when accessed every cycle. signoff's ir check
+measures it at the workload's power.
+
+
+Timing budget
+=============
+
+Ports
+-----
+
+Port registers sit next to their pins. The requirements set the delay outside the block, and the rest of the
+period, less 25 ps of setup uncertainty, is the block's.
+
+==========  =========  =======  =======  ======
+interface   clock      period   outside  inside
+==========  =========  =======  =======  ======
+exchange    core_clk   889      310      554
+streams     core_clk   889      445      419
+AXI4-Lite   cfg_clk    1,778    800      953
+==========  =========  =======  =======  ======
+
+scan_in, scan_out, scan_en and test_mode are timed like the streams. Cell and wire delays carry a 5% derate each
+way for on-chip variation, and the SRAM, which has only a typical view, 10%.
+
+Read path
+---------
+
+The bank-to-lane read is the path at risk, since it crosses the inside corner of the L.
+
+=================================================================  ======
+part                                                               ps
+=================================================================  ======
+macro clock to output, 218 ps typical plus the 10% derate           240
+16-to-1 select, about 20 um of wire, operand register setup         130
+setup uncertainty                                                   25
+total                                                               395
+period plus the 60 ps earlier macro clock                           949
+margin                                                              554
+=================================================================  ======
+
+The macro figure rests on a typical-only view and the crossbar figure is a pre-layout estimate, so the margin is
+an estimate until signoff's slack check on the routed design. The 16x16 multiplies are spread over three cycles
+and every other stage is pipelined to about 20 to 25 simple gates. Flops, clock buffers and most logic are LVT,
+with SLVT only where a path needs it and under 25% of cells.
+
+
+Verification
+============
+
+The bit-exact model (model/fft_model.py) runs the whole distributed transform on every node, and the model check
+(model/check_model.py) holds it to exact rational arithmetic, to a floating-point 3D DFT of the whole grid in both
+directions, to the block order above, and to the issue-order and send-rate rules. model/gen_cases.py writes one
+node's vectors for each case into tests/cases/, including the partner flits, and model/test_cases.py holds the
+files to the model.
+
+The self-checking testbench (tb/fft_engine_tb.sv) replays those vectors against a router model. Every run passes
+only if every result beat and every flit we send, header and data, match the vectors, and the runs are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 66
+
+   * - run
+     - vectors
+     - what it does
+   * - ``test=workload``
+     - workload
+     - four back-to-back forward transforms, 8 nodes an axis, order x y z, every partner flit 150 cycles after
+       ours, giving the full-load activity
+   * - ``test=inverse``
+     - inverse
+     - two inverse transforms, order y z x, meeting +j with a part above 16,384
+   * - ``test=mixed``
+     - mixed, mixed_inverse
+     - forward on 4 x 16 x 8 nodes (order z x y, which uses the k = 3 channel), then the inverse on 16 x 4 x 8
+       nodes with a new configuration
+   * - ``test=saturation``
+     - saturation
+     - scale 0 on every stage, dense limits and ties, -j against parts above 16,384
+   * - ``test=line``
+     - line
+     - the line x[0] = +1, x[1] = -1, then an impulse on the same node
+   * - ``test=stalls``
+     - workload
+     - partner flits returned after 1 to 40 cycles at random, router credits withheld for 600 cycles,
+       result_out_tready low at random and then long enough that a brick waits for a free pair, gaps in
+       brick_in_tvalid
+   * - ``test=partners``
+     - workload
+     - one partner's flits 300 cycles late while the next two partners run one and two rounds ahead, so that
+       the late flits arrive back to back, one partner's first flits of the next transform offered early, and a
+       flit with a wrong header
+   * - ``test=core_reset``
+     - line
+     - core reset alone in mid-round, a flit and a credit driven as core_rst_n rises, then a fresh transform
+       whose first credits come back slowly
+   * - ``test=cfg_reset``
+     - inverse
+     - cfg reset alone while a transform runs and the AXI4-Lite port is busy, a write and a read in the first
+       cycle after release, a loaded brick held while enable is clear
+   * - ``test=regs``
+     - line, inverse
+     - register map, reset values, strobes, W1C, a read and a write of one register in one cycle, config_error
+       holding a loaded brick, a misplaced tlast, configuration written during a transform with enable clear
+   * - ``test=idle_partial``
+     - workload
+     - 1,000 idle cycles (enable set, no brick), then one transform every 5,460 cycles, about half the full-load
+       rate, printing the window of each load
+   * - ``test=stretched``
+     - workload
+     - bricks back to back with partner flits at half rate, printing its window
+
+signoff checks the bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing at the slow and
+fast corners in the modes func and shift, the layout and the power grid. The project's own scripts cover the scan
+shift through all eight chains, the four-state reset simulation, the clock-gated flop share, the SLVT share,
+utilization and pin sides, and the power loads. No figure in this document has been measured yet. The cycle
+counts come from ``test=workload``, the timing margins from signoff's slack check, utilization from the floorplan
+check and the power ratios from the power-load script.
