@@ -135,7 +135,12 @@ module fft_exch_rx (
   logic       returned [2];
   logic       need [2];
   logic       granted [2];
-  logic       written [2][2];
+  logic       written [2];
+  logic         write0;
+  logic         write1;
+  logic [127:0] entry_data [DEPTH];
+  logic         entry_half [DEPTH];
+  logic [5:0]   entry_index [DEPTH];
 
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic [1:0] position;
@@ -208,8 +213,7 @@ module fft_exch_rx (
 
     // Words in the macros: a flit counts as two words once its word 1 write is decided. Both words land at
     // the next edge, and the earliest read that the count allows is sampled one edge later.
-    assign written[half][0] = write1 & (entry_half[read_pointer] == 1'(half));
-    assign written[half][1] = written[half][0];
+    assign written[half] = write1 & (entry_half[read_pointer] == 1'(half));
 
     // Round counters
     always_ff @(posedge clk) begin
@@ -222,7 +226,7 @@ module fft_exch_rx (
         grants_left[half] <= grants_left[half] - 7'(granted[half]) + 7'(returned[half]);
         outstanding[half] <= outstanding[half] + 4'(granted[half]) - 4'(consumed[half]);
         received[half] <= received[half] + 7'(accepted[half]);
-        words_ready[half] <= words_ready[half] + 8'(written[half][0]) + 8'(written[half][1]);
+        words_ready[half] <= words_ready[half] + {6'd0, written[half], 1'b0};
       end
     end
   end
@@ -241,9 +245,6 @@ module fft_exch_rx (
   assign flit_error = in_valid & !push;
 
   // FIFO entries
-  logic [127:0] entry_data [DEPTH];
-  logic         entry_half [DEPTH];
-  logic [5:0]   entry_index [DEPTH];
 
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
     logic load;
@@ -284,8 +285,6 @@ module fft_exch_rx (
   logic [127:0] word1_flit;
   logic [6:0]   word0_address;
   logic [6:0]   word1_address;
-  logic         write0;
-  logic         write1;
   logic         clk_write0;
   logic         clk_write1;
 

@@ -83,14 +83,14 @@ module fft_sequencer (
   // transmit FIFO entries needed before a sending group may issue: every group in flight plus the lag of free_slots
   localparam logic [4:0] TX_ROOM = 5'd12;
 
-  function automatic logic [2:0] slot_of(input logic [2:0] bit_number, input logic [2:0] l0, input logic [2:0] l1);
+  function automatic logic [1:0] slot_of(input logic [2:0] bit_number, input logic [2:0] l0, input logic [2:0] l1);
     if (l0 == bit_number) begin
-      return 3'd0;
+      return 2'd0;
     end
     if (l1 == bit_number) begin
-      return 3'd1;
+      return 2'd1;
     end
-    return 3'd2;
+    return 2'd2;
   endfunction
 
   function automatic logic [1:0] forward_round_slot(input logic [2:0] round);
@@ -274,8 +274,8 @@ module fft_sequencer (
     // round: coordinate bit and slot
     round_number = stage - 3'd3;
     round_cbit = run_inverse ? round_number : (coord_bits - 3'd1 - round_number);
-    round_slot = run_inverse ? slot_of(round_cbit, map_slot[0], map_slot[1])[1:0] : forward_round_slot(round_number);
-    slot = is_local ? slot_of(local_position, map_slot[0], map_slot[1])[1:0] : round_slot;
+    round_slot = run_inverse ? slot_of(round_cbit, map_slot[0], map_slot[1]) : forward_round_slot(round_number);
+    slot = is_local ? slot_of(local_position, map_slot[0], map_slot[1]) : round_slot;
     pair_bit = {axis, 1'b0} + {2'b00, axis} + {2'b00, slot};
     keep = coord[round_cbit[1:0]];
 
@@ -289,7 +289,7 @@ module fft_sequencer (
     next_is_round = (stage >= 3'd2) && !last_of_axis;
     next_round_number = stage - 3'd2;
     next_cbit = run_inverse ? next_round_number : (coord_bits - 3'd1 - next_round_number);
-    next_slot = run_inverse ? slot_of(next_cbit, after_slot[0], after_slot[1])[1:0] : forward_round_slot(next_round_number);
+    next_slot = run_inverse ? slot_of(next_cbit, after_slot[0], after_slot[1]) : forward_round_slot(next_round_number);
     next_bit = {axis, 1'b0} + {2'b00, axis} + {2'b00, next_slot};
     next_keep = coord[next_cbit[1:0]];
   end
@@ -478,6 +478,7 @@ module fft_sequencer (
   logic [8:0]  run_index_used;
   logic [8:0]  run_index_xor;
   logic [2:0]  run_exponent_source [7];
+  logic [20:0] run_exponent_map;
 
   clock_gate u_map_gate (.clk(clk), .enable(setup_b || !rst_n), .test_enable(test_enable), .gated_clk(map_clock));
 
@@ -500,6 +501,12 @@ module fft_sequencer (
       for (int e = 0; e < 7; e++) begin
         run_exponent_source[e] <= exponent_source[e];
       end
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 7; e++) begin
+      run_exponent_map[3 * e +: 3] = run_exponent_source[e];
     end
   end
 
@@ -591,10 +598,10 @@ module fft_sequencer (
     endcase
   endfunction
 
-  function automatic logic [6:0] exponent_of(input logic [2:0] local_bits, input logic [2:0] source [7]);
+  function automatic logic [6:0] exponent_of(input logic [2:0] local_bits, input logic [20:0] source);
     logic [6:0] value;
     for (int e = 0; e < 7; e++) begin
-      case (source[e])
+      case (source[3 * e +: 3])
         3'd0: value[e] = 1'b0;
         3'd1: value[e] = 1'b1;
         3'd2: value[e] = local_bits[0];
@@ -643,8 +650,8 @@ module fft_sequencer (
     // in a round the kept slot holds a real position bit, so the twiddle takes the own point's index
     local_a0 = axis_field(cur_round ? read0 : point_a0, cur_axis);
     local_a1 = axis_field(cur_round ? read1 : point_a1, cur_axis);
-    exponent0 = exponent_of(local_a0, run_exponent_source);
-    exponent1 = exponent_of(local_a1, run_exponent_source);
+    exponent0 = exponent_of(local_a0, run_exponent_map);
+    exponent1 = exponent_of(local_a1, run_exponent_map);
   end
 
   // issue register: addresses at the macros, operand selects and twiddle exponents
