@@ -17,25 +17,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "cfg_clk", "period_ns": 1.778, "target_ns": 1.778}
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "fft_engine_tb",
-    "files": ["tb/axil_master.sv", "tb/router_model.sv", "tb/fft_engine_tb.sv"],
+    "files": [
+      "tb/axil_master.sv",
+      "tb/router_model.sv",
+      "tb/fft_engine_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=inverse",
+      "+test=mixed",
+      "+test=saturation",
+      "+test=line",
+      "+test=stalls",
+      "+test=partners",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=regs",
+      "+test=idle_partial"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fft_model.py",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_transform_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_transform_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

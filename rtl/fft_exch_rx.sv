@@ -37,13 +37,20 @@ module fft_exch_rx (
   localparam logic [7:0] ROUND_WORDS = 8'd128;
 
   // Link ready
+  // The outputs to the router are forced low as soon as the reset asserts, not at the next edge.
+  logic        ready_reg;
+  logic [11:0] credit_reg;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      exch_ready <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
-      exch_ready <= 1'b1;
+      ready_reg <= 1'b1;
     end
   end
+
+  assign exch_ready = ready_reg & rst_n;
+  assign exch_in_credit = credit_reg & {12{rst_n}};
 
   // Input registers
   logic         in_valid;
@@ -113,11 +120,8 @@ module fft_exch_rx (
   logic [2:0] write_pointer;
   logic [2:0] read_pointer;
   logic [3:0] fifo_count;
-  logic       fifo_empty;
   logic       push;
   logic       pop;
-
-  assign fifo_empty = fifo_count == 4'd0;
 
   // Round state of each half
   logic [3:0] round_number [2];
@@ -279,18 +283,20 @@ module fft_exch_rx (
   // lanes will not read that macro. While the lanes read, they alternate between the two macros,
   // so the receiver keeps two pointers: word 0 of a later flit may be written in the same cycle as
   // word 1 of the head flit, and the receiver gains ground whenever the lanes pause.
-  logic [2:0]   word0_pointer;
-  logic [3:0]   word0_ahead;
-  logic [127:0] word0_flit;
-  logic [127:0] word1_flit;
-  logic [6:0]   word0_address;
-  logic [6:0]   word1_address;
-  logic         clk_write0;
-  logic         clk_write1;
+  // word0_ahead counts the flits with word 0 written and word 1 not. It is a counter rather than a
+  // pointer difference, because all eight entries can be ahead, which two 3-bit pointers can't tell
+  // from none.
+  logic [2:0]  word0_pointer;
+  logic [3:0]  word0_ahead;
+  logic [63:0] word0_data;
+  logic [63:0] word1_data;
+  logic [6:0]  word0_address;
+  logic [6:0]  word1_address;
+  logic        clk_write0;
+  logic        clk_write1;
 
-  assign word0_ahead = 4'(word0_pointer - read_pointer);
-  assign word0_flit = entry_data[word0_pointer];
-  assign word1_flit = entry_data[read_pointer];
+  assign word0_data = entry_data[word0_pointer][63:0];
+  assign word1_data = entry_data[read_pointer][127:64];
   assign word0_address = {entry_half[word0_pointer], entry_index[word0_pointer]};
   assign word1_address = {entry_half[read_pointer], entry_index[read_pointer]};
   assign write0 = (fifo_count > word0_ahead) & !exch_read_next[0];
@@ -300,10 +306,12 @@ module fft_exch_rx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       word0_pointer <= '0;
+      word0_ahead <= '0;
       wr_en0 <= 1'b0;
       wr_en1 <= 1'b0;
     end else begin
       word0_pointer <= word0_pointer + 3'(write0);
+      word0_ahead <= word0_ahead + 4'(write0) - 4'(pop);
       wr_en0 <= write0;
       wr_en1 <= write1;
     end
@@ -325,12 +333,12 @@ module fft_exch_rx (
 
   always_ff @(posedge clk_write0) begin
     wr_addr0 <= word0_address;
-    wr_data0 <= word0_flit[63:0];
+    wr_data0 <= word0_data;
   end
 
   always_ff @(posedge clk_write1) begin
     wr_addr1 <= word1_address;
-    wr_data1 <= word1_flit[127:64];
+    wr_data1 <= word1_data;
   end
 
   // FIFO pointers
@@ -352,7 +360,6 @@ module fft_exch_rx (
   logic [3:0] reserved;
   logic       grant;
   logic       grant_half;
-  logic       last_half;
   logic [3:0] grant_channel;
 
   assign grant = !reserved[3] & (need[0] | need[1]);
@@ -366,15 +373,11 @@ module fft_exch_rx (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       reserved <= '0;
-      last_half <= 1'b0;
-      exch_in_credit <= '0;
+      credit_reg <= '0;
     end else begin
       reserved <= reserved + 4'(grant) - 4'(pop) - 4'(returned[0] | returned[1]);
-      if (grant) begin
-        last_half <= grant_half;
-      end
       for (int channel = 0; channel < CHANNELS; channel++) begin
-        exch_in_credit[channel] <= grant & (grant_channel == 4'(channel));
+        credit_reg[channel] <= grant & (grant_channel == 4'(channel));
       end
     end
   end

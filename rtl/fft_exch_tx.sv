@@ -196,13 +196,18 @@ module fft_exch_tx (
     .gated_clk   (clk_output)
   );
 
+  // valid to the router is forced low as soon as the reset asserts
+  logic valid_reg;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      exch_out_valid <= 1'b0;
+      valid_reg <= 1'b0;
     end else begin
-      exch_out_valid <= pop;
+      valid_reg <= pop;
     end
   end
+
+  assign exch_out_valid = valid_reg & rst_n;
 
   always_ff @(posedge clk_output) begin
     if (!rst_n) begin
