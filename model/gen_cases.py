@@ -66,7 +66,8 @@ def mixed_inverse(rng):
 
 
 def saturation(rng):
-    """Scale 0 everywhere: dense data full of limits and ties, then a few large impulses."""
+    """Scale 0 everywhere: dense data full of limits and ties, then a few large impulses and parts that
+    round up onto -32,768."""
     config = model.Config((8, 8, 8), False, (0, 1, 2), 0)
     dut = (5, 0, 7)
     shape = grid_shape(config.sizes)
@@ -89,6 +90,13 @@ def saturation(rng):
     ]
     for (x, y, z), value in impulses:
         sparse[z, y, x] = value
+
+    # Two x lines on the node with -32,767 in both parts at local x 0 and a small b at x 1. In the third x
+    # stage their copies at x 4, 5 and x 6, 7 meet W^(N/8) and W^(3N/8), and the 1.414 LSB of w*b moves a
+    # part into [-32,768.5, -32,768), which rounds up onto the limit once for each lane, output and part.
+    for (y, z), b in (((dut[1] + 24, dut[2] + 16), (2, 0)), ((dut[1] + 40, dut[2] + 16), (-2, 0))):
+        sparse[z, y, dut[0]] = (model.MIN16 + 1, model.MIN16 + 1)
+        sparse[z, y, dut[0] + 8] = b
     return config, dut, [dense, sparse], {"saturates": True}
 
 
@@ -104,8 +112,16 @@ def line(rng):
     return config, (1, 5, 6), [first, second], {}
 
 
+def channels(rng):
+    """16 nodes on every axis, so that one transform uses all twelve exchange channels."""
+    sizes = (16, 16, 16)
+    config = model.Config(sizes, False, (0, 1, 2), model.alternating_scale(sizes, 0))
+    grids = [rng.integers(-4000, 4001, size=grid_shape(sizes))]
+    return config, (11, 6, 13), grids, {}
+
+
 CASES = [("workload", workload), ("inverse", inverse), ("mixed", mixed),
-         ("mixed_inverse", mixed_inverse), ("saturation", saturation), ("line", line)]
+         ("mixed_inverse", mixed_inverse), ("saturation", saturation), ("line", line), ("channels", channels)]
 
 
 # Running a case
@@ -128,6 +144,40 @@ def run_case(config, dut, grids, twiddles=model.TWIDDLES):
         view["outputs"].append(output)
         view["errors"].append(model.max_error(output, model.reference_output(grid, config)))
     return view
+
+
+def limit_roundings(brick, coord, config, partner_flits):
+    """Butterfly parts of the node that round up onto -32,768 from below it, counted [lane, A' or B', re or im]."""
+    counts = np.zeros((2, 2, 2), dtype=np.int64)
+    memory = np.array(brick, dtype=np.int64)
+    rounds = iter(partner_flits)
+    for axis in config.order:
+        bits = config.bits(axis)
+        for plan in model.axis_plans(config.sizes[axis], config.inverse, axis)[coord[axis]]:
+            inbox = None
+            owner = coord[axis]
+            a = memory[plan["plus"]]
+            b = memory[plan["minus"]]
+            if plan["kind"] == "round":
+                inbox = next(rounds)
+                own = memory[plan["source"]]
+                partner = inbox.reshape(256, 2)
+                a, b = (own, partner) if plan["keep"] == 0 else (partner, own)
+                owner &= ~(1 << plan["cbit"])
+            positions = plan["positions"][plan["source"]] + model.coord_part(plan["C"], owner)
+            w = model.TWIDDLES[int(config.inverse)][model.exponents(bits, plan["stage"], config.inverse, positions)]
+            product = np.stack([w[:, 0] * b[:, 0] - w[:, 1] * b[:, 1],
+                                w[:, 0] * b[:, 1] + w[:, 1] * b[:, 0]], axis=-1)
+            full = np.stack([(a << 15) + product, (a << 15) - product])
+
+            # Plans list their butterflies in issue order, lane 0 first in every group
+            shift = 15 + config.scale_bits(axis)[plan["stage"]]
+            limit = model.MIN16 << shift
+            hits = (full < limit) & (full >= limit - (1 << (shift - 1)))
+            for lane in (0, 1):
+                counts[lane] += np.count_nonzero(hits[:, lane::2], axis=1)
+            model.node_stage(memory, plan, coord[axis], config, inbox)
+    return counts
 
 
 def brick_lines(brick):
@@ -185,6 +235,11 @@ def generate(output, verbose=True):
                 raise AssertionError(f"{name}: node {dut} misses saturation, ties or -j above 16,384: {stats}")
             if not quarter_turn_changed(config, dut, grids, view, (0, -32767)):
                 raise AssertionError(f"{name}: -j held as -32,767 gives the same vectors")
+            limits = sum(limit_roundings(brick, dut, config, [theirs for _, _, theirs in traffic])
+                         for brick, traffic in zip(view["bricks"], view["traffic"]))
+            if limits[0].min() == 0:
+                raise AssertionError(f"{name}: some lane 0 part never rounds up onto -32,768: {limits[0].tolist()}")
+            notes.append(f"rounded up onto -32768 (lane 0, A' B', re im) {limits[0].tolist()}")
             notes.append("float error not meaningful (saturates)")
         else:
             if stats["saturated"]:

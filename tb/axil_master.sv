@@ -127,6 +127,7 @@ module axil_master (
   logic [11:0] request_write_address = 0;
   logic [31:0] request_write_data = 0;
   logic [11:0] request_read_address = 0;
+  logic [3:0] request_strobe = 4'hf;
   int request_address_delay = 0;
   int request_data_delay = 0;
   logic [31:0] result_read_data = 0;
@@ -165,7 +166,7 @@ module axil_master (
       result_read_response = 2'b11;
       awaddr = request_write_address;
       wdata = request_write_data;
-      wstrb = 4'hf;
+      wstrb = request_strobe;
       araddr = request_read_address;
 
       while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
@@ -256,6 +257,13 @@ module axil_master (
     if (!aborted && response !== 2'b00) begin
       fail($sformatf("write of %08h to %03h answered %0d, expected OKAY", data, address, response));
     end
+  endtask
+
+  // A write with only some byte strobes set
+  task automatic write_strobed(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe);
+    request_strobe = strobe;
+    write(address, data);
+    request_strobe = 4'hf;
   endtask
 
   task automatic read(input logic [11:0] address, output logic [31:0] data);

@@ -692,9 +692,20 @@ module fft_engine_tb;
     while (u_router.delivered_total() < (rounds + 4) * FLITS_PER_ROUND + 20) begin
       tick();
     end
-    u_router.inject_bad_header();
-    drain();
 
+    // Transform 1 runs with sequence 1. A wrong sequence with header bit 7 set, read back at once.
+    u_router.inject_bad_header(8'ha0);
+    while (u_router.bad_done < 1) begin
+      tick();
+    end
+    wait_cycles(8);
+    check_status(HEADER_ERROR, STATUS_ERRORS & ~BUSY);
+    u_axil.expect_read(BAD_HEADER, {23'h0, 1'b1, u_router.bad_head}, 32'h1ff);
+
+    // A wrong direction, then a wrong sequence with bit 7 clear: BAD_HEADER keeps the later one
+    u_router.inject_bad_header(8'h10);
+    u_router.inject_bad_header(8'h60);
+    drain();
     check_status(HEADER_ERROR, STATUS_ERRORS);
     u_axil.expect_read(BAD_HEADER, {23'h0, 1'b1, u_router.bad_head}, 32'h1ff);
 
@@ -707,21 +718,25 @@ module fft_engine_tb;
     check_done_count(2);
   endtask
 
-  // Core reset alone in the middle of a round
+  // Core reset alone in the middle of a round, on 16 nodes an axis so that the transform uses
+  // every exchange channel. Junk on the exchange input between flits must be ignored.
   task automatic test_core_reset();
     logic [135:0] flit;
     logic [11:0] credit;
+    int channel;
     int release_cycle;
 
-    watchdog_limit = 8000;
+    watchdog_limit = 12000;
     power_on();
-    load_case("line", 0, 2, 0);
+    load_case("channels", 0, 1, 0);
     u_router.partner_delay = 100;
+    u_router.junk = 1;
     configure(params, params[2]);
     brick_limit = brick_total;
 
-    // Our flits and the partner's both in flight
-    while (u_router.sent_count < 50 || u_router.delivered_total() < 4) begin
+    // Our flits and the partner's both in flight, with credits in hand on the round's channel
+    channel = int'(u_router.sent_flit[0][131:128]);
+    while (u_router.sent_count < 50 || u_router.delivered_total() < 4 || u_router.engine_credit[channel] == 0) begin
       tick();
     end
     core_rst_n = 0;
@@ -738,24 +753,23 @@ module fft_engine_tb;
     // Partners are reset too, so the fresh transform starts at sequence 0. The source
     // offers its first beat all through the reset.
     clear_streams();
-    load_case("line", 0, 1, 0);
+    load_case("channels", 0, 1, 0);
     brick_limit = brick_total;
     u_router.return_min = 60;
     u_router.return_max = 60;
     wait_cycles(30);
 
     // A flit and a credit on the first round's channel, seen at the first two edges after release.
-    // Credits come back slowly at first, so a ninth credit would be used before the router frees a slot.
+    // Credits come back slowly all through the transform, so every round uses its eight fresh credits
+    // before the router frees a slot. A count that kept a credit from before the reset, or took the
+    // probe's, sends a flit that the router never credited.
     flit = u_router.partner_flit[0];
-    credit = 12'h001 << u_router.sent_flit[0][131:128];
+    credit = 12'h001 << channel;
     release_cycle = cycle;
     u_router.probe(flit, credit, release_cycle);
     tick();
     core_rst_n = 1;
     wait_exch_ready(64);
-    wait_flits(24);
-    u_router.return_min = 2;
-    u_router.return_max = 12;
     drain();
 
     check_status(CORE_RESET_SEEN, STATUS_ERRORS | CORE_RESET_SEEN);
@@ -865,6 +879,26 @@ module fft_engine_tb;
     u_axil.write(AXIS_ORDER, 32'h0000_0012);
     u_axil.expect_read(AXIS_ORDER, 32'h0000_0012, 32'h3f);
 
+    // Only the bytes whose strobe is set change
+    u_axil.write_strobed(NODE, 32'h0000_0000, 4'b0010);
+    u_axil.expect_read(NODE, 32'h0000_00ff, 32'hfff);
+    u_axil.write_strobed(NODE, 32'h0000_0a5a, 4'b1101);
+    u_axil.expect_read(NODE, 32'h0000_005a, 32'hfff);
+    u_axil.write_strobed(NODE, 32'h0000_0fff, 4'b0000);
+    u_axil.expect_read(NODE, 32'h0000_005a, 32'hfff);
+    u_axil.write_strobed(SCALE, 32'h0012_3456, 4'b0100);
+    u_axil.expect_read(SCALE, 32'h0012_007f, 32'h7f7f7f);
+    u_axil.write_strobed(SCALE, 32'h0000_3400, 4'b1010);
+    u_axil.expect_read(SCALE, 32'h0012_347f, 32'h7f7f7f);
+    u_axil.write_strobed(AXIS_SIZE, 32'h0000_0200, 4'b0010);
+    u_axil.expect_read(AXIS_SIZE, 32'h0000_0211, 32'h333);
+    u_axil.write_strobed(AXIS_SIZE, 32'h0000_0000, 4'b1110);
+    u_axil.expect_read(AXIS_SIZE, 32'h0000_0011, 32'h333);
+    u_axil.write_strobed(AXIS_ORDER, 32'h0000_0024, 4'b1110);
+    u_axil.expect_read(AXIS_ORDER, 32'h0000_0012, 32'h3f);
+    u_axil.write_strobed(CTRL, 32'h0000_0003, 4'b1110);
+    u_axil.expect_read(CTRL, 32'h0, 32'h3);
+
     // Write address and data in different cycles, each way round
     u_axil.access(1, NODE, 32'h0000_0123, 0, 3, 0, 12'h000, value, write_response, read_response);
     u_axil.expect_read(NODE, 32'h0000_0123, 32'hfff);
@@ -922,7 +956,9 @@ module fft_engine_tb;
     u_axil.write(CTRL, inverse_params[2]);
     drain();
 
-    // Sticky flag, cleared by writing one
+    // Sticky flag, cleared by writing one with the strobe of byte 1
+    check_status(LENGTH_ERROR, STATUS_ERRORS);
+    u_axil.write_strobed(STATUS, LENGTH_ERROR, 4'b1101);
     check_status(LENGTH_ERROR, STATUS_ERRORS);
     u_axil.write(STATUS, 32'h0);
     u_axil.write(DONE_COUNT, 32'h0);

@@ -58,8 +58,9 @@ module router_model #(
   // Test stimulus
   int bad_requests = 0;
   int bad_done = 0;
-  logic [2:0] bad_sequence_flip = 3'b101;
+  logic [7:0] bad_mask [8];
   logic [7:0] bad_head = 0;
+  bit junk = 0;
   int probe_cycle = -1;
   logic [11:0] probe_credit = 0;
   logic [135:0] probe_flit = 0;
@@ -262,8 +263,13 @@ module router_model #(
       end
     end
 
-    // Partner flits, oldest first among the channels with a credit
+    // Partner flits, oldest first among the channels with a credit. With junk set, the header and
+    // data carry random bits in every cycle without a flit.
     exch_in_valid <= 0;
+    if (junk) begin
+      exch_in_head <= 8'($urandom);
+      exch_in_data <= {$urandom, $urandom, $urandom, $urandom};
+    end
     if (ready) begin
       chosen = -1;
       flit = MAX_FLITS;
@@ -277,8 +283,8 @@ module router_model #(
         end
       end
       if (chosen >= 0 && bad_done < bad_requests) begin
+        bad_head = partner_flit[flit][135:128] ^ bad_mask[bad_done % 8];
         bad_done++;
-        bad_head = partner_flit[flit][135:128] ^ {bad_sequence_flip, 5'b00000};
         exch_in_valid <= 1;
         exch_in_head <= bad_head;
         exch_in_data <= ~partner_flit[flit][127:0];
@@ -325,8 +331,9 @@ module router_model #(
     last_exch_ready <= exch_ready;
   end
 
-  // Ask for one flit with a wrong sequence number, sent with a credit of the next partner flit's channel
-  task automatic inject_bad_header();
+  // Ask for one flit whose header is the next partner flit's XOR mask, sent with a credit of its channel
+  task automatic inject_bad_header(input logic [7:0] mask);
+    bad_mask[bad_requests % 8] = mask;
     bad_requests++;
   endtask
 
