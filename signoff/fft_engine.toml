@@ -36,3 +36,13 @@ reason = "scan chains are stitched after placement; the scan ports stand in the 
 
 [power]
 workload = "test=workload"
+
+# The specification gives the scan ports a budget in shift mode only. In functional mode they keep the
+# stream ports' budget, since the chains end at the south edge as far from their flops as the streams' registers.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 6

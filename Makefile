@@ -1,0 +1,124 @@
+# Physical design through OpenROAD-flow-scripts
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+OPENROAD  ?= openroad
+
+design_config := $(CURDIR)/flow/config.mk
+flow_work     := $(CURDIR)/build/flow
+flow_results  := $(flow_work)/results/asap7/fft_engine/base
+stamps        := $(flow_work)/stamps
+flow_handoff  := build/fft_engine
+
+# The platform overwrites DONT_USE_CELLS, so the list goes on the command
+# line. DFFHQx4 has no scan twin.
+dont_use := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+rtl_files ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+
+orfs_settings := DESIGN_CONFIG=$(design_config) WORK_HOME=$(flow_work) \
+  NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(rtl_files)' DONT_USE_CELLS='$(dont_use)'
+# Plain make, not $(MAKE): make -n would otherwise run the stage lines and
+# write stamps for stages that never ran.
+orfs := make --no-print-directory -f $(FLOW_HOME)/Makefile $(orfs_settings)
+
+flow_constraints := $(sort $(wildcard constraints/*.sdc))
+flow_scripts     := $(sort $(wildcard flow/scripts/*.tcl))
+synth_inputs     := $(rtl_files) flow/config.mk constraints/flow.sdc
+layout_inputs    := flow/config.mk $(flow_constraints) $(flow_scripts)
+
+# A stage runs again when the content of its inputs, its settings or the stage
+# before it has changed. Its stamp holds the hash that it was built from.
+# Comment lines are left out of the hash, so that editing them costs no run.
+# $(1) stage, $(2) input files, $(3) stamp of the stage before, $(4) ORFS steps
+define run_stage
+	@mkdir -p $(stamps) $(flow_handoff)
+	@hash=$$( { for file in $(2); do echo $$file; sed '/^[[:space:]]*#/d' $$file; done; \
+	  echo "$(orfs_settings) $(MAKEOVERRIDES)"; cat $(3) /dev/null; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(stamps)/$(1) ] && [ "$$(cat $(stamps)/$(1))" = "$$hash" ]; then \
+	  echo "$(1) is up to date"; \
+	else \
+	  rm -f $(stamps)/$(1) && \
+	  $(orfs) $(4) && \
+	  echo $$hash > $(stamps)/$(1); \
+	fi
+endef
+
+.PHONY: synth floorplan place cts route final check-floorplan test-check-floorplan clean-flow test ci model model-check own-checks early
+
+synth:
+	@test -n "$(rtl_files)" || { echo "no RTL in rtl/"; exit 1; }
+	$(call run_stage,synth,$(synth_inputs),,do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(flow_results)/1_2_yosys.v $(flow_handoff)/synth.v
+
+floorplan: synth
+	$(call run_stage,floorplan,$(layout_inputs),$(stamps)/synth,do-floorplan)
+	cp $(flow_results)/2_floorplan.odb $(flow_handoff)/floorplan.odb
+
+place: floorplan
+	$(call run_stage,place,$(layout_inputs),$(stamps)/floorplan,do-place)
+	cp $(flow_results)/3_place.odb $(flow_handoff)/placed.odb
+	cp $(flow_results)/3_place.sdc $(flow_handoff)/placed.sdc
+
+cts: place
+	$(call run_stage,cts,$(layout_inputs),$(stamps)/place,do-cts)
+	cp $(flow_results)/4_cts.odb $(flow_handoff)/cts.odb
+
+route: cts
+	$(call run_stage,route,$(layout_inputs),$(stamps)/cts,do-route)
+	cp $(flow_results)/5_route.odb $(flow_handoff)/routed.odb
+
+final: route
+	$(call run_stage,final,$(layout_inputs),$(stamps)/route,do-finish)
+	cp $(flow_results)/6_final.odb $(flow_handoff)/final.odb
+	cp $(flow_results)/6_final.gds $(flow_handoff)/final.gds
+	cp $(flow_results)/6_final.v $(flow_handoff)/final.v
+	cp $(flow_results)/6_final.sdc $(flow_handoff)/final.sdc
+
+check-floorplan: place
+	CHECK_ODB=$(flow_handoff)/placed.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The check must fail on a copy of the placed design whose die is no longer
+# the square.
+test-check-floorplan: place
+	CHECK_ODB=$(flow_handoff)/placed.odb BAD_ODB=$(flow_handoff)/bad_outline.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan_bad_outline.tcl
+	CHECK_ODB=$(flow_handoff)/bad_outline.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(flow_handoff)/bad_outline.log 2>&1; test $$? -ne 0
+	grep -q "^FAIL: die is the square" $(flow_handoff)/bad_outline.log
+	@echo "check_floorplan rejects the wrong outline"
+
+clean-flow:
+	rm -rf $(flow_work) $(flow_handoff)
+
+# Checks that CI runs on every landing (the README's test command)
+SIGNOFF ?= signoff
+config := signoff/fft_engine.toml
+
+test: ci
+
+ci: model-check own-checks
+	$(SIGNOFF) run $(config) --only lock,design,bench,coverage,mutants
+	$(MAKE) check-floorplan test-check-floorplan
+	$(MAKE) early
+
+early: place
+	$(SIGNOFF) run $(config) --early $(flow_handoff)/placed.odb
+
+# the model against a floating-point 3D DFT, and the committed vectors against the model
+model-check:
+	python3 model/check_model.py
+	python3 model/test_cases.py
+
+# regenerates tests/cases/ from the model
+model:
+	python3 model/gen_cases.py
+
+# the project's own checks of what the sign-off command does not measure; each must also fail on its bad input
+own-checks: synth
+	python3 scripts/reset_x_check.py
+	! python3 scripts/reset_x_check.py --skip-reset > /dev/null
+	python3 scripts/gating_share.py $(flow_handoff)/synth.v
+	! python3 scripts/gating_share.py --example > /dev/null
+	python3 scripts/vt_share.py $(flow_handoff)/synth.v
+	! python3 scripts/vt_share.py --example > /dev/null

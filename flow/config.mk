@@ -1,0 +1,85 @@
+export DESIGN_NAME     = fft_engine
+export DESIGN_NICKNAME = fft_engine
+export PLATFORM        = asap7
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# sources
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export SDC_FILE       = $(PROJECT_DIR)/constraints/flow.sdc
+
+# libraries
+# The first flavour gives the flops and clock buffers. The SRAM has one
+# typical view, which both corners read.
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = WC BC
+export WC_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# synthesis
+# With no adder map and no generic ABC pass in the coarse steps, ABC's speed
+# script maps the lanes' products for delay. It left 18% of the cells in
+# SLVT, under the cap of 25%. DFFHQx4, which has no scan twin, is kept out on
+# make's command line because the platform sets DONT_USE_CELLS itself.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 889
+
+# floorplan
+# OUTLINE_SIDE is the side of the bounding square. The northeast quarter is
+# cut out for the router, so the core is an L.
+export OUTLINE_SIDE ?= 158
+export CORE_INSET    = 1.08
+CORE_FAR            := $(shell awk 'BEGIN { printf "%.3f", $(OUTLINE_SIDE) - $(CORE_INSET) }')
+export DIE_AREA      = 0 0 $(OUTLINE_SIDE) $(OUTLINE_SIDE)
+export CORE_AREA     = $(CORE_INSET) $(CORE_INSET) $(CORE_FAR) $(CORE_FAR)
+export BRICK_CHANNEL = 40
+export EXCHANGE_GAP  = 20
+
+# The pins are placed with the outline, since the notch edges lie inside the
+# die where the pin placer does not go. The floorplan hook then cuts the
+# notch out and swaps in the scan flops.
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+
+# placement
+# Chains are stitched by location once global placement has placed the flops.
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.62
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# routing
+# Signals stay on M1 to M7, and M1 is left to the cells' own pins.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layer_rc.tcl
+
+# clock tree
+# The tree is built without timing repair; the post-tree hook reads the SDC again on the built tree (port
+# budgets from the mean arrival), places the macros' clock pins 60 ps early, delays cfg_clk to core_clk's
+# insertion and then repairs setup and hold at both corners.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
+export PROJECT_SDC            = $(PROJECT_DIR)/constraints/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 12
+export SETUP_SLACK_MARGIN     = 5
+
+# final
+# The fakeram macros come with an abstract only, so the merged GDS holds an empty cell for each.
+export GDS_ALLOW_EMPTY = fakeram7_128x64

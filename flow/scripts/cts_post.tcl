@@ -1,0 +1,117 @@
+# signoff's mean clock arrival helpers; the SDC of the placed design was written flat, without them
+source /opt/signoff/sdc.tcl
+
+# The tree is built. Macro clocks and the cfg_clk delay go in first; the SDC is then read again, once, so that
+# the port budgets count from the registers' mean clock arrival on the finished tree.
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Macro clocks. Each macro goes on the tree net whose driver arrives nearest 60 ps before the registers' mean
+# arrival, among the nets driven within 40 um of its clock pin.
+set block [ord::get_db_block]
+set lead 60.0
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+
+# mean register arrival of a clock at the first corner, in ps
+proc mean_arrival {clock} {
+  set means [lindex [::clock_arrival::measure $clock] 2]
+  set ::tree_corner [lindex [dict keys $means] 0]
+  return [sta::time_sta_ui [dict get $means $::tree_corner]]
+}
+
+proc driver_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set found [::clock_arrival::edges [lindex [$pin vertices] 0] rise max]
+  set key [list core_clk $::tree_corner rise]
+  if {![dict exists $found $key]} { return "" }
+  return [sta::time_sta_ui [dict get $found $key]]
+}
+
+proc center {shape} {
+  return [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+}
+
+set target [expr {[mean_arrival core_clk] - $lead}]
+
+# only nets of the free-running tree: from the core_clk port through buffers and inverters, never past a gate
+set candidates {}
+set front [list [[$block findBTerm core_clk] getNet]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set arrival [driver_arrival $driver]
+      if {$arrival ne ""} {
+        lassign [center [[$driver getInst] getBBox]] x y
+        lappend candidates [list $net $arrival $x $y]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && [$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      foreach out [$inst getITerms] {
+        if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+      }
+    }
+  }
+  set front $next
+}
+utl::info FLW 934 "[llength $candidates] free-running clock nets to choose from."
+
+foreach entry $::macro_clock_pins {
+  lassign $entry name original
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [center [$pin getBBox]] px py
+  set best ""
+  set best_cost 1e30
+  foreach candidate $candidates {
+    lassign $candidate net arrival x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$distance > $reach} continue
+    set cost [expr {abs($arrival - $target)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $candidate
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 931 "No clock net within reach of $name."
+  }
+  lassign $best net arrival
+  $pin connect $net
+  utl::info FLW 932 [format "%s clock on %s, driver at %.0f ps against a target of %.0f ps" $name [$net getName] $arrival $target]
+}
+estimate_parasitics -placement
+
+# cfg_clk is built to core_clk's insertion delay: delay cells at its root make up the difference, each the
+# largest that does not overshoot by much (HB4 adds about 180 ps at the slow corner, BUFx2 about 8).
+set cfg_mean [mean_arrival cfg_clk]
+set core_mean [mean_arrival core_clk]
+set root [[$block findBTerm cfg_clk] getNet]
+lassign [center [[$block findBTerm cfg_clk] getBBox]] rx ry
+set added 0
+while {$core_mean - $cfg_mean > 15 && $added < 24} {
+  set missing [expr {$core_mean - $cfg_mean}]
+  set cell [expr {$missing > 190 ? "HB4xp67_ASAP7_75t_L" : $missing > 70 ? "HB1xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+  set loads {}
+  foreach iterm [$root getITerms] { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  insert_buffer -buffer_cell $cell -net [$root getName] -load_pins $loads \
+    -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delayed_$added \
+    -location [list [expr {$rx / 1000.0}] [expr {$ry / 1000.0 + 1.0 + $added}]]
+  set buffer [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] cfg_clk_delay_$added*] 0]
+  set root [[[$block findInst $buffer] findITerm Y] getNet]
+  incr added
+  estimate_parasitics -placement
+  set cfg_mean [mean_arrival cfg_clk]
+}
+utl::info FLW 933 [format "cfg_clk mean arrival %.0f ps against core_clk %.0f ps after %d root cells" $cfg_mean $core_mean $added]
+
+# the port budgets follow the tree that now stands
+source $::env(PROJECT_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose

@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one run of the flow on the full-size RTL. Timing is at the slow
+corner (SS, 0.63 V, 100 C) in functional mode with placement parasitics and
+ideal clocks, so hold is not yet meaningful. Overflow is the share of
+global-placement tiles that its congestion estimate found overflowed, with
+the overflow of a global route in brackets where one was run. Area is that
+of the standard cells and taps. DRC is counted only once a run is routed.
+
+===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
+run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)  overflow     DRC    area (um2)   what changed
+===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
+1    02_first_placement      placement  0            0          -27        13%          n/a    6,759        first full-size run, outline 150 um
+2    03_outline_158          placement  0            0          -26        10%          n/a    6,775        outline 158 um, test inputs multicycle
+3    04_row_under_notch      placement  0            0          -26        9% (GRT 0)   n/a    6,778        no row under the notch
+4    04_row_under_notch      placement  -6.0         -11.9      -26        9% (GRT 0)   n/a    6,745        RTL update, same flow
+5    05_latest_rtl           placement  -35.5        -416       -26        11% (GRT 0)  n/a    6,780        RTL update, same flow
+===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
+
+The constraints were checked on their own before these runs
+(01_early_constraints).

@@ -1,0 +1,93 @@
+Own checks
+==========
+
+The ``signoff`` command does not measure the reset state of the ports, the
+share of gated flip-flops or the Vt mix, so we check these with three short
+scripts. Each one prints what it read and ends with a ``PASS`` or ``FAIL``
+line. It exits with 1 on a miss, and also when it cannot run (a missing
+file, a tool that is not installed, or a line that it cannot read).
+
+Reset state of the control outputs
+----------------------------------
+
+``scripts/reset_x_check.py`` runs a four-state simulation of the RTL in
+Icarus (``iverilog -g2012``) with its own bench, ``tests/reset_x_tb.sv``, and
+the models of the SRAM and the ICG cell in ``tb/models``. The bench holds
+both resets low for 8 core cycles with both clocks running and every input
+at a known value, then releases them and samples the control outputs at
+every falling edge of ``core_clk`` for 64 cycles. The control outputs are all
+output ports except the data buses (``result_out_tdata``, ``exch_out_data``,
+``exch_out_head`` and ``axil_rdata``). The script names them and fails when
+the ports of ``fft_engine`` no longer match that list. The target is that
+none of them is X or Z in any sampled cycle. Each signal is tested on its own
+as ``(^signal) === 1'bx``, because Icarus 13 gets ``$isunknown`` of a
+concatenation wrong. Run it from the top of the repository with
+``python3 scripts/reset_x_check.py``. The option ``--skip-reset`` is the
+failing case: the bench never asserts either reset, and the check fails with
+five outputs unknown (``result_out_tlast``, ``exch_out_valid``,
+``exch_in_credit``, ``axil_awready`` and ``axil_wready``).
+
+Note that Icarus 13 cannot compile the RTL as it stands, so the check fails
+before the simulation. It rejects a part-select of a function's result
+(``fft_sequencer.sv``, lines 277, 278 and 292), a function argument with an
+unpacked dimension (``exponent_of`` in ``fft_sequencer.sv``), and the use of
+``write1`` and ``entry_half`` in the ``g_half`` block of ``fft_exch_rx.sv``
+ahead of their declarations. With these three rewritten in a copy of the
+RTL, the bench passed with all 14 outputs known, and ``--skip-reset`` failed
+as described above.
+
+Clock-gated flip-flops
+----------------------
+
+``scripts/gating_share.py NETLIST`` reads a flat gate-level netlist and
+counts the flip-flops (ASAP7 ``DFF*`` and ``SDF*`` cells) whose ``CLK`` pin is
+driven by the ``GCLK`` pin of an ICG cell, either directly or through
+buffers, inverters and ``assign`` statements only. It therefore reads the
+netlist after clock tree synthesis as well as the synthesized one. A flop
+behind an ICG cell whose enable is tied high counts as ungated. The target is
+at least 90% of the flip-flops. The script lists every ungated flip-flop by
+instance, with the start of its clock path (a port, a logic cell or a
+constant). It reads escaped names, bit and part selects, concatenations and
+``assign`` statements, and any other statement makes it fail. Run it as
+``python3 scripts/gating_share.py build/fft_engine/synth.v``. The option
+``--example`` runs it on a small built-in netlist written the way OpenROAD
+writes one after CTS (a root buffer, leaf buffers, an inverter pair and
+escaped names). There 8 of 12 flip-flops are gated, and the check fails at
+66.7%.
+
+Vt mix
+------
+
+``scripts/vt_share.py FILE`` reads a gate-level netlist or, when the name
+ends in ``.def``, the ``COMPONENTS`` section of a DEF. It takes the threshold
+of each ASAP7 cell from the end of its name (``_L``, ``_R`` or ``_SL``) and
+prints the LVT, RVT and SLVT split. Fill, tap and decap cells are left out of
+the count, as are the SRAM macros, and the script prints how many it left
+out. The target is SLVT on at most 25% of the remaining standard cells. A
+kit cell with another suffix fails the check, and so does a DEF whose number
+of components differs from its header. Run it as
+``python3 scripts/vt_share.py build/fft_engine/synth.v``, or on a DEF written
+from the placed database. The option ``--example`` runs it on a small
+built-in DEF with 3 SLVT cells among 10 logic cells, next to 10 tap, fill
+and decap cells and one macro. It fails at 30%, where counting the physical
+cells would have given 15%.
+
+Results
+-------
+
+===============================================  ==================  ==================================
+input                                            gated flip-flops    LVT, RVT, SLVT share of cells
+===============================================  ==================  ==================================
+synthesized netlist (``synth.v``)                8,505 of 8,638      20.4%, 72.0%, 7.6%
+placed database (written as Verilog and DEF)     8,505 of 8,638      25.6%, 60.6%, 13.8%
+===============================================  ==================  ==================================
+
+Both give 98.5% gated flip-flops. The ungated ones are the four flops of the
+two reset synchronizers and 129 flops clocked straight from ``core_clk``:
+93 in the exchange receiver and 27 in the exchange transmitter (credits,
+FIFO pointers and counts, round counters), the five valid bits of lane 1,
+three in the sequencer and one in the twiddle generator.
+The placed database left out 2,426 tap cells and the 8 macros. The netlist
+from the placed database was synthesized before the current ``synth.v``, so
+the two rows come from different synthesis runs. The reset check did not run
+on this RTL (see above).

@@ -1,0 +1,11 @@
+# A copy of the placed database with a die 10 um wider than the square
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set wider [expr {[$die xMax] + 10 * [$block getDbUnitsPerMicron]}]
+
+# The Tcl binding of odb::Rect refuses coordinates, so init fills them in.
+set outline [odb::Rect]
+$outline init [$die xMin] [$die yMin] $wider [$die yMax]
+$block setDieArea $outline
+write_db $::env(BAD_ODB)
