@@ -215,8 +215,9 @@ module fft_exch_rx (
     // Credit need
     assign need[half] = round_open[half] & (grants_left[half] != 7'd0);
 
-    // Words in the macros: a flit counts as two words once its word 1 write is decided. Both words land at
-    // the next edge, and the earliest read that the count allows is sampled one edge later.
+    // Words in the macros: a flit counts as two words once its word 1 write is decided. Word 1 lands at
+    // the next edge and word 0 no later, and the earliest read that the count allows is sampled one edge
+    // after that.
     assign written[half] = write1 & (entry_half[read_pointer] == 1'(half));
 
     // Round counters

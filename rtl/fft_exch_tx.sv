@@ -85,8 +85,11 @@ module fft_exch_tx (
   end
 
   // FIFO state
+  // header_pointer is a copy of read_pointer for the header mux alone, so that the credit check
+  // doesn't wait for the buffer tree of the 136-bit data mux.
   logic [3:0] write_pointer;
   logic [3:0] read_pointer;
+  logic [3:0] header_pointer;
   logic       full;
   logic       empty;
   logic       write;
@@ -95,18 +98,27 @@ module fft_exch_tx (
   assign full = free_slots == 5'd0;
   assign empty = free_slots[4];
 
-  // A push into a full FIFO is taken only when the head leaves in the same cycle.
-  assign write = push & (!full | pop);
+  // A flit pushed into a full FIFO is lost, and the check below reports it.
+  assign write = push & !full;
+
+  // The pop decision comes late in the cycle, so both outcomes are prepared and it only selects.
+  logic [4:0] free_after_pop;
+  logic [4:0] free_after_hold;
+
+  assign free_after_pop = free_slots + 5'd1 - 5'(write);
+  assign free_after_hold = free_slots - 5'(write);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      header_pointer <= '0;
       free_slots <= 5'(DEPTH);
     end else begin
       write_pointer <= write_pointer + 4'(write);
-      read_pointer <= read_pointer + 4'(pop);
-      free_slots <= free_slots - 5'(write) + 5'(pop);
+      read_pointer <= pop ? read_pointer + 4'd1 : read_pointer;
+      header_pointer <= pop ? header_pointer + 4'd1 : header_pointer;
+      free_slots <= pop ? free_after_pop : free_after_hold;
     end
   end
 
@@ -140,31 +152,39 @@ module fft_exch_tx (
   end
 
   // Head flit and its channel
+  // A credit count takes a sent flit off one cycle late, which keeps the pop decision out of the
+  // count's adder. The channel is ready while its count is above the flit sent in the cycle before.
   logic [7:0]          head_header;
   logic [3:0]          head_channel;
   logic [4:0]          credit_count [CHANNELS];
-  logic [15:0]         channel_ready;
   logic [CHANNELS-1:0] sent;
+  logic [CHANNELS-1:0] sent_q;
 
-  assign head_header = entry_head[read_pointer];
+  assign head_header = entry_head[header_pointer];
   assign head_channel = head_header[3:0];
 
-  for (genvar channel = 0; channel < 16; channel++) begin : g_ready
-    if (channel < CHANNELS) begin : g_used
-      assign channel_ready[channel] = credit_count[channel] != 5'd0;
-      assign sent[channel] = pop & (head_channel == 4'(channel));
-    end else begin : g_unused
-      assign channel_ready[channel] = 1'b0;
-    end
+  for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_ready
+    logic ready;
+
+    assign ready = credit_count[channel] > 5'(sent_q[channel]);
+    assign sent[channel] = !empty & ready & (head_channel == 4'(channel));
   end
 
-  assign pop = !empty & channel_ready[head_channel];
+  assign pop = |sent;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sent_q <= '0;
+    end else begin
+      sent_q <= sent;
+    end
+  end
 
   // Credit counts
   logic count_event;
   logic clk_credit;
 
-  assign count_event = !rst_n | (|credit_q) | pop;
+  assign count_event = !rst_n | (|credit_q) | (|sent_q);
 
   clock_gate u_gate_credit (
     .clk         (clk),
@@ -178,7 +198,7 @@ module fft_exch_tx (
       if (!rst_n) begin
         credit_count[channel] <= '0;
       end else begin
-        credit_count[channel] <= credit_count[channel] + 5'(credit_q[channel]) - 5'(sent[channel]);
+        credit_count[channel] <= credit_count[channel] + 5'(credit_q[channel]) - 5'(sent_q[channel]);
       end
     end
   end
@@ -237,7 +257,7 @@ module fft_exch_tx (
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && full && !pop))
+      assert (!(push && full))
       else $error("fft_exch_tx: flit pushed into a full FIFO");
 
       assert (!(push && asm_head_q[3:0] >= 4'(CHANNELS)))
@@ -254,7 +274,7 @@ module fft_exch_tx (
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_overflow
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(credit_q[channel] && !sent[channel] && credit_count[channel] == 5'd31))
+        assert (!(credit_q[channel] && !sent_q[channel] && credit_count[channel] == 5'd31))
         else $error("fft_exch_tx: credit count of channel %0d overflows", channel);
       end
     end

@@ -71,7 +71,7 @@ module fft_exch_rx_tb;
   int passed;
   int failed;
   int errors_seen;
-  int half_switches;
+  int interleaved;
 
   always @(posedge clk) begin
     cycle = cycle + 1;
@@ -92,7 +92,8 @@ module fft_exch_rx_tb;
   int           round_returns [MAX_ROUNDS];
   int           half_round [2];
   logic         half_open [2];
-  int           words_written [2];
+  int           word0_count [2];
+  int           word1_count [2];
   int           next_release;
 
   task automatic build_schedule(input logic [2:0] sequence_number, input logic inverse,
@@ -132,6 +133,7 @@ module fft_exch_rx_tb;
   int           router_credit [CHANNELS];
   int           in_flight;
   int           router_percent;
+  int           older_percent;
   logic         inject_pending;
   logic [7:0]   inject_head;
   logic         sent_valid;
@@ -149,6 +151,8 @@ module fft_exch_rx_tb;
     int           channel;
     logic [136:0] flit;
     int           round;
+    int           older;
+    int           slow_channel;
 
     #2;
     exch_in_valid = 1'b0;
@@ -167,9 +171,15 @@ module fft_exch_rx_tb;
       inject_pending = 1'b0;
     end else if (exch_ready && $urandom_range(99) < router_percent) begin
       first = $urandom_range(CHANNELS - 1);
+      older = half_round[1] < half_round[0] ? 1 : 0;
+      slow_channel = -1;
+      if (half_open[older] && $urandom_range(99) >= older_percent) begin
+        slow_channel = int'(round_head[half_round[older]][3:0]);
+      end
       for (int offset = 0; offset < CHANNELS; offset++) begin
         channel = (first + offset) % CHANNELS;
-        if (!sent_valid && router_credit[channel] > 0 && queue_head[channel] != queue_tail[channel]) begin
+        if (!sent_valid && channel != slow_channel && router_credit[channel] > 0
+            && queue_head[channel] != queue_tail[channel]) begin
           flit = queue[channel][queue_head[channel] % QUEUE_SIZE];
           queue_head[channel] = queue_head[channel] + 1;
           router_credit[channel] = router_credit[channel] - 1;
@@ -214,7 +224,7 @@ module fft_exch_rx_tb;
     half_release = 2'b00;
     if (lanes_enable && rst_n && next_release < round_total) begin
       half = next_release % 2;
-      if (half_round[half] == next_release && words_written[half] == ROUND_WORDS) begin
+      if (half_round[half] == next_release && word1_count[half] == ROUND_FLITS) begin
         if (release_delay == 0) begin
           half_release[half] = 1'b1;
           release_delay = $urandom_range(12);
@@ -233,55 +243,64 @@ module fft_exch_rx_tb;
   logic        error_pipe_credit [4];
   logic [7:0]  error_pipe_head [4];
   logic [63:0] expected_word;
-  int          last_half;
+  int          last_round;
 
+  // Each macro takes its words of a half in flit order, and word 1 of a flit never goes ahead of
+  // its word 0. Word 0 of a later flit may go ahead of word 1 of an earlier one.
   task automatic check_write(input int macro, input logic [6:0] address, input logic [63:0] data);
     int half;
     int index;
     int round;
+    int expected_index;
 
     half = int'(address[6]);
     index = int'(address[5:0]);
     round = half_round[half];
+    expected_index = macro == 0 ? word0_count[half] : word1_count[half];
     if (read_next_before[macro]) begin
       report_failure($sformatf("write into u_exch%0d while the lanes read it", macro));
     end
-    if (!half_open[half] || words_written[half] != 2 * index + macro) begin
-      report_failure($sformatf("u_exch%0d write of flit %0d in half %0d, expected word %0d", macro, index, half,
-                               words_written[half]));
-      return;
+    if (!half_open[half] || index != expected_index || (macro == 1 && word1_count[half] >= word0_count[half])) begin
+      report_failure($sformatf("u_exch%0d write of flit %0d in half %0d, expected flit %0d (word 0 of %0d flits written)",
+                               macro, index, half, expected_index, word0_count[half]));
+    end else begin
+      expected_word = macro == 0 ? round_data[round][index][63:0] : round_data[round][index][127:64];
+      if (data !== expected_word) begin
+        report_failure($sformatf("round %0d flit %0d word %0d: %016h, expected %016h", round, index, macro, data,
+                                 expected_word));
+      end
     end
-    expected_word = macro == 0 ? round_data[round][index][63:0] : round_data[round][index][127:64];
-    if (data !== expected_word) begin
-      report_failure($sformatf("round %0d flit %0d word %0d: %016h, expected %016h", round, index, macro, data,
-                               expected_word));
-    end
-    words_written[half] = words_written[half] + 1;
-    if (macro == 1) begin
+    if (macro == 0) begin
+      word0_count[half] = word0_count[half] + 1;
+      if (round < last_round) begin
+        interleaved = interleaved + 1;
+      end
+      last_round = round;
+    end else begin
+      word1_count[half] = word1_count[half] + 1;
       in_flight = in_flight - 1;
       passed = passed + 1;
-    end else begin
-      if (half != last_half) begin
-        half_switches = half_switches + 1;
-      end
-      last_half = half;
     end
   endtask
 
-  // Both open rounds surely need credit: each has had one and lacks at least three
-  int last_credit_half;
+  // The other open round is older and surely still needs credit: it has had one and lacks at least three
+  function automatic logic older_waits(input int round);
+    int half;
+    int older;
 
-  function automatic logic both_need();
-    int round;
-
-    for (int half = 0; half < 2; half++) begin
-      round = half_round[half];
-      if (!half_open[half] || round_credits[round] == 0 || round_credits[round] - round_returns[round] > ROUND_FLITS - 3) begin
-        return 1'b0;
-      end
-    end
-    return 1'b1;
+    half = 1 - round % 2;
+    older = half_round[half];
+    return half_open[half] && older < round && round_credits[older] > 0
+           && round_credits[older] - round_returns[older] <= ROUND_FLITS - 3;
   endfunction
+
+  int fifo_peak;
+
+  always @(negedge clk) begin
+    if (int'(u_dut.fifo_count) > fifo_peak) begin
+      fifo_peak = int'(u_dut.fifo_count);
+    end
+  end
 
   always @(negedge clk) begin : check
     int   credit_channel;
@@ -290,11 +309,11 @@ module fft_exch_rx_tb;
     int   slot;
     logic expect_error;
 
-    // Link ready and credit
-    if (exch_ready !== reset_before) begin
-      report_failure($sformatf("exch_ready %b one cycle after rst_n %b", exch_ready, reset_before));
+    // Link ready and credit, forced low from the cycle in which the reset asserts
+    if (exch_ready !== (reset_before && rst_n)) begin
+      report_failure($sformatf("exch_ready %b with rst_n %b, then %b", exch_ready, reset_before, rst_n));
     end
-    if ($countones(exch_in_credit) > 1 || (!reset_before && exch_in_credit != 12'd0)) begin
+    if ($countones(exch_in_credit) > 1 || (!(reset_before && rst_n) && exch_in_credit != 12'd0)) begin
       report_failure($sformatf("exch_in_credit %03h", exch_in_credit));
     end
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -303,10 +322,9 @@ module fft_exch_rx_tb;
         if (round < 0) begin
           report_failure($sformatf("credit on channel %0d with no open round", channel));
         end else begin
-          if (round % 2 == last_credit_half && both_need()) begin
-            report_failure($sformatf("credit to round %0d twice while round %0d waits", round, half_round[1 - round % 2]));
+          if (older_waits(round)) begin
+            report_failure($sformatf("credit to round %0d while round %0d waits", round, half_round[1 - round % 2]));
           end
-          last_credit_half = round % 2;
           round_credits[round] = round_credits[round] + 1;
           if (round_credits[round] - round_returns[round] > ROUND_FLITS) begin
             report_failure($sformatf("round %0d granted %0d credits", round, round_credits[round]));
@@ -332,16 +350,17 @@ module fft_exch_rx_tb;
       end
     end
 
-    // Words in the macros, then this cycle's writes
-    if (words_ready0 !== 8'(words_written[0]) || words_ready1 !== 8'(words_written[1])) begin
-      report_failure($sformatf("words_ready %0d %0d, expected %0d %0d", words_ready0, words_ready1,
-                               words_written[0], words_written[1]));
-    end
+    // This cycle's writes, then the words that they complete
+    // A flit counts as two words from the cycle in which its word 1 write lands.
     if (wr_en0 === 1'b1) begin
       check_write(0, wr_addr0, wr_data0);
     end
     if (wr_en1 === 1'b1) begin
       check_write(1, wr_addr1, wr_data1);
+    end
+    if (words_ready0 !== 8'(2 * word1_count[0]) || words_ready1 !== 8'(2 * word1_count[1])) begin
+      report_failure($sformatf("words_ready %0d %0d, expected %0d %0d", words_ready0, words_ready1,
+                               2 * word1_count[0], 2 * word1_count[1]));
     end
     if (wr_en0 === 1'bx || wr_en1 === 1'bx) begin
       report_failure("write enable unknown");
@@ -366,7 +385,8 @@ module fft_exch_rx_tb;
         end
         half_round[half] = half_round[half] + 2;
         half_open[half] = half_round[half] < round_total;
-        words_written[half] = 0;
+        word0_count[half] = 0;
+        word1_count[half] = 0;
         next_release = next_release + 1;
       end
     end
@@ -387,8 +407,10 @@ module fft_exch_rx_tb;
       in_flight = 0;
       half_open[0] = 1'b0;
       half_open[1] = 1'b0;
-      words_written[0] = 0;
-      words_written[1] = 0;
+      word0_count[0] = 0;
+      word0_count[1] = 0;
+      word1_count[0] = 0;
+      word1_count[1] = 0;
       next_release = round_total;
     end
   end
@@ -437,9 +459,12 @@ module fft_exch_rx_tb;
     half_round[1] = 1;
     half_open[0] = round_total > 0;
     half_open[1] = round_total > 1;
-    words_written[0] = 0;
-    words_written[1] = 0;
+    word0_count[0] = 0;
+    word0_count[1] = 0;
+    word1_count[0] = 0;
+    word1_count[1] = 0;
     next_release = 0;
+    last_round = 0;
     next_cycle();
     xfer_start = 1'b0;
   endtask
@@ -469,10 +494,10 @@ module fft_exch_rx_tb;
     passed = 0;
     failed = 0;
     errors_seen = 0;
-    half_switches = 0;
+    interleaved = 0;
+    fifo_peak = 0;
     expected_errors = 0;
-    last_half = 0;
-    last_credit_half = 0;
+    last_round = 0;
     round_total = 0;
     next_release = 0;
     in_flight = 0;
@@ -480,8 +505,10 @@ module fft_exch_rx_tb;
     half_open[1] = 1'b0;
     half_round[0] = 0;
     half_round[1] = 1;
-    words_written[0] = 0;
-    words_written[1] = 0;
+    word0_count[0] = 0;
+    word0_count[1] = 0;
+    word1_count[0] = 0;
+    word1_count[1] = 0;
     for (int channel = 0; channel < CHANNELS; channel++) begin
       queue_head[channel] = 0;
       queue_tail[channel] = 0;
@@ -496,6 +523,7 @@ module fft_exch_rx_tb;
     read_next_before = 2'b00;
     reset_before = 1'b0;
     router_percent = 0;
+    older_percent = 100;
     inject_pending = 1'b0;
     inject_head = '0;
     read_mode = 1;
@@ -523,17 +551,20 @@ module fft_exch_rx_tb;
     finish_transform("forward 16, 4, 8");
 
     // Inverse, 8 nodes an axis, order z, x, y, with a stale sequence number and a wrong direction
-    // on open channels, and a flit for axis 3
+    // on open channels, and a flit for axis 3. The older round's flits come slowly, as from a
+    // partner on a congested path, so the newer round's flits overtake them.
     read_mode = 0;
     router_percent = 90;
+    older_percent = 10;
     start_transform(3'd1, 1'b1, 6'b01_01_01, 6'b01_00_10, 2, 4);
     expected_errors = expected_errors + 2;
     repeat (100) next_cycle();
     inject(8'h2d);
     expected_errors = expected_errors + 1;
     finish_transform("inverse 8, 8, 8");
-    if (half_switches < 20) begin
-      report_failure($sformatf("%0d switches between open rounds", half_switches));
+    older_percent = 100;
+    if (interleaved < 5) begin
+      report_failure($sformatf("an older round's flit followed a newer round's %0d times", interleaved));
     end
 
     // Credit starvation: the router sends nothing for a while, and then the lanes keep both
@@ -597,8 +628,15 @@ module fft_exch_rx_tb;
     start_transform(3'd0, 1'b0, 6'b10_10_10, 6'b10_01_00, -1, -1);
     finish_transform("forward 16, 16, 16 after reset");
 
+    // With both macros free, both words of a flit go in together, so the FIFO holds a flit at most
+    read_mode = 3;
+    router_percent = 100;
     start_transform(3'd1, 1'b1, 6'b00_00_00, 6'b10_01_00, -1, -1);
+    fifo_peak = 0;
     finish_transform("inverse 4, 4, 4");
+    if (fifo_peak > 1) begin
+      report_failure($sformatf("%0d flits queued with both macros free", fifo_peak));
+    end
     repeat (20) next_cycle();
 
     for (int channel = 0; channel < CHANNELS; channel++) begin
@@ -610,8 +648,8 @@ module fft_exch_rx_tb;
     if (errors_seen != expected_errors) begin
       report_failure($sformatf("%0d header errors, expected %0d", errors_seen, expected_errors));
     end
-    $display("fft_exch_rx: %0d flits written, %0d header errors, %0d switches between rounds, %0d failures",
-             passed, errors_seen, half_switches, failed);
+    $display("fft_exch_rx: %0d flits written, %0d header errors, %0d older flits after newer ones, %0d failures",
+             passed, errors_seen, interleaved, failed);
     if (failed != 0) begin
       $fatal(1, "fft_exch_rx_tb failed");
     end

@@ -87,17 +87,20 @@ module fft_exch_tx_tb;
   always @(negedge clk) begin : check
     int   index;
     int   channel;
+    logic due;
     logic expect_valid;
     int   expect_free;
 
-    // Output flit
-    expect_valid = 1'b0;
+    // Output flit. A flit due in the cycle in which the reset asserts has left the FIFO, but its
+    // valid is forced low.
+    due = 1'b0;
     channel = 0;
     if (flit_sent < flit_count) begin
       index = flit_sent % LOG_SIZE;
       channel = int'(flit_head[index][3:0]);
-      expect_valid = flit_cycle[index] <= cycle - 3 && credit_ring[(cycle + 1) % 4][channel] > sent_on[channel];
+      due = flit_cycle[index] <= cycle - 3 && credit_ring[(cycle + 1) % 4][channel] > sent_on[channel];
     end
+    expect_valid = due && rst_n === 1'b1;
     if (exch_out_valid !== expect_valid) begin
       report_failure($sformatf("exch_out_valid %b, expected %b (flit %0d)", exch_out_valid, expect_valid, flit_sent));
     end else if (expect_valid) begin
@@ -108,7 +111,7 @@ module fft_exch_tx_tb;
         passed = passed + 1;
       end
     end
-    if (exch_out_valid === 1'b1 && expect_valid) begin
+    if (due && exch_out_valid === expect_valid) begin
       sent_on[channel] = sent_on[channel] + 1;
       flit_sent = flit_sent + 1;
     end
@@ -288,24 +291,6 @@ module fft_exch_tx_tb;
     repeat (6) next_cycle();
     expect_free(2, "head released");
 
-    // Full FIFO, with the push in the cycle that the head leaves
-    send_flit(4'd9, 4'b0000, 0);
-    send_flit(4'd9, 4'b0000, 0);
-    repeat (4) next_cycle();
-    expect_free(0, "refilled FIFO");
-    exch_out_credit = 12'(1) << flit_head[flit_sent % LOG_SIZE][3:0];
-    next_cycle();
-    exch_out_credit = '0;
-    asm_valid = 1'b1;
-    asm_point_valid = 4'b1111;
-    asm_data = {$urandom(), $urandom(), $urandom(), $urandom()};
-    asm_last = 1'b1;
-    asm_head = 8'h0a;
-    driven_flit = asm_data;
-    next_cycle();
-    idle_inputs();
-    repeat (4) next_cycle();
-    expect_free(0, "push as the head leaves");
     drain();
     expect_free(DEPTH, "drained");
 
@@ -326,10 +311,15 @@ module fft_exch_tx_tb;
       send_flit(4'(flit), 4'b0000, 0);
     end
     repeat (5) give_credit(4'd11);
+    give_credit(4'd0);
     asm_valid = 1'b1;
     asm_point_valid = 4'b0011;
     asm_last = 1'b0;
     next_cycle();
+    idle_inputs();
+    next_cycle();
+
+    // The credit on channel 0 would send the head flit in this cycle, but the reset forces valid low.
     rst_n = 1'b0;
     for (int idle = 0; idle < 3; idle++) begin
       asm_valid = 1'b1;
