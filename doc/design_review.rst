@@ -4,11 +4,11 @@ Design review
 
 Before design work the plan was reviewed by engineers who had no part in it and had only the requirements and the
 plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show.
-doc/plan.rst and doc/interface.rst carry every fix below. The first review found the parity bank map, the receive
-rate against the send rate, the lane latency, the port budgets, the read path, the pin counts on every edge and the
-one-lane cycle count sound. A second review of the revised plan found six more cases.
+The fft_engine specification and the fft_engine interface carry every fix below. The first review found the parity
+bank map, the receive rate against the send rate, the lane latency, the port budgets, the read path, the pin counts
+on every edge and the one-lane cycle count sound. A second review of the revised plan found six more cases.
 
-Runs named ``test=...`` are runs of the testbench listed in doc/plan.rst (Verification).
+Runs named ``test=...`` are runs of the testbench listed in the fft_engine specification (Verification).
 
 First review
 ============
@@ -101,7 +101,8 @@ First review
      - medium
      - Partial load is half the full-load work, with bricks and partner data both at half rate. The stretched
        case is reported beside it, with no target.
-     - power-load script on the final netlist (``test=workload``, ``test=idle_partial``, ``test=stretched``)
+     - power-load script on the final netlist (``test=workload``, ``test=idle_partial``). The stretched case is
+       not yet measured, because no run paces the partner flits.
 
 Second review
 =============
@@ -123,7 +124,8 @@ Second review
      - high
      - Twelve channels, axis x 4 + k, each with exactly one sender at each receiver, with credits on each channel
        both ways.
-     - ``test=partners`` (partners ahead, one into its next transform), ``test=workload``, ``test=mixed`` (k = 3)
+     - ``test=partners`` (partners one and two rounds ahead), ``test=workload``, ``test=mixed`` (k = 3),
+       ``test=core_reset`` (all twelve channels)
    * - S2
      - The header carried axis, round and channel but not the destination. The partner c ^ (1 << k) follows from
        the round only with the direction and the axis's node count, which the router doesn't have. Round 0 on an
@@ -131,7 +133,8 @@ Second review
      - high
      - Header [1:0] k, [3:2] axis, [4] inverse, [7:5] sequence. The router sends to c ^ (1 << k) on that axis, and
        the receiver checks every field.
-     - ``test=workload``, ``test=inverse`` (every header against the vectors), ``test=partners`` (wrong header)
+     - ``test=workload``, ``test=inverse`` (every header against the vectors), ``test=partners`` (three wrong
+       headers)
    * - S3
      - Credits at twice the macro write rate. A round's credits were granted whenever its half was free, so all
        64 could be out at once and the router could deliver a flit, four points, every cycle. In a round stage the
@@ -145,17 +148,20 @@ Second review
        the block. A core_clk to cfg_clk path with 30 ps of minimum delay holds with 22 ps to spare at zero skew and
        fails by 18 ps when cfg_clk arrives 40 ps late, and no check sees it.
      - medium
-     - The two clock ports may differ by up to 40 ps either way, stated in the SDC with set_clock_latency -source
-       on cfg_clk, so every crossing is timed with it.
+     - The two clock ports may differ by up to 40 ps either way. The SDC adds the 40 ps to the setup and hold
+       uncertainty of every path between the two clocks, so every crossing is timed with it. A source latency on
+       cfg_clk would say the same, but the sign-off tool refuses one on a generated clock.
      - signoff sdc, clocks and slack checks at the fast and slow corners
    * - S5
      - Stale flits after a core reset. Node A resets in round 4 while its partner carries on, and the router
        still holds the partner's round-4 flits for A. After release A opens round 4 again on the same channel
        with the same header and takes the old flits as new data, with no error.
      - high
-     - A sequence number in the header, checked by the receiver. The router discards flits queued for and from a
-       node while its exch_ready is low, and software stops and resets every engine that takes part, so the
-       sequence numbers agree again.
+     - The router discards the flits queued for and from a node while its exch_ready is low, and that is what
+       guarantees the case. The header also carries a sequence number, checked by the receiver, but it restarts
+       at 0 after a core reset, so it catches a flit from before the reset only when the transform counts
+       differ modulo 8. With the reset in the first transform, both read 0. Software stops and resets every
+       engine that takes part, so the sequence numbers agree again.
      - ``test=partners`` (a wrong sequence is dropped and flagged), ``test=core_reset`` (restart at sequence 0)
    * - S6
      - Multiply-first lanes against decimation in frequency. The plan's forward was DIF, whose butterfly is

@@ -4,7 +4,7 @@ Integration notes
 
 The fft_engine is one hard macro for each node of the torus machine. Its outline is a square with the northeast
 quarter removed, and the torus router sits in that notch, next to the exchange pins. The ports and registers are
-specified in doc/interface.rst, and the floorplan and timing budgets in doc/plan.rst.
+specified in the fft_engine interface, and the floorplan and timing budgets in the fft_engine specification.
 
 Clocks
 ======
@@ -15,15 +15,16 @@ Clocks
   chip's clock tree must hold it at the pins.
 - In scan shift both pins carry the tester's 100 MHz clock, with the same skew allowed.
 - The insertion delay from each clock pin to the registers is in the Liberty view of the final run. The
-  neighbours must meet the outside delays that doc/plan.rst (Timing budget) lists for each interface.
+  neighbours must meet the outside delays that the fft_engine specification (Timing budget) lists for each
+  interface.
 
 Resets
 ======
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released through a synchronizer
 inside the block. Either may be asserted alone, and each must stay low, with its clock running, for the number of
-cycles that doc/interface.rst (Resets) gives. A cfg reset alone returns the registers to their reset values while a running transform
-finishes, so software must write the configuration again before it sets CTRL.enable.
+cycles that the fft_engine interface (Resets) gives. A cfg reset alone returns the registers to their reset values
+while a running transform finishes, so software must write the configuration again before it sets CTRL.enable.
 
 A core reset alone drops the node out of its transform, and its partners then wait for flits that will never
 come. After any core reset, software brings the machine back as follows.
@@ -43,9 +44,10 @@ Router
 
 The router must deliver a flit from node c to node c ^ (1 << k) along the header's axis, keep each of the twelve
 channels in order, send only against credits and only while exch_ready is high, and give credits on exch_out_credit
-for the slots it frees, all as doc/interface.rst (Exchange link) gives. For the throughput the specification
-promises, it must return each partner flit at most 150 cycles after ours and turn a credit into a flit within
-about 10 cycles (doc/plan.rst, Exchange link). A slower router stretches the rounds and loses no data.
+for the slots it frees, all as the fft_engine interface (Exchange link) gives. For the throughput the
+specification promises, it must return each partner flit at most 150 cycles after ours and turn a credit into a
+flit within about 10 cycles (the fft_engine specification, Exchange link). A slower router stretches the rounds and
+loses no data.
 
 Pins and notch
 ==============
@@ -72,9 +74,9 @@ Pins and notch
      - axil_*
      - M5
 
-Pin counts and spacing are in doc/plan.rst (Floorplan). The notch is kept free of cells, wires and power on every
-layer, and the LEF must show it free of obstruction, so the router can be placed there. The block uses every layer
-up to M9 over its own L, so nothing of the chip's routes across it.
+Pin counts and spacing are in the fft_engine specification (Floorplan). The notch is kept free of cells, wires and
+power on every layer, and the LEF must show it free of obstruction, so the router can be placed there. The block
+uses every layer up to M9 over its own L, so nothing of the chip's routes across it.
 
 Power
 =====
@@ -107,4 +109,4 @@ the measured figures.
    * - SDC
      - the constraints of the modes func and shift
    * - power reports
-     - idle, partial and full load, and stretched rounds, at the typical corner
+     - idle, partial and full load at the typical corner, and stretched rounds once a run measures them

@@ -5,7 +5,7 @@ fft_engine interface
 The engine has four working interfaces: the brick input and the result output toward charge spreading and force
 interpolation, the exchange link to the torus router, and the AXI4-Lite registers. Every port is on core_clk except
 the AXI4-Lite port, which is on cfg_clk. This document gives everything that can be seen at the ports and in the
-registers, and doc/plan.rst gives the computation behind them.
+registers, and the fft_engine specification gives the computation behind them.
 
 Ports
 =====
@@ -126,12 +126,17 @@ Both streams follow the AXI4-Stream handshake: a beat moves in a cycle in which 
 and a source that has raised tvalid holds it and its data until the beat moves.
 
 A brick is 128 beats. Beat j carries the local points 4j to 4j+3, where the local index is 64 z + 8 y + x and the
-global point that each local index holds is given in doc/plan.rst (Sharing the grid). tlast marks beat 127. The
-engine counts beats, so the 128th beat ends the brick whatever tlast says, and tlast on another beat or missing on
-beat 127 sets STATUS.brick_length_error. brick_in_tready is high only while a pair is free for loading, CTRL.enable
-is set and the core domain is out of reset. It falls within two core_clk cycles of enable being cleared, and a beat
-taken in those cycles belongs to the brick as usual. At most one brick waits loaded, and the next one is taken once
-that brick's transform has started and a pair is free.
+global point that each local index holds is given in the fft_engine specification (Sharing the grid). tlast marks
+beat 127. The engine counts beats, so the 128th beat ends the brick whatever tlast says, and tlast on another beat
+or missing on beat 127 sets STATUS.brick_length_error. brick_in_tready is high only while a pair is free for
+loading, CTRL.enable is set and the core domain is out of reset, with the one exception below. It falls within two
+core_clk cycles of enable being cleared, and a beat taken in those cycles belongs to the brick as usual. At most
+one brick waits loaded, and the next one is taken once that brick's transform has started and a pair is free.
+
+brick_in_tready follows the load permission one cycle late, so it may stay high for up to three beats after the
+last beat of a brick, even when no pair is free for the next one. Those beats, the first of the next brick, wait in
+the port's buffer (the pin register and two slots) until a pair is free for loading, and then go in as beats 0 to 2
+of that brick. No beat is lost.
 
 A result is 128 beats in the same local order, with tlast on beat 127, and results leave in the order in which
 their transforms ran. result_out_tvalid can be low between beats of a result. Back-pressure on result_out_tready
@@ -147,8 +152,9 @@ Flits and headers
 
 A flit is one cycle with exch_out_valid (or exch_in_valid) high, with the header and data valid in that cycle. At
 most one flit crosses in each direction a cycle, and there is no ready signal, because credits alone govern the
-flow. The data are two partner words, the first in bits 63:0 and the second in bits 127:64, packed as
-doc/plan.rst (Flit packing) gives. A round sends 64 flits on one channel.
+flow. The data are two partner words, the first in bits 63:0 and the second in bits 127:64, packed as the
+fft_engine specification (Flit packing) gives. A round sends 64 flits on one channel. exch_in_head and exch_in_data
+are ignored in a cycle without exch_in_valid and may carry anything.
 
 ======  ==========  ====================================================================================
 bits    field       meaning
@@ -180,11 +186,13 @@ Receiving
 
 The router sends a flit only while exch_ready is high, and only on a channel on which it holds a credit from
 exch_in_credit. Each flit uses one credit. The engine raises at most one bit of exch_in_credit in a cycle, each
-high cycle being one credit. It grants credits only on the channel of an open round, which is a round whose
-buffer half is free, so at most two rounds are open at a time. It keeps the credits outstanding plus the flits
-waiting in its receive FIFO at 8 or fewer, and it grants a round at most 64 credits plus one for each dropped
-flit of that round that used a credit. Credits come back one by one as flits are written into the exchange
-macros, so the credit rate never exceeds the rate at which the macros absorb data.
+high cycle being one credit. It grants credits only on the channel of an open round, which is a round whose buffer
+half is free, so at most two rounds are open at a time. While both are open, the older round gets every credit that
+it still needs before the newer one gets any, because the newer round's partner may be far behind, and credits
+parked with it would keep out the flits that the lanes wait for. It keeps the credits outstanding plus the flits
+waiting in its receive FIFO at 8 or fewer, and it grants a round at most 64 credits plus one for each dropped flit
+of that round that used a credit. Credits come back one by one as flits are written into the exchange macros, so
+the credit rate never exceeds the rate at which the macros absorb data.
 
 The receiver compares the whole header with the round that it expects on the flit's channel.
 
@@ -200,14 +208,23 @@ A dropped flit is never written.
 exch_ready
 ----------
 
-exch_ready is high exactly while the core domain is out of reset. It falls as core_rst_n falls, without waiting
-for a clock edge, and rises at the edge at which the reset synchronizer releases, the second rising edge of
-core_clk after core_rst_n rises (one more if core_rst_n rises within the synchronizer's setup window). The port
-ignores a flit or a credit pulse in any cycle in which exch_ready is low. While it is low the router must send no
-flit and no credit pulse, forget every credit that this engine granted, clear its own record of credits that it
-gave the engine, and discard the flits queued for this node and from it. After exch_ready rises the router gives
-one exch_out_credit pulse for each slot that it has free for this node's flits, and the engine grants receive
-credits afresh when a transform opens its rounds.
+exch_ready is low while the core domain is in reset. It falls as core_rst_n falls, without waiting for a clock
+edge, and exch_in_credit and exch_out_valid fall with it, because all three are ANDed with the synchronized reset.
+It rises at the third rising edge of core_clk after core_rst_n rises (one more if core_rst_n rises within the
+synchronizer's setup window). The first two edges pass through the reset synchronizer, and the third loads the
+ready register.
+
+The ports leave reset one edge before exch_ready rises, so the edge that raises exch_ready already samples
+exch_in_valid and exch_out_credit. A credit pulse in the cycle that ends at that edge, the last one in which
+exch_ready reads low, or in any later cycle, is counted. A flit in that cycle or later is registered and checked
+against the open rounds like any other. Until a transform starts none is open, so such a flit is dropped and
+flagged (header_error, BAD_HEADER). Flits and credit pulses in earlier cycles are ignored.
+
+The router must therefore drive no flit and no credit pulse in any cycle in which exch_ready is low, the last
+one included. While exch_ready is low it must also forget every credit that this engine granted, clear its own
+record of credits that it gave the engine, and discard the flits queued for this node and from it. After
+exch_ready rises the router gives one exch_out_credit pulse for each slot that it has free for this node's flits,
+and the engine grants receive credits afresh when a transform opens its rounds.
 
 
 Registers
@@ -222,9 +239,10 @@ time. awready and wready stay low from the handshake of their channel until the 
 accepted, and arready stays low until the read data have been accepted. The write address and data may arrive in
 either order or together, and the read and write channels are independent.
 
-A write takes effect at the cfg_clk edge that raises BVALID, which is the edge after both its address and data
-have arrived. A field changes only when the strobe of its byte is set. A read returns the values that the
-registers hold in the cycle in which its address is accepted, and RVALID rises at the next edge.
+A write takes effect at the cfg_clk edge that raises BVALID, which is the edge after both its address and data have
+arrived. Strobes are honoured byte by byte. A field changes only when the strobe of its byte is set, so a write
+with no strobe set changes nothing. A read returns the values that the registers hold in the cycle in which its
+address is accepted, and RVALID rises at the next edge.
 
 Map
 ---
@@ -282,7 +300,7 @@ Map
    * - 0x020
      - CYCLES
      - RO
-     - [31:0] end-to-end cycle count of the last finished transform, as doc/plan.rst (Throughput) defines it
+     - [31:0] cycles of the last finished transform, counted as given below
      - 0
    * - 0x024
      - BAD_HEADER
@@ -296,11 +314,18 @@ byte 2 holds the z field of SCALE. Scale bits above an axis's stage count are ig
 
 CTRL to SCALE live in the cfg domain. STATUS.busy, the three sticky flags, DONE_COUNT, CYCLES and BAD_HEADER live in
 the core domain. config_error is computed from the cfg registers and is 1 when an AXIS_SIZE field is 3, when
-AXIS_ORDER is not an arrangement of 0, 1 and 2, or when a NODE coordinate is not below its axis's node count.
-busy is 1 from the cycle in which a transform starts to the cycle in which its last result word is written, so
-the drain of the result is not included. header_error and brick_length_error set on the events above.
+AXIS_ORDER is not an arrangement of 0, 1 and 2, or when a NODE coordinate is not below its axis's node count (for
+example NODE.x = 8 with AXIS_SIZE.x = 1, 8 nodes). header_error and brick_length_error set on the events above.
 core_reset_seen sets in the first cycle after the core domain leaves reset, so STATUS reads 0x400 after power-up.
-Writing 1 to a W1C bit clears it and writing 0 leaves it. BAD_HEADER clears only with the core domain.
+Writing 1 to a W1C bit clears it and writing 0 leaves it. Clearing header_error leaves BAD_HEADER as it is, and
+only a core reset clears BAD_HEADER.
+
+CYCLES counts core_clk cycles from the one in which the first group of the transform is in the sequencer's issue
+register (cycle 0 of the lane pipeline in the fft_engine specification) to the first cycle after the edge at which
+its last result word is written into the macros, both included. A transform of one group, in the issue register in
+cycle 0 and written at the edge that ends cycle 9, would read 11. Every idle issue slot in between counts. CYCLES
+and DONE_COUNT take their new values, and busy falls, at the edge that ends the last counted cycle. busy rises at
+the edge at which the transform starts, so the drain of the result is not included.
 
 Transforms
 ----------
@@ -329,14 +354,18 @@ in reset, and the following hold from the moment core_rst_n falls to the release
 - brick_in_tready, result_out_tvalid, exch_out_valid and exch_ready are low, and exch_in_credit is all zero.
 - A brick in the middle of its load is lost, and the next beat taken after release is beat 0 of a new brick.
 - A result in the middle of its drain stops without tlast, and the sink must drop it.
-- The registers on cfg_clk keep their values, and AXI4-Lite accesses go on. STATUS reads busy 0 and every flag
-  0, and DONE_COUNT, CYCLES and BAD_HEADER read 0. core_reset_seen sets after release.
+- The registers on cfg_clk keep their values, and AXI4-Lite accesses go on. From the first core_clk edge of the
+  reset, STATUS reads busy 0 and every flag 0, and DONE_COUNT, CYCLES and BAD_HEADER read 0. core_reset_seen
+  sets after release.
 
-After release the engine waits for a fresh brick, and its sequence number starts again at 0. Flits that partners
-sent before the reset are gone once the router has discarded them, and any that still arrive carry a sequence
-number from before and are dropped as above, unless their count agrees modulo 8. Every engine that takes part in a
-transform must therefore be stopped and reset together before the next transform (doc/integration.rst gives the
-sequence).
+After release the engine waits for a fresh brick, and its sequence number starts again at 0. What keeps flits from
+before the reset out of the new transform is the router, which discards the flits queued for and from this node
+while exch_ready is low. The sequence number can't guarantee it alone. It restarts at 0, so a stale flit is caught,
+dropped and flagged only when the number of the transform that sent it differs, modulo 8, from that of the
+transform now running. After a reset in the first transform since power-up, for example, stale partner flits and
+the new transform's flits both carry sequence 0, and a stale flit that reached the engine would be taken as data.
+Every engine that takes part in a transform must therefore be stopped and reset together before the next transform
+(the Integration notes give the sequence).
 
 Cfg reset alone
 ---------------
@@ -354,9 +383,8 @@ First cycle after a reset
   presented then, or held since the reset, is accepted in that cycle.
 - Brick input: brick_in_tready rises a few cycles after the core release, once a pair is loading and enable is
   set. A beat offered earlier waits.
-- Exchange: a flit or a credit pulse before exch_ready rises is ignored. A credit pulse in the first cycle in which
-  exch_ready is high is counted. The engine has granted no receive credit at that point, so a flit in that cycle is
-  dropped and flagged.
+- Exchange: flits and credit pulses are taken from the last cycle before exch_ready rises, as described under
+  exch_ready.
 
 
 Where requests meet
@@ -376,15 +404,20 @@ Where requests meet
        clears enable, waits for busy 0, writes and sets enable again.
    * - read and write of one register
      - A read whose address is accepted before the first cycle of the write's BVALID returns the old value. One
-       accepted in that cycle or later returns the new value.
-   * - W1C clear and a new event of the same flag in one cycle
-     - The flag stays set.
+       accepted in that cycle or later returns the new value. A read presented in the same cycle as the write's
+       address and data is accepted in that cycle, one edge before the write takes effect, so it returns the
+       old value.
+   * - W1C clear and a new event of the same flag
+     - The clear reaches the core domain as a pulse of one cfg_clk cycle, which is two core_clk cycles. An event
+       in the second of them, or later, leaves the flag set. An event in the first is cleared with the old one and
+       is lost from STATUS, although BAD_HEADER still records a dropped flit.
    * - two flits dropped before BAD_HEADER is read
      - BAD_HEADER holds the later one.
    * - CTRL.enable cleared while a brick loads
      - brick_in_tready falls and the load pauses. The rest of the brick is taken after enable is set again.
    * - brick offered while the load pair is busy or no pair is free
-     - brick_in_tready stays low and the source holds the beat until a pair frees.
+     - brick_in_tready stays low and the source holds the beat until a pair frees, apart from the up to three
+       beats taken just after a brick ends (see Brick input and result output).
    * - result held back while the next transform finishes
      - The finished result waits in its pair. The transform after it starts only when a pair is free.
    * - credit pulse and flit sent on the same channel in one cycle

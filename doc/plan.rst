@@ -12,7 +12,7 @@ its half of the butterflies.
 Two butterfly lanes each finish one butterfly a cycle, so a stage of 256 butterflies takes 128 cycles. Three
 pairs of 128x64 macros hold bricks and two more hold partner data. The block runs at 1.125 GHz in ASAP7, is
 implemented flat and is handed to chip integration as one hard macro. What is seen at the ports and registers is
-specified in doc/interface.rst, and the bit-exact model in model/ is the executable form of the rules below.
+specified in the fft_engine interface, and the bit-exact model in model/ is the executable form of the rules below.
 
 .. list-table:: Units
    :header-rows: 1
@@ -513,25 +513,33 @@ Stage turn
    It sizes directly from the ten-cycle read-to-write latency (review finding R2).
 
 Round wait
-   Group n of a round stage issues only after partner word n has been written into its exchange macro, counted
-   as the write lands.
+   Group n of a round stage issues only while the receiver counts more than n words of its round in the
+   exchange macros (see Exchange link for when a word is counted).
 
 Transmit room
    In a stage that sends, a group issues only while at least 12 of the 16 transmit FIFO slots are free. Up to 12
    groups are between the sequencer's decision and the FIFO (eleven in flight and the one deciding), and each
    completes at most one flit. The FIFO then never overflows, and withheld router credits stop issue instead.
 
-The receiver writes a partner word into an exchange macro only in a cycle in which the lanes don't read that
-macro, so the lanes win that conflict and the receiver waits.
-
 
 Exchange link
 =============
 
-The port rules are in doc/interface.rst. Inside, the receiver follows the transform's round list: for each axis
-in order, rounds r = 0 to p-1 with k = p-1-r forward or k = r inverse, numbered g from 0 across the transform. At
-the start rounds 0 and 1 own the two buffer halves. When the lanes issue the last group of round g, its half is
-released and round g + 2 takes it. Flits of a round that has no half yet wait in the router on their own channel.
+The port rules are in the fft_engine interface (Exchange link). Inside, the receiver follows the transform's round
+list: for each axis in order, rounds r = 0 to p-1 with k = p-1-r forward or k = r inverse, numbered g from 0 across
+the transform. At the start rounds 0 and 1 own the two buffer halves. When the lanes issue the last group of round
+g, its half is released and round g + 2 takes it. Flits of a round that has no half yet wait in the router on their
+own channel.
+
+A flit that the receiver takes waits in the receive FIFO until its two words are in the macros, word 0 in u_exch0
+and word 1 in u_exch1. The receiver writes a word only in a cycle in which the lanes don't read its macro, so the
+lanes win that conflict and the receiver waits. In a round stage the lanes alternate between the two macros, so
+each macro is free only every other cycle. The receiver therefore keeps two pointers into the FIFO, and word 0
+of a later flit may be written in the same cycle as word 1 of the head flit. The word-0 pointer can run up to the
+whole FIFO ahead, and the receiver gains ground whenever the lanes pause. A flit leaves the FIFO, frees its credit
+and adds two to its round's count of words in the macros in the cycle in which its word-1 write is decided. Word 0
+is written no later than word 1, which lands at the next edge, and a group that the new count lets issue reads its
+macro one edge after that.
 
 A round stage consumes one partner word a cycle, so the link carries one flit every two cycles, half its rate.
 The 8-flit receive FIFO allows 8 credits in flight, which sustains that rate as long as each credit comes back
@@ -544,21 +552,21 @@ issue stops, which covers about 8 cycles of credit delay at the send rate.
 Throughput and latency
 ======================
 
-End to end is counted from the cycle in which the first group of a transform is in the issue register to the
-cycle in which its last result word is written into its macro, both included. The CYCLES register holds it for
-the last transform. The requirement limits it to 2,800 cycles for a forward transform on 8 nodes an axis when the
-router returns every partner flit at most 150 cycles after ours. Back-to-back transforms start at that interval
-plus at most 8 cycles of sequencer start-up, because the previous result drains and the next brick loads in the
-third pair meanwhile (review finding R5).
+End to end is what the CYCLES register counts, from the cycle in which the first group of a transform is in the
+issue register to the cycle just after its last result word is written (the fft_engine interface, Registers, gives
+the exact rule). The requirement limits it to 2,800 cycles for a forward transform on 8 nodes an axis when the
+router returns every partner flit at most 150 cycles after ours. Back-to-back transforms repeat at that count plus
+five cycles of sequencer start-up, because the previous result drains and the next brick loads in the third pair
+meanwhile (review finding R5).
 
-Round wait. A flit is at the port 12 cycles after the group that completes it issued (nine to the write
-registers, then the transmitter's input register, FIFO and output register). The partner's matching flit arrives
-at most 150 cycles later, and the group that needs it can issue 5 cycles after that (input register, FIFO, write
-register, macro write, issue). The first flit of a round is completed by group 0 or 1 of the stage before, so the
-round's first group issues at most 1 + 12 + 150 + 5 = 168 cycles after that stage started, where a plain stage
-turn would allow 137. The round therefore costs about 40 idle issue slots, the turn included, and then runs in
-step with the arriving flits, which come one every two cycles as the lanes use them. The sending order can run a
-word or two behind (see Issue order), which may add a cycle here and there.
+Round wait. A flit is at the port 12 cycles after the group that completes it issued (nine to the write registers,
+then the transmitter's input register, FIFO and output register). The partner's matching flit arrives at most 150
+cycles later, and the group that needs it can be in the issue register 4 cycles after that (input register, write
+decision in the FIFO, issue decision, issue register). The first flit of a round is completed by group 0 or 1 of
+the stage before, so the round's first group issues at most 1 + 12 + 150 + 4 = 167 cycles after that stage started,
+where a plain stage turn would allow 137. The round therefore costs about 40 idle issue slots, the turn included,
+and then runs in step with the arriving flits, which come one every two cycles as the lanes use them. The sending
+order can run a word or two behind (see Issue order), which may add a cycle here and there.
 
 =====================================================  ============
 part (forward, 8 nodes an axis, flits at 150 cycles)    cycles
@@ -566,18 +574,40 @@ part (forward, 8 nodes an axis, flits at 150 cycles)    cycles
 18 stages of 128 groups                                 2,304
 9 rounds, about 40 idle slots each                      360
 8 stage turns that follow no round, 9 idle slots each   72
-last group's issue to its write                         9
-end to end, expected                                    2,745
+last group's issue to the cycle after its write         10
+end to end, estimate                                    2,746
 =====================================================  ============
 
-That leaves 55 cycles against 2,800. The figure is an estimate until ``test=workload`` runs. That run prints
-``FIGURE cycles N``, the CYCLES register, and ``FIGURE transform_cycles N``, the longest interval between
-back-to-back results at the output, and both must be at most 2,800. It also prints ``FIGURE latency_cycles N``,
-the first brick beat in to the last result beat out of one transform, expected near 128 + 2,745 + 128, or about
-3,000 cycles with port and start-up delays. Latency is reported and is not a target.
+The measured figures come from the workload run of the testbench in ``signoff run --only bench``, which prints
+them as ``FIGURE`` lines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 15 15
+
+   * - figure
+     - what it counts
+     - workload run
+     - limit
+   * - ``cycles``
+     - the CYCLES register after the last of the four transforms
+     - 2,762
+     - 2,800
+   * - ``transform_cycles``
+     - the longest interval between back-to-back results at the output, start to start and end to end
+     - 2,767
+     - 2,800
+   * - ``latency_cycles``
+     - the first brick beat in to the last result beat out of the first transform
+     - 3,032
+     - none (reported)
+
+The measured count leaves 2,762 - 2,304 - 10 = 448 idle issue slots, 16 more than the estimate. The interval is the
+count plus the start-up, and the latency is the count plus the two 128-beat transfers and 14 cycles of port and
+start-up delay.
 
 With one lane, a stage takes 256 cycles, partner data arrive before they are needed, and all 17 turns cost nine
-slots: 4,608 + 153 + 9, about 4,770 cycles against 5,200.
+slots: 4,608 + 153 + 10, about 4,770 cycles against 5,200 (estimate).
 
 
 Power plan
@@ -610,15 +640,17 @@ Energy per transform is fixed, so power follows the transform rate. The loads ar
      - clocks running, CTRL.enable set, no brick offered (the idle window of ``test=idle_partial``)
      - at most 15%
    * - stretched rounds
-     - bricks back to back with partner flits at half rate, so only the rounds slow down (``test=stretched``)
+     - bricks back to back with partner flits at half rate, so only the rounds slow down (not yet measured)
      - reported, no target
 
 Partial load at half the work gives at most 0.5 + 0.5 x 0.15 = 57.5% when idle meets its 15%. Reading partial load
 as partner data at half rate with bricks back to back instead stretches every round to 256 cycles and a transform
-to about 2,745 + 9 x 128, or 3,900 cycles, and then power is about 0.70 x 0.85 + 0.15, or 75% of full load, for
-any design (review finding R10). That case is reported as stretched rounds. The three loads and the stretched case
-are computed at the typical corner from the final netlist with parasitics, using the activity of those runs, by the
-project's power-load script. signoff's power check gives full load from ``test=workload``.
+to about 2,762 + 9 x 128, or 3,900 cycles, and then power is about 0.70 x 0.85 + 0.15, or 75% of full load, for any
+design (review finding R10, estimate). That case is reported as stretched rounds. It is not yet measured, because
+none of the eleven runs paces the partner flits. A run like ``test=workload`` whose router model sends each round's
+partner flits one every four cycles, with bricks back to back, would give its activity. The loads are computed at
+the typical corner from the final netlist with parasitics, using the activity of those runs, by the project's
+power-load script. signoff's power check gives full load from ``test=workload``.
 
 
 Clock plan
@@ -627,17 +659,31 @@ Clock plan
 ``core_clk`` runs at 889 ps. ``cfg_clk`` (1,778 ps) comes from the chip's clock controller as core_clk divided by
 two with rising edges aligned, so the AXI4-Lite port gets its own clock at the boundary. The SDC declares it as a
 generated clock of the core_clk port, divided by two. The two clock ports may arrive up to 40 ps apart in either
-direction, which the SDC states with set_clock_latency -source (-40 early, +40 late) on cfg_clk. Both trees are
-built to the same insertion delay, so the crossings between the domains are ordinary single-cycle paths with no
-synchronizer. A crossing has 889 - 40 - 25 = 824 ps for setup in the worst phase and needs at least 40 + 8 = 48 ps
-of minimum delay for hold.
+direction. The SDC carries that skew as 40 ps of extra uncertainty on every path between the two clocks, 65 ps for
+setup and 48 ps for hold, and not as a source latency on cfg_clk, because the sign-off tool refuses a source
+latency on a generated clock. The two trees end at the same mean insertion delay (below), so the crossings between
+the domains are ordinary single-cycle paths with no synchronizer. A crossing has 889 - 40 - 25 = 824 ps for setup
+in the worst phase and needs at least 40 + 8 = 48 ps of minimum delay for hold.
 
 The eight macros are clocked about 60 ps before the registers that drive their address, enable and data pins.
 The macro holds its inputs for about 50 ps after its edge. With the macros 60 ps late instead, hold at a macro pin
 would need 60 + 50 + 8 = 118 ps after the register's edge, against about 44 ps from a DFFHQNx1 at the fast corner,
 which needs five or more hold buffers on each of 584 macro inputs (review finding R6). Early, new data reach the
-pins well after the hold window with no buffer, and the read path gains the same 60 ps. The clock enters on the
-south edge below the brick channel, runs as a trunk to the inside corner of the L and branches into both arms.
+pins well after the hold window with no buffer, and the read path gains the same 60 ps. Both clocks enter on the
+south edge below the brick channel.
+
+The flow's clock-tree hooks build this in four steps.
+
+1. Before the tree is built, the macros' clock pins are taken off it. Left on, they would get a tree of their own
+   from the builder that arrives over 200 ps late.
+2. The builder makes the register trees of both clocks, with no timing repair.
+3. Each macro's clock pin goes onto the free-running core_clk tree, which runs from the port through buffers and
+   inverters and never past a clock gate. Among the nets of that tree whose driver lies within 40 um of the pin,
+   it takes the one whose driver's arrival is nearest 60 ps before the mean arrival at the registers. The tree has
+   only so many nets, so a macro lands near the target rather than on it, and the hook logs the arrival it took.
+4. Delay cells at the root of cfg_clk (HB4, HB1 and BUFx2, largest first) bring its mean insertion delay to
+   within 15 ps of core_clk's. The SDC is then read again, so that the port budgets count from the registers'
+   mean arrival on the finished tree, and setup and hold are repaired at both corners.
 
 In scan shift both clock ports carry the tester's 100 MHz clock, and the shift SDC declares cfg_clk as core_clk
 divided by one with the same 40 ps skew. Every clock gate's test enable is scan_en.
@@ -650,9 +696,9 @@ Each domain has its own active-low reset port, ``core_rst_n`` and ``cfg_rst_n``.
 with asynchronous clear asserts the domain's reset at once and releases it at the second rising edge of its clock
 after the port rises. test_mode holds both synchronizer outputs released so that the chains shift. Every other flop
 has a synchronous reset from its domain's synchronized reset or no reset at all (datapath), because the ASAP7 scan
-flops have no asynchronous clear. The port behaviour during and after each reset, and the software sequence after
-a core reset, are in doc/interface.rst. The four-state reset simulation shows that no control output is unknown
-after reset.
+flops have no asynchronous clear. The port behaviour during and after each reset is in the fft_engine interface
+(Resets), and the software sequence after a core reset in the Integration notes (Resets). The four-state reset
+simulation shows that no control output is unknown after reset.
 
 
 Floorplan
@@ -813,53 +859,60 @@ only if every result beat and every flit we send, header and data, match the vec
    * - ``test=workload``
      - workload
      - four back-to-back forward transforms, 8 nodes an axis, order x y z, every partner flit 150 cycles after
-       ours, giving the full-load activity
+       ours and router credits back 2 to 12 cycles after each of our flits, giving the full-load activity and
+       the cycle figures under Throughput and latency
    * - ``test=inverse``
      - inverse
-     - two inverse transforms, order y z x, meeting +j with a part above 16,384
+     - two inverse transforms, order y z x, partner flits 40 cycles after ours, meeting +j with a part above
+       16,384
    * - ``test=mixed``
      - mixed, mixed_inverse
      - forward on 4 x 16 x 8 nodes (order z x y, which uses the k = 3 channel), then the inverse on 16 x 4 x 8
-       nodes with a new configuration
+       nodes with a new configuration written at idle and partner flits 90 cycles after ours
    * - ``test=saturation``
      - saturation
-     - scale 0 on every stage, dense limits and ties, -j against parts above 16,384
+     - scale 0 on every stage, dense limits and ties, -j against parts above 16,384, and butterfly parts just
+       below -32,768 that round up onto it in both lanes
    * - ``test=line``
      - line
      - the line x[0] = +1, x[1] = -1, then an impulse on the same node
    * - ``test=stalls``
-     - workload
-     - partner flits returned after 1 to 40 cycles at random, router credits withheld for 600 cycles,
-       result_out_tready low at random and then long enough that a brick waits for a free pair, gaps in
-       brick_in_tvalid
+     - workload, transforms 1 to 3
+     - router credits back 1 to 40 cycles after each of our flits at random and withheld for 600 cycles in the
+       first transform, result_out_tready low 40% of the time and then for 3,200 cycles so that a brick waits
+       for a free pair, brick_in_tvalid low half the time
    * - ``test=partners``
-     - workload
-     - one partner's flits 300 cycles late while the next two partners run one and two rounds ahead, so that
-       the late flits arrive back to back, one partner's first flits of the next transform offered early, and a
-       flit with a wrong header
+     - workload, transforms 2 and 3
+     - the partner of round 1 300 cycles late while the partners of rounds 2 and 3 run one and two rounds ahead,
+       so that the late flits arrive back to back, then three flits with a wrong header (sequence, then
+       direction, then sequence again), each dropped and its credit granted again, with STATUS.header_error and
+       BAD_HEADER read back and W1C checked against other writes
    * - ``test=core_reset``
-     - line
-     - core reset alone in mid-round, a flit and a credit driven as core_rst_n rises, then a fresh transform
-       whose first credits come back slowly
+     - channels
+     - 16 nodes on every axis, so that one transform uses all twelve channels, with junk on exch_in_head and
+       exch_in_data in every cycle without a flit. Core reset alone in mid-round with flits and credits in flight
+       both ways and the cfg registers read back during it, a flit and a credit on the first round's channel at
+       the first two edges after core_rst_n rises, which must be ignored, then a fresh transform whose router
+       credits come back only 60 cycles after each of our flits
    * - ``test=cfg_reset``
      - inverse
-     - cfg reset alone while a transform runs and the AXI4-Lite port is busy, a write and a read in the first
-       cycle after release, a loaded brick held while enable is clear
+     - cfg reset alone while a transform runs and read data wait for rready, a write and a read in the first
+       cfg_clk cycle after release, reset values read back, the running transform finishing on its own
+       configuration, and a loaded brick held for 300 cycles while enable is clear
    * - ``test=regs``
      - line, inverse
-     - register map, reset values, strobes, W1C, a read and a write of one register in one cycle, config_error
-       holding a loaded brick, a misplaced tlast, configuration written during a transform with enable clear
+     - reset values, ID and unmapped addresses, writes with partial and empty strobes to NODE, SCALE, AXIS_SIZE,
+       AXIS_ORDER and CTRL, write address and data in either order, a read and a write of SCALE in one cycle,
+       config_error holding a loaded brick whose tlast is on beat 63, the next configuration written during a
+       transform with enable clear, W1C with and without the strobe of byte 1, and CYCLES after an inverse
    * - ``test=idle_partial``
-     - workload
-     - 1,000 idle cycles (enable set, no brick), then one transform every 5,460 cycles, about half the full-load
-       rate, printing the window of each load
-   * - ``test=stretched``
-     - workload
-     - bricks back to back with partner flits at half rate, printing its window
+     - workload, transforms 0 and 1
+     - 1,000 idle cycles (enable set, no brick), then two transforms started 5,460 cycles apart, about half the
+       full-load rate, printing the window of each load
 
 signoff checks the bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing at the slow and
 fast corners in the modes func and shift, the layout and the power grid. The project's own scripts cover the scan
 shift through all eight chains, the four-state reset simulation, the clock-gated flop share, the SLVT share,
-utilization and pin sides, and the power loads. No figure in this document has been measured yet. The cycle
-counts come from ``test=workload``, the timing margins from signoff's slack check, utilization from the floorplan
-check and the power ratios from the power-load script.
+utilization and pin sides, and the power loads. Only the cycle counts under Throughput and latency have been
+measured so far, in the workload run of ``signoff run --only bench``. The timing margins, utilization and power
+ratios remain estimates until signoff's slack check, the floorplan check and the power-load script measure them.
