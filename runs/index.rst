@@ -16,6 +16,7 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)  overf
 3    04_row_under_notch      placement  0            0          -26        9% (GRT 0)   n/a    6,778        no row under the notch
 4    04_row_under_notch      placement  -6.0         -11.9      -26        9% (GRT 0)   n/a    6,745        RTL update, same flow
 5    05_latest_rtl           placement  -35.5        -416       -26        11% (GRT 0)  n/a    6,780        RTL update, same flow
+6    06_pins_after_cts       global rt  n/a          n/a        -48        (GRT 0)      n/a    7,890        tree and global route on run 5
 ===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
 
 The constraints were checked on their own before these runs

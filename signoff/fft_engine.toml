@@ -46,3 +46,10 @@ input_ns = [0.0, 0.445]
 output_ns = [0.0, 0.445]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 6
+
+# The registers are word-aligned, the protection bits are accepted and ignored (one privilege level), and no
+# register field sits in write-data bit 15 or in bits 31:23, so byte lane 3's strobe has nothing to enable.
+[[allow]]
+what = "unread_input"
+names = ["axil_awprot", "axil_arprot", "axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[15]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
+reason = "AXI4-Lite address bits 1:0 and the protection bits carry nothing for word-aligned registers of one privilege level; write-data bit 15 and bits 31:23 hold no register field"

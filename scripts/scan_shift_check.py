@@ -1,0 +1,197 @@
+#!/usr/bin/env python3
+"""Scan shift simulation of fft_engine through every chain of a database, in Verilator on the ASAP7 cell models.
+
+Each chain is loaded and unloaded with a pseudo-random pattern while scan_en and test_mode are held high, and
+scan_out must return the pattern delayed by the chain's length and inverted once per SDFH stage.
+--break-chain N swaps the SI pins of two flops of chain N in the simulated copy of the netlist, a case that
+must fail."""
+
+import argparse
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+WORK = ROOT / "build" / "scan_shift"
+BENCH = ROOT / "tests" / "scan_shift_tb.sv"
+NETLIST_TCL = ROOT / "scripts" / "scan_shift_netlist.tcl"
+MODELS = [ROOT / "tb" / "models" / "fakeram7_128x64.sv", ROOT / "tb" / "models" / "ICGx1_ASAP7_75t_L.sv"]
+KIT_CELLS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
+             "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
+KIT_SEQUENTIAL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
+CHAINS = 8
+EXTRA_CYCLES = 64
+THREADS = 4
+SECONDS = 300
+
+
+def fail(message):
+    print(f"FAIL: scan_shift_check: {message}")
+    sys.exit(1)
+
+
+def run(command, log, timeout, **options):
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, **options)
+    except subprocess.TimeoutExpired:
+        fail(f"{command[0]} ran past {timeout} s")
+    log.write_text(result.stdout + result.stderr)
+    return result
+
+
+parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+parser.add_argument("database", nargs="?", default=str(ROOT / "build" / "fft_engine" / "final.odb"),
+                    help="OpenROAD database (default build/fft_engine/final.odb)")
+parser.add_argument("--break-chain", type=int, metavar="N",
+                    help="swap the SI connections of two flops of chain N in the simulated netlist (must fail)")
+parser.add_argument("--seed", type=int, default=1, help="seed of the shifted pattern (default 1)")
+arguments = parser.parse_args()
+started = time.monotonic()
+
+# tools and inputs
+database = Path(arguments.database).resolve()
+if not database.is_file():
+    fail(f"no database {database}")
+for tool in ("openroad", "verilator"):
+    if shutil.which(tool) is None:
+        fail(f"{tool} is not installed")
+kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7" / "verilog" / "stdcell"
+for name in KIT_CELLS + [KIT_SEQUENTIAL]:
+    if not (kit / name).is_file():
+        fail(f"no cell models {kit / name}")
+for source in MODELS + [BENCH, NETLIST_TCL]:
+    if not source.is_file():
+        fail(f"missing {source.relative_to(ROOT)}")
+if arguments.break_chain is not None and not 0 <= arguments.break_chain < CHAINS:
+    fail(f"--break-chain takes a chain from 0 to {CHAINS - 1}")
+WORK.mkdir(parents=True, exist_ok=True)
+
+# netlist and chains from the database
+netlist = WORK / "netlist.v"
+chain_file = WORK / "chains.txt"
+for stale in (netlist, chain_file):
+    stale.unlink(missing_ok=True)
+environment = dict(os.environ, SCAN_ODB=str(database), SCAN_NETLIST=str(netlist), SCAN_CHAINS=str(chain_file),
+                   SCAN_BREAK="" if arguments.break_chain is None else str(arguments.break_chain))
+print(f"database: {database}")
+result = run(["openroad", "-no_init", "-exit", "-threads", str(THREADS), str(NETLIST_TCL)], WORK / "openroad.log",
+             SECONDS, cwd=ROOT, env=environment)
+for line in result.stdout.splitlines():
+    if line.startswith(("broken copy", "FAIL")):
+        print(line)
+if result.returncode != 0 or not netlist.is_file() or not chain_file.is_file():
+    fail(f"openroad could not write the netlist and chains (exit {result.returncode}, build/scan_shift/openroad.log)")
+
+chains = {}
+lines = chain_file.read_text().splitlines()
+scan_flops, chained = (int(value) for value in lines[0].split()[1::2])
+for line in lines[1:]:
+    fields = line.split()
+    if fields[2] == "broken":
+        fail(f"chain {fields[1]} stops after {fields[3]} flops ({' '.join(fields[4:])})")
+    chains[int(fields[1])] = dict(zip(fields[2::2], fields[3::2]))
+if sorted(chains) != list(range(CHAINS)):
+    fail(f"found chains {sorted(chains)}, not 0 to {CHAINS - 1}")
+if chained != scan_flops:
+    fail(f"the chains hold {chained} of {scan_flops} scan flops")
+lengths = [int(chains[chain]["length"]) for chain in range(CHAINS)]
+print(f"traced {CHAINS} chains holding all {scan_flops} scan flops")
+
+# Only RVT cells have kit models, so every LVT and SLVT cell is renamed to its RVT twin in the copy. The clock
+# gate keeps its own name and the project's model.
+cell_pattern = re.compile(r"^ (\w+?)_ASAP7_75t_(L|SL) ", re.MULTILINE)
+keep = {"ICGx1_ASAP7_75t_L"}
+text = netlist.read_text()
+mapped = cell_pattern.sub(lambda m: m.group(0) if f"{m.group(1)}_ASAP7_75t_{m.group(2)}" in keep
+                          else f" {m.group(1)}_ASAP7_75t_R ", text)
+mapped_netlist = WORK / "netlist_rvt.v"
+mapped_netlist.write_text(mapped)
+
+# The kit's flops have no clock-to-output delay, and Verilator evaluates its sequential primitives like logic, so
+# a flop after a deeper clock branch would take the new value of the flop before it. Each flop and latch output
+# in the copy gets 10 ps. Clock gates get none, so every branch of the tree still rises in the same time step.
+sequential = (kit / KIT_SEQUENTIAL).read_text()
+sequential, delayed = re.subn(r"\bbuf \((Q|QN), ", r"buf #(0.01) (\1, ", sequential)
+sequential_copy = WORK / KIT_SEQUENTIAL
+sequential_copy.write_text(sequential)
+cell_files = [kit / name for name in KIT_CELLS] + [sequential_copy] + MODELS
+
+# every cell of the netlist has a model
+defined = set()
+for path in cell_files:
+    defined.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.MULTILINE))
+used = set(re.findall(r"^ (\w+) \S+\s*\(", mapped, re.MULTILINE)) - {"fft_engine"}
+missing = sorted(used - defined)
+if missing:
+    fail(f"no model for {len(missing)} cells: {' '.join(missing[:10])}")
+print(f"netlist: {len(used)} cell types, {delayed} flop and latch outputs delayed in the model copy")
+
+# build
+build = WORK / "obj"
+shutil.rmtree(build, ignore_errors=True)
+compile_command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", "scan_shift_tb",
+                   "-Mdir", str(build), "-o", "scan_shift", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                   "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN", "-Wno-COMBDLY"] + \
+                  [str(path) for path in cell_files + [mapped_netlist, BENCH]]
+print(f"compile: verilator --binary --timing -j {THREADS} ({len(cell_files) + 2} files)")
+result = run(compile_command, WORK / "compile.log", SECONDS)
+if result.returncode != 0:
+    errors = [line for line in (result.stdout + result.stderr).splitlines() if "%Error" in line]
+    for line in errors[:10]:
+        print("  " + line)
+    fail(f"verilator could not build the bench (build/scan_shift/compile.log)")
+
+# simulate
+cycles = 2 * max(lengths) + EXTRA_CYCLES
+plusargs = [f"+cycles={cycles}", f"+seed={arguments.seed}"]
+for chain in range(CHAINS):
+    plusargs += [f"+length{chain}={chains[chain]['length']}", f"+inversions{chain}={chains[chain]['inversions']}"]
+print(f"run: {cycles} shift cycles at 100 MHz, seed {arguments.seed}")
+result = run([str(build / "scan_shift")] + plusargs, WORK / "run.log", SECONDS)
+log = result.stdout + result.stderr
+
+# verdicts
+reports = {}
+for line in log.splitlines():
+    match = re.match(r"CHAIN (\d+) LENGTH (\d+) COMPARED (\d+) MISMATCHES (\d+) FIRST (-?\d+)", line)
+    if match:
+        reports[int(match.group(1))] = [int(value) for value in match.groups()[1:]]
+if result.returncode != 0 or "SHIFTED" not in log or sorted(reports) != list(range(CHAINS)):
+    for line in log.splitlines()[-10:]:
+        print("  " + line)
+    fail(f"the simulation did not finish (exit {result.returncode}, build/scan_shift/run.log)")
+
+print()
+print("chain  length  inversions  compared  mismatches  clocks                     result")
+failed = []
+for chain in range(CHAINS):
+    length, compared, mismatches, first = reports[chain]
+    info = chains[chain]
+    passed = mismatches == 0 and compared >= length + EXTRA_CYCLES and length == lengths[chain]
+    if not passed:
+        failed.append(chain)
+    verdict = "PASS" if passed else f"FAIL (first miss after edge {first})"
+    print(f"{chain:>5}  {length:>6}  {info['inversions']:>10}  {compared:>8}  {mismatches:>10}  "
+          f"{info['domains']:<25}  {verdict}")
+print()
+print(f"lengths {min(lengths)} to {max(lengths)} flops, spread {max(lengths) - min(lengths)}")
+
+# clock domains and chain ends
+for chain in range(CHAINS):
+    info = chains[chain]
+    if int(info["switches"]):
+        print(f"chain {chain} changes clock domain {info['switches']} times ({info['domains']})")
+    source = info["last_d"].split(":")
+    if re.search(r"u_\w+_reset\.stage1", info["last"]) or \
+            (source[0] == "flop" and source[1] != info["last_clock"]):
+        print(f"chain {chain} ends on a synchronizer's first stage: {info['last']} (D from {info['last_d']})")
+print(f"ends: " + ", ".join(f"{chain} {chains[chain]['last_clock']}" for chain in range(CHAINS)))
+print(f"run time {time.monotonic() - started:.0f} s")
+
+if failed:
+    fail(f"{len(failed)} of {CHAINS} chains lost the pattern: {' '.join(str(chain) for chain in failed)}")
+print(f"PASS: scan_shift_check: all {CHAINS} chains shift ({scan_flops} flops)")

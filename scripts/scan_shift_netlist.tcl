@@ -1,0 +1,166 @@
+# Chains and gate-level netlist of the database that SCAN_ODB names, for the scan shift simulation
+
+read_db $::env(SCAN_ODB)
+set block [ord::get_db_block]
+set chain_count 8
+
+proc is_repeater {master} {
+  return [regexp {^(BUF|HB|INV|CKINV)} $master]
+}
+
+proc is_sequential {master} {
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]
+}
+
+# Scan data may pass buffers and inverters on its way to the next SI. Each
+# result is {target inversions}, the target being an instance or a port.
+proc next_in_chain {net inversions} {
+  set found {}
+  foreach bterm [$net getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { lappend found [list [$bterm getName] $inversions] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend found [list $inst $inversions]
+    } elseif {[is_repeater $master]} {
+      set step [expr {$inversions + [string match *INV* $master]}]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[next_in_chain [$output getNet] $step]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# The clock port behind a clock pin, through the tree's buffers and the gates
+set clock_roots [dict create]
+proc clock_root {net} {
+  global clock_roots
+  if {$net eq "NULL"} { return none }
+  set name [$net getName]
+  if {[dict exists $clock_roots $name]} { return [dict get $clock_roots $name] }
+  set root undriven
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { set root [$bterm getName] }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set root [clock_root [[$inst findITerm CLK] getNet]]
+    } elseif {[is_repeater $master]} {
+      set root [clock_root [[$inst findITerm A] getNet]]
+    } else {
+      set root "$master [$inst getName]"
+    }
+  }
+  dict set clock_roots $name $root
+  return $root
+}
+
+proc driver_of {net} {
+  if {$net eq "NULL"} { return none }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return none
+}
+
+# trace
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+set chains {}
+set chain_flops {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port "scan_out\[$chain\]"
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    lappend chains "chain $chain broken 0 no_scan_in"
+    continue
+  }
+  set flops {}
+  set inversions 0
+  set next [next_in_chain [$bterm getNet] 0]
+  while {[llength $next] == 1 && [lindex $next 0 0] ne $port && [llength $flops] <= $scan_flops} {
+    lassign [lindex $next 0] inst inversions
+    lappend flops $inst
+    set next [next_in_chain [[$inst findITerm QN] getNet] $inversions]
+  }
+  lappend chain_flops $flops
+  if {[llength $next] != 1 || [lindex $next 0 0] ne $port} {
+    set reached [lmap entry $next {expr {[string match *dbInst* [lindex $entry 0]] ? [[lindex $entry 0] getName] : [lindex $entry 0]}}]
+    lappend chains "chain $chain broken [llength $flops] next=[join $reached ,]"
+    continue
+  }
+  set inversions [lindex $next 0 1]
+
+  # clock domains along the chain
+  set domains [dict create]
+  set switches 0
+  set previous ""
+  foreach inst $flops {
+    set root [clock_root [[$inst findITerm CLK] getNet]]
+    dict incr domains $root
+    if {$previous ne "" && $root ne $previous} { incr switches }
+    set previous $root
+  }
+
+  # The last flop's D, to tell a synchronizer's first stage
+  set last [lindex $flops end]
+  set source [driver_of [[$last findITerm D] getNet]]
+  if {[string match *dbInst* $source]} {
+    set source_master [[$source getMaster] getName]
+    if {[is_sequential $source_master] && [$source findITerm CLK] ne "NULL"} {
+      set source "flop [clock_root [[$source findITerm CLK] getNet]] [$source getName]"
+    } else {
+      set source "logic $source_master"
+    }
+  }
+  set domain_list [join [lmap {name count} $domains {string cat $name : $count}] ,]
+  lappend chains [list chain $chain length [llength $flops] inversions $inversions domains $domain_list \
+    switches $switches last_clock $previous last_d [string map {" " :} $source] last [$last getName]]
+}
+set chained 0
+foreach flops $chain_flops { incr chained [llength $flops] }
+
+set record [open $::env(SCAN_CHAINS) w]
+puts $record "scan_flops $scan_flops chained $chained"
+foreach line $chains {
+  puts $record [join $line " "]
+  puts [join $line " "]
+}
+close $record
+
+# The bad case: SI of two flops a third and two thirds down one chain are
+# swapped, in memory only, so that the netlist no longer matches the trace.
+if {[info exists ::env(SCAN_BREAK)] && $::env(SCAN_BREAK) ne ""} {
+  set flops [lindex $chain_flops $::env(SCAN_BREAK)]
+  set first [lindex $flops [expr {[llength $flops] / 3}]]
+  set second [lindex $flops [expr {2 * [llength $flops] / 3}]]
+  if {$first eq "" || $second eq "" || $first eq $second} {
+    puts "FAIL: chain $::env(SCAN_BREAK) is too short to break"
+    exit 1
+  }
+  set first_si [$first findITerm SI]
+  set second_si [$second findITerm SI]
+  set first_net [$first_si getNet]
+  set second_net [$second_si getNet]
+  $first_si disconnect
+  $second_si disconnect
+  $first_si connect $second_net
+  $second_si connect $first_net
+  puts "broken copy: chain $::env(SCAN_BREAK), SI of [$first getName] and [$second getName] swapped"
+}
+
+write_verilog $::env(SCAN_NETLIST)
