@@ -715,11 +715,33 @@ and about 6,055 um2 of cells for 45,000 placed instances, 8,944 um2 in all, whic
 
    S = 2.16 + sqrt(8944 / (0.75 x 0.53)) = 152 um      (estimate)
 
-The flow starts at S = 150 um, where the same estimate gives 54.6%, within the check's tolerance of 3 points. S is
-fixed from the first placement's measured area at RTL freeze and never grows afterwards. signoff's
-utilisation_pct divides by the bounding square, so it will read about 40% for the same design (review finding R9).
-The brick block sets a floor on S. It needs 73.44 x 72.80 um in the southwest quadrant, whose core part is
-S/2 - 1.08 on a side, so S can't go below 149.1 um whatever the cell area. The figures below are at S = 150.
+The first placement at S = 150 um measured 9,648 um2 of cells, taps and macros, 58.9% of the L, well above the
+estimate, so the side went to S = 2.16 + sqrt(18,200 / 0.75) = 158 um, where the second placement measured 53.1%
+(runs 1 and 2 in the table of runs). signoff's utilisation_pct divides by the bounding square, so it reads about
+40% for the same design (review finding R9). The brick block sets a floor on S. It needs 73.44 x 72.80 um in the
+southwest quadrant, whose core part is S/2 - 1.08 on a side, so S can't go below 149.1 um whatever the cell area.
+
+RTL freeze
+----------
+
+The RTL is frozen from the commit that records this section. The outline is fixed with it and never grows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - side S of the bounding square
+     - 158 um
+   * - die (bounding square)
+     - 158 x 158 um, 24,964 um2
+   * - core (L-shaped, inset 1.08 um, notch S/2 on a side)
+     - 0.75 x 155.84^2 = 18,214 um2
+   * - utilization over the L at the freeze's placement
+     - 53.1% (run 5 of the table of runs)
+
+A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded in the table
+of runs. The figures below the placement list are at S = 150 where they say so.
 
 Placement
 ---------

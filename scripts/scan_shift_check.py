@@ -1,15 +1,11 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of fft_engine through every chain of a database, in Verilator on the ASAP7 cell models.
-
-Each chain is loaded and unloaded with a pseudo-random pattern while scan_en and test_mode are held high, and
-scan_out must return the pattern delayed by the chain's length and inverted once per SDFH stage.
---break-chain N swaps the SI pins of two flops of chain N in the simulated copy of the netlist, a case that
-must fail."""
+"""Scan shift simulation through every chain of an fft_engine database, in Verilator on the ASAP7 cell models."""
 
 import argparse
 import os
 import re
 import shutil
+import signal
 import subprocess
 import sys
 import time
@@ -34,20 +30,26 @@ def fail(message):
     sys.exit(1)
 
 
+# A tool that overruns is stopped with its whole process group, compiler jobs included.
 def run(command, log, timeout, **options):
+    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                               start_new_session=True, **options)
     try:
-        result = subprocess.run(command, capture_output=True, text=True, timeout=timeout, **options)
+        output, _ = process.communicate(timeout=timeout)
     except subprocess.TimeoutExpired:
-        fail(f"{command[0]} ran past {timeout} s")
-    log.write_text(result.stdout + result.stderr)
-    return result
+        os.killpg(process.pid, signal.SIGKILL)
+        process.communicate()
+        fail(f"{Path(command[0]).name} ran past {timeout} s")
+    log.write_text(output)
+    return subprocess.CompletedProcess(command, process.returncode, output, "")
 
 
-parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("database", nargs="?", default=str(ROOT / "build" / "fft_engine" / "final.odb"),
                     help="OpenROAD database (default build/fft_engine/final.odb)")
 parser.add_argument("--break-chain", type=int, metavar="N",
-                    help="swap the SI connections of two flops of chain N in the simulated netlist (must fail)")
+                    help="swap the SI pins of two flops of chain N in the simulated copy of the netlist, "
+                         "a case that must fail")
 parser.add_argument("--seed", type=int, default=1, help="seed of the shifted pattern (default 1)")
 arguments = parser.parse_args()
 started = time.monotonic()
@@ -89,7 +91,8 @@ if result.returncode != 0 or not netlist.is_file() or not chain_file.is_file():
 chains = {}
 lines = chain_file.read_text().splitlines()
 scan_flops, chained = (int(value) for value in lines[0].split()[1::2])
-for line in lines[1:]:
+unscanned = lines[1].split()[2:]
+for line in lines[2:]:
     fields = line.split()
     if fields[2] == "broken":
         fail(f"chain {fields[1]} stops after {fields[3]} flops ({' '.join(fields[4:])})")
@@ -111,14 +114,42 @@ mapped = cell_pattern.sub(lambda m: m.group(0) if f"{m.group(1)}_ASAP7_75t_{m.gr
 mapped_netlist = WORK / "netlist_rvt.v"
 mapped_netlist.write_text(mapped)
 
-# The kit's flops have no clock-to-output delay, and Verilator evaluates its sequential primitives like logic, so
-# a flop after a deeper clock branch would take the new value of the flop before it. Each flop and latch output
-# in the copy gets 10 ps. Clock gates get none, so every branch of the tree still rises in the same time step.
+# Verilator evaluates the kit's sequential UDP tables like blocking logic, so a flop would pass on the value that
+# the flop before it took at the same edge. In the copy, the storage primitives of the flops become registers
+# with a non-blocking update, and the X checkers are tied low. The kit's logic around them is kept.
+registers = {
+    "altos_dff": """module altos_dff (output reg q, input v, clk, d, xcr);
+  always @(posedge clk) q <= d;
+endmodule
+""",
+    "altos_dff_err": """module altos_dff_err (output q, input clk, d);
+  assign q = 1'b0;
+endmodule
+""",
+    "altos_dff_sr_0": """module altos_dff_sr_0 (output reg q, input v, clk, d, s, r, xcr);
+  always @(posedge clk or posedge s or posedge r)
+    if (r) q <= 1'b0;
+    else if (s) q <= 1'b1;
+    else q <= d;
+endmodule
+""",
+    "altos_dff_sr_err": """module altos_dff_sr_err (output q, input clk, d, s, r);
+  assign q = 1'b0;
+endmodule
+""",
+}
 sequential = (kit / KIT_SEQUENTIAL).read_text()
-sequential, delayed = re.subn(r"\bbuf \((Q|QN), ", r"buf #(0.01) (\1, ", sequential)
+for name in registers:
+    sequential, count = re.subn(rf"primitive {name} \(.*?endprimitive", "", sequential, flags=re.DOTALL)
+    if not count:
+        fail(f"no primitive {name} in {KIT_SEQUENTIAL}")
+sequential, replaced = re.subn(rf"^(\s*)({'|'.join(registers)}) \(", r"\1\2 state_\2 (", sequential,
+                               flags=re.MULTILINE)
 sequential_copy = WORK / KIT_SEQUENTIAL
-sequential_copy.write_text(sequential)
-cell_files = [kit / name for name in KIT_CELLS] + [sequential_copy] + MODELS
+sequential_copy.write_text(sequential + "\n" + "".join(registers.values()))
+
+# The other kit files define the same primitives behind include guards, so the copy comes first.
+cell_files = [sequential_copy] + [kit / name for name in KIT_CELLS] + MODELS
 
 # every cell of the netlist has a model
 defined = set()
@@ -128,22 +159,24 @@ used = set(re.findall(r"^ (\w+) \S+\s*\(", mapped, re.MULTILINE)) - {"fft_engine
 missing = sorted(used - defined)
 if missing:
     fail(f"no model for {len(missing)} cells: {' '.join(missing[:10])}")
-print(f"netlist: {len(used)} cell types, {delayed} flop and latch outputs delayed in the model copy")
+print(f"netlist: {len(used)} cell types, {replaced} storage primitives of the kit replaced by registers")
 
 # build
+# The C++ is compiled without optimization: it is large and the run takes well under a second.
 build = WORK / "obj"
 shutil.rmtree(build, ignore_errors=True)
 compile_command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", "scan_shift_tb",
-                   "-Mdir", str(build), "-o", "scan_shift", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-                   "-Wno-SPECIFYIGN", "-Wno-MULTIDRIVEN", "-Wno-COMBDLY"] + \
+                   "-Mdir", str(build), "-o", "scan_shift", "-Wno-lint", "-Wno-style",
+                   "-Wno-SPECIFYIGN", "-MAKEFLAGS", "OPT_FAST=-O0", "-MAKEFLAGS", "OPT_SLOW=-O0",
+                   "-MAKEFLAGS", "OPT_GLOBAL=-O0"] + \
                   [str(path) for path in cell_files + [mapped_netlist, BENCH]]
 print(f"compile: verilator --binary --timing -j {THREADS} ({len(cell_files) + 2} files)")
 result = run(compile_command, WORK / "compile.log", SECONDS)
 if result.returncode != 0:
-    errors = [line for line in (result.stdout + result.stderr).splitlines() if "%Error" in line]
+    errors = [line for line in result.stdout.splitlines() if line.startswith(("%Error", "%Warning"))]
     for line in errors[:10]:
         print("  " + line)
-    fail(f"verilator could not build the bench (build/scan_shift/compile.log)")
+    fail("verilator could not build the bench (build/scan_shift/compile.log)")
 
 # simulate
 cycles = 2 * max(lengths) + EXTRA_CYCLES
@@ -152,7 +185,7 @@ for chain in range(CHAINS):
     plusargs += [f"+length{chain}={chains[chain]['length']}", f"+inversions{chain}={chains[chain]['inversions']}"]
 print(f"run: {cycles} shift cycles at 100 MHz, seed {arguments.seed}")
 result = run([str(build / "scan_shift")] + plusargs, WORK / "run.log", SECONDS)
-log = result.stdout + result.stderr
+log = result.stdout
 
 # verdicts
 reports = {}
@@ -181,15 +214,24 @@ print()
 print(f"lengths {min(lengths)} to {max(lengths)} flops, spread {max(lengths) - min(lengths)}")
 
 # clock domains and chain ends
+# A chain ends on a synchronizer's first stage when its last flop is a reset synchronizer's first flop or
+# takes its D straight from a flop of the other clock.
 for chain in range(CHAINS):
     info = chains[chain]
     if int(info["switches"]):
         print(f"chain {chain} changes clock domain {info['switches']} times ({info['domains']})")
+synchronizer_ends = 0
+for chain in range(CHAINS):
+    info = chains[chain]
     source = info["last_d"].split(":")
-    if re.search(r"u_\w+_reset\.stage1", info["last"]) or \
-            (source[0] == "flop" and source[1] != info["last_clock"]):
-        print(f"chain {chain} ends on a synchronizer's first stage: {info['last']} (D from {info['last_d']})")
-print(f"ends: " + ", ".join(f"{chain} {chains[chain]['last_clock']}" for chain in range(CHAINS)))
+    last = info["last"].replace("\\", "")
+    first_stage = re.search(r"reset\.stage1\b", last) or (source[0] == "flop" and source[1] != info["last_clock"])
+    synchronizer_ends += bool(first_stage)
+    print(f"chain {chain} ends on {last} ({info['last_clock']}, D from {' '.join(source[:2])})"
+          + (", a synchronizer's first stage" if first_stage else ""))
+if not synchronizer_ends:
+    print("no chain ends on a synchronizer's first stage")
+print(f"flops outside the chains: {len(unscanned)} ({' '.join(unscanned)})")
 print(f"run time {time.monotonic() - started:.0f} s")
 
 if failed:

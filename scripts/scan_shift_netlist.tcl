@@ -5,11 +5,11 @@ set block [ord::get_db_block]
 set chain_count 8
 
 proc is_repeater {master} {
-  return [regexp {^(BUF|HB|INV|CKINV)} $master]
+  return [regexp {^(BUF|HB|INV)} $master]
 }
 
 proc is_sequential {master} {
-  return [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} $master]
+  return [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]
 }
 
 # Scan data may pass buffers and inverters on its way to the next SI. Each
@@ -35,6 +35,11 @@ proc next_in_chain {net inversions} {
     }
   }
   return $found
+}
+
+proc target_name {target} {
+  if {[string match *dbInst* $target]} { return [$target getName] }
+  return $target
 }
 
 # The clock port behind a clock pin, through the tree's buffers and the gates
@@ -64,21 +69,38 @@ proc clock_root {net} {
   return $root
 }
 
-proc driver_of {net} {
+# What drives a net, looking through buffers and inverters
+proc source_of {net} {
   if {$net eq "NULL"} { return none }
   foreach bterm [$net getBTerms] {
     if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
   }
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_repeater $master]} {
+      return [source_of [[$inst findITerm A] getNet]]
+    } elseif {[is_sequential $master] && [$inst findITerm CLK] ne "NULL"} {
+      return "flop [clock_root [[$inst findITerm CLK] getNet]] [$inst getName]"
+    } elseif {[string match TIE* $master]} {
+      return tie
+    }
+    return "logic $master"
   }
   return none
 }
 
 # trace
 set scan_flops 0
+set unscanned {}
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+  set master [[$inst getMaster] getName]
+  if {[string match SDFH* $master]} {
+    incr scan_flops
+  } elseif {[is_sequential $master] && ![string match ICG* $master]} {
+    lappend unscanned [$inst getName]
+  }
 }
 set chains {}
 set chain_flops {}
@@ -86,7 +108,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set port "scan_out\[$chain\]"
   set bterm [$block findBTerm "scan_in\[$chain\]"]
   if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    lappend chains "chain $chain broken 0 no_scan_in"
+    lappend chains [list chain $chain broken 0 no_scan_in]
+    lappend chain_flops {}
     continue
   }
   set flops {}
@@ -99,8 +122,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend chain_flops $flops
   if {[llength $next] != 1 || [lindex $next 0 0] ne $port} {
-    set reached [lmap entry $next {expr {[string match *dbInst* [lindex $entry 0]] ? [[lindex $entry 0] getName] : [lindex $entry 0]}}]
-    lappend chains "chain $chain broken [llength $flops] next=[join $reached ,]"
+    set reached [lmap entry $next {target_name [lindex $entry 0]}]
+    lappend chains [list chain $chain broken [llength $flops] next=[join $reached ,]]
     continue
   }
   set inversions [lindex $next 0 1]
@@ -118,15 +141,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # The last flop's D, to tell a synchronizer's first stage
   set last [lindex $flops end]
-  set source [driver_of [[$last findITerm D] getNet]]
-  if {[string match *dbInst* $source]} {
-    set source_master [[$source getMaster] getName]
-    if {[is_sequential $source_master] && [$source findITerm CLK] ne "NULL"} {
-      set source "flop [clock_root [[$source findITerm CLK] getNet]] [$source getName]"
-    } else {
-      set source "logic $source_master"
-    }
-  }
+  set source [source_of [[$last findITerm D] getNet]]
   set domain_list [join [lmap {name count} $domains {string cat $name : $count}] ,]
   lappend chains [list chain $chain length [llength $flops] inversions $inversions domains $domain_list \
     switches $switches last_clock $previous last_d [string map {" " :} $source] last [$last getName]]
@@ -136,6 +151,7 @@ foreach flops $chain_flops { incr chained [llength $flops] }
 
 set record [open $::env(SCAN_CHAINS) w]
 puts $record "scan_flops $scan_flops chained $chained"
+puts $record "unscanned [llength $unscanned] [join $unscanned " "]"
 foreach line $chains {
   puts $record [join $line " "]
   puts [join $line " "]
