@@ -110,9 +110,11 @@ model-check:
 	python3 model/check_model.py
 	python3 model/test_cases.py
 
-# regenerates tests/cases/ from the model
+# regenerates tests/cases/ from the model, then model-checks the exchange link (outside CI: several minutes)
 model:
 	python3 model/gen_cases.py
+	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+	$(MAKE) -C model/murphi
 
 # the project's own checks of what the sign-off command does not measure; each must also fail on its bad input
 own-checks: synth

@@ -566,8 +566,10 @@ module fft_sequencer (
     end
   end
 
-  // only a group whose partner word is already in place can read next cycle; otherwise the receiver may write it
-  assign exch_read_next = (cur_round && cand_valid && !round_wait) ? (cand_count[0] ? 2'b10 : 2'b01) : 2'b00;
+  // Only a group that issues now reads an exchange macro next cycle, so the receiver may write whenever issue stops.
+  // Holding the macro for a group stopped by transmit room instead keeps the receiver from draining its FIFO and
+  // granting credit, which deadlocks engines that wait on each other's next round (found by the link model).
+  assign exch_read_next = (go && cur_round) ? (cand_count[0] ? 2'b10 : 2'b01) : 2'b00;
 
   // decode of the candidate group
   logic [8:0]  lane_xor_mask;
