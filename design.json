@@ -64,7 +64,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=regs",
-      "+test=idle_partial"
+      "+test=idle_partial",
+      "+test=stretched"
     ]
   },
   "spec": "doc/plan.rst",

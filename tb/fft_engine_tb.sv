@@ -13,6 +13,12 @@ module fft_engine_tb;
   // Partial load starts a transform every two full-load intervals of about 2,730 cycles
   localparam int PARTIAL_PERIOD = 5460;
 
+  // Longest wait for a receive credit while our transmit credits are withheld and a partner flit waits
+  localparam int RECEIVE_CREDIT_WAIT = 100;
+
+  // Stretched rounds: partner flits at half their full-load rate of one every two cycles
+  localparam int STRETCHED_GAP = 4;
+
   // Register map
   localparam logic [11:0] ID = 12'h000;
   localparam logic [11:0] CTRL = 12'h004;
@@ -661,8 +667,10 @@ module fft_engine_tb;
     configure(params, params[2]);
     brick_limit = brick_total;
 
-    // No credit comes back for 600 cycles in the middle of transform 0
+    // No credit comes back for 600 cycles in the middle of transform 0. Issue stops for transmit room
+    // in round 1, so the receiver must go on writing the partner's flits and granting credit.
     wait_flits(2 * FLITS_PER_ROUND + 10);
+    u_router.credit_watch = RECEIVE_CREDIT_WAIT;
     u_router.starve_begin = cycle;
     u_router.starve_end = cycle + 600;
 
@@ -1007,6 +1015,38 @@ module fft_engine_tb;
     check_done_count(2);
   endtask
 
+  // The workload with partner flits at half rate, so only the rounds slow down
+  task automatic test_stretched();
+    int transforms;
+    int interval;
+    int worst;
+
+    watchdog_limit = 24000;
+    power_on();
+    read_params("workload");
+    transforms = int'(params[0]);
+    load_case("workload", 0, transforms, 0);
+    u_router.partner_gap = STRETCHED_GAP;
+    configure(params, params[2]);
+    brick_limit = brick_total;
+    drain();
+
+    worst = 0;
+    for (int index = 1; index < transforms; index++) begin
+      interval = result_end_time[index] - result_end_time[index - 1];
+      worst = (interval > worst) ? interval : worst;
+    end
+    $display("FIGURE stretched_cycles %0d", worst);
+    $display("FIGURE stretched_begin_ns %0.3f", result_end_ns[0]);
+    $display("FIGURE stretched_end_ns %0.3f", result_end_ns[transforms - 1]);
+    if (worst <= TRANSFORM_LIMIT) begin
+      fail($sformatf("with partner flits one every %0d cycles, transforms still repeat every %0d cycles",
+                     STRETCHED_GAP, worst));
+    end
+    check_status(32'h0, STATUS_ERRORS);
+    check_done_count(transforms);
+  endtask
+
   // Run-time choice of test
   string test_name;
 
@@ -1041,6 +1081,7 @@ module fft_engine_tb;
       "cfg_reset": test_cfg_reset();
       "regs": test_regs();
       "idle_partial": test_idle_partial();
+      "stretched": test_stretched();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();

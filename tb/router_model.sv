@@ -49,10 +49,13 @@ module router_model #(
   bit trace = 0;
   int partner_delay = 150;
   int lead_delay = 10;
+  int partner_gap = 1;
+  int next_delivery = 0;
   int return_min = 2;
   int return_max = 12;
   int starve_begin = -1;
   int starve_end = -1;
+  int credit_watch = 0;
   int errors = 0;
 
   // Test stimulus
@@ -66,10 +69,12 @@ module router_model #(
   logic [135:0] probe_flit = 0;
 
   logic last_exch_ready = 0;
+  int credit_idle = 0;
 
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("partner_delay=%d", partner_delay));
+    void'($value$plusargs("partner_gap=%d", partner_gap));
     exch_out_credit = 0;
     exch_in_valid = 0;
     exch_in_head = 0;
@@ -88,6 +93,7 @@ module router_model #(
   task automatic clear();
     flit_total = 0;
     sent_count = 0;
+    next_delivery = 0;
     for (int index = 0; index < MAX_FLITS; index++) begin
       sent_time[index] = -1;
     end
@@ -167,6 +173,26 @@ module router_model #(
     return cycle >= sent_time[reference] + delay;
   endfunction
 
+  // Oldest partner flit that is ready, not yet credited and of an open round, else -1. Our first flit of
+  // round g leaves in the stage before round g, after round g - 2 has released its buffer half.
+  function automatic int waiting_flit();
+    int found;
+    int credit_index;
+    int flit;
+    found = -1;
+    for (int channel = 0; channel < CHANNELS; channel++) begin
+      credit_index = channel_credits[channel] - channel_bad[channel];
+      if (credit_index < channel_count[channel]) begin
+        flit = channel_flit[channel][credit_index];
+        if (sent_count > flit / FLITS_PER_ROUND * FLITS_PER_ROUND && partner_ready(flit)
+            && (found < 0 || flit < found)) begin
+          found = flit;
+        end
+      end
+    end
+    return found;
+  endfunction
+
   function automatic int credit_sum();
     int total;
     total = 0;
@@ -182,6 +208,7 @@ module router_model #(
     int flit;
     int round;
     int credit_index;
+    int waiting;
     bit ready;
     bit settled_low;
 
@@ -251,6 +278,26 @@ module router_model #(
       end
     end
 
+    // Receive credits while ours are withheld. With fewer than SLOTS credits held here, the engine's
+    // FIFO has a free slot or a flit that it can write into the exchange macros once issue stops for
+    // transmit room, so a credit must follow within credit_watch cycles.
+    waiting = -1;
+    if (checking && credit_watch > 0 && ready && cycle >= starve_begin && cycle < starve_end) begin
+      waiting = waiting_flit();
+    end
+    if (waiting >= 0 && credit_sum() < SLOTS && exch_in_credit === 12'h000) begin
+      credit_idle++;
+      if (credit_idle == credit_watch) begin
+        fail({$sformatf("no receive credit for %0d cycles while exch_out_credit is withheld: partner flit %0d ",
+                        credit_watch, waiting),
+              $sformatf("(round %0d, flit %0d) waits uncredited, and the router holds %0d of %0d credits",
+                        waiting / FLITS_PER_ROUND, waiting % FLITS_PER_ROUND, credit_sum(), SLOTS)});
+      end
+    end
+    else begin
+      credit_idle = 0;
+    end
+
     // Reset of the engine: the router clears its counts for this port
     if (!ready) begin
       for (channel = 0; channel < CHANNELS; channel++) begin
@@ -263,14 +310,14 @@ module router_model #(
       end
     end
 
-    // Partner flits, oldest first among the channels with a credit. With junk set, the header and
-    // data carry random bits in every cycle without a flit.
+    // Partner flits, oldest first among the channels with a credit, at most one every partner_gap
+    // cycles. With junk set, the header and data carry random bits in every cycle without a flit.
     exch_in_valid <= 0;
     if (junk) begin
       exch_in_head <= 8'($urandom);
       exch_in_data <= {$urandom, $urandom, $urandom, $urandom};
     end
-    if (ready) begin
+    if (ready && cycle >= next_delivery) begin
       chosen = -1;
       flit = MAX_FLITS;
       for (channel = 0; channel < CHANNELS; channel++) begin
@@ -290,6 +337,7 @@ module router_model #(
         exch_in_data <= ~partner_flit[flit][127:0];
         partner_credit[chosen]--;
         channel_bad[chosen]++;
+        next_delivery = cycle + partner_gap;
       end
       else if (chosen >= 0) begin
         exch_in_valid <= 1;
@@ -298,6 +346,7 @@ module router_model #(
         partner_credit[chosen]--;
         channel_next[chosen]++;
         round_delivered[flit / FLITS_PER_ROUND]++;
+        next_delivery = cycle + partner_gap;
       end
     end
 
