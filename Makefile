@@ -44,7 +44,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-floorplan test-check-floorplan clean-flow test ci model model-check own-checks early
+.PHONY: synth floorplan place cts route final check-floorplan test-check-floorplan clean-flow test ci model model-check own-checks early power views signoff
 
 synth:
 	@test -n "$(rtl_files)" || { echo "no RTL in rtl/"; exit 1; }
@@ -74,6 +74,7 @@ final: route
 	cp $(flow_results)/6_final.gds $(flow_handoff)/final.gds
 	cp $(flow_results)/6_final.v $(flow_handoff)/final.v
 	cp $(flow_results)/6_final.sdc $(flow_handoff)/final.sdc
+	cp $(flow_results)/6_final.spef $(flow_handoff)/final.spef
 
 check-floorplan: place
 	CHECK_ODB=$(flow_handoff)/placed.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
@@ -124,3 +125,27 @@ own-checks: synth
 	! python3 scripts/gating_share.py --example > /dev/null
 	python3 scripts/vt_share.py $(flow_handoff)/synth.v
 	! python3 scripts/vt_share.py --example > /dev/null
+
+# standard-cell power at idle, partial and full load from the final netlist with its parasitics
+power: final
+	python3 scripts/power_loads.py
+
+# hand-off views: LEF and Liberty of the block, written in one session a corner so that each view keeps its own
+# corner's delays, beside the final GDS, netlist, SPEF and SDC
+views: final
+	for corner in WC BC; do \
+	  make --no-print-directory -f $(FLOW_HOME)/Makefile $(orfs_settings) CORNERS=$$corner do-generate_abstract || exit 1; \
+	  cp $(flow_results)/fft_engine.lib $(flow_handoff)/fft_engine_$$corner.lib; \
+	done
+	cp $(flow_results)/fft_engine.lef $(flow_handoff)/fft_engine.lef
+
+# the whole flow from a clean checkout to GDS, the sign-off command and the project's own checks
+signoff: final views
+	$(SIGNOFF) run $(config) --record
+	$(MAKE) own-checks
+	python3 scripts/gating_share.py $(flow_handoff)/final.v
+	python3 scripts/vt_share.py $(flow_handoff)/final.v
+	python3 scripts/scan_shift_check.py $(flow_handoff)/final.odb
+	python3 scripts/power_loads.py
+	CHECK_ODB=$(flow_handoff)/final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power_loads"

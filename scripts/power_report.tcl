@@ -17,6 +17,7 @@ if {$::env(POWER_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 report_parasitic_annotation
+puts "nets [llength [get_nets *]]"
 
 # windows
 set out $::env(POWER_OUT)
