@@ -173,3 +173,27 @@ Second review
        decimation in time from that order. The same line then gives X[k] = W8^(5k) at position bitrev3(k).
      - model check (exact arithmetic, float DFT both ways), fft_lane unit vectors, ``test=workload``,
        ``test=inverse``
+
+Model checking of the exchange link
+===================================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - Four engines on one axis, rounds credited oldest first. An engine whose ready round-stage group waits for
+       transmit room kept its exchange macros marked as read next, so its receiver could neither drain its FIFO
+       nor grant credit. Two engines that each wait for the other's next-round credits then stop for good once a
+       round holds more flits than the transmit wait, the router queue and the FIFO together (64 against at most
+       46). The bench's router model never waited on our credits, so no run showed it.
+     - high
+     - The macros are marked as read next only for a group that issues in that cycle, so the receiver writes
+       whenever issue stops.
+     - Murphi link and receive-pipeline models (pass on the fix, fail on the old rule), ``test=stalls`` (receive
+       credits must keep coming while transmit credit is withheld; fails on the old RTL)

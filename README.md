@@ -15,21 +15,28 @@ of die and an L-shaped core of 18,214 um2 (the specification, section RTL freeze
 
 ## Targets and results
 
-Status: **not signed off.** Every open item stands in signoff/pending with its figure.
+Status: **not signed off.** Run 7 (the clock tree and global route on run 5) was in detailed routing when this
+state was recorded, so no GDS, no complete sign-off verdict and no layout-level figures exist yet. Every known miss
+stands in signoff/pending with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | `signoff --only bench`, test=workload |
-| bit-exact against the model | every beat and flit | 11 bench runs pass | `signoff --only bench` |
-| core_clk | 889 ps at SS with 5% OCV | global route, flow's view: setup +5 ps, hold +11 ps at its margins | run 7 |
+| bit-exact against the model | every beat and flit | 12 bench runs pass | `signoff --only bench` |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 29 of 30, 19 of 20 | `signoff --only coverage,mutants` |
+| core_clk | 889 ps at SS with 5% OCV | placed, ideal clocks: -35.5 ps (run 5); global route, flow's view: setup +5.1 ps, hold +11.2 ps (run 7) | runs 5 and 7 |
 | utilization over the L at first placement | 53% | 53.1% at a 158 um side | run 5 |
-| SLVT share | at most 25% of cells | 3.4% placed | scripts/vt_share.py |
-| flops behind clock gates | at least 90% | 98.5% | scripts/gating_share.py |
-| scan chains | 8, balanced, every one shifts | 8 of 1,081 to 1,082 flops, all pass | scripts/scan_shift_check.py on run 5 |
-| coverage (lines, branches) | 90% | passes | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | passes | `signoff --only mutants` |
+| SLVT share | at most 25% of cells | 8.7% synthesized, 3.4% placed | scripts/vt_share.py |
+| flops behind clock gates | at least 90% | 98.2% | scripts/gating_share.py |
+| scan chains | 8, each shifting | 8 of 1,081 to 1,082 flops, all pass | scripts/scan_shift_check.py, run 5 |
+| idle power | at most 15% of full load | 7.0% (estimate: run 7 after the tree, estimated parasitics) | scripts/power_loads.py |
+| partial-load power | at most 60% of full load | 55.9% (same estimate) | scripts/power_loads.py |
 | static IR drop per rail | 3% | not yet measured | |
-| idle power / partial load | 15% / 60% of full load | not yet measured | |
+| setup and hold, every mode and corner, extracted | no negative slack | not yet measured | |
+
+Figures that rest on the fakeram7_128x64 model, which has a typical view only, are estimates. The block is flat,
+so flat timing across a hierarchy does not apply. The exchange link's protocol is model-checked with Murphi
+(`make model`, outside CI).
 
 ## Tools
 
@@ -42,11 +49,12 @@ and Python 3 with NumPy. Nothing from the ASAP7 kit is copied into the repositor
 | command | what it does |
 |---|---|
 | `make test` | what CI runs: sign-off of the lock, design, bench, coverage and mutants; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks |
-| `make model` | regenerates the test vectors in tests/cases/ from the model |
+| `make model` | regenerates the test vectors in tests/cases/ from the model, and runs the Murphi models of the exchange link |
 | `make model-check` | the model against a floating-point 3D DFT of the whole grid |
 | `make cts`, `make route`, `make final` | the clock tree, routing and the final database with its GDS |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each saving its database under build/ |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks |
+| `make power`, `make views` | the load power ratios, and the hand-off LEF and Liberty beside the GDS, netlist, SPEF and SDC |
+| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks (not yet run end to end) |
 
 ## Layout of the repository
 
