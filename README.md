@@ -15,9 +15,9 @@ of die and an L-shaped core of 18,214 um2 (the specification, section RTL freeze
 
 ## Targets and results
 
-Status: **not signed off.** Run 7 (the clock tree and global route on run 5) was in detailed routing when this
-state was recorded, so no GDS, no complete sign-off verdict and no layout-level figures exist yet. Every known miss
-stands in signoff/pending with its figure.
+Status: **not signed off.** Run 7 took run 5 through the clock tree and global route; its detailed routing was
+stopped in the second pass, so no GDS, no complete sign-off verdict and no layout-level figures exist yet. Every
+known miss stands in signoff/pending with its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ so flat timing across a hierarchy does not apply. The exchange link's protocol i
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as
 signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout,
-and Python 3 with NumPy. Nothing from the ASAP7 kit is copied into the repository.
+and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murphi models. Nothing from the ASAP7 kit is copied into the repository.
 
 ## Use
 
@@ -51,7 +51,7 @@ and Python 3 with NumPy. Nothing from the ASAP7 kit is copied into the repositor
 | `make test` | what CI runs: sign-off of the lock, design, bench, coverage and mutants; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks |
 | `make model` | regenerates the test vectors in tests/cases/ from the model, and runs the Murphi models of the exchange link |
 | `make model-check` | the model against a floating-point 3D DFT of the whole grid |
-| `make cts`, `make route`, `make final` | the clock tree, routing and the final database with its GDS |
+| `make cts`, `make route`, `make final` | the clock tree, routing and the final database with its GDS (run 7 ran these stages in ORFS directly; the targets themselves are not yet run) |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each saving its database under build/ |
 | `make power`, `make views` | the load power ratios, and the hand-off LEF and Liberty beside the GDS, netlist, SPEF and SDC |
 | `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks (not yet run end to end) |
