@@ -2,8 +2,11 @@ Own checks
 ==========
 
 The ``signoff`` command does not measure the reset state of the ports, the
-share of gated flip-flops or the Vt mix, so we check these with three short
-scripts. Each one prints what it read and ends with a ``PASS`` or ``FAIL``
+share of gated flip-flops, the Vt mix, the scan shift or the load power ratios,
+so we check these with short scripts. The scan shift check
+(``scripts/scan_shift_check.py``) and the power-load script
+(``scripts/power_loads.py``) are described in their own help text and in the
+records of runs 8 and 9; the three below run in CI. Each one prints what it read and ends with a ``PASS`` or ``FAIL``
 line. It exits with 1 on a miss, and also when it cannot run (a missing
 file, a tool that is not installed, or a line that it cannot read).
 
@@ -27,14 +30,10 @@ failing case: the bench never asserts either reset, and the check fails with
 five outputs unknown (``result_out_tlast``, ``exch_out_valid``,
 ``exch_in_credit``, ``axil_awready`` and ``axil_wready``).
 
-Note that Icarus 13 cannot compile the RTL as it stands, so the check fails
-before the simulation. It rejects a part-select of a function's result
-(``fft_sequencer.sv``, lines 277, 278 and 292), a function argument with an
-unpacked dimension (``exponent_of`` in ``fft_sequencer.sv``), and the use of
-``write1`` and ``entry_half`` in the ``g_half`` block of ``fft_exch_rx.sv``
-ahead of their declarations. With these three rewritten in a copy of the
-RTL, the bench passed with all 14 outputs known, and ``--skip-reset`` failed
-as described above.
+Icarus 13 could not compile the first RTL (a part-select of a function's result, a function argument with an
+unpacked dimension, and two signals used ahead of their declarations). Those were rewritten, and the check now
+passes on the RTL with all 14 outputs known (make test on commit 3742452), while ``--skip-reset`` fails as
+described above.
 
 Clock-gated flip-flops
 ----------------------
