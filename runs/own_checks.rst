@@ -5,8 +5,8 @@ The ``signoff`` command does not measure the reset state of the ports, the
 share of gated flip-flops, the Vt mix, the scan shift or the load power ratios,
 so we check these with short scripts. The scan shift check
 (``scripts/scan_shift_check.py``) and the power-load script
-(``scripts/power_loads.py``) are described in their own help text and in the
-records of runs 8 and 9; the three below run in CI. Each one prints what it read and ends with a ``PASS`` or ``FAIL``
+(``scripts/power_loads.py``) are described in their own help text; the
+power figures are in the record of run 8, and the three below run in CI. Each one prints what it read and ends with a ``PASS`` or ``FAIL``
 line. It exits with 1 on a miss, and also when it cannot run (a missing
 file, a tool that is not installed, or a line that it cannot read).
 
