@@ -21,3 +21,7 @@ flow/scripts/scan_stitch.tcl now groups by clock net. Chains stay balanced (1,08
 run 5's database before global placement). The rest of the hold TNS is functional crossings between branches and
 the cfg_clk registers; balancing the gated branches is the next step, and lockup latches where a chain changes
 clock are still missing.
+
+Run 10 placed the current RTL (with the exch_read_next change) with this stitching through ``make check-floorplan``:
+53.2% over the L, every floorplan item passes, 8 of 8 chains hold all 8,653 scan flops, and setup at SS with ideal
+clocks is +29.1 ps after placement repair (``placeopt__timing__setup__ws 29.0977``).

@@ -18,6 +18,7 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)  overf
 5    05_latest_rtl           placement  -35.5        -416       -26        11% (GRT 0)  n/a    6,780        RTL update, same flow
 6    06_pins_after_cts       global rt  n/a          n/a        -48        (GRT 0)      n/a    7,890        tree and global route on run 5
 7    07_tree_and_route       global rt  +5.1          0          +11.2      0            n/a    7,985        macro clocks 60 ps early, cfg_clk delayed; detailed route started
+10   09_chain_order          placement  +29.1         0          n/a        (RUDY)       n/a    6,794        exch_read_next fix, chains by clock net
 ===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
 
 The constraints were checked on their own before these runs
