@@ -8,7 +8,7 @@ cells and eight fakeram7_128x64 macros inside an L-shaped outline whose northeas
 
 ![placed layout](runs/layout.png)
 
-The picture shows the placed design of run 5 in the table of runs, drawn by scripts/layout_png.py: the six brick macros in
+The picture shows the placed design of run 10 in the table of runs, drawn by scripts/layout_png.py: the six brick macros in
 two columns with the crossbar channel between them in the southwest quadrant, the two exchange macros under the
 notch, and the notch itself left empty. The RTL is frozen, and with it the outline: a 158 um bounding square, 24,964 um2
 of die and an L-shaped core of 18,214 um2 (the specification, section RTL freeze).
@@ -24,8 +24,8 @@ known miss stands in signoff/pending with its figure.
 | forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | `signoff --only bench`, test=workload |
 | bit-exact against the model | every beat and flit | 12 bench runs pass | `signoff --only bench` |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 29 of 30, 19 of 20 | `signoff --only coverage,mutants` |
-| core_clk | 889 ps at SS with 5% OCV | placed, ideal clocks: -35.5 ps (run 5); global route, flow's view: setup +5.1 ps, hold +11.2 ps (run 7) | runs 5 and 7 |
-| utilization over the L at first placement | 53% | 53.1% at a 158 um side | run 5 |
+| core_clk | 889 ps at SS with 5% OCV | placed, ideal clocks: +29.1 ps (run 10, current RTL); global route, flow's view: setup +5.1 ps, hold +11.2 ps (run 7, earlier RTL) | runs 7 and 10 |
+| utilization over the L at first placement | 53% | 53.1% at a 158 um side (run 5), 53.2% (run 10) | runs 5 and 10 |
 | SLVT share | at most 25% of cells | 8.7% synthesized, 3.4% placed | scripts/vt_share.py |
 | flops behind clock gates | at least 90% | 98.2% | scripts/gating_share.py |
 | scan chains | 8, each shifting | 8 of 1,081 to 1,082 flops, all pass | scripts/scan_shift_check.py, run 5 |
