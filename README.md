@@ -19,20 +19,20 @@ Status: **not signed off.** Run 7 took run 5 through the clock tree and global r
 stopped in the second pass, so no GDS, no complete sign-off verdict and no layout-level figures exist yet. Every
 known miss stands in signoff/pending with its figure.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | `signoff --only bench`, test=workload |
-| bit-exact against the model | every beat and flit | 12 bench runs pass | `signoff --only bench` |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 29 of 30, 19 of 20 | `signoff --only coverage,mutants` |
-| core_clk | 889 ps at SS with 5% OCV | placed, ideal clocks: +29.1 ps (run 10, current RTL); global route, flow's view: setup +5.1 ps, hold +11.2 ps (run 7, earlier RTL) | runs 7 and 10 |
-| utilization over the L at first placement | 53% | 53.1% at a 158 um side (run 5), 53.2% (run 10) | runs 5 and 10 |
-| SLVT share | at most 25% of cells | 8.7% synthesized, 3.4% placed | scripts/vt_share.py |
-| flops behind clock gates | at least 90% | 98.2% | scripts/gating_share.py |
-| scan chains | 8, each shifting | 8 of 1,081 to 1,082 flops, all pass | scripts/scan_shift_check.py, run 5 |
-| idle power | at most 15% of full load | 7.0% (estimate: run 7 after the tree, estimated parasitics) | scripts/power_loads.py |
-| partial-load power | at most 60% of full load | 55.9% (same estimate) | scripts/power_loads.py |
-| static IR drop per rail | 3% | not yet measured | |
-| setup and hold, every mode and corner, extracted | no negative slack | not yet measured | |
+| target | limit | measured | run | commit |
+|---|---|---|---|---|
+| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | `signoff --only bench`, test=workload | 3742452 |
+| bit-exact against the model | every beat and flit | 12 bench runs pass | `signoff --only bench` | 3742452 |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 29 of 30, 19 of 20 | `signoff --only coverage,mutants` | 3742452 |
+| core_clk | 889 ps at SS with 5% OCV | placed, ideal clocks: +29.1 ps (run 10, current RTL); global route, flow's view: setup +5.1 ps, hold +11.2 ps (run 7, earlier RTL) | runs 7 and 10 | 10d06bf (run 10), ad87ff8 (run 7) |
+| utilization over the L at first placement | 53% | 53.1% at a 158 um side (run 5), 53.2% (run 10) | runs 5 and 10 | ad87ff8 (run 5), 10d06bf (run 10) |
+| SLVT share | at most 25% of cells | 8.7% synthesized (make test), 3.4% placed (run 2) | scripts/vt_share.py | 3742452 |
+| flops behind clock gates | at least 90% | 98.2% | scripts/gating_share.py | 3742452 |
+| scan chains | 8, each shifting | 8 of 1,081 to 1,082 flops, all pass | scripts/scan_shift_check.py on run 5 | 0f1fda5 |
+| idle power | at most 15% of full load | 7.0% (estimate: run 7 after the tree, estimated parasitics) | scripts/power_loads.py | 1db6d7d |
+| partial-load power | at most 60% of full load | 55.9% (same estimate) | scripts/power_loads.py | 1db6d7d |
+| static IR drop per rail | 3% | not yet measured | |  |
+| setup and hold, every mode and corner, extracted | no negative slack | not yet measured | |  |
 
 Figures that rest on the fakeram7_128x64 model, which has a typical view only, are estimates. The block is flat,
 so flat timing across a hierarchy does not apply. The exchange link's protocol is model-checked with Murphi
