@@ -17,9 +17,11 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)  overf
 4    04_row_under_notch      placement  -6.0         -11.9      -26        9% (GRT 0)   n/a    6,745        RTL update, same flow
 5    05_latest_rtl           placement  -35.5        -416       -26        11% (GRT 0)  n/a    6,780        RTL update, same flow
 6    06_pins_after_cts       global rt  n/a          n/a        -48        (GRT 0)      n/a    7,890        tree and global route on run 5
-7    07_tree_and_route       global rt  +5.1          0          +11.2      0            n/a    7,985        macro clocks 60 ps early, cfg_clk delayed; detailed route started
-10   09_chain_order          placement  +29.1         0          n/a        (RUDY)       n/a    6,794        exch_read_next fix, chains by clock net
+7    07_tree_and_route       global rt  +5.1         0          +11.2      0            n/a    7,985        macro clocks 60 ps early, cfg_clk delayed; detailed route stopped
+10   09_chain_order          placement  +29.1        0          n/a        (RUDY)       n/a    6,794        exch_read_next fix, chains by clock net
+11   11_chains_routed        global rt  +3.3         0          +11.9      0            n/a    7,448        run 10 through the tree and global route
 ===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
 
 The constraints were checked on their own before these runs
-(01_early_constraints).
+(01_early_constraints). Run numbers 8 and 9 are not used: records 08 and 09 hold
+the power measurement on run 7 and the chain-order experiment behind run 10.

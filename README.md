@@ -15,16 +15,16 @@ of die and an L-shaped core of 18,214 um2 (the specification, section RTL freeze
 
 ## Targets and results
 
-Status: **not signed off.** Run 7 took run 5 through the clock tree and global route; its detailed routing was
-stopped in the second pass, so no GDS, no complete sign-off verdict and no layout-level figures exist yet. Every
-known miss stands in signoff/pending with its figure.
+Status: **not signed off.** The current RTL has been taken through the clock tree and global route (run 11); no
+detailed routing of it has been run, so no GDS, no complete sign-off verdict and no layout-level figures exist yet.
+Every known miss stands in signoff/pending with its figure.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | `signoff --only bench`, test=workload | 3742452 |
 | bit-exact against the model | every beat and flit | 12 bench runs pass | `signoff --only bench` | 3742452 |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 29 of 30, 19 of 20 | `signoff --only coverage,mutants` | 3742452 |
-| core_clk | 889 ps at SS with 5% OCV | placed, ideal clocks: +29.1 ps (run 10, current RTL); global route, flow's view: setup +5.1 ps, hold +11.2 ps (run 7, earlier RTL) | runs 7 and 10 | 10d06bf (run 10), ad87ff8 (run 7) |
+| core_clk | 889 ps at SS with 5% OCV | placed, ideal clocks: +29.1 ps (run 10); global route, flow's view at both corners: setup +3.3 ps, hold +11.9 ps (run 11) | runs 10 and 11 | 10d06bf |
 | utilization over the L at first placement | 53% | 53.1% at a 158 um side (run 5), 53.2% (run 10) | runs 5 and 10 | ad87ff8 (run 5), 10d06bf (run 10) |
 | SLVT share | at most 25% of cells | 8.7% synthesized (make test), 3.4% placed (run 2) | scripts/vt_share.py | 3742452 |
 | flops behind clock gates | at least 90% | 98.2% | scripts/gating_share.py | 3742452 |
