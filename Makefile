@@ -130,7 +130,7 @@ own-checks: synth
 power: final
 	python3 scripts/power_loads.py
 
-# hand-off views: LEF and Liberty of the block, written in one session a corner so that each view keeps its own
+# hand-off views: LEF and Liberty of the block, written in one OpenROAD run a corner so that each view keeps its own
 # corner's delays, beside the final GDS, netlist, SPEF and SDC
 views: final
 	for corner in WC BC; do \

@@ -32,4 +32,4 @@ max-slew violations                 3              0
 ==================================  =============  =============
 
 The clock skew between gated and free branches is unchanged (266 ps for setup as the flow reports it, macros'
-lead included), so balancing the branches is still the next step. Detailed routing was not started in this session.
+lead included), so balancing the branches is still the next step. Detailed routing of this database has not been run.

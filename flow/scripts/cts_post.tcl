@@ -1,4 +1,4 @@
-# signoff's mean clock arrival helpers; the SDC of the placed design was written flat, without them
+# signoff's mean clock arrival procedures; the SDC of the placed design was written flat, without them
 source /opt/signoff/sdc.tcl
 
 # The tree is built. Macro clocks and the cfg_clk delay go in first; the SDC is then read again, once, so that
