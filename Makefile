@@ -23,9 +23,16 @@ orfs_settings := DESIGN_CONFIG=$(design_config) WORK_HOME=$(flow_work) \
 orfs := make --no-print-directory -f $(FLOW_HOME)/Makefile $(orfs_settings)
 
 flow_constraints := $(sort $(wildcard constraints/*.sdc))
-flow_scripts     := $(sort $(wildcard flow/scripts/*.tcl))
 synth_inputs     := $(rtl_files) flow/config.mk constraints/flow.sdc
-layout_inputs    := flow/config.mk $(flow_constraints) $(flow_scripts)
+layout_inputs    := flow/config.mk $(flow_constraints)
+
+# each stage's own hook scripts
+scripts := flow/scripts
+floorplan_inputs := $(layout_inputs) $(addprefix $(scripts)/,outline.tcl pins.tcl floorplan.tcl scan_replace.tcl macros.tcl pdn.tcl)
+place_inputs     := $(layout_inputs) $(scripts)/scan_stitch.tcl
+cts_inputs       := $(layout_inputs) $(addprefix $(scripts)/,cts_pre.tcl cts_post.tcl port_clocks.tcl clock_slew.tcl)
+route_inputs     := $(layout_inputs)
+final_inputs     := $(layout_inputs) $(scripts)/upper_layer_rc.tcl
 
 # A stage runs again when the content of its inputs, its settings or the stage
 # before it has changed. Its stamp holds the hash that it was built from.
@@ -52,24 +59,24 @@ synth:
 	cp $(flow_results)/1_2_yosys.v $(flow_handoff)/synth.v
 
 floorplan: synth
-	$(call run_stage,floorplan,$(layout_inputs),$(stamps)/synth,do-floorplan)
+	$(call run_stage,floorplan,$(floorplan_inputs),$(stamps)/synth,do-floorplan)
 	cp $(flow_results)/2_floorplan.odb $(flow_handoff)/floorplan.odb
 
 place: floorplan
-	$(call run_stage,place,$(layout_inputs),$(stamps)/floorplan,do-place)
+	$(call run_stage,place,$(place_inputs),$(stamps)/floorplan,do-place)
 	cp $(flow_results)/3_place.odb $(flow_handoff)/placed.odb
 	cp $(flow_results)/3_place.sdc $(flow_handoff)/placed.sdc
 
 cts: place
-	$(call run_stage,cts,$(layout_inputs),$(stamps)/place,do-cts)
+	$(call run_stage,cts,$(cts_inputs),$(stamps)/place,do-cts)
 	cp $(flow_results)/4_cts.odb $(flow_handoff)/cts.odb
 
 route: cts
-	$(call run_stage,route,$(layout_inputs),$(stamps)/cts,do-route)
+	$(call run_stage,route,$(route_inputs),$(stamps)/cts,do-route)
 	cp $(flow_results)/5_route.odb $(flow_handoff)/routed.odb
 
 final: route
-	$(call run_stage,final,$(layout_inputs),$(stamps)/route,do-finish)
+	$(call run_stage,final,$(final_inputs),$(stamps)/route,do-finish)
 	cp $(flow_results)/6_final.odb $(flow_handoff)/final.odb
 	cp $(flow_results)/6_final.gds $(flow_handoff)/final.gds
 	cp $(flow_results)/6_final.v $(flow_handoff)/final.v

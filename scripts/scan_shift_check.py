@@ -122,6 +122,10 @@ registers = {
   always @(posedge clk) q <= d;
 endmodule
 """,
+    "altos_latch": """module altos_latch (output reg q, input v, clk, d);
+  always @(clk or d) if (clk) q <= d;
+endmodule
+""",
     "altos_dff_err": """module altos_dff_err (output q, input clk, d);
   assign q = 1'b0;
 endmodule
@@ -216,10 +220,16 @@ print(f"lengths {min(lengths)} to {max(lengths)} flops, spread {max(lengths) - m
 # clock domains and chain ends
 # A chain ends on a synchronizer's first stage when its last flop is a reset synchronizer's first flop or
 # takes its D straight from a flop of the other clock.
+# Every change between the clock ports needs its lockup latch, and no latch stands anywhere else.
+unlocked = []
 for chain in range(CHAINS):
     info = chains[chain]
     if int(info["switches"]):
-        print(f"chain {chain} changes clock domain {info['switches']} times ({info['domains']})")
+        print(f"chain {chain} changes clock domain {info['switches']} times ({info['domains']}), "
+              f"{info['lockups']} lockup latches, {info['unlocked']} changes without one, "
+              f"{info['misplaced']} latches where the clock does not change")
+    if int(info["unlocked"]) or int(info["misplaced"]):
+        unlocked.append(chain)
 synchronizer_ends = 0
 for chain in range(CHAINS):
     info = chains[chain]
@@ -234,6 +244,9 @@ if not synchronizer_ends:
 print(f"flops outside the chains: {len(unscanned)} ({' '.join(unscanned)})")
 print(f"run time {time.monotonic() - started:.0f} s")
 
+if unlocked:
+    fail(f"chains {' '.join(str(chain) for chain in unlocked)} change clock without a lockup latch "
+         "or hold a latch where the clock does not change")
 if failed:
     fail(f"{len(failed)} of {CHAINS} chains lost the pattern: {' '.join(str(chain) for chain in failed)}")
 print(f"PASS: scan_shift_check: all {CHAINS} chains shift ({scan_flops} flops)")

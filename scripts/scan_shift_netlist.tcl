@@ -12,24 +12,27 @@ proc is_sequential {master} {
   return [regexp {^(DFF|SDF|DHL|DLL|ICG)} $master]
 }
 
-# Scan data may pass buffers and inverters on its way to the next SI. Each
-# result is {target inversions}, the target being an instance or a port.
-proc next_in_chain {net inversions} {
+# Scan data may pass buffers, inverters and lockup latches on its way to the
+# next SI. Each result is {target inversions latches}, the target being an
+# instance or a port, latches the lockup latches passed since the last flop.
+proc next_in_chain {net inversions {latches {}}} {
   set found {}
   foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} { lappend found [list [$bterm getName] $inversions] }
+    if {[string match scan_out* [$bterm getName]]} { lappend found [list [$bterm getName] $inversions $latches] }
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend found [list $inst $inversions]
-    } elseif {[is_repeater $master]} {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match SDFH* $master] && $pin eq "SI"} {
+      lappend found [list $inst $inversions $latches]
+    } elseif {[is_repeater $master] || ([string match DLL* $master] && $pin eq "D")} {
       set step [expr {$inversions + [string match *INV* $master]}]
+      set passed [expr {[string match DLL* $master] ? [concat $latches [list $inst]] : $latches}]
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[next_in_chain [$output getNet] $step]
+          lappend found {*}[next_in_chain [$output getNet] $step $passed]
         }
       }
     }
@@ -114,9 +117,11 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set flops {}
   set inversions 0
+  set latches_before [dict create]
   set next [next_in_chain [$bterm getNet] 0]
   while {[llength $next] == 1 && [lindex $next 0 0] ne $port && [llength $flops] <= $scan_flops} {
-    lassign [lindex $next 0] inst inversions
+    lassign [lindex $next 0] inst inversions latches
+    dict set latches_before $inst $latches
     lappend flops $inst
     set next [next_in_chain [[$inst findITerm QN] getNet] $inversions]
   }
@@ -128,23 +133,40 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   set inversions [lindex $next 0 1]
 
-  # clock domains along the chain
+  # clock domains along the chain. A switch between clock ports needs one
+  # lockup latch clocked from the launching flop's port; a latch elsewhere is
+  # counted as misplaced.
   set domains [dict create]
   set switches 0
+  set unlocked 0
+  set lockups 0
+  set misplaced 0
   set previous ""
   foreach inst $flops {
     set root [clock_root [[$inst findITerm CLK] getNet]]
+    set latches [dict get $latches_before $inst]
+    incr lockups [llength $latches]
     dict incr domains $root
-    if {$previous ne "" && $root ne $previous} { incr switches }
+    if {$previous ne "" && $root ne $previous} {
+      incr switches
+      if {[llength $latches] != 1 || [clock_root [[[lindex $latches 0] findITerm CLK] getNet]] ne $previous} {
+        incr unlocked
+      }
+    } elseif {[llength $latches]} {
+      incr misplaced [llength $latches]
+    }
     set previous $root
   }
+  set tail_latches [lindex $next 0 2]
+  incr lockups [llength $tail_latches]
+  incr misplaced [llength $tail_latches]
 
   # The last flop's D, to tell a synchronizer's first stage
   set last [lindex $flops end]
   set source [source_of [[$last findITerm D] getNet]]
   set domain_list [join [lmap {name count} $domains {string cat $name : $count}] ,]
   lappend chains [list chain $chain length [llength $flops] inversions $inversions domains $domain_list \
-    switches $switches last_clock $previous last_d [string map {" " :} $source] last [$last getName]]
+    switches $switches lockups $lockups unlocked $unlocked misplaced $misplaced last_clock $previous last_d [string map {" " :} $source] last [$last getName]]
 }
 set chained 0
 foreach flops $chain_flops { incr chained [llength $flops] }

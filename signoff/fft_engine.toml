@@ -53,3 +53,8 @@ load_ff = 6
 what = "unread_input"
 names = ["axil_awprot", "axil_arprot", "axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]", "axil_wdata[15]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]", "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]", "axil_wstrb[3]"]
 reason = "AXI4-Lite address bits 1:0 and the protection bits carry nothing for word-aligned registers of one privilege level; write-data bit 15 and bits 31:23 hold no register field"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one where a chain passes between core_clk and cfg_clk; they sit on the shift path only and open while the launching flop's clock is low"

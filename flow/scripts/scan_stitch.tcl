@@ -8,8 +8,27 @@
 # between two gated branches is a hold path as long as the branches' skew; on
 # run 5 grouping cut such hops from 6,018 to 422 and the hold TNS after the tree
 # from -57.4 ns to -20.4 ns (runs/09_chain_order.rst).
+#
+# Within each half the flops of core_clk come before those of cfg_clk going
+# north and after them going south, so that a chain changes clock at most
+# twice, at its turn. Where it does, a lockup latch (DLLx1, open while the
+# launching flop's clock is low) holds the shifted bit for half a cycle, so that
+# the skew between the two clock ports can't break the shift.
 set block [ord::get_db_block]
 set chains 8
+
+# The clock port behind a clock net, through the clock gates and any buffers.
+proc clock_port {net} {
+  while {1} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+}
 
 # Removes the cells that drove a net nobody reads any more, back to the tie.
 proc remove_unread {net} {
@@ -34,13 +53,15 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    lappend flops [list $inst $x $y [$clock_net getName] [expr {[clock_port $clock_net] eq "cfg_clk"}]]
   }
 }
 set flops [lsort -integer -index 1 $flops]
 set per_chain [expr {double([llength $flops]) / $chains}]
 
-# flops of one half-slice, grouped by clock net, the groups by mean height
+# flops of one half-slice, grouped by clock net, the groups by mean height, and
+# the clock ports in the order core_clk, cfg_clk (going north) or the reverse
 proc by_clock_net {entries decreasing} {
   set total {}
   set count {}
@@ -52,15 +73,19 @@ proc by_clock_net {entries decreasing} {
   set keyed {}
   foreach entry $entries {
     set net [lindex $entry 3]
-    lappend keyed [list [expr {double([dict get $total $net]) / [dict get $count $net]}] $net [lindex $entry 2] $entry]
+    lappend keyed [list [expr {double([dict get $total $net]) / [dict get $count $net]}] $net [lindex $entry 2] $entry \
+      [lindex $entry 4]]
   }
   set direction [expr {$decreasing ? "-decreasing" : "-increasing"}]
   set keyed [lsort $direction -integer -index 2 $keyed]
   set keyed [lsort -index 1 $keyed]
   set keyed [lsort $direction -real -index 0 $keyed]
+  set keyed [lsort $direction -integer -index 4 $keyed]
   return [lmap item $keyed {lindex $item 3}]
 }
 
+set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set slice [lrange $flops [expr {int(round($chain * $per_chain))}] [expr {int(round(($chain + 1) * $per_chain)) - 1}]]
   set half [expr {[llength $slice] / 2}]
@@ -68,10 +93,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set south [by_clock_net [lrange $slice $half end] 1]
 
   set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous_entry ""
   foreach entry [concat $north $south] {
     set inst [lindex $entry 0]
+    if {$previous_entry ne "" && [lindex $entry 4] != [lindex $previous_entry 4]} {
+      # lockup latch on the launching flop's clock net, placed beside it
+      lassign $previous_entry launch x y clock_net
+      set latch [odb::dbInst_create $block $lockup_master scan_lockup_$lockups]
+      $latch setLocation $x $y
+      $latch setPlacementStatus PLACED
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [$block findNet $clock_net]
+      set previous [odb::dbNet_create $block scan_lockup_$lockups]
+      [$latch findITerm Q] connect $previous
+      incr lockups
+    }
     [$inst findITerm SI] connect $previous
     set previous [[$inst findITerm QN] getNet]
+    set previous_entry $entry
   }
 
   # The RTL ties scan_out low until now.
@@ -80,4 +119,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $port connect $previous
   remove_unread $tied
 }
-utl::info FLW 920 "Stitched [llength $flops] scan flops into $chains chains."
+global_connect
+utl::info FLW 920 "Stitched [llength $flops] scan flops into $chains chains with $lockups lockup latches."
