@@ -677,16 +677,43 @@ The flow's clock-tree hooks build this in four steps.
 1. Before the tree is built, the macros' clock pins are taken off it. Left on, they would get a tree of their own
    from the builder that arrives over 200 ps late.
 2. The builder makes the register trees of both clocks, with no timing repair.
-3. Each macro's clock pin goes onto the free-running core_clk tree, which runs from the port through buffers and
-   inverters and never past a clock gate. Among the nets of that tree whose driver lies within 40 um of the pin,
-   it takes the one whose driver's arrival is nearest 60 ps before the mean arrival at the registers. The tree has
-   only so many nets, so a macro lands near the target rather than on it, and the hook logs the arrival it took.
+3. Each macro's clock pin gets a BUFx8 of its own beside it, because the pin is 25 fF and a shared tree net left
+   the macros with up to 106 ps of clock slew on run 11. The buffer is fed from the free-running core_clk tree,
+   which runs from the port through buffers and inverters and never past a clock gate. Among the nets of that
+   tree whose driver lies within 60 um of the pin, the hook takes the one that brings the pin nearest 60 ps
+   before the mean arrival at the registers, allowing about 37 ps for the buffer, and corrects the choice once
+   from the measured arrival. The tree has only so many nets, so a macro lands near the target rather than on
+   it, and the hook logs the arrival it took.
 4. Delay cells at the root of cfg_clk (HB4, HB1 and BUFx2, largest first) bring its mean insertion delay to
-   within 15 ps of core_clk's. The SDC is then read again, so that the port budgets count from the registers'
-   mean arrival on the finished tree, and setup and hold are repaired at both corners.
+   within 15 ps of core_clk's.
+5. Registers on port paths are brought near their clock's mean arrival, since the port budgets count from that
+   mean and sign-off holds these registers to it. The builder balances gated branches only coarsely. On run 11
+   the brick input registers behind their gate arrived 37 to 50 ps after the mean and the result output's control
+   registers 42 ps before it. A gate whose port registers are off by more than 12 ps gets its clock pin moved to
+   the free-running net that corrects the offset, or delay cells in front of it when it is early and no net
+   arrives late enough. A port register on the free-running tree moves to the free net nearest the mean. Tried on
+   run 11's tree, this took the worst of 640 port registers from +50 to +22 ps.
+6. Every clock pin is held to 50 ps of slew at the slow corner. Sign-off allows 60 ps at the typical corner, which
+   reads about 0.87 times the slow one, and routed wires come out slower than the placement estimate. A clock
+   gate or a nearby driver whose every load is late is upsized, and late pins among other loads get a BUFx8 of
+   their own.
+7. The SDC is then read again, so that the port budgets count from the registers' mean arrival on the finished
+   tree, and setup and hold are repaired at both corners.
 
 In scan shift both clock ports carry the tester's 100 MHz clock, and the shift SDC declares cfg_clk as core_clk
 divided by one with the same 40 ps skew. Every clock gate's test enable is scan_en.
+
+Scan chains
+===========
+
+Eight chains of 1,081 or 1,082 flops are stitched after global placement. Each chain is a vertical slice of the
+flops. It runs north along the west half of the slice and back south along the east half, so both of its ends lie
+near the scan pins on the south edge. Within a half the flops are grouped by the clock net that reaches them, so
+that few hops cross between gated branches, and the core_clk flops come before the cfg_clk flops going north and
+after them going south. A chain therefore changes clock at most twice, at its turn. At each change a lockup latch
+(DLLx1, open while the launching flop's clock is low) is placed beside the launching flop and clocked from its
+net, so the next flop samples data that changed half a cycle earlier and the skew between the clock ports can't
+break the shift. The reset synchronizers' flops keep their asynchronous clear and are not in the chains.
 
 
 Reset plan

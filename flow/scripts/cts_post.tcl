@@ -1,5 +1,7 @@
 # signoff's mean clock arrival procedures; the SDC of the placed design was written flat, without them
 source /opt/signoff/sdc.tcl
+source $::env(FLOW_SCRIPTS)/port_clocks.tcl
+source $::env(FLOW_SCRIPTS)/clock_slew.tcl
 
 # The tree is built. Macro clocks and the cfg_clk delay go in first; the SDC is then read again, once, so that
 # the port budgets count from the registers' mean clock arrival on the finished tree.
@@ -7,11 +9,11 @@ set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Macro clocks. Each macro goes on the tree net whose driver arrives nearest 60 ps before the registers' mean
-# arrival, among the nets driven within 40 um of its clock pin.
+# Macro clocks. Each macro is clocked about 60 ps before the registers' mean arrival, from a free-running tree
+# net driven within 60 um of its clock pin.
 set block [ord::get_db_block]
 set lead 60.0
-set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set reach [expr {60 * [$block getDbUnitsPerMicron]}]
 
 # mean register arrival of a clock at the first corner, in ps
 proc mean_arrival {clock} {
@@ -32,6 +34,7 @@ proc center {shape} {
   return [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
 }
 
+set buffer_delay 37.0
 set target [expr {[mean_arrival core_clk] - $lead}]
 
 # only nets of the free-running tree: from the core_clk port through buffers and inverters, never past a gate
@@ -61,30 +64,56 @@ while {[llength $front]} {
 }
 utl::info FLW 934 "[llength $candidates] free-running clock nets to choose from."
 
-foreach entry $::macro_clock_pins {
-  lassign $entry name original
-  set pin [[$block findInst $name] findITerm clk]
-  lassign [center [$pin getBBox]] px py
+# the candidate nearest the wanted arrival within reach of a point: {net arrival} or ""
+proc nearest_candidate {candidates px py wanted reach} {
   set best ""
   set best_cost 1e30
   foreach candidate $candidates {
     lassign $candidate net arrival x y
-    set distance [expr {abs($x - $px) + abs($y - $py)}]
-    if {$distance > $reach} continue
-    set cost [expr {abs($arrival - $target)}]
+    if {abs($x - $px) + abs($y - $py) > $reach} continue
+    set cost [expr {abs($arrival - $wanted)}]
     if {$cost < $best_cost} {
       set best_cost $cost
-      set best $candidate
+      set best [list $net $arrival]
     }
   }
+  return $best
+}
+
+# Each macro gets a BUFx8 of its own beside its clock pin (25 fF), fed from the chosen net. The buffer and its
+# wire add about 37 ps at the slow corner, and one correction follows the measured arrival.
+foreach entry $::macro_clock_pins {
+  lassign $entry name original
+  set pin [[$block findInst $name] findITerm clk]
+  lassign [center [$pin getBBox]] px py
+  set best [nearest_candidate $candidates $px $py [expr {$target - $buffer_delay}] $reach]
   if {$best eq ""} {
     utl::error FLW 931 "No clock net within reach of $name."
   }
   lassign $best net arrival
   $pin connect $net
-  utl::info FLW 932 [format "%s clock on %s, driver at %.0f ps against a target of %.0f ps" $name [$net getName] $arrival $target]
+  estimate_parasitics -placement
+  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [$net getName] -load_pins [list $name/clk] \
+    -buffer_name ${name}_clock_buffer -net_name ${name}_clock -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]]
+  estimate_parasitics -placement
+  set at_pin [lindex [port_clocks::arrival $name clk] 1]
+
+  set error [expr {$at_pin - $target}]
+  if {abs($error) > 10} {
+    set buffer_input [[[$pin getNet] getFirstOutput] getInst]
+    set input [$buffer_input findITerm A]
+    set better [nearest_candidate $candidates $px $py [expr {$arrival - $error}] $reach]
+    if {$better ne "" && [lindex $better 0] ne [$input getNet]} {
+      $input disconnect
+      $input connect [lindex $better 0]
+      lassign $better net arrival
+      estimate_parasitics -placement
+      set at_pin [lindex [port_clocks::arrival $name clk] 1]
+    }
+  }
+  utl::info FLW 932 [format "%s clock from %s, driver at %.0f ps, %.0f ps at the pin against a target of %.0f ps" \
+    $name [$net getName] $arrival $at_pin $target]
 }
-estimate_parasitics -placement
 
 # cfg_clk is built to core_clk's insertion delay: delay cells at its root make up the difference, each the
 # largest that does not overshoot by much (HB4 adds about 180 ps at the slow corner, BUFx2 about 8).
@@ -108,6 +137,14 @@ while {$core_mean - $cfg_mean > 15 && $added < 24} {
   set cfg_mean [mean_arrival cfg_clk]
 }
 utl::info FLW 933 [format "cfg_clk mean arrival %.0f ps against core_clk %.0f ps after %d root cells" $cfg_mean $core_mean $added]
+
+# Clock-pin slew, then the registers on port paths near their clock's mean arrival. The pins that the
+# alignment moved may have long wires, so the slew is repaired once more.
+clock_slew::repair $block $clock_slew_limit
+port_clocks::align $block $port_window $port_reach
+clock_slew::repair $block $clock_slew_limit
+port_clocks::report $block [port_clocks::registers $block] \
+  [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]] "after the slew repair"
 
 # the port budgets follow the tree that now stands
 source $::env(PROJECT_SDC)
