@@ -31,7 +31,7 @@ scripts := flow/scripts
 floorplan_inputs := $(layout_inputs) $(addprefix $(scripts)/,outline.tcl pins.tcl floorplan.tcl scan_replace.tcl macros.tcl pdn.tcl)
 place_inputs     := $(layout_inputs) $(scripts)/scan_stitch.tcl
 cts_inputs       := $(layout_inputs) $(addprefix $(scripts)/,cts_pre.tcl cts_post.tcl port_clocks.tcl clock_slew.tcl)
-route_inputs     := $(layout_inputs)
+route_inputs     := $(layout_inputs) $(scripts)/grt_layers.tcl
 final_inputs     := $(layout_inputs) $(scripts)/upper_layer_rc.tcl
 
 # A stage runs again when the content of its inputs, its settings or the stage

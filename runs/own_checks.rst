@@ -71,6 +71,24 @@ built-in DEF with 3 SLVT cells among 10 logic cells, next to 10 tap, fill
 and decap cells and one macro. It fails at 30%, where counting the physical
 cells would have given 15%.
 
+Scan shift and lockup latches
+-----------------------------
+
+``scripts/scan_shift_check.py DATABASE`` traces the eight chains from ``scan_in`` to ``scan_out`` through
+buffers, inverters and lockup latches, writes the netlist and shifts a random pattern through every chain in
+Verilator on the kit's cell models. Besides the shift, it fails a chain that changes between the clock ports
+without exactly one lockup latch clocked from the launching flop's port, or that holds a latch where the clock
+does not change. On run 11's database after the tree (``build/flow_r2``, stitched before lockup latches were
+added) all eight chains shift, and the check fails as it should::
+
+    chain 5 changes clock domain 1 times (core_clk:1072,cfg_clk:10), 0 lockup latches, 1 changes without one, ...
+    chain 6 changes clock domain 3 times (core_clk:1013,cfg_clk:68), 0 lockup latches, 3 changes without one, ...
+    chain 7 changes clock domain 2 times (cfg_clk:43,core_clk:1039), 0 lockup latches, 2 changes without one, ...
+    FAIL: scan_shift_check: chains 5 6 7 change clock without a lockup latch or hold a latch where the clock does not change
+
+``--break-chain N`` is the second failing case: it swaps the scan inputs of two flops of chain N in the
+simulated copy, and the shift then loses the pattern.
+
 Results
 -------
 
