@@ -116,11 +116,14 @@ foreach entry $::macro_clock_pins {
 }
 
 # cfg_clk is built to core_clk's insertion delay: delay cells at its root make up the difference, each the
-# largest that does not overshoot by much (HB4 adds about 180 ps at the slow corner, BUFx2 about 8).
+# largest that does not overshoot by much (HB4 adds about 180 ps at the slow corner, BUFx2 about 8). They
+# stand beside the tree's root buffer, since an HB1 at the port drove the long wire to it at 320 ps of slew
+# on run 12.
 set cfg_mean [mean_arrival cfg_clk]
 set core_mean [mean_arrival core_clk]
 set root [[$block findBTerm cfg_clk] getNet]
-lassign [center [[$block findBTerm cfg_clk] getBBox]] rx ry
+set first_load [lindex [$root getITerms] 0]
+lassign [center [[$first_load getInst] getBBox]] rx ry
 set added 0
 while {$core_mean - $cfg_mean > 15 && $added < 24} {
   set missing [expr {$core_mean - $cfg_mean}]

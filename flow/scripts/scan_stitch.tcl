@@ -104,7 +104,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $latch setPlacementStatus PLACED
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [$block findNet $clock_net]
-      set previous [odb::dbNet_create $block scan_lockup_$lockups]
+      set previous [odb::dbNet_create $block scan_lockup_${lockups}_q]
       [$latch findITerm Q] connect $previous
       incr lockups
     }
