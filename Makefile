@@ -77,9 +77,9 @@ route: cts
 
 final: route
 	$(call run_stage,final,$(final_inputs),$(stamps)/route,do-finish)
-	cp $(flow_results)/6_final.odb $(flow_handoff)/final.odb
+	NAMES_IN_ODB=$(flow_results)/6_final.odb NAMES_OUT_ODB=$(flow_handoff)/final.odb \
+	  NAMES_OUT_VERILOG=$(flow_handoff)/final.v $(OPENROAD) -no_init -exit flow/scripts/verilog_names.tcl
 	cp $(flow_results)/6_final.gds $(flow_handoff)/final.gds
-	cp $(flow_results)/6_final.v $(flow_handoff)/final.v
 	cp $(flow_results)/6_final.sdc $(flow_handoff)/final.sdc
 	cp $(flow_results)/6_final.spef $(flow_handoff)/final.spef
 
