@@ -69,7 +69,9 @@ First review
      - high
      - Clock the macros about 60 ps before their address and write registers. Hold passes with no buffer and the
        read path gains 60 ps.
-     - clock tree script and its run record, signoff slack and clocks checks at the fast and slow corners
+     - clock tree script and its run records. Run 12 clocks the macros 287 to 305 ps after the edge against
+       a target of 296 ps, with the registers' mean at 357 ps. The sign-off slack and clocks checks at the
+       fast and slow corners judge it (runs/signoff.csv).
    * - R7
      - Core reset alone in mid-round, with 5 of our flits in the router and 6 partner flits in our buffer. The
        reset loses 8 credits and restarts our count at 8 while the router still holds 5, so 13 flits can be sent

@@ -691,8 +691,9 @@ The flow's clock-tree hooks build this in four steps.
    the brick input registers behind their gate arrived 37 to 50 ps after the mean and the result output's control
    registers 42 ps before it. A gate whose port registers are off by more than 12 ps gets its clock pin moved to
    the free-running net that corrects the offset, or delay cells in front of it when it is early and no net
-   arrives late enough. A port register on the free-running tree moves to the free net nearest the mean. Tried on
-   run 11's tree, this took the worst of 640 port registers from +50 to +22 ps.
+   arrives late enough. A port register on the free-running tree moves to the free net nearest the mean, or
+   behind a buffer of its own from an earlier net when no net within reach is early enough. On run 12 this took
+   the worst of 640 port registers from +48.5 to +17.5 ps at the slow corner.
 6. Every clock pin is held to 50 ps of slew at the slow corner. Sign-off allows 60 ps at the typical corner, which
    reads about 0.87 times the slow one, and routed wires come out slower than the placement estimate. A clock
    gate or a nearby driver whose every load is late is upsized, and late pins among other loads get a BUFx8 of

@@ -2,6 +2,9 @@
 include = "signoff/fft_engine.limits.toml"
 design = "design.json"
 
+# The flat layout is large for the default time-outs of the layout and timing tools.
+patience = 3
+
 # cfg_clk is core_clk divided by two, rising edges aligned, timed as one family
 related_clocks = [["core_clk", "cfg_clk"]]
 

@@ -51,10 +51,10 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make test` | what CI runs: sign-off of the lock, design, bench, coverage and mutants; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks |
 | `make model` | regenerates the test vectors in tests/cases/ from the model, and runs the Murphi models of the exchange link |
 | `make model-check` | the model against a floating-point 3D DFT of the whole grid |
-| `make cts`, `make route`, `make final` | the clock tree, routing and the final database with its GDS (run 7 ran these stages in ORFS directly; the targets themselves are not yet run) |
-| `make synth`, `make floorplan`, `make place` | the flow by stage, each saving its database under build/ |
-| `make power`, `make views` | the load power ratios, and the hand-off LEF and Liberty beside the GDS, netlist, SPEF and SDC |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run` and the project's own checks (not yet run end to end) |
+| `make cts`, `make route`, `make final` | the clock tree, routing and the final database with its GDS; run 12 ran them (the route as two passes, see its record) |
+| `make synth`, `make floorplan`, `make place` | the flow by stage, each saving its database under build/; a stage runs again only when its own inputs' content changes |
+| `make power`, `make views` | the load power ratios, and the hand-off LEF and Liberty beside the GDS, netlist, SPEF and SDC (views not yet run) |
+| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks |
 
 ## Layout of the repository
 
