@@ -76,7 +76,7 @@ route: cts
 	cp $(flow_results)/5_route.odb $(flow_handoff)/routed.odb
 
 final: route
-	$(call run_stage,final,$(final_inputs),$(stamps)/route,do-finish)
+	$(call run_stage,final,$(final_inputs),$(stamps)/route,do-finish do-gds)
 	NAMES_IN_ODB=$(flow_results)/6_final.odb NAMES_OUT_ODB=$(flow_handoff)/final.odb \
 	  NAMES_OUT_VERILOG=$(flow_handoff)/final.v $(OPENROAD) -no_init -exit flow/scripts/verilog_names.tcl
 	cp $(flow_results)/6_final.gds $(flow_handoff)/final.gds

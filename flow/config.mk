@@ -66,9 +66,9 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
 
-# The detailed router stops after its second pass. Each pass takes about 40 minutes here at 8 threads, and
-# run 12 still had 12,065 violations after the first, so a full convergence does not fit one working day.
-# What the two passes leave is listed as a routing miss; the ECO stage and later runs take it further.
+# The detailed router stops after its third pass (passes 0 to 2). The first two take about 40 minutes each
+# here at 8 threads. Run 12 had 12,065 violations after the first, 1,036 after the second and 537 after the
+# third, so a full convergence does not fit one working day. What remains is listed as a routing miss.
 export DETAILED_ROUTE_END_ITERATION = 2
 
 # reports
