@@ -34,7 +34,7 @@ source /opt/signoff/sdc.tcl
 
 # core_clk ports
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports -filter "direction == input" {scan_in* brick_in_* result_out_* exch_* core_rst_n cfg_rst_n}]
+set core_inputs [get_ports -filter "direction == input" {scan_in* brick_in_* result_out_* exch_*}]
 set core_outputs [get_ports -filter "direction == output" {scan_out* brick_in_* result_out_* exch_*}]
 set_input_delay {*}$core_outside -max 2500 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -49,3 +49,11 @@ set_input_delay {*}$cfg_outside -max 2500 $register_inputs
 set_input_delay {*}$cfg_outside -min 0 $register_inputs
 set_output_delay {*}$cfg_outside -max 2500 $register_outputs
 set_output_delay {*}$cfg_outside -min 0 $register_outputs
+
+# resets
+# As in mission mode, only the assertion path is bounded: the reset ports reach the synchronizers' first
+# stages asynchronously, and test_mode holds the synchronizer outputs released while the chains shift.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
+set_max_delay -ignore_clock_latency 10000 -from [get_ports {core_rst_n cfg_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

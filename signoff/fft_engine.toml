@@ -61,3 +61,8 @@ reason = "AXI4-Lite address bits 1:0 and the protection bits carry nothing for w
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, one where a chain passes between core_clk and cfg_clk; they sit on the shift path only and open while the launching flop's clock is low"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY; unmapped addresses read 0 and ignore writes (fft_engine interface, Registers)"
