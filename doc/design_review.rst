@@ -95,7 +95,8 @@ First review
      - medium
      - Utilization is cells, taps and macros over the L-shaped core, measured by the project's floorplan check.
        signoff's utilisation_pct will read about 40%.
-     - ``make check-floorplan`` in CI, which must be seen to fail once on a wrong outline
+     - ``make check-floorplan`` in CI, which must be seen to fail once on a wrong outline. signoff read 42.5% on
+       run 12.
    * - R10
      - Partial load read as partner data at half rate with bricks back to back. Every round takes 256 cycles and
        a transform about 3,900, so power is about 75% of full load for any design, since the energy of a
@@ -103,8 +104,8 @@ First review
      - medium
      - Partial load is half the full-load work, with bricks and partner data both at half rate. The stretched
        case is reported beside it, with no target.
-     - power-load script on the final netlist (``test=workload``, ``test=idle_partial``). The stretched case is
-       not yet measured, because no run paces the partner flits.
+     - power-load script on the final netlist (``test=workload``, ``test=idle_partial``, ``test=stretched``).
+       On run 12 with the flow's SPEF: idle 7.2%, partial 56.0%, stretched 81.5% of full-load cell power.
 
 Second review
 =============

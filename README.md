@@ -6,37 +6,44 @@ runs three local radix-2 stages per axis on two butterfly lanes, and trades half
 over the torus router in each exchange round. The block is one flat hard macro in ASAP7 at 889 ps: about 45,000
 cells and eight fakeram7_128x64 macros inside an L-shaped outline whose northeast quarter is left to the router.
 
-![placed layout](runs/layout.png)
+![routed layout](runs/layout.png)
 
-The picture shows the placed design of run 10 in the table of runs, drawn by scripts/layout_png.py: the six brick macros in
-two columns with the crossbar channel between them in the southwest quadrant, the two exchange macros under the
-notch, and the notch itself left empty. The RTL is frozen, and with it the outline: a 158 um bounding square, 24,964 um2
-of die and an L-shaped core of 18,214 um2 (the specification, section RTL freeze).
+The picture shows the GDS of run 12 in the table of runs (M1 to M7, drawn by scripts/gds_png.py): the six brick
+macros in two columns with the crossbar channel between them in the southwest quadrant, the two exchange macros
+under the notch, and the notch itself kept clear of every layer. The RTL is frozen, and with it the outline: a
+158 um bounding square, 24,964 um2 of die and an L-shaped core of 18,214 um2 (the specification, section RTL
+freeze).
 
 ## Targets and results
 
-Status: **not signed off.** The current RTL has been taken through the clock tree and global route (run 11); no
-detailed routing of it has been run, so no GDS, no complete sign-off verdict and no layout-level figures exist yet.
-Every known miss stands in signoff/pending with its figure.
+Status: **not signed off.** Run 12 took the current RTL to GDS and through a complete `signoff run` in both
+modes at every corner (runs/12_first_full_pass.rst, figures in runs/signoff.csv). The verdict is SIGNOFF OPEN:
+22 checks pass, and routing, DRC, LVS, slack, clocks and electrical fail, each listed in signoff/pending with its
+figure. The detailed router was capped at three passes and left 537 violations, which show up in routing, DRC
+and LVS, and timing, slew and one port register's clock are still short. The ECO stage
+(flow/scripts/eco.tcl) is written, and its first round on run 12 had not finished when these figures were
+recorded, so no ECO result is reported.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | `signoff --only bench`, test=workload | 3742452 |
-| bit-exact against the model | every beat and flit | 12 bench runs pass | `signoff --only bench` | 3742452 |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 29 of 30, 19 of 20 | `signoff --only coverage,mutants` | 3742452 |
-| core_clk | 889 ps at SS with 5% OCV | placed, ideal clocks: +29.1 ps (run 10); global route, flow's view at both corners: setup +3.3 ps, hold +11.9 ps (run 11) | runs 10 and 11 | 10d06bf |
-| utilization over the L at first placement | 53% | 53.1% at a 158 um side (run 5), 53.2% (run 10) | runs 5 and 10 | ad87ff8 (run 5), 10d06bf (run 10) |
-| SLVT share | at most 25% of cells | 8.7% synthesized (make test), 3.4% placed (run 2) | scripts/vt_share.py | 3742452 |
-| flops behind clock gates | at least 90% | 98.2% | scripts/gating_share.py | 3742452 |
-| scan chains | 8, each shifting | 8 of 1,081 to 1,082 flops, all pass | scripts/scan_shift_check.py on run 5 | 0f1fda5 |
-| idle power | at most 15% of full load | 7.0% (estimate: run 7 after the tree, estimated parasitics) | scripts/power_loads.py | 1db6d7d |
-| partial-load power | at most 60% of full load | 55.9% (same estimate) | scripts/power_loads.py | 1db6d7d |
-| static IR drop per rail | 3% | not yet measured | |  |
-| setup and hold, every mode and corner, extracted | no negative slack | not yet measured | |  |
+| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload | a6190d0 |
+| bit-exact against the model | every beat and flit | 12 bench runs pass; gate-level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim (run 12) | a6190d0 |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; 29 of 30, 19 of 20 | signoff coverage, mutants (run 12) | a6190d0 |
+| core_clk | 889 ps at SS with 5% OCV, extracted | setup -31.6 ps (17 endpoints), hold -7.6 ps at FF (3 endpoints) | signoff slack (run 12) | a6190d0 |
+| utilization over the L at first placement | 53% | 53.1% at a 158 um side (run 5), 53.2% (run 10); signoff reads 42.5% of the square on run 12 | runs 5, 10, 12 | 10d06bf (run 10) |
+| SLVT share | at most 25% of cells | 8.7% synthesized, 4.7% final (run 12) | scripts/vt_share.py | a6190d0 |
+| flops behind clock gates | at least 90% | 98.2% in the final netlist (run 12) | scripts/gating_share.py | a6190d0 |
+| scan chains | 8, each shifting, lockup latches where the clock changes | 8 of 1,081 to 1,082 flops, all pass, 6 lockup latches | scripts/scan_shift_check.py on run 12 | a6190d0 |
+| idle power | at most 15% of full load | 7.2% of 19.6 mW standard-cell power (final netlist with the flow's SPEF, run 12) | scripts/power_loads.py | a6190d0 |
+| partial-load power | at most 60% of full load | 56.0% (same run); stretched rounds 81.5%, no target | scripts/power_loads.py | a6190d0 |
+| full-load power | reported | 60.7 mW at TT on test=workload, 41.4 mW of it the macros | signoff power (run 12) | a6190d0 |
+| static IR drop per rail | 3% | 1.61% VDD, 1.38% VSS | signoff ir (run 12) | a6190d0 |
+| routing, DRC, LVS | clean | 537 router violations, 17 DRC markers, 10 shorts | signoff (run 12) | a6190d0 |
 
-Figures that rest on the fakeram7_128x64 model, which has a typical view only, are estimates. The block is flat,
-so flat timing across a hierarchy does not apply. The exchange link's protocol is model-checked with Murphi
-(`make model`, outside CI).
+Run 12 was built with the flow of commit a6190d0 and the clock-tree hook and scan stitcher of 6265262; the sign-off
+configuration and shift SDC are those of the commit that records it. Figures that rest on the fakeram7_128x64
+model, which has a typical view only, are estimates. The block is flat, so flat timing across a hierarchy does not
+apply. The exchange link's protocol is model-checked with Murphi (`make model`, outside CI).
 
 ## Tools
 
