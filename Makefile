@@ -87,14 +87,15 @@ check-floorplan: place
 	CHECK_ODB=$(flow_handoff)/placed.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placed design whose die is no longer
-# the square.
+# the square and one of whose scan chains is cut at a lockup latch.
 test-check-floorplan: place
 	CHECK_ODB=$(flow_handoff)/placed.odb BAD_ODB=$(flow_handoff)/bad_outline.odb \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan_bad_outline.tcl
 	CHECK_ODB=$(flow_handoff)/bad_outline.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(flow_handoff)/bad_outline.log 2>&1; test $$? -ne 0
 	grep -q "^FAIL: die is the square" $(flow_handoff)/bad_outline.log
-	@echo "check_floorplan rejects the wrong outline"
+	grep -q "^FAIL: .* of 8 chains from scan_in to scan_out" $(flow_handoff)/bad_outline.log
+	@echo "check_floorplan rejects the wrong outline and the broken chain"
 
 clean-flow:
 	rm -rf $(flow_work) $(flow_handoff)
@@ -142,7 +143,7 @@ power: final
 views: final
 	for corner in WC BC; do \
 	  make --no-print-directory -f $(FLOW_HOME)/Makefile $(orfs_settings) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(flow_results)/fft_engine.lib $(flow_handoff)/fft_engine_$$corner.lib; \
+	  cp $(flow_results)/fft_engine_$$corner.lib $(flow_handoff)/fft_engine_$$corner.lib; \
 	done
 	cp $(flow_results)/fft_engine.lef $(flow_handoff)/fft_engine.lef
 

@@ -66,10 +66,10 @@ export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
 
-# The detailed router stops after its third pass (passes 0 to 2). The first two take about 40 minutes each
-# here at 8 threads. Run 12 had 12,065 violations after the first, 1,036 after the second and 537 after the
-# third, so a full convergence does not fit one working day. What remains is listed as a routing miss.
-export DETAILED_ROUTE_END_ITERATION = 2
+# Run 12 stopped the router after its third pass (passes 0 to 2 took 1 h 55 min at 8 threads, with 12,065,
+# 1,036 and 537 violations after them). The route now runs on to pass 12 at most, so that one stubborn spot
+# cannot hold the run for hours; what remains after it is listed as a routing miss.
+export DETAILED_ROUTE_END_ITERATION = 12
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/upper_layer_rc.tcl

@@ -303,17 +303,24 @@ verdict [expr {$high == 0}] "no signal wire above M7 ($high found)"
 # scan
 set plain {}
 set scan_flops {}
+set lockups {}
 foreach inst $cells {
   set master [[$inst getMaster] getName]
   if {[string match SDFH* $master]} {
     lappend scan_flops $inst
+  } elseif {[string match DLL* $master] && [string match scan_lockup_* [$inst getName]]} {
+    # the chains' lockup latches, which the chain trace below must pass through
+    lappend lockups $inst
   } elseif {[regexp {^(DFF|DHL|DLL|SDF)} $master] && ![regexp {^u_(core|cfg)_reset\.} [$inst getName]]} {
     lappend plain [$inst getName]
   }
 }
-verdict [expr {![llength $plain]}] "every flop but the reset synchronizers is a scan flop ([llength $plain] plain: [lrange $plain 0 3])"
+verdict [expr {![llength $plain]}] "every flop but the reset synchronizers and the chains' lockup latches is a scan flop ([llength $plain] plain: [lrange $plain 0 3])"
 
-# The scan data of a flop may pass buffers on its way to the next SI.
+# The scan data of a flop may pass buffers and a lockup latch on its way to the
+# next SI. Each latch passed is counted in ::latches_passed.
+set latches_passed 0
+proc next_in_chain {net} {
 proc next_in_chain {net} {
   set found {}
   foreach bterm [$net getBTerms] {
@@ -325,6 +332,10 @@ proc next_in_chain {net} {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
+    } elseif {[string match DLL* $master] && [string match scan_lockup_* [$inst getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      incr ::latches_passed
+      set q [$inst findITerm Q]
+      if {[$q getNet] ne "NULL"} { lappend found {*}[next_in_chain [$q getNet]] }
     } elseif {[regexp {^(BUF|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -364,6 +375,8 @@ if {$stitched == 0} {
   }
   verdict [expr {$complete == $chain_count && $chained == [llength $scan_flops]}] \
     "$complete of $chain_count chains from scan_in to scan_out, holding $chained of [llength $scan_flops] scan flops ($broken)"
+  verdict [expr {$latches_passed == [llength $lockups]}] \
+    "the chains pass every lockup latch once ($latches_passed passes, [llength $lockups] latches)"
 }
 
 if {$failures} {

@@ -12,43 +12,32 @@ namespace eval port_clocks {}
 set port_window 12.0   ;# ps: groups closer than this to the mean stay where they are
 set port_reach  40.0   ;# um: the farthest that a clock pin is moved to a net's driver
 
-# sequential cells: a path from a port ends at the first of these
-proc port_clocks::sequential {inst} {
-  return [regexp {^(SDF|DFF|DLL|DHL|ICG|fakeram)} [[$inst getMaster] getName]]
-}
-
-# the registers (not gates or macros) that a data port reaches or is driven from through logic
+# The registers (not gates or macros) on port paths, as the timer sees them: the
+# endpoints of the timing arcs from each data input, and the startpoints of those
+# into each output. The chains' first and last flops count too, since scan_in
+# and scan_out have port budgets. Clock, reset, scan-enable and test-mode ports
+# are left out: the resets are bounded as asynchronous, and scan_en and
+# test_mode are held by case analysis in both sign-off modes. Run 12's walk of
+# the netlist left out the scan ports. The register that sign-off found 56.5 ps
+# from the mean, u_sequencer.read_pair[1], lies on no functional port path (it
+# feeds only the brick read enables), so it was a chain's first or last flop.
 proc port_clocks::registers {block} {
-  set found [dict create]
+  set inputs {}
+  set outputs {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[regexp {clk|rst|scan_|test_mode} $name]} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set input [expr {[$bterm getIoType] eq "INPUT"}]
-    set seen [dict create]
-    set front [list $net]
-    while {[llength $front]} {
-      set next {}
-      foreach net $front {
-        if {[dict exists $seen [$net getName]]} continue
-        dict set seen [$net getName] 1
-        foreach iterm [$net getITerms] {
-          if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
-          set inst [$iterm getInst]
-          if {[sequential $inst]} {
-            if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { dict set found [$inst getName] 1 }
-            continue
-          }
-          foreach other [$inst getITerms] {
-            set other_net [$other getNet]
-            if {$other_net eq "NULL" || [$other_net getSigType] in {POWER GROUND}} continue
-            if {$input ? [$other isOutputSignal] : [$other isInputSignal]} { lappend next $other_net }
-          }
-        }
-      }
-      set front $next
-    }
+    if {$name in {core_clk cfg_clk core_rst_n cfg_rst_n scan_en test_mode}} continue
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getIoType] eq "INPUT"} { lappend inputs $name } else { lappend outputs $name }
+  }
+  set found [dict create]
+  set pins [concat \
+    [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+    [get_fanin -to [get_ports $outputs] -startpoints_only -flat]]
+  foreach pin $pins {
+    # ports among the startpoints have no cell
+    if {[catch { sta::sta_to_db_inst [get_cells -of_objects $pin] } inst] || $inst eq "NULL"} continue
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { dict set found [$inst getName] 1 }
   }
   return [dict keys $found]
 }

@@ -119,5 +119,43 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $port connect $previous
   remove_unread $tied
 }
+# The scan ports carry no function in the RTL (the inputs are unread, the
+# outputs tied low), so the flow's port buffering, which runs before global
+# placement, left them bare. Each now gets a buffer of its own beside its pin:
+# scan_in drives only its buffer, and scan_out is driven only by its buffer.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+proc beside_pin {inst bterm core} {
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 2000, ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 2000, ([$box yMin] + [$box yMax]) / 2))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set port_net [$port getNet]
+  set buffer [odb::dbInst_create $block $port_buffer scan_in_${chain}_buffer]
+  beside_pin $buffer $port $core
+  set buffered [odb::dbNet_create $block scan_in_${chain}_buffered]
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered
+
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set last [$port getNet]
+  set buffer [odb::dbInst_create $block $port_buffer scan_out_${chain}_buffer]
+  beside_pin $buffer $port $core
+  set port_net [odb::dbNet_create $block scan_out_${chain}_port]
+  $port connect $port_net
+  [$buffer findITerm A] connect $last
+  [$buffer findITerm Y] connect $port_net
+}
+
 global_connect
 utl::info FLW 920 "Stitched [llength $flops] scan flops into $chains chains with $lockups lockup latches."
