@@ -321,7 +321,6 @@ verdict [expr {![llength $plain]}] "every flop but the reset synchronizers and t
 # next SI. Each latch passed is counted in ::latches_passed.
 set latches_passed 0
 proc next_in_chain {net} {
-proc next_in_chain {net} {
   set found {}
   foreach bterm [$net getBTerms] {
     if {[string match scan_out* [$bterm getName]]} { lappend found [$bterm getName] }
