@@ -75,8 +75,22 @@ route: cts
 	$(call run_stage,route,$(route_inputs),$(stamps)/cts,do-route)
 	cp $(flow_results)/5_route.odb $(flow_handoff)/routed.odb
 
+# With ECO = 1 the final stage runs an ECO round (flow/scripts/eco.tcl) on the
+# routed database before the final report: setup and hold repair at both corners
+# on extracted parasitics, the changed nets routed again, fill.
+ECO ?= 0
+ifeq ($(ECO),1)
+eco_steps := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+  ECO_IN_ODB=$(flow_results)/6_1_fill.odb ECO_OUT_ODB=$(flow_results)/6_1_fill.odb ECO_THREADS=$(NUM_CORES) \
+  $(orfs) run RUN_SCRIPT=$(CURDIR)/$(scripts)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
+  $(orfs) do-6_report do-gds
+final_inputs += $(scripts)/eco.tcl
+else
+eco_steps := do-finish do-gds
+endif
+
 final: route
-	$(call run_stage,final,$(final_inputs),$(stamps)/route,do-finish do-gds)
+	$(call run_stage,final,$(final_inputs),$(stamps)/route,$(eco_steps))
 	NAMES_IN_ODB=$(flow_results)/6_final.odb NAMES_OUT_ODB=$(flow_handoff)/final.odb \
 	  NAMES_OUT_VERILOG=$(flow_handoff)/final.v $(OPENROAD) -no_init -exit flow/scripts/verilog_names.tcl
 	cp $(flow_results)/6_final.gds $(flow_handoff)/final.gds

@@ -118,7 +118,8 @@ foreach entry $::macro_clock_pins {
 # cfg_clk is built to core_clk's insertion delay: delay cells at its root make up the difference, each the
 # largest that does not overshoot by much (HB4 adds about 180 ps at the slow corner, BUFx2 about 8). They
 # stand beside the tree's root buffer, since an HB1 at the port drove the long wire to it at 320 ps of slew
-# on run 12.
+# on run 12. Only input pins move to each new cell: with the last cell's own output among the loads, 24
+# cells left cfg_clk at 229 ps against core_clk's 356 on run 13's first tree.
 set cfg_mean [mean_arrival cfg_clk]
 set core_mean [mean_arrival core_clk]
 set root [[$block findBTerm cfg_clk] getNet]
@@ -129,7 +130,9 @@ while {$core_mean - $cfg_mean > 15 && $added < 24} {
   set missing [expr {$core_mean - $cfg_mean}]
   set cell [expr {$missing > 190 ? "HB4xp67_ASAP7_75t_L" : $missing > 70 ? "HB1xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
   set loads {}
-  foreach iterm [$root getITerms] { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  }
   insert_buffer -buffer_cell $cell -net [$root getName] -load_pins $loads \
     -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delayed_$added \
     -location [list [expr {$rx / 1000.0}] [expr {$ry / 1000.0 + 1.0 + $added}]]

@@ -61,6 +61,17 @@ proc net_of_pin {block name} {
   return NULL
 }
 
+# extraction of the routed wires with the platform's rules into a SPEF file
+set ::extraction_corner 0
+proc extract_to {file} {
+  if {!$::extraction_corner} {
+    define_process_corner -ext_model_index 0 X
+    set ::extraction_corner 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $file
+}
+
 proc destroy_wire {net} {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
@@ -81,15 +92,27 @@ source $::env(SET_RC_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# parasitics
+# parasitics: the SPEF of each corner where ECO_SPEF_<corner> names one, else
+# the routed wires extracted here with the platform's rules
+set output_odb [setting ECO_OUT_ODB]
+set output_root [file rootname $output_odb]
 set estimate_only [setting ECO_ESTIMATE 0]
 if {$estimate_only} {
   utl::warn FLW 962 "ECO_ESTIMATE is set: parasitics come from global routes, not from extraction."
   estimate_parasitics -global_routing
 } else {
+  set spef_files [dict create]
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [setting ECO_SPEF_$corner]
+    if {[info exists ::env(ECO_SPEF_$corner)] && $::env(ECO_SPEF_$corner) ne ""} {
+      dict set spef_files $corner $::env(ECO_SPEF_$corner)
+    } else {
+      if {![dict size [dict filter $spef_files value ${output_root}_input.spef]]} {
+        extract_to ${output_root}_input.spef
+      }
+      dict set spef_files $corner ${output_root}_input.spef
+    }
   }
+  dict for {corner file} $spef_files { read_spef -corner $corner $file }
 }
 
 # constraints on the built tree
@@ -104,9 +127,7 @@ set_propagated_clock [all_clocks]
 # net that the SPEF covers.
 estimate_parasitics -global_routing
 if {!$estimate_only} {
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner [setting ECO_SPEF_$corner]
-  }
+  dict for {corner file} $spef_files { read_spef -corner $corner $file }
 }
 
 report_corners before
@@ -192,8 +213,6 @@ utl::info FLW 963 "[llength $changes] cells changed, [dict size $touched] nets t
 foreach name [dict keys $touched] {
   destroy_wire [$block findNet $name]
 }
-set output_odb [setting ECO_OUT_ODB]
-set output_root [file rootname $output_odb]
 global_route -end_incremental -congestion_report_file ${output_root}_congestion.rpt
 
 set route_args [list -output_drc ${output_root}_drc.rpt \
@@ -233,10 +252,8 @@ check_placement
 global_connect
 
 # parasitics of the new routing
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 set output_spef [setting ECO_OUT_SPEF ${output_root}.spef]
-write_spef $output_spef
+extract_to $output_spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $output_spef
 }
