@@ -137,6 +137,10 @@ set cells_before [cell_states $block]
 set pins_before [net_pins $block]
 set setup_margin [setting ECO_SETUP_MARGIN 0]
 set hold_margin [setting ECO_HOLD_MARGIN 5]
+# Long nets that the detailed route made slower than Liberty's slew limit
+# (run 12: 45 to 47 pins over 320 ps) are buffered or their drivers sized
+# first, and timing is repaired on the result.
+repair_design -slew_margin [setting ECO_SLEW_MARGIN 10] -cap_margin [setting ECO_CAP_MARGIN 10]
 repair_timing -setup -setup_margin $setup_margin -verbose
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 

@@ -130,6 +130,21 @@ proc port_clocks::report {block registers means label} {
     $label [llength $registers] $worst $outside]
 }
 
+# insert_buffer on a clock pin; the pins moved before it change nets behind the
+# estimator's back, and insert_buffer stopped with EST-0104 (inconsistent
+# parasitics state) on run 13's first tree. The parasitics are estimated first,
+# and a second failure is reported and the pin left where it is.
+proc port_clocks::insert {args} {
+  estimate_parasitics -placement
+  if {[catch {insert_buffer {*}$args} message]} {
+    utl::warn FLW 947 "insert_buffer $args failed: $message"
+    incr ::port_clocks::failed
+    return 0
+  }
+  estimate_parasitics -placement
+  return 1
+}
+
 proc port_clocks::align {block window reach_um} {
   set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
   set registers [registers $block]
@@ -152,6 +167,7 @@ proc port_clocks::align {block window reach_um} {
 
   set moved 0
   set delayed 0
+  set ::port_clocks::failed 0
   set free [dict create core_clk [free_nets $block core_clk] cfg_clk [free_nets $block cfg_clk]]
   dict for {key group} $groups {
     lassign $key kind name
@@ -178,10 +194,9 @@ proc port_clocks::align {block window reach_um} {
         set net [$iterm getNet]
         set suffix "[regsub -all {[^A-Za-z0-9]} $name _]_$count"
         lassign [center [$iterm getBBox]] px py
-        insert_buffer -buffer_cell $cell -net [$net getName] -load_pins [list $name/CLK] \
+        if {![insert -buffer_cell $cell -net [$net getName] -load_pins [list $name/CLK] \
           -buffer_name port_clock_delay_$suffix -net_name port_clock_$suffix \
-          -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]]
-        estimate_parasitics -placement
+          -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]]]} break
         set missing [expr {$wanted - [lindex [arrival $name CLK] 1]}]
         incr count
         incr delayed
@@ -200,10 +215,9 @@ proc port_clocks::align {block window reach_um} {
       estimate_parasitics -placement
       set suffix [regsub -all {[^A-Za-z0-9]} $name _]
       lassign [center [$iterm getBBox]] px py
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[lindex $best 0] getName] -load_pins [list $name/CLK] \
+      if {![insert -buffer_cell BUFx4_ASAP7_75t_L -net [[lindex $best 0] getName] -load_pins [list $name/CLK] \
         -buffer_name port_clock_buffer_$suffix -net_name port_clock_$suffix \
-        -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]]
-      estimate_parasitics -placement
+        -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]]]} continue
       set buffer_input [[[$iterm getNet] getFirstOutput] getInst]
       set input [$buffer_input findITerm A]
       for {set step 0} {$step < 2} {incr step} {
@@ -223,6 +237,6 @@ proc port_clocks::align {block window reach_um} {
     }
   }
   estimate_parasitics -placement
-  utl::info FLW 945 "$moved clock pins moved, $delayed delay cells inserted for port registers."
+  utl::info FLW 945 "$moved clock pins moved, $delayed delay cells inserted for port registers, $::port_clocks::failed insertions failed."
   report $block $registers [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]] "after alignment"
 }
