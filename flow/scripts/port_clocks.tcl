@@ -20,7 +20,8 @@ set port_reach  40.0   ;# um: the farthest that a clock pin is moved to a net's 
 # test_mode are held by case analysis in both sign-off modes. Run 12's walk of
 # the netlist left out the scan ports. The register that sign-off found 56.5 ps
 # from the mean, u_sequencer.read_pair[1], lies on no functional port path (it
-# feeds only the brick read enables), so it was a chain's first or last flop.
+# feeds only the brick read enables); on run 13's placement it is the first flop
+# of chain 2.
 proc port_clocks::registers {block} {
   set inputs {}
   set outputs {}
