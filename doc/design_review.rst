@@ -2,8 +2,8 @@
 Design review
 =============
 
-Before design work the plan was reviewed by engineers who had no part in it and had only the requirements and the
-plan. They worked concrete cases through it, recomputed its budgets and reported only faults that they could show.
+Before design work the plan was reviewed against the requirements alone. The review worked concrete cases through
+it, recomputed its budgets and reported only faults that it could show.
 The fft_engine specification and the fft_engine interface carry every fix below. The first review found the parity
 bank map, the receive rate against the send rate, the lane latency, the port budgets, the read path, the pin counts
 on every edge and the one-lane cycle count sound. A second review of the revised plan found six more cases.
