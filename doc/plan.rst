@@ -684,16 +684,19 @@ The flow's clock-tree hooks build this in four steps.
    before the mean arrival at the registers, allowing about 37 ps for the buffer, and corrects the choice once
    from the measured arrival. The tree has only so many nets, so a macro lands near the target rather than on
    it, and the hook logs the arrival it took.
-4. Delay cells at the root of cfg_clk (HB4, HB1 and BUFx2, largest first) bring its mean insertion delay to
-   within 15 ps of core_clk's.
+4. Delay cells at the root of cfg_clk (HB4, HB1 and BUFx2, largest first), beside the tree's root buffer, bring
+   its mean insertion delay to within 15 ps of core_clk's (run 13: 367 ps against 356 after three cells).
 5. Registers on port paths are brought near their clock's mean arrival, since the port budgets count from that
    mean and sign-off holds these registers to it. The builder balances gated branches only coarsely. On run 11
    the brick input registers behind their gate arrived 37 to 50 ps after the mean and the result output's control
    registers 42 ps before it. A gate whose port registers are off by more than 12 ps gets its clock pin moved to
    the free-running net that corrects the offset, or delay cells in front of it when it is early and no net
    arrives late enough. A port register on the free-running tree moves to the free net nearest the mean, or
-   behind a buffer of its own from an earlier net when no net within reach is early enough. On run 12 this took
-   the worst of 640 port registers from +48.5 to +17.5 ps at the slow corner.
+   behind a buffer of its own from an earlier net when no net within reach is early enough. The port registers
+   are those that the timer finds on the paths from the data inputs and into the outputs, scan_in and scan_out
+   included, so that each chain's first and last flops count. On run 12 the hook took the worst of 640 port
+   registers (scan ports left out) from +48.5 to +17.5 ps at the slow corner; on run 13 it took the worst of 656
+   from +65.1 to +27.9 ps, and the slew repair after it left +45.9 ps, with 7 registers beyond 25 ps.
 6. Every clock pin is held to 50 ps of slew at the slow corner. Sign-off allows 60 ps at the typical corner, which
    reads about 0.87 times the slow one, and routed wires come out slower than the placement estimate. A clock
    gate or a nearby driver whose every load is late is upsized, and late pins among other loads get a BUFx8 of

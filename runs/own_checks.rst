@@ -89,6 +89,24 @@ added) all eight chains shift, and the check fails as it should::
 ``--break-chain N`` is the second failing case: it swaps the scan inputs of two flops of chain N in the
 simulated copy, and the shift then loses the pattern.
 
+Floorplan and scan structure
+----------------------------
+
+``scripts/check_floorplan.tcl`` (``make check-floorplan``, in CI) reads the placed database and checks the
+outline, the notch, utilization over the L, the macros, pins, rails and routing layers, and the scan structure:
+every flop but the reset synchronizers and the chains' lockup latches (``scan_lockup_*``, DLLx1) is a scan flop,
+each of the eight chains runs from its ``scan_in`` to its ``scan_out`` through buffers and lockup latches and
+holds every scan flop once, and the chains pass each lockup latch once. ``make test-check-floorplan`` writes a copy
+of the placed database with a die 10 um wider and with the first lockup latch's input cut, and the check must fail
+on both. On run 13's placement it passes (8 chains of 8,653 flops, 6 latches passed) and the copy fails::
+
+    FAIL: die is the square of side 158 um (found 168.000 x 158.000)
+    FAIL: 7 of 8 chains from scan_in to scan_out, holding 7571 of 8653 scan flops ({chain 5 stops after 541 flops})
+    FAIL: the chains pass every lockup latch once (4 passes, 6 latches)
+
+Before the latches were followed, the check counted them as plain flops and stopped chains 5 to 7 at them, and
+the CI run of the landing with run 12 failed on it.
+
 Results
 -------
 
