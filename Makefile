@@ -153,13 +153,20 @@ power: final
 	python3 scripts/power_loads.py
 
 # hand-off views: LEF and Liberty of the block, written in one OpenROAD run a corner so that each view keeps its own
-# corner's delays, beside the final GDS, netlist, SPEF and SDC
+# corner's delays, beside the final GDS, netlist, SPEF and SDC. The views are written in a flow variant of their
+# own, from the final database and SPEF and from the final SDC without its set_driving_cell, since
+# write_timing_model would count the input driver, clock ports included, into every arc of the view.
+views_results := $(flow_work)/results/asap7/fft_engine/views
 views: final
+	rm -rf $(views_results) && mkdir -p $(views_results)
+	ln -s $(flow_results)/6_final.odb $(flow_results)/6_final.spef $(views_results)/
+	sed '/^set_driving_cell/d' $(flow_results)/6_final.sdc > $(views_results)/6_final.sdc
 	for corner in WC BC; do \
-	  make --no-print-directory -f $(FLOW_HOME)/Makefile $(orfs_settings) CORNERS=$$corner do-generate_abstract || exit 1; \
-	  cp $(flow_results)/fft_engine_$$corner.lib $(flow_handoff)/fft_engine_$$corner.lib; \
+	  make --no-print-directory -f $(FLOW_HOME)/Makefile $(orfs_settings) FLOW_VARIANT=views CORNERS=$$corner \
+	    do-generate_abstract || exit 1; \
+	  cp $(views_results)/fft_engine_$$corner.lib $(flow_handoff)/fft_engine_$$corner.lib; \
 	done
-	cp $(flow_results)/fft_engine.lef $(flow_handoff)/fft_engine.lef
+	cp $(views_results)/fft_engine.lef $(flow_handoff)/fft_engine.lef
 
 # the whole flow from a clean checkout to GDS, the sign-off command and the project's own checks
 signoff: final views
