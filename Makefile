@@ -83,11 +83,18 @@ ifeq ($(ECO),1)
 eco_steps := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
   ECO_IN_ODB=$(flow_results)/6_1_fill.odb ECO_OUT_ODB=$(flow_results)/6_1_fill.odb ECO_THREADS=$(NUM_CORES) \
   $(orfs) run RUN_SCRIPT=$(CURDIR)/$(scripts)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-  $(orfs) do-6_report do-gds
+  $(orfs) do-6_report
 final_inputs += $(scripts)/eco.tcl
 else
-eco_steps := do-finish do-gds
+eco_steps := do-finish
 endif
+
+# The threshold-voltage ECO (flow/scripts/eco_vt.tcl, the swaps listed in flow/eco_vt.txt) then swaps cells
+# for other flavours of the same footprint in the final database, and the GDS is written from the result.
+final_inputs += $(scripts)/eco_vt.tcl flow/eco_vt.txt
+eco_steps += && ECO_VT_IN_ODB=$(flow_results)/6_final.odb ECO_VT_OUT_ODB=$(flow_results)/6_final.odb \
+  ECO_VT_OUT_DEF=$(flow_results)/6_final.def ECO_VT_LIST=$(CURDIR)/flow/eco_vt.txt \
+  $(OPENROAD) -no_init -exit $(CURDIR)/$(scripts)/eco_vt.tcl && $(orfs) do-gds
 
 final: route
 	$(call run_stage,final,$(final_inputs),$(stamps)/route,$(eco_steps))
