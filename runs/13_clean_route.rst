@@ -82,4 +82,15 @@ reason, are listed in flow/eco_vt.txt; flow/scripts/eco_vt.tcl applies them to t
 stage, stops if a cell has another master than the list expects, and checks that both flavours have the same
 outline and pin shapes, so the wires stand. The GDS is written after the swaps.
 
-The sign-off of run 14 is recorded in runs/signoff.csv; its verdict and figures are in the table of runs.
+Run 14's sign-off (runs/signoff.csv)::
+
+    PASS  slack        42 of 42 items passed, 301 s
+    PASS  clocks       16 of 16 items passed, 903 s
+    PASS  routing      5 of 5 items passed, 901 s
+    PASS  drc          3 of 3 items passed, 1002 s
+    PASS  lvs          7 of 7 items passed, 508 s
+    SIGNOFF PASS fft_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold is +0.18 ps at FF in func (u_exch_rx.in_data[99], as the own timing session gave), +1.0 ps at FF in shift
+and +10.1 ps at SS; setup +26.8 ps at SS; port skew 39.1 ps against 44.45; clock slew 36.3 ps at TT against 60.
+The hold margin at FF is thin, and the list of swaps holds only for this layout.

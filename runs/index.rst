@@ -6,8 +6,8 @@ corner (SS, 0.63 V, 100 C) in functional mode with placement parasitics and
 ideal clocks, so hold is not yet meaningful. Overflow is the share of
 global-placement tiles that its congestion estimate found overflowed, with
 the overflow of a global route in brackets where one was run. Area is that
-of the standard cells and taps. DRC is counted only once a run is routed. Run 12's row gives the sign-off
-figures: extracted parasitics, propagated clocks, every corner, with DRC the detailed router's count.
+of the standard cells and taps. DRC is counted only once a run is routed. The rows of runs 12 to 14 give the
+sign-off figures: extracted parasitics, propagated clocks, every corner, with DRC the detailed router's count.
 
 ===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
 run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)  overflow     DRC    area (um2)   what changed
@@ -22,6 +22,8 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)  overf
 10   09_chain_order          placement  +29.1        0          n/a        (RUDY)       n/a    6,794        exch_read_next fix, chains by clock net
 11   11_chains_routed        global rt  +3.3         0          +11.9      0            n/a    7,448        run 10 through the tree and global route
 12   12_first_full_pass      sign-off   -31.6        -250       -7.6 (FF)  0            537    7,336        lockups, macro buffers, port alignment, to GDS
+13   13_clean_route          sign-off   +26.8        0          -4.1 (FF)  0            0      7,338        route to pass 12, scan port buffers, make signoff
+14   13_clean_route          sign-off   +26.8        0          +0.18 (FF) 0            0      7,338        six threshold-voltage swaps on run 13
 ===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
 
 The constraints were checked on their own before these runs

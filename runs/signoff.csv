@@ -16,10 +16,10 @@ fft_engine,core_area_um2,24270.5
 fft_engine,die_area_um2,24964
 fft_engine,excepted_endpoints,16
 fft_engine,exceptions,8
-fft_engine,hold_slack_ns,-0.004099
+fft_engine,hold_slack_ns,0.000183
 fft_engine,max_delays_ns,10.889
 fft_engine,period_ns,0.889
-fft_engine,power_mw,60.7345
+fft_engine,power_mw,60.7354
 fft_engine,setup_slack_ns,0.02682
 fft_engine,synth_cells,45495
 fft_engine,timed_endpoints,36640
