@@ -106,7 +106,7 @@ First review
      - Partial load is half the full-load work, with bricks and partner data both at half rate. The stretched
        case is reported beside it, with no target.
      - power-load script on the final netlist (``test=workload``, ``test=idle_partial``, ``test=stretched``).
-       On run 14 with the flow's SPEF: R14R10
+       On run 14 with the flow's SPEF: idle 7.2%, partial 56.0%, stretched 81.5% of full-load cell power.
 
 Second review
 =============

@@ -20,7 +20,10 @@ Status: **SIGNOFF PASS (run 14).** Run 14 is `make signoff` on the current commi
 build folder (synthesis, floorplan, placement, clock tree, a detailed route that ends with no violation, the
 final database and GDS, the LEF and Liberty views) and run 14 added the threshold-voltage ECO of the final stage
 (six cells swapped for other flavours of the same footprint, flow/eco_vt.txt), then `signoff run --record` and
-the project's own checks (runs/13_clean_route.rst, figures in runs/signoff.csv). The verdict is SIGNOFF PASS: 28 checks pass, and frozen, antenna, rebuilt, levels, faults and record have nothing to judge (no frozen view, no antenna rules in the kit, no rebuilt or hardened view, no fault or comparison listed). Run 13, the same layout before the ECO, missed hold by 4.1 ps at FF and port skew by 0.43 ps, with everything else passing.
+the project's own checks (runs/13_clean_route.rst, figures in runs/signoff.csv). The last step of `make signoff`, the floorplan check on the
+final database, fails one line and makes the command exit with an error: utilization over the L reads 56.6%
+there (tree, repair and hold buffers), against the 53 +- 3% that the specification sets at first placement; the
+check has no option yet to leave that line to the placed database (listed in signoff/pending). The verdict is SIGNOFF PASS: 28 checks pass, and frozen, antenna, rebuilt, levels, faults and record have nothing to judge (no frozen view, no antenna rules in the kit, no rebuilt or hardened view, no fault or comparison listed). Run 13, the same layout before the ECO, missed hold by 4.1 ps at FF and port skew by 0.43 ps, with everything else passing.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -32,8 +35,8 @@ the project's own checks (runs/13_clean_route.rst, figures in runs/signoff.csv).
 | SLVT share | at most 25% of cells | 8.7% synthesized, 4.6% final (run 14) | scripts/vt_share.py | f266743 |
 | flops behind clock gates | at least 90% | 98.2% in the synthesized and final netlists (run 14) | scripts/gating_share.py | f266743 |
 | scan chains | 8, each shifting, lockup latches where the clock changes | 8 chains holding all 8,653 scan flops, 6 lockup latches (run 14; see runs/own_checks.rst) | scripts/scan_shift_check.py (run 14) | f266743 |
-| idle power | at most 15% of full load | R14IDLE | scripts/power_loads.py | f266743 |
-| partial-load power | at most 60% of full load | R14PARTIAL | scripts/power_loads.py | f266743 |
+| idle power | at most 15% of full load | 7.2% of full-load standard-cell power (final netlist with the flow's SPEF, run 14) | scripts/power_loads.py | f266743 |
+| partial-load power | at most 60% of full load | 56.0% (same run); stretched rounds 81.5%, no target | scripts/power_loads.py | f266743 |
 | full-load power | reported | 60.7 mW at TT on test=workload, 41.4 mW of it the macros | signoff power (run 14) | f266743 |
 | static IR drop per rail | 3% | 1.61% (signoff ir, worst rail) | signoff ir (run 14) | f266743 |
 | routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | signoff routing, drc, lvs (run 14) | f266743 |
