@@ -765,7 +765,7 @@ The RTL is frozen from the commit that records this section. The outline is fixe
    * - side S of the bounding square
      - 158 um
    * - die (bounding square)
-     - 158 x 158 um, 24,964 um2
+     - 158 x 158 um, 24,964 um2, held by sign-off as the goal die_area_um2 of at most 24,964 um2
    * - core (L-shaped, inset 1.08 um, notch S/2 on a side)
      - 0.75 x 155.84^2 = 18,214 um2
    * - utilization over the L at the freeze's placement

@@ -79,3 +79,7 @@ load_ff = 6
 [[goal]]
 figure = "bench_transform_cycles"      # forward transform, 8 nodes an axis, partner data within 150 cycles
 max = 2800
+
+[[goal]]
+figure = "die_area_um2"                # outline fixed at RTL freeze: a 158 um bounding square around the L, never to grow
+max = 24964

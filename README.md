@@ -31,6 +31,7 @@ check has no option yet to leave that line to the placed database (listed in sig
 | bit-exact against the model | every beat and flit | 12 bench runs pass; gate-level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim (run 14) | f266743 |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; lines 99.8%, branches 99.3%; mutants 29 of 30 and 19 of 20 | signoff coverage, mutants (run 14) | f266743 |
 | core_clk | 889 ps at SS with 5% OCV, extracted | setup +26.8 ps at SS, hold +0.18 ps at FF (func), +1.0 ps at FF (shift), +10.1 ps at SS | signoff slack (run 14) | f266743 |
+| die area (outline fixed at RTL freeze) | at most 24,964 um2 | 24,964 um2, the 158 um square around the L | signoff goals (run 14) | f266743 |
 | utilization over the L at first placement | 53% | 53.2% at a 158 um side (run 13's placement, make check-floorplan); signoff reads 42.5% of the square | runs 13, 14 | f266743 |
 | SLVT share | at most 25% of cells | 8.7% synthesized, 4.6% final (run 14) | scripts/vt_share.py | f266743 |
 | flops behind clock gates | at least 90% | 98.2% in the synthesized and final netlists (run 14) | scripts/gating_share.py | f266743 |
