@@ -408,9 +408,12 @@ Where requests meet
        address and data is accepted in that cycle, one edge before the write takes effect, so it returns the
        old value.
    * - W1C clear and a new event of the same flag
-     - The clear reaches the core domain as a pulse of one cfg_clk cycle, which is two core_clk cycles. An event
-       in the second of them, or later, leaves the flag set. An event in the first is cleared with the old one and
-       is lost from STATUS, although BAD_HEADER still records a dropped flit.
+     - The clear reaches the core domain as a pulse of one cfg_clk cycle, which is two core_clk cycles, and acts
+       at the first core_clk edge after the cfg_clk edge that raises the write's BVALID. The flag of a dropped
+       flit is set at the second core_clk edge after the edge that samples the flit at the port. An event set at
+       the clear's edge or later stays, since the event wins over a clear at the same edge, so a flit sampled one
+       core_clk edge before that cfg_clk edge leaves header_error set. Only events set before the clear's edge
+       are cleared.
    * - two flits dropped before BAD_HEADER is read
      - BAD_HEADER holds the later one.
    * - CTRL.enable cleared while a brick loads

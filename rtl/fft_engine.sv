@@ -498,8 +498,15 @@ module fft_engine (
   logic status_clock;
   logic status_event;
   logic core_reset_done;
+  logic clear_pulse;
+  logic clear_pulse_seen;
+  logic clear_now;
 
-  assign status_event = header_error || length_error || clear_header_error || clear_brick_length_error || clear_core_reset_seen || !core_reset_done || !core_rst_sync_n;
+  // A W1C clear arrives as one cfg_clk cycle, two core_clk cycles. It acts in the first of them only, so that
+  // an event in the second is kept, and an event in the same cycle as the clear wins over it.
+  assign clear_pulse = clear_header_error || clear_brick_length_error || clear_core_reset_seen;
+  assign clear_now = clear_pulse && !clear_pulse_seen;
+  assign status_event = header_error || length_error || clear_pulse || clear_pulse_seen || !core_reset_done || !core_rst_sync_n;
 
   clock_gate u_status_gate (.clk(core_clk), .enable(status_event), .test_enable(scan_en), .gated_clk(status_clock));
 
@@ -510,22 +517,24 @@ module fft_engine (
       core_reset_seen_flag <= 1'b0;
       core_reset_done <= 1'b0;
       bad_header_status <= 9'd0;
+      clear_pulse_seen <= 1'b0;
     end else begin
       core_reset_done <= 1'b1;
+      clear_pulse_seen <= clear_pulse;
       if (!core_reset_done) begin
         core_reset_seen_flag <= 1'b1;
-      end else if (clear_core_reset_seen) begin
+      end else if (clear_now && clear_core_reset_seen) begin
         core_reset_seen_flag <= 1'b0;
       end
       if (header_error) begin
         header_error_flag <= 1'b1;
         bad_header_status <= {1'b1, bad_header};
-      end else if (clear_header_error) begin
+      end else if (clear_now && clear_header_error) begin
         header_error_flag <= 1'b0;
       end
       if (length_error) begin
         brick_length_error_flag <= 1'b1;
-      end else if (clear_brick_length_error) begin
+      end else if (clear_now && clear_brick_length_error) begin
         brick_length_error_flag <= 1'b0;
       end
     end

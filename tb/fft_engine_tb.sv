@@ -407,6 +407,21 @@ module fft_engine_tb;
     end
   end
 
+  // Edges that sample a flit and that raise BVALID, each as the value that cycle takes at that edge
+  int flit_sample_edge = -1;
+  int bvalid_rise_edge = -1;
+  logic last_axil_bvalid = 0;
+
+  always @(posedge core_clk) begin
+    if (exch_in_valid === 1'b1) begin
+      flit_sample_edge = cycle + 1;
+    end
+    if (axil_bvalid === 1'b1 && last_axil_bvalid !== 1'b1) begin
+      bvalid_rise_edge = cycle;
+    end
+    last_axil_bvalid <= axil_bvalid;
+  end
+
   // Sequencing. Every step runs a little after a rising edge so that it never races the edge.
 
   task automatic tick();
@@ -848,6 +863,68 @@ module fft_engine_tb;
     check_done_count(int'(done_before) + 1);
   endtask
 
+  // A W1C clear of header_error meets a new dropped flit, sampled from four edges before the edge that raises
+  // BVALID to two after. No round is open before the first transform, so every flit is dropped and flagged.
+  task automatic sweep_header_error_clear();
+    int write_edge;
+    int latency;
+    int clear_edge;
+    int set_edge;
+    logic [7:0] head;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string outcome;
+
+    quiet = 1;
+
+    // Edges from the request to BVALID
+    cfg_tick();
+    write_edge = cycle;
+    bvalid_rise_edge = -1;
+    u_axil.write(STATUS, HEADER_ERROR);
+    latency = bvalid_rise_edge - write_edge;
+    if (bvalid_rise_edge < 0 || latency <= 0) begin
+      fail($sformatf("no BVALID edge seen for a write started at edge %0d", write_edge));
+    end
+
+    for (int offset = -4; offset <= 2; offset++) begin
+      // Flag set by a first flit
+      u_router.send_flit({8'h20 | 8'(offset + 4), 128'h0}, cycle);
+      wait_cycles(6);
+      check_status(HEADER_ERROR, HEADER_ERROR);
+
+      // The clear, with a second flit sampled at the offset. The router drives a flit one edge after
+      // the edge that it is given, and the engine samples it at the edge after that.
+      cfg_tick();
+      write_edge = cycle + 8;
+      head = 8'h40 | 8'(offset + 4);
+      u_router.send_flit({head, {4{32'h5a5a_0000 | 32'(offset + 4)}}}, write_edge + latency + offset - 2);
+      wait_until_cycle(write_edge);
+      u_axil.write(STATUS, HEADER_ERROR);
+      wait_cycles(8);
+
+      // Cleared only if the new flag was set before the clear's edge
+      if (flit_sample_edge - bvalid_rise_edge != offset) begin
+        fail($sformatf("flit sampled at edge %0d, %0d edges from BVALID at edge %0d, instead of %0d", flit_sample_edge,
+                       flit_sample_edge - bvalid_rise_edge, bvalid_rise_edge, offset));
+      end
+      clear_edge = bvalid_rise_edge + 1;
+      set_edge = flit_sample_edge + 2;
+      expected = (set_edge >= clear_edge) ? HEADER_ERROR : 32'h0;
+      u_axil.read(STATUS, value);
+      if ((value & HEADER_ERROR) !== expected) begin
+        outcome = (expected != 0) ? "header_error set" : "header_error clear";
+        fail($sformatf("W1C clear with a flit sampled %0d edges from the BVALID edge: STATUS %08h, expected %s",
+                       offset, value, outcome));
+      end
+      u_axil.expect_read(BAD_HEADER, {23'h0, 1'b1, head}, 32'h1ff);
+    end
+
+    u_axil.write(STATUS, HEADER_ERROR);
+    check_status(32'h0, STATUS_ERRORS);
+    quiet = 0;
+  endtask
+
   // Register map, and configuration written while a transform runs
   task automatic test_regs();
     logic [31:0] line_params [7];
@@ -871,6 +948,8 @@ module fft_engine_tb;
     u_axil.expect_read(BAD_HEADER, 32'h0, 32'h1ff);
     u_axil.write(ID, 32'h0);
     u_axil.expect_read(ID, ID_VALUE, 32'hffff_ffff);
+
+    sweep_header_error_clear();
 
     // Unmapped addresses read 0 and ignore writes
     unmapped = '{12'h028, 12'h02c, 12'h040, 12'h100, 12'h800, 12'hffc};

@@ -67,6 +67,8 @@ module router_model #(
   int probe_cycle = -1;
   logic [11:0] probe_credit = 0;
   logic [135:0] probe_flit = 0;
+  int single_cycle = -1;
+  logic [135:0] single_flit = 0;
 
   logic last_exch_ready = 0;
   int credit_idle = 0;
@@ -365,6 +367,13 @@ module router_model #(
       end
     end
 
+    // One flit outside the credit flow
+    if (single_cycle >= 0 && cycle == single_cycle) begin
+      exch_in_valid <= 1;
+      exch_in_head <= single_flit[135:128];
+      exch_in_data <= single_flit[127:0];
+    end
+
     // A flit and a credit that the engine must ignore, driven for two cycles. The reset
     // synchronizer keeps exch_ready low at both edges that sample them.
     if (checking && probe_cycle >= 0 && cycle > probe_cycle && cycle <= probe_cycle + 2 && ready) begin
@@ -391,6 +400,12 @@ module router_model #(
     probe_flit = flit;
     probe_credit = credit;
     probe_cycle = at_cycle;
+  endtask
+
+  // Drive one flit from the edge numbered at_cycle for one cycle, whatever the credits
+  task automatic send_flit(input logic [135:0] flit, input int at_cycle);
+    single_flit = flit;
+    single_cycle = at_cycle;
   endtask
 
   task automatic set_round_delay(input int round, input int delay);
