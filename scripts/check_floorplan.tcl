@@ -1,4 +1,13 @@
-# Floorplan and scan targets of the placed database that CHECK_ODB names
+# Floorplan and scan targets of the database that CHECK_ODB names, at the stage that CHECK_STAGE names
+
+# The starting utilization belongs to the first placement. Tree, repair and hold buffers raise it later, so
+# the final database reports it without a bound and is held to everything else.
+set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+if {$stage ni {placed final}} {
+  puts "FAIL: unknown stage '$stage' (placed or final)"
+  exit 1
+}
+puts "stage: $stage"
 
 set target_utilization 53.0
 set utilization_tolerance 3.0
@@ -99,10 +108,14 @@ foreach inst [$block getInsts] {
 set notch_in_core [expr {double([$core xMax] - $notch_x) * ([$core yMax] - $notch_y)}]
 set l_area [expr {double([$core dx]) * [$core dy] - $notch_in_core}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $l_area}]
-verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-  [format "utilization over the L %.1f%% (cells and taps %.0f um2, macros %.0f um2, L %.0f um2), target %.0f +- %.0f" \
-    $utilization [expr {$cell_area / $units / $units}] [expr {$macro_area / $units / $units}] \
-    [expr {$l_area / $units / $units}] $target_utilization $utilization_tolerance]
+set utilization_line [format "utilization over the L %.1f%% (cells and taps %.0f um2, macros %.0f um2, L %.0f um2)" \
+  $utilization [expr {$cell_area / $units / $units}] [expr {$macro_area / $units / $units}] [expr {$l_area / $units / $units}]]
+if {$stage eq "placed"} {
+  verdict [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+    [format "%s, target %.0f +- %.0f" $utilization_line $target_utilization $utilization_tolerance]
+} else {
+  puts "info: $utilization_line, no bound after placement"
+}
 
 # nothing in the notch
 set inside {}
