@@ -672,36 +672,46 @@ which needs five or more hold buffers on each of 584 macro inputs (review findin
 pins well after the hold window with no buffer, and the read path gains the same 60 ps. Both clocks enter on the
 south edge below the brick channel.
 
-The flow's clock-tree hooks build this in four steps.
+The flow's clock-tree hooks build this in the following steps.
 
 1. Before the tree is built, the macros' clock pins are taken off it. Left on, they would get a tree of their own
    from the builder that arrives over 200 ps late.
 2. The builder makes the register trees of both clocks, with no timing repair.
-3. Each macro's clock pin gets a BUFx8 of its own beside it, because the pin is 25 fF and a shared tree net left
+3. Buffers at the root of cfg_clk (BUFx4 while more than 25 ps is missing, then BUFx2), beside the tree's root
+   buffer, bring its mean insertion delay to core_clk's. Run 13 used delay cells (HB4, HB1) there, which matched
+   at SS but left cfg_clk 24 ps early at FF, because a delay cell speeds up more from SS to FF than the buffers of
+   core_clk's tree.
+4. Gated branches are balanced. The builder feeds each clock gate from the top of its tree and builds a tree of
+   its own below the gate, and on run 14 the branches' mean arrivals spread from 52 ps before to 37 ps after the
+   clock's mean at SS (18.5 ps rms over the gated registers). The offset of a branch follows the arrival at its
+   gate's clock pin, not the depth of the tree below the gate. A gate whose registers arrive more than 12 ps off
+   the mean therefore moves to the free-running net within 60 um that corrects the offset, or gets buffers in
+   front of its clock pin when it is early and no net arrives late enough. Each pass puts at most two gates on
+   one net, since a net slows with every gate that it takes, and a pass that leaves the registers further from
+   the mean is taken back.
+5. Each macro's clock pin gets a BUFx8 of its own beside it, because the pin is 25 fF and a shared tree net left
    the macros with up to 106 ps of clock slew on run 11. The buffer is fed from the free-running core_clk tree,
    which runs from the port through buffers and inverters and never past a clock gate. Among the nets of that
    tree whose driver lies within 60 um of the pin, the hook takes the one that brings the pin nearest 60 ps
    before the mean arrival at the registers, allowing about 37 ps for the buffer, and corrects the choice once
    from the measured arrival. The tree has only so many nets, so a macro lands near the target rather than on
    it, and the hook logs the arrival it took.
-4. Delay cells at the root of cfg_clk (HB4, HB1 and BUFx2, largest first), beside the tree's root buffer, bring
-   its mean insertion delay to within 15 ps of core_clk's (run 13: 367 ps against 356 after three cells).
-5. Registers on port paths are brought near their clock's mean arrival, since the port budgets count from that
-   mean and sign-off holds these registers to it. The builder balances gated branches only coarsely. On run 11
-   the brick input registers behind their gate arrived 37 to 50 ps after the mean and the result output's control
-   registers 42 ps before it. A gate whose port registers are off by more than 12 ps gets its clock pin moved to
-   the free-running net that corrects the offset, or delay cells in front of it when it is early and no net
-   arrives late enough. A port register on the free-running tree moves to the free net nearest the mean, or
-   behind a buffer of its own from an earlier net when no net within reach is early enough. The port registers
-   are those that the timer finds on the paths from the data inputs and into the outputs, scan_in and scan_out
-   included, so that each chain's first and last flops count. On run 12 the hook took the worst of 640 port
-   registers (scan ports left out) from +48.5 to +17.5 ps at the slow corner; on run 13 it took the worst of 656
-   from +65.1 to +27.9 ps, and the slew repair after it left +45.9 ps, with 7 registers beyond 25 ps.
 6. Every clock pin is held to 50 ps of slew at the slow corner. Sign-off allows 60 ps at the typical corner, which
    reads about 0.87 times the slow one, and routed wires come out slower than the placement estimate. A clock
    gate or a nearby driver whose every load is late is upsized, and late pins among other loads get a BUFx8 of
    their own.
-7. The SDC is then read again, so that the port budgets count from the registers' mean arrival on the finished
+7. Registers on port paths are brought near their clock's mean arrival, since the port budgets count from that
+   mean and sign-off holds these registers to it. A port register behind a clock gate moves to the net below
+   the same gate that arrives nearest the mean, and the gate stays where step 4 put it. Moving the gate for a few
+   of its registers, as run 14's tree did, put the whole 95 um branch of u_sequencer.u_walk_gate 35 ps early. A
+   port register on the free-running tree moves to the free net nearest the mean, behind delay cells when it is
+   early and no net arrives late enough, or behind a buffer of its own from an earlier net when no net within
+   reach is early enough. The port registers are those that the timer finds on the paths from the data inputs
+   and into the outputs, scan_in and scan_out included, so that each chain's first and last flops count.
+8. The slew is repaired again, since moved pins may have long wires. A buffer that this repair puts in front of
+   late pins also delays any port register among them (run 13: from +27.9 to +45.9 ps), so the registers are
+   aligned once more and the slew is checked a last time.
+9. The SDC is then read again, so that the port budgets count from the registers' mean arrival on the finished
    tree, and setup and hold are repaired at both corners.
 
 In scan shift both clock ports carry the tester's 100 MHz clock, and the shift SDC declares cfg_clk as core_clk

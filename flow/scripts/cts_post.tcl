@@ -2,18 +2,14 @@
 source /opt/signoff/sdc.tcl
 source $::env(FLOW_SCRIPTS)/port_clocks.tcl
 source $::env(FLOW_SCRIPTS)/clock_slew.tcl
+set gate_reach 60.0   ;# um: the farthest that a gate's clock pin is moved to a net's driver
 
-# The tree is built. Macro clocks and the cfg_clk delay go in first; the SDC is then read again, once, so that
-# the port budgets count from the registers' mean clock arrival on the finished tree.
+# The tree is built. The cfg_clk delay, the gated branches and the macro clocks go in first; the SDC is then read
+# again, once, so that the port budgets count from the registers' mean clock arrival on the finished tree.
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Macro clocks. Each macro is clocked about 60 ps before the registers' mean arrival, from a free-running tree
-# net driven within 60 um of its clock pin.
 set block [ord::get_db_block]
-set lead 60.0
-set reach [expr {60 * [$block getDbUnitsPerMicron]}]
 
 # mean register arrival of a clock at the first corner, in ps
 proc mean_arrival {clock} {
@@ -33,6 +29,44 @@ proc driver_arrival {iterm} {
 proc center {shape} {
   return [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
 }
+
+# cfg_clk is built to core_clk's insertion delay: buffers at its root make up the difference, BUFx4 while more
+# than 25 ps is missing and BUFx2 for the rest. Run 14's delay cells (HB4 and HB1) matched core_clk at SS but left
+# cfg_clk 24 ps early at FF, because they speed up more than the buffers of core_clk's tree. The cells stand
+# beside the tree's root buffer, since a cell at the port drove the long wire to it at 320 ps of slew on run 12.
+# Only input pins move to each new cell: with the last cell's own output among the loads, 24 cells left cfg_clk
+# at 229 ps against core_clk's 356 on run 13's first tree.
+set cfg_mean [mean_arrival cfg_clk]
+set core_mean [mean_arrival core_clk]
+set root [[$block findBTerm cfg_clk] getNet]
+set first_load [lindex [$root getITerms] 0]
+lassign [center [[$first_load getInst] getBBox]] rx ry
+set added 0
+while {$core_mean - $cfg_mean > 8 && $added < 40} {
+  set missing [expr {$core_mean - $cfg_mean}]
+  set cell [expr {$missing > 25 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+  }
+  insert_buffer -buffer_cell $cell -net [$root getName] -load_pins $loads \
+    -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delayed_$added \
+    -location [list [expr {$rx / 1000.0 + 1.0 * ($added / 20)}] [expr {$ry / 1000.0 + 1.0 + $added % 20}]]
+  set buffer [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] cfg_clk_delay_$added*] 0]
+  set root [[[$block findInst $buffer] findITerm Y] getNet]
+  incr added
+  estimate_parasitics -placement
+  set cfg_mean [mean_arrival cfg_clk]
+}
+utl::info FLW 933 [format "cfg_clk mean arrival %.0f ps against core_clk %.0f ps after %d root cells" $cfg_mean $core_mean $added]
+
+# Gated branches to their clock's mean, before the macros take their clock from the free-running tree
+port_clocks::balance_gates $block $port_window $gate_reach
+
+# Macro clocks. Each macro is clocked about 60 ps before the registers' mean arrival, from a free-running tree
+# net driven within 60 um of its clock pin.
+set lead 60.0
+set reach [expr {60 * [$block getDbUnitsPerMicron]}]
 
 set buffer_delay 37.0
 set target [expr {[mean_arrival core_clk] - $lead}]
@@ -115,42 +149,17 @@ foreach entry $::macro_clock_pins {
     $name [$net getName] $arrival $at_pin $target]
 }
 
-# cfg_clk is built to core_clk's insertion delay: delay cells at its root make up the difference, each the
-# largest that does not overshoot by much (HB4 adds about 180 ps at the slow corner, BUFx2 about 8). They
-# stand beside the tree's root buffer, since an HB1 at the port drove the long wire to it at 320 ps of slew
-# on run 12. Only input pins move to each new cell: with the last cell's own output among the loads, 24
-# cells left cfg_clk at 229 ps against core_clk's 356 on run 13's first tree.
-set cfg_mean [mean_arrival cfg_clk]
-set core_mean [mean_arrival core_clk]
-set root [[$block findBTerm cfg_clk] getNet]
-set first_load [lindex [$root getITerms] 0]
-lassign [center [[$first_load getInst] getBBox]] rx ry
-set added 0
-while {$core_mean - $cfg_mean > 15 && $added < 24} {
-  set missing [expr {$core_mean - $cfg_mean}]
-  set cell [expr {$missing > 190 ? "HB4xp67_ASAP7_75t_L" : $missing > 70 ? "HB1xp67_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-  set loads {}
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-  }
-  insert_buffer -buffer_cell $cell -net [$root getName] -load_pins $loads \
-    -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delayed_$added \
-    -location [list [expr {$rx / 1000.0}] [expr {$ry / 1000.0 + 1.0 + $added}]]
-  set buffer [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] cfg_clk_delay_$added*] 0]
-  set root [[[$block findInst $buffer] findITerm Y] getNet]
-  incr added
-  estimate_parasitics -placement
-  set cfg_mean [mean_arrival cfg_clk]
-}
-utl::info FLW 933 [format "cfg_clk mean arrival %.0f ps against core_clk %.0f ps after %d root cells" $cfg_mean $core_mean $added]
-
 # Clock-pin slew, then the registers on port paths near their clock's mean arrival. The pins that the
-# alignment moved may have long wires, so the slew is repaired once more.
+# alignment moved may have long wires, so the slew is repaired once more, and a buffer that this repair puts in
+# front of late pins also delays any port register among them (+27.9 to +45.9 ps on run 13's tree). The
+# registers are therefore aligned again after it, and the slew is checked a last time.
+clock_slew::repair $block $clock_slew_limit
+port_clocks::align $block $port_window $port_reach
 clock_slew::repair $block $clock_slew_limit
 port_clocks::align $block $port_window $port_reach
 clock_slew::repair $block $clock_slew_limit
 port_clocks::report $block [port_clocks::registers $block] \
-  [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]] "after the slew repair"
+  [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]] "after the last slew repair"
 
 # the port budgets follow the tree that now stands
 source $::env(PROJECT_SDC)

@@ -101,6 +101,35 @@ proc port_clocks::free_nets {block port} {
   return $candidates
 }
 
+# {net arrival x y} of every net below a clock gate, through buffers and inverters
+proc port_clocks::gate_nets {gate} {
+  set candidates {}
+  set front [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      set inst [$driver getInst]
+      set found [arrival [$inst getName] [[$driver getMTerm] getName]]
+      if {$found ne ""} {
+        lassign [center [$inst getBBox]] x y
+        lappend candidates [list $net [lindex $found 1] $x $y]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} continue
+        foreach out [$load getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+        }
+      }
+    }
+    set front $next
+  }
+  return $candidates
+}
+
 # the free net within reach of a pin whose driver arrives nearest the wanted time: {net arrival} or ""
 proc port_clocks::nearest_net {candidates iterm wanted reach} {
   lassign [center [$iterm getBBox]] px py
@@ -152,8 +181,14 @@ proc port_clocks::align {block window reach_um} {
   set means [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]]
   report $block $registers $means "before alignment"
 
-  # groups: a clock gate with the offsets of its port registers, or a free-running register alone
+  # A port register behind a clock gate moves to the net below the same gate that arrives nearest its
+  # clock's mean. The gate itself stays, since its branch was balanced as a whole (balance_gates); moving it
+  # for a few of its registers put u_sequencer.u_walk_gate's 95 um branch 35 ps early on run 14.
+  set moved 0
+  set delayed 0
+  set ::port_clocks::failed 0
   set groups [dict create]
+  set below [dict create]
   foreach name $registers {
     set inst [$block findInst $name]
     set found [arrival $name CLK]
@@ -161,14 +196,25 @@ proc port_clocks::align {block window reach_um} {
     lassign $found clock time
     set off [expr {$time - [dict get $means $clock]}]
     set gate [gate_of $inst]
-    set key [expr {$gate eq "" ? [list free $name] : [list gate [$gate getName]]}]
-    dict set groups $key clock $clock
-    dict lappend groups $key offsets $off
+    if {$gate eq ""} {
+      dict set groups [list free $name] clock $clock
+      dict set groups [list free $name] offsets [list $off]
+      continue
+    }
+    if {abs($off) <= $window} continue
+    if {![dict exists $below [$gate getName]]} { dict set below [$gate getName] [gate_nets $gate] }
+    set iterm [$inst findITerm CLK]
+    set best [nearest_net [dict get $below [$gate getName]] $iterm [expr {$time - $off}] $reach]
+    if {$best eq "" || abs([lindex $best 1] - ($time - $off)) >= abs($off) - 4} continue
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    incr moved
+    utl::info FLW 948 [format "gated %s: offset %+.1f ps, clock pin to %s below %s (driver at %.0f ps)" \
+      $name $off [[lindex $best 0] getName] [$gate getName] [lindex $best 1]]
   }
+  estimate_parasitics -placement
 
-  set moved 0
-  set delayed 0
-  set ::port_clocks::failed 0
+  # a free-running register alone
   set free [dict create core_clk [free_nets $block core_clk] cfg_clk [free_nets $block cfg_clk]]
   dict for {key group} $groups {
     lassign $key kind name
@@ -240,4 +286,120 @@ proc port_clocks::align {block window reach_um} {
   estimate_parasitics -placement
   utl::info FLW 945 "$moved clock pins moved, $delayed delay cells inserted for port registers, $::port_clocks::failed insertions failed."
   report $block $registers [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]] "after alignment"
+}
+
+# Gated branches
+#
+# The tree builder feeds each clock gate from the top of the tree and builds a tree of its own below it, and the
+# branches came out up to 89 ps apart on run 14 (mean arrival of each gate's registers, 307 to 396 ps at SS). The
+# offset of a branch follows the arrival at its gate's clock pin, not the depth below the gate, so each gate whose
+# registers arrive off their clock's mean moves to the free-running net that corrects it, or behind delay cells
+# where it is early and no net arrives late enough. Branches that differ feed each other's hold paths, which took
+# 1,407 of the 3,333 hold buffers after run 14's tree.
+proc port_clocks::gate_offsets {block means} {
+  set sums [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} continue
+    set gate [gate_of $inst]
+    if {$gate eq ""} continue
+    set found [arrival [$inst getName] [[[sta::sta_to_db_pin $pin] getMTerm] getName]]
+    if {$found eq ""} continue
+    lassign $found clock time
+    dict lappend sums [$gate getName] [expr {$time - [dict get $means $clock]}]
+  }
+  return [dict map {gate offsets} $sums { list [expr {[tcl::mathop::+ {*}$offsets] / [llength $offsets]}] [llength $offsets] }]
+}
+
+# root mean square of the gated registers' branch offsets, in ps
+proc port_clocks::rms {offsets} {
+  set sum 0.0
+  set count 0
+  dict for {gate entry} $offsets {
+    lassign $entry off registers
+    set sum [expr {$sum + $registers * $off * $off}]
+    incr count $registers
+  }
+  return [expr {sqrt($sum / $count)}]
+}
+
+proc port_clocks::spread {offsets} {
+  set values [lmap {gate entry} $offsets { lindex $entry 0 }]
+  set outside [llength [lmap value $values { if {abs($value) > 15} { set value } else continue }]]
+  return [format "%d gated branches from %+.1f to %+.1f ps of their clock's mean, %d beyond 15 ps, %.1f ps rms" \
+    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $outside [rms $offsets]]
+}
+
+# Each pass moves a gate at most once and puts at most two gates on one net, because a net's arrival grows
+# with the gates that it takes (run 14's tree: five lane and crossbar gates on one net ended 48 ps late). A pass
+# that leaves the registers further from the mean, by the root mean square, is taken back and ends the balancing.
+proc port_clocks::balance_gates {block window reach_um} {
+  set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
+  set means [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]]
+  set offsets [gate_offsets $block $means]
+  utl::info FLW 955 "before balancing: [spread $offsets]"
+  set moved 0
+  set delayed 0
+  set ::port_clocks::failed 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set free [dict create core_clk [free_nets $block core_clk] cfg_clk [free_nets $block cfg_clk]]
+    set taken [dict create]
+    set undo {}
+    set before [rms $offsets]
+    dict for {name entry} $offsets {
+      lassign $entry off count
+      if {abs($off) <= $window} continue
+      set gate [$block findInst $name]
+      set iterm [$gate findITerm CLK]
+      set found [arrival $name CLK]
+      if {$found eq ""} continue
+      lassign $found clock now
+      set wanted [expr {$now - $off}]
+      set candidates [lmap candidate [dict get $free $clock] {
+        if {[dict exists $taken [lindex $candidate 0]] && [dict get $taken [lindex $candidate 0]] >= 2} continue
+        set candidate
+      }]
+      set best [nearest_net $candidates $iterm $wanted $reach]
+      if {$best ne "" && abs([lindex $best 1] - $wanted) < abs($off) - 4} {
+        lappend undo [list $iterm [$iterm getNet]]
+        $iterm disconnect
+        $iterm connect [lindex $best 0]
+        dict incr taken [lindex $best 0]
+        incr moved
+        utl::info FLW 956 [format "gate %s (%d registers): offset %+.1f ps, clock pin to %s (driver at %.0f ps, wanted %.0f)" \
+          $name $count $off [[lindex $best 0] getName] [lindex $best 1] $wanted]
+      } elseif {$off < -$window} {
+        set missing [expr {-$off}]
+        set step 0
+        while {$missing > $window && $step < 4} {
+          set cell [expr {$missing > 60 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+          set suffix "[regsub -all {[^A-Za-z0-9]} $name _]_${pass}_$step"
+          lassign [center [$iterm getBBox]] px py
+          if {![insert -buffer_cell $cell -net [[$iterm getNet] getName] -load_pins [list $name/CLK] \
+            -buffer_name gate_clock_delay_$suffix -net_name gate_clock_$suffix \
+            -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]]]} break
+          set missing [expr {$wanted - [lindex [arrival $name CLK] 1]}]
+          incr step
+          incr delayed
+        }
+        utl::info FLW 957 [format "gate %s (%d registers): offset %+.1f ps, %d delay cells in front of its clock pin" $name $count $off $step]
+      }
+    }
+    estimate_parasitics -placement
+    set means [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]]
+    set offsets [gate_offsets $block $means]
+    utl::info FLW 959 "after balancing pass $pass: $moved gates moved, $delayed delay cells in all; [spread $offsets]"
+    if {[rms $offsets] < $before} continue
+
+    foreach entry $undo {
+      lassign $entry iterm net
+      $iterm disconnect
+      $iterm connect $net
+    }
+    estimate_parasitics -placement
+    set means [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]]
+    set offsets [gate_offsets $block $means]
+    utl::info FLW 954 "pass $pass taken back ([llength $undo] gates): [spread $offsets]"
+    break
+  }
 }
