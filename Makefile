@@ -1,7 +1,7 @@
 # Physical design through OpenROAD-flow-scripts
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+NUM_CORES ?= 12
 OPENROAD  ?= openroad
 
 design_config := $(CURDIR)/flow/config.mk
@@ -51,7 +51,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-floorplan test-check-floorplan clean-flow test ci model model-check own-checks early power views signoff
+.PHONY: synth floorplan place cts route final check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final clean-flow test ci model model-check own-checks early power views read-views test-read-views signoff
 
 synth:
 	@test -n "$(rtl_files)" || { echo "no RTL in rtl/"; exit 1; }
@@ -75,26 +75,11 @@ route: cts
 	$(call run_stage,route,$(route_inputs),$(stamps)/cts,do-route)
 	cp $(flow_results)/5_route.odb $(flow_handoff)/routed.odb
 
-# With ECO = 1 the final stage runs an ECO round (flow/scripts/eco.tcl) on the
-# routed database before the final report: setup and hold repair at both corners
-# on extracted parasitics, the changed nets routed again, fill.
-ECO ?= 0
-ifeq ($(ECO),1)
-eco_steps := do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
-  ECO_IN_ODB=$(flow_results)/6_1_fill.odb ECO_OUT_ODB=$(flow_results)/6_1_fill.odb ECO_THREADS=$(NUM_CORES) \
-  $(orfs) run RUN_SCRIPT=$(CURDIR)/$(scripts)/eco.tcl RUN_LOG_NAME_STEM=6_0_eco && \
-  $(orfs) do-6_report
-final_inputs += $(scripts)/eco.tcl
-else
-eco_steps := do-finish
-endif
-
-# The threshold-voltage ECO (flow/scripts/eco_vt.tcl, the swaps listed in flow/eco_vt.txt) then swaps cells
-# for other flavours of the same footprint in the final database, and the GDS is written from the result.
-final_inputs += $(scripts)/eco_vt.tcl flow/eco_vt.txt
-eco_steps += && ECO_VT_IN_ODB=$(flow_results)/6_final.odb ECO_VT_OUT_ODB=$(flow_results)/6_final.odb \
-  ECO_VT_OUT_DEF=$(flow_results)/6_final.def ECO_VT_LIST=$(CURDIR)/flow/eco_vt.txt \
-  $(OPENROAD) -no_init -exit $(CURDIR)/$(scripts)/eco_vt.tcl && $(orfs) do-gds
+# The final stage ends with the ECO stage (flow/scripts/eco_stage.sh): the routed block is timed in both modes at
+# SS and FF with its extracted parasitics and the sign-off SDC, and what misses is fixed by threshold-voltage
+# swaps, then by buffers or sizing with the changed nets routed again. The GDS is written from the result.
+final_inputs += $(addprefix $(scripts)/,eco_stage.sh eco_load.tcl eco_check.tcl eco_fix.tcl eco_route.tcl)
+eco_steps := do-finish && $(scripts)/eco_stage.sh $(flow_results) $(orfs) && $(orfs) do-gds
 
 final: route
 	$(call run_stage,final,$(final_inputs),$(stamps)/route,$(eco_steps))
@@ -103,20 +88,36 @@ final: route
 	cp $(flow_results)/6_final.gds $(flow_handoff)/final.gds
 	cp $(flow_results)/6_final.sdc $(flow_handoff)/final.sdc
 	cp $(flow_results)/6_final.spef $(flow_handoff)/final.spef
+	cp $(flow_results)/eco/changes.txt $(flow_handoff)/eco_changes.txt
 
 check-floorplan: place
-	CHECK_ODB=$(flow_handoff)/placed.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_ODB=$(flow_handoff)/placed.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
 
 # The check must fail on a copy of the placed design whose die is no longer
 # the square and one of whose scan chains is cut at a lockup latch.
 test-check-floorplan: place
 	CHECK_ODB=$(flow_handoff)/placed.odb BAD_ODB=$(flow_handoff)/bad_outline.odb \
 	  $(OPENROAD) -no_init -exit scripts/check_floorplan_bad_outline.tcl
-	CHECK_ODB=$(flow_handoff)/bad_outline.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	CHECK_STAGE=placed CHECK_ODB=$(flow_handoff)/bad_outline.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
 	  > $(flow_handoff)/bad_outline.log 2>&1; test $$? -ne 0
 	grep -q "^FAIL: die is the square" $(flow_handoff)/bad_outline.log
 	grep -q "^FAIL: .* of 8 chains from scan_in to scan_out" $(flow_handoff)/bad_outline.log
 	@echo "check_floorplan rejects the wrong outline and the broken chain"
+
+# the same check on the final database: utilization is reported without a bound, the rest holds as placed
+check-floorplan-final: final
+	CHECK_STAGE=final CHECK_ODB=$(flow_handoff)/final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# and it must fail on a copy of the final database with a cell in the notch and a chain cut at a lockup latch
+test-check-floorplan-final: final
+	BAD_KIND=notch CHECK_ODB=$(flow_handoff)/final.odb BAD_ODB=$(flow_handoff)/bad_final.odb \
+	  $(OPENROAD) -no_init -exit scripts/check_floorplan_bad_outline.tcl
+	CHECK_STAGE=final CHECK_ODB=$(flow_handoff)/bad_final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl \
+	  > $(flow_handoff)/bad_final.log 2>&1; test $$? -ne 0
+	grep -q "^FAIL: no instance in the notch" $(flow_handoff)/bad_final.log
+	grep -q "^FAIL: .* of 8 chains from scan_in to scan_out" $(flow_handoff)/bad_final.log
+	rm -f $(flow_handoff)/bad_final.odb
+	@echo "check_floorplan rejects a cell in the notch and the broken chain on the final database"
 
 clean-flow:
 	rm -rf $(flow_work) $(flow_handoff)
@@ -155,15 +156,24 @@ own-checks: synth
 	python3 scripts/vt_share.py $(flow_handoff)/synth.v
 	! python3 scripts/vt_share.py --example > /dev/null
 
-# standard-cell power at idle, partial and full load from the final netlist with its parasitics
+# power at idle, partial and full load and with stretched rounds, one report a load in build/power/, from the
+# final netlist, its parasitics and the bench's activity windows; then the same ratios with the full and idle
+# reports exchanged, which must fail
 power: final
 	python3 scripts/power_loads.py
+	! python3 scripts/power_loads.py --reports-only --swap-windows > build/power/swapped.txt
+	grep -q "^FAIL: power_idle" build/power/swapped.txt
 
 # hand-off views: LEF and Liberty of the block, written in one OpenROAD run a corner so that each view keeps its own
 # corner's delays, beside the final GDS, netlist, SPEF and SDC. The views are written in a flow variant of their
 # own, from the final database and SPEF and from the final SDC without its set_driving_cell, since
 # write_timing_model would count the input driver, clock ports included, into every arc of the view.
+# Every view is then gathered in build/views/ under the block's name: the LEF with the notch left free
+# (scripts/views_lef.tcl), the SPEF of each corner where sign-off has extracted them from this database and
+# else the final SPEF for all, and an SDC a mode that stands alone (scripts/views_sdc.tcl).
 views_results := $(flow_work)/results/asap7/fft_engine/views
+views_dir     := build/views
+signoff_spef  := build/signoff/fft_engine/parasitics
 views: final
 	rm -rf $(views_results) && mkdir -p $(views_results)
 	ln -s $(flow_results)/6_final.odb $(flow_results)/6_final.spef $(views_results)/
@@ -174,6 +184,52 @@ views: final
 	  cp $(views_results)/fft_engine_$$corner.lib $(flow_handoff)/fft_engine_$$corner.lib; \
 	done
 	cp $(views_results)/fft_engine.lef $(flow_handoff)/fft_engine.lef
+	rm -rf $(views_dir) && mkdir -p $(views_dir)
+	cp $(flow_handoff)/final.gds $(views_dir)/fft_engine.gds
+	cp $(flow_handoff)/final.v $(views_dir)/fft_engine.v
+	cp $(flow_handoff)/fft_engine_WC.lib $(views_dir)/fft_engine_SS.lib
+	cp $(flow_handoff)/fft_engine_BC.lib $(views_dir)/fft_engine_FF.lib
+	VIEWS_ODB=$(flow_handoff)/final.odb VIEWS_LEF_IN=$(flow_handoff)/fft_engine.lef \
+	  VIEWS_LEF_OUT=$(views_dir)/fft_engine.lef $(OPENROAD) -no_init -exit scripts/views_lef.tcl
+	if [ -s $(signoff_spef)/SS.spef ] && [ $(signoff_spef)/SS.spef -nt $(flow_handoff)/final.odb ]; then \
+	  for corner in SS TT FF; do cp $(signoff_spef)/$$corner.spef $(views_dir)/fft_engine_$$corner.spef || exit 1; done; \
+	else \
+	  echo "views: one SPEF for every corner, the final database's"; \
+	  cp $(flow_handoff)/final.spef $(views_dir)/fft_engine.spef; \
+	fi
+	for mode in func shift; do \
+	  VIEWS_MODE=$$mode VIEWS_ODB=$(flow_handoff)/final.odb VIEWS_DIR=$(views_dir) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    $(OPENROAD) -no_init -exit -threads 4 scripts/views_sdc.tcl || exit 1; \
+	done
+
+# Reads build/views back as a top would, with the block as a macro and as a netlist, in each mode; make views first.
+# test-read-views damages a copy of the LEF by removing one pin, and the read-back must fail on it.
+read_views_work := build/read_views
+read-views:
+	status=0; \
+	for level in macro netlist; do \
+	  for mode in func shift; do \
+	    VIEWS_DIR=$(views_dir) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 READ_VIEWS_LEVEL=$$level READ_VIEWS_MODE=$$mode \
+	      READ_VIEWS_WORK=$(read_views_work) $(OPENROAD) -no_init -exit -threads 4 scripts/read_views.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+damaged_views := build/read_views_damaged
+test-read-views:
+	rm -rf $(damaged_views) && mkdir -p $(damaged_views)/views
+	for view in $(views_dir)/*; do ln -s $$(realpath $$view) $(damaged_views)/views/; done
+	rm $(damaged_views)/views/fft_engine.lef
+	sed '/^  PIN exch_in_valid$$/,/^  END exch_in_valid$$/d' $(views_dir)/fft_engine.lef > $(damaged_views)/views/fft_engine.lef
+	! VIEWS_DIR=$(damaged_views)/views PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 READ_VIEWS_LEVEL=macro READ_VIEWS_MODE=func \
+	  READ_VIEWS_WORK=$(damaged_views) $(OPENROAD) -no_init -exit scripts/read_views.tcl > $(damaged_views)/read_views.log 2>&1
+	grep -q "^FAIL: LEF and netlist ports differ: 1 only in the netlist (exch_in_valid)" $(damaged_views)/read_views.log
+	@echo "read_views rejects the LEF without exch_in_valid"
+
+# the README's floorplan picture, from the final database
+.PHONY: picture
+picture: final
+	$(OPENROAD) -python -no_init -exit scripts/floorplan_png.py $(flow_handoff)/final.odb runs/floorplan.png
 
 # the whole flow from a clean checkout to GDS, the sign-off command and the project's own checks
 signoff: final views
@@ -182,6 +238,7 @@ signoff: final views
 	python3 scripts/gating_share.py $(flow_handoff)/final.v
 	python3 scripts/vt_share.py $(flow_handoff)/final.v
 	python3 scripts/scan_shift_check.py $(flow_handoff)/final.odb
-	python3 scripts/power_loads.py
-	CHECK_ODB=$(flow_handoff)/final.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
-	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power_loads"
+	$(MAKE) power -o final
+	$(MAKE) read-views test-read-views
+	$(MAKE) check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final -o final -o place
+	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power, build/read_views"

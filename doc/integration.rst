@@ -2,94 +2,289 @@
 Integration notes
 =================
 
-The fft_engine is one hard macro for each node of the torus machine. Its outline is a square with the northeast
-quarter removed, and the torus router sits in that notch, next to the exchange pins. The ports and registers are
-specified in the fft_engine interface, and the floorplan and timing budgets in the fft_engine specification.
+The fft_engine computes one node's share of the distributed 3D FFT and is handed to the chip as one flat hard
+macro in ASAP7. Its outline is a 158 um square with the northeast quarter removed, and the torus router sits in
+that notch, next to the exchange pins. This page gives what the block needs from the chip. The ports and registers
+are specified in the fft_engine interface, and the floorplan, clocking and timing budgets in the fft_engine
+specification. Figures measured on the layout come from run 14 in the table of runs, the last complete run
+(``make signoff``, SIGNOFF PASS).
 
 Clocks
 ======
 
-- ``core_clk`` runs at 1.125 GHz (889 ps).
-- ``cfg_clk`` comes from the chip's clock controller as core_clk divided by two, with rising edges aligned. The
-  two clock pins may arrive up to 40 ps apart in either direction, and the block is timed with that skew, so the
-  chip's clock tree must hold it at the pins.
-- In scan shift both pins carry the tester's 100 MHz clock, with the same skew allowed.
-- The insertion delay from each clock pin to the registers is in the Liberty view of the final run. The
-  neighbours must meet the outside delays that the fft_engine specification (Timing budget) lists for each
-  interface.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 18 24 24
+
+   * - clock
+     - function mode
+     - scan shift
+     - at the pins
+     - mean arrival at the registers, run 14 (SS, TT, FF)
+   * - ``core_clk``
+     - 889 ps
+     - 10 ns (100 MHz)
+     - reference
+     - 331, 241, 192 ps
+   * - ``cfg_clk``
+     - 1,778 ps, core_clk divided by two, rising edges aligned
+     - 10 ns, the same clock as core_clk
+     - within 40 ps of core_clk, either way
+     - 315, 221, 168 ps
+
+cfg_clk is not divided inside the block. The chip's clock controller divides core_clk by two and drives cfg_clk
+with its rising edges aligned to every other rising edge of core_clk, and the AXI4-Lite port gets its own clock at
+the boundary. The crossings between the two domains have no synchronizer and are timed as ordinary single-cycle
+paths. The constraints allow the two clock pins to arrive up to 40 ps apart in either direction, at every corner
+and in both modes, and carry that skew as extra uncertainty on every path between the clocks (65 ps for setup and
+48 ps for hold, against 25 ps and 8 ps within a clock). The chip's clock tree must hold the two pins to that.
+The pins are 1.68 um apart on the south edge (x = 36.96 and 38.64 um in run 14's LEF) and can be routed as a
+matched pair.
+
+Inside, both trees are built to the same mean insertion delay (run 14: 15 ps apart at SS), and the eight macros are
+clocked about 60 ps before their address and data registers. The outside delays that the fft_engine specification
+(Timing budget) gives each interface count from the mean arrival at the block's registers in the table above.
+They hold as stated when the chip clocks the neighbouring registers at that time, which means that its tree is
+balanced to the block's insertion delay. The Liberty views carry the exact arcs (see Timing views).
 
 Resets
 ======
 
-``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and released through a synchronizer
-inside the block. Either may be asserted alone, and each must stay low, with its clock running, for the number of
-cycles that the fft_engine interface (Resets) gives. A cfg reset alone returns the registers to their reset values
-while a running transform finishes, so software must write the configuration again before it sets CTRL.enable.
+``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and released asynchronously. Each domain
+releases its reset through a two-flop synchronizer at the second rising edge of its own clock after the pin rises,
+or one edge later when the pin rises inside the synchronizer's setup window. Every other flop resets synchronously.
+Each reset must therefore stay low for at least four cycles of its own clock with that clock running, which for
+cfg_rst_n is eight core_clk cycles. test_mode must be 0 in function, because test_mode at 1 holds both
+synchronizers released.
+
+At power-up both resets are asserted together and may be released in either order. exch_ready rises at the third
+rising edge of core_clk after core_rst_n rises, and STATUS reads 0x400 (core_reset_seen) from then on. The
+AXI4-Lite ready outputs are high in the first cfg_clk cycle after the cfg domain's release. Software writes the
+configuration and sets CTRL.enable. The brick source may offer beats at any time, since brick_in_tready holds them
+off until enable is set and a pair is free.
+
+A cfg reset alone returns the registers to their reset values while a running transform finishes on the
+configuration that it copied. An AXI4-Lite transaction in progress is dropped without a response, and the AXI4-Lite
+master must be reset with the port. Software then writes the configuration again before it sets CTRL.enable.
 
 A core reset alone drops the node out of its transform, and its partners then wait for flits that will never
-come. After any core reset, software brings the machine back as follows.
+come. After the reset every engine counts transforms from sequence 0 again, and a stale flit from before the reset
+can carry the same header as a fresh one. Every engine that takes part in the transform must therefore be stopped
+and reset together. Software brings the machine back as follows.
 
 1. Clear CTRL.enable on every engine that takes part in the transform.
-2. Hold core_rst_n low on each of them. While its exch_ready is low, the router discards the flits queued for and
-   from that node and forgets the credits of its port.
-3. Drop any partial result at the result sinks, and restart the brick sources at beat 0 of a brick.
+2. Hold core_rst_n low on each of them for at least four core_clk cycles. While its exch_ready is low, the router
+   discards the flits queued for and from that node and forgets the credits of its port.
+3. Drop any partial result at the result sinks (a result cut by the reset ends without tlast), and restart the
+   brick sources at beat 0 of a brick.
 4. Wait until exch_ready is high on every engine. STATUS.core_reset_seen then reads 1.
 5. Clear STATUS.core_reset_seen and STATUS.header_error, check the configuration, which a core reset leaves
    alone, set CTRL.enable and offer fresh bricks.
 
-Every engine then counts transforms from 0 again, so their headers agree.
-
 Router
 ======
 
-The router must deliver a flit from node c to node c ^ (1 << k) along the header's axis, keep each of the twelve
-channels in order, send only against credits and only while exch_ready is high, and give credits on exch_out_credit
-for the slots it frees, all as the fft_engine interface (Exchange link) gives. For the throughput the
-specification promises, it must return each partner flit at most 150 cycles after ours and turn a credit into a
-flit within about 10 cycles (the fft_engine specification, Exchange link). A slower router stretches the rounds and
-loses no data.
+The exchange link has twelve channels, one for each axis and coordinate bit, with credits of their own in both
+directions. The fft_engine interface (Exchange link) gives the rules in full. The router must meet the following.
+
+- It delivers a flit from node c to the node c ^ (1 << k) along the header's axis, on the channel given by header
+  bits 3:0 (axis x 4 + k), and keeps each channel's flits in order.
+- It sends a flit to the engine only while exch_ready is high and only on a channel on which it holds a credit
+  from exch_in_credit. The engine keeps at most 8 credits outstanding.
+- It gives one exch_out_credit pulse on a channel for each slot that it frees for the engine's flits, and never
+  has more than 31 credits given and not yet used on one channel.
+- While exch_ready is low it drives no flit and no credit pulse, the last cycle of low included. It forgets every
+  credit that the engine granted, clears its own record of the credits that it gave the engine, and discards the
+  flits queued for this node and from it.
+- After exch_ready rises it gives one exch_out_credit pulse for each slot that it has free for this node's flits.
+  The engine grants receive credits afresh when a transform opens its rounds.
+
+The engine drops a flit whose header does not match the round that it expects on that channel, flags it in
+STATUS.header_error and BAD_HEADER, and gives its credit back only when the flit used one. A dropped flit is never
+written. For the throughput that the specification promises (2,767 cycles between transforms on test=workload,
+run 14, against 2,800), the router must return each partner flit at most 150 cycles after ours and turn a credit
+into a flit at our port within about 10 cycles (an estimate from the fft_engine specification, Exchange link). A
+slower router stretches the rounds and loses no data.
 
 Pins and notch
 ==============
 
+The 695 signal pins are spread evenly along their stretch of edge, on every other track of the edge's layer. The
+positions below are those of run 14's LEF, in um from the block's southwest corner.
+
 .. list-table::
    :header-rows: 1
+   :widths: 24 40 8 8 20
 
    * - edge
      - ports
+     - pins
      - layer
-   * - west, north of the brick macros
-     - brick_in, result_out
+     - stretch
+   * - west
+     - ``brick_in_*``
+     - 131
      - M4
-   * - notch, vertical edge
-     - exch_out_valid, exch_out_head, exch_out_data, exch_out_credit
+     - y = 81.2 to 118.4
+   * - west
+     - ``result_out_*``
+     - 131
      - M4
-   * - notch, horizontal edge, eastern part
-     - exch_in_valid, exch_in_head, exch_in_data, exch_in_credit, exch_ready
+     - y = 118.7 to 155.9
+   * - notch, vertical edge (x = 79.0)
+     - ``exch_out_valid``, ``exch_out_head``, ``exch_out_data``, ``exch_out_credit``
+     - 149
+     - M4
+     - y = 81.4 to 155.7
+   * - notch, horizontal edge (y = 79.1)
+     - ``exch_ready``, ``exch_in_credit``, ``exch_in_valid``, ``exch_in_head``, ``exch_in_data``
+     - 150
      - M5
+     - x = 103.6 to 155.8
    * - south, under the brick channel
-     - core_clk, cfg_clk, core_rst_n, cfg_rst_n, scan_en, test_mode, scan_in, scan_out
+     - ``scan_in``, ``core_rst_n``, ``scan_en``, ``core_clk``, ``cfg_clk``, ``test_mode``, ``cfg_rst_n``,
+       ``scan_out`` (west to east)
+     - 22
      - M5
+     - x = 20.6 to 55.0
    * - south, under the south arm
-     - axil_*
+     - ``axil_*``
+     - 112
      - M5
+     - x = 81.3 to 155.7
 
-Pin counts and spacing are in the fft_engine specification (Floorplan). The notch is kept free of cells, wires and
-power on every layer, and the LEF must show it free of obstruction, so the router can be placed there. The block
-uses every layer up to M9 over its own L, so nothing of the chip's routes across it.
+The notch spans x = 79.002 to 158 um and y = 79.110 to 158 um, with its inside corner on the placement grid. It is
+kept free of cells, wires and power on every layer, and the database holds a placement blockage and obstructions
+on M1 to M9 and the Pad layer there. The exchange pins lie on the block's side of the notch edges. Over its own L
+the block uses every layer up to M9, so nothing of the chip routes across it.
+
+Supplies
+========
+
+The block has one supply, VDD and VSS, shared by the standard cells and the macros, with no power domains. Signals
+route on M2 to M7, and M8 and M9 carry only power. The supply pins are the block's vertical M9 straps, 1.6 um wide
+at a pitch of 21.6 um for each net, from y = 1.07 um upward (run 14's LEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps at x (um)
+     - north end
+   * - VSS
+     - 4.28, 25.88, 47.48, 69.08
+     - 157.08, the full height of the west arm
+   * - VSS
+     - 90.68, 112.28, 133.88, 155.48
+     - 78.11, below the notch
+   * - VDD
+     - 7.48, 29.08, 50.68, 72.28
+     - 156.88, the full height of the west arm
+   * - VDD
+     - 93.88, 115.48, 137.08
+     - 78.11, below the notch
+
+Above M9 the kit has only the Pad layer, which run 14's LEF obstructs over the whole square. The chip's grid
+therefore joins the straps on M9 at their ends. Sign-off's IR check fed VDD and VSS at every strap, and the chip
+must connect all fifteen for its figures to hold.
+
+The specification's static IR-drop limit is 3% per rail, and in a hierarchy that limit is shared between the
+levels, because their drops add. The block takes 3% of its supply as its share, measured from the M9 straps. The
+chip's grid must deliver the supply to the straps within whatever share the chip keeps for itself. Run 14 measured
+1.61% on VDD (11.2 mV, at u_exch1.u_macro) and 1.38% on VSS (9.6 mV, at u_brick1_ram0.u_macro), static, at
+0.7 V with 60.7 mW, the full-load power of test=workload at TT.
 
 Power
 =====
 
-The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide at a 21.6 um pitch, over both arms of the L.
-The chip connects its grid to them. The block holds static IR drop to 3% per rail measured from those pins, and
-the chip's own drop up to the pins adds to it, so the chip's budget must leave room for both.
+The loads are those of the fft_engine specification (Power plan). Standard-cell power was computed by the
+project's power-load script at TT (0.7 V, 25 C) from the final netlist with the flow's parasitics, using the
+activity of the testbench runs named in the table (run 14).
 
-Deliverables
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 16 16 18
+
+   * - load
+     - activity
+     - standard cells
+     - of full load
+     - limit
+   * - full
+     - back-to-back forward transforms (test=workload)
+     - 19.6 mW
+     - 100%
+     - reference
+   * - partial
+     - transforms at half the rate (test=idle_partial)
+     - 11.0 mW
+     - 56.0%
+     - at most 60%
+   * - idle
+     - clocks running, enable set, no brick (test=idle_partial)
+     - 1.41 mW
+     - 7.2%
+     - at most 15%
+   * - stretched rounds
+     - bricks back to back, partner flits at half rate (test=stretched)
+     - 16.0 mW
+     - 81.5%
+     - none
+
+Sign-off's power check gave 60.7 mW in all at TT on test=workload (run 14). Of that, 41.4 mW is the eight macros,
+counted at 2 mW each when accessed every cycle, as the specification asks, plus the power in the fakeram7_128x64
+Liberty. The macro figures rest on that abstract model and are estimates. Power was computed at TT only.
+
+Scan
+====
+
+The block is full scan, with eight chains from ``scan_in[i]`` to ``scan_out[i]`` that hold all 8,653 scan flops
+(run 14, 1,081 or 1,082 flops a chain). Each chain starts and ends near the scan pins on the south edge. Three
+chains cross between the two clock domains at their turn, and a lockup latch sits at each crossing (six in run 14),
+so the skew between the clock pins can't break the shift. The reset synchronizers' flops are not in the chains.
+Every scan flop passes its bit on inverted (it has only an inverted output), and the pattern tool must take the
+chain order and polarity from the final netlist.
+
+In scan shift both clock pins carry the tester's 100 MHz clock, with the same 40 ps of skew allowed between them.
+scan_en at 1 selects the scan inputs and enables every clock gate, and test_mode at 1 holds both synchronizers
+released so that the resets can't disturb the chains. Both are 0 in function. They are constant in both signed-off
+modes. The chip's test controller must therefore change them only between clock edges and hold them for at least
+one shift cycle (10 ns). In shift the ports have 2,500 ps of the 10 ns period outside the block.
+
+Timing views
 ============
 
-``make`` builds every view from a clean checkout into build/fft_engine/. The README gives the sign-off status and
-the measured figures.
+The hand-off Liberty has two corners, fft_engine_WC.lib at SS (0.63 V, 100 C) and fft_engine_BC.lib at FF
+(0.77 V, 0 C), and no typical view. Each was written in an OpenROAD session of its own, so that each keeps its own
+corner's delays, from the final database with its parasitics and the final SDC. The views are written from that SDC
+without its set_driving_cell, because the timing-model writer would otherwise count the input driver, clock pins
+included, into every arc. Sign-off itself drove every input from a BUFx4 and loaded the outputs with 4 fF
+(exchange), 10 fF (streams) and 6 fF (AXI4-Lite and scan_out), and the chip's connections should stay near those.
+
+Every arc is referred to a clock pin and includes the block's insertion delay, and each clock carries its minimum
+and maximum tree path. Input constraints are single values, and output delays are tables of load. In run 14's
+views 21 control outputs also have an arc from test_mode, which reaches them through the synchronized resets, and
+each reset pin has only a setup arc against its clock, from the release at its synchronizer. In mission mode the
+chip should hold scan_en and test_mode at 0 by case analysis, as the block's function SDC does, and treat the reset
+pins as asynchronous.
+
+For timing with the netlist instead, the SDC comes as one file a mode, func.sdc (which reads block.sdc) and
+shift.sdc, and both read the derates of derate.sdc. Their port budgets are set from the mean register arrival on
+the built tree by a helper that the signoff command installs (/opt/signoff/sdc.tcl), and they must be read with that
+helper present and the clocks propagated. The final.sdc that the flow writes has these budgets resolved, for the
+flow's own constraints, in which scan_en and test_mode are left free.
+
+The fakeram7_128x64 macros have a typical view only. Flow and sign-off read it at every corner with a 10% derate
+instead of the 5% that covers on-chip variation elsewhere. Every figure for a path through a macro, in the block or
+in the views, is therefore an estimate. Run 14 signed off with setup +26.8 ps at SS and hold +0.18 ps at FF in
+function, and +1.0 ps at FF in shift. The hold margin is thin, and the six threshold-voltage swaps that closed it
+hold only for this layout.
+
+Hand-off views
+==============
+
+``make signoff`` builds every view from a clean checkout into build/fft_engine/ (``make final`` and ``make views``
+alone build the layout and the views). The README gives the sign-off status and the measured figures.
 
 .. list-table::
    :header-rows: 1
@@ -97,16 +292,35 @@ the measured figures.
    * - view
      - contents
    * - GDS
-     - the layout
+     - the layout, with an empty cell for each SRAM, since the kit has only an abstract of fakeram7_128x64
    * - LEF
-     - the L-shaped abstract with pins, supply straps and obstructions
+     - the abstract with pins, supply straps and obstructions
    * - Liberty
-     - the timing model at the slow and fast corners
+     - the timing model at SS and FF
    * - netlist
-     - the final Verilog netlist
+     - the final Verilog netlist, with names that Verilog accepts
    * - SPEF
      - parasitics of the final layout
    * - SDC
-     - the constraints of the modes func and shift
+     - the constraints of the modes func and shift, and the flow's final.sdc
    * - power reports
-     - idle, partial and full load at the typical corner, and stretched rounds once a run measures them
+     - full, partial, idle and stretched-round load at TT (``make power``)
+
+What was not checked
+====================
+
+- The SRAM model is typical only, and its GDS is empty. Timing and power through the macros are estimates, and
+  DRC and LVS take the macros as black boxes with their LEF pins.
+- The kit has no antenna rules, and sign-off's antenna check had nothing to judge.
+- ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
+- Run 14's DRC deck ran on 52 of the die's 256 windows. It found 30,047 markers in 18 rules that stock blocks
+  also break, which are not judged.
+- One set of RC rules serves both the slow and the fast corner, and wire capacitance is the same at both.
+- Only the modes func and shift are timed. A scan capture cycle is not a mode of its own.
+- IR drop is static only, and power was computed at TT only.
+- Run 14's LEF obstructs the whole 158 um square on every layer, the notch included, so it does not yet show the
+  notch free for the router, although the layout leaves it empty.
+- Three misses are listed as pending. Gated clock branches arrive up to 116 ps apart at SS (run 13), and the hold
+  buffers that this costs raised the cell count from 46,608 to 49,968. A header_error or brick_length_error raised
+  in the first of the two core cycles of its W1C clear is lost from STATUS. Utilization over the L reads 56.6% on
+  the final database (run 14) against the 53% set for the first placement.

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Standard-cell power of fft_engine at full, idle and partial load and with stretched rounds, from gate activity."""
+"""Power reports of fft_engine at idle, partial and full load and with stretched rounds, from gate activity,
+and the specification's load ratios taken from them."""
 
 import argparse
 import hashlib
@@ -26,10 +27,8 @@ SRAM_FULL_RATE_MW = 2.0
 PERIOD_PS = 889
 THREADS = 4
 
-DEFAULT_ODB = ROOT / "build" / "fft_engine" / "final.odb"
+DEFAULT_BUILD = ROOT / "build"
 DEFAULT_SDC = ROOT / "constraints" / "func.sdc"
-FLOW_SPEF = ROOT / "build" / "flow" / "results" / "asap7" / "fft_engine" / "base" / "6_final.spef"
-SIGNOFF_SPEF = ROOT / "build" / "signoff" / "fft_engine" / "parasitics" / "TT.spef"
 
 BENCH_TOP = "fft_engine_tb"
 SCOPE = "fft_engine_tb/dut"
@@ -337,7 +336,11 @@ def window_saif(start_path, raw_path, out_path, begin_ps, end_ps):
 
 # Steps
 
-def find_spef(odb, spef, estimate):
+def final_odb(build):
+    return Path(build) / "fft_engine" / "final.odb"
+
+
+def find_spef(odb, spef, estimate, build):
     if estimate:
         if spef:
             raise PowerError("--spef and --estimate exclude each other")
@@ -345,8 +348,9 @@ def find_spef(odb, spef, estimate):
     if spef:
         return need_file(spef, "SPEF")
     candidates = [odb.with_suffix(".spef")]
-    if odb.resolve() == DEFAULT_ODB.resolve():
-        candidates += [FLOW_SPEF, SIGNOFF_SPEF]
+    if odb.resolve() == final_odb(build).resolve():
+        candidates += [Path(build) / "flow" / "results" / "asap7" / "fft_engine" / "base" / "6_final.spef",
+                       Path(build) / "signoff" / "fft_engine" / "parasitics" / "TT.spef"]
     for candidate in candidates:
         if candidate.is_file() and candidate.stat().st_size > 0:
             return candidate
@@ -524,13 +528,113 @@ def annotated_share(path):
     return 100.0 * counts.get("saif", 0) / pins
 
 
-def cell_power(report):
-    """Standard-cell power in mW: every group but the macros and pads."""
-    power = {}
-    for part in ("internal", "switching", "leakage", "total"):
-        power[part] = 1e3 * (report["Total"][part] - report["Macro"][part] - report["Pad"][part])
-    power["clock"] = 1e3 * report["Clock"]["total"]
-    return power
+# report_power's groups as the reports name them; Pad is empty in this block
+GROUPS = [("clock network", "Clock"), ("registers", "Sequential"), ("combinational", "Combinational")]
+KINDS = ("internal", "switching", "leakage", "total")
+
+
+def group_power(report):
+    """Standard-cell power in mW by group and kind, and the macros' Liberty figure."""
+    groups = {}
+    for name, key in GROUPS:
+        groups[name] = {kind: 1e3 * report[key][kind] for kind in KINDS}
+    groups["standard cells"] = {kind: sum(groups[name][kind] for name, _ in GROUPS) for kind in KINDS}
+    listed = 1e3 * (report["Total"]["total"] - report["Macro"]["total"] - report["Pad"]["total"])
+    if abs(listed - groups["standard cells"]["total"]) > 1e-3:
+        raise PowerError(f"report_power groups add up to {groups['standard cells']['total']:.4f} mW, "
+                         f"its total to {listed:.4f} mW")
+    return groups, 1e3 * report["Macro"]["total"]
+
+
+def liberty_corner():
+    text = need_file(LIBERTY_DIR / "asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib", "Liberty").read_text(errors="replace")
+    voltage = re.search(r"^\s*nom_voltage\s*:\s*([\d.]+)", text, re.M)
+    temperature = re.search(r"^\s*nom_temperature\s*:\s*([\d.]+)", text, re.M)
+    if not voltage or not temperature:
+        raise PowerError("no nominal voltage or temperature in the TT Liberty")
+    return f"TT, {float(voltage.group(1)):g} V, {float(temperature.group(1)):g} C"
+
+
+LOAD_TITLES = {"full": "full load", "idle": "idle", "partial": "partial load", "stretched": "stretched rounds"}
+
+
+def report_text(name, window, results):
+    groups = window["groups"]
+    sram = window["sram_mw"]
+    duration = window["end_ns"] - window["begin_ns"]
+    title = f"fft_engine power, {LOAD_TITLES[name]}"
+    lines = [title, "=" * len(title), "",
+             f"database     {results['database']} (netlist written from it, fill, tap and decap cells left out)",
+             f"parasitics   {results['parasitics']}",
+             f"constraints  {results['sdc']}",
+             f"corner       {results['corner']}, the kit's TT NLDM Liberty of every standard cell",
+             f"activity     bench run +test={window['run']} on the netlist, window {window['begin_ns']:.3f} to "
+             f"{window['end_ns']:.3f} ns ({duration:.3f} ns, {window['cycles']} cycles of {PERIOD_PS} ps)",
+             f"annotation   {window['annotated_percent']:.1f}% of the pins from the window's SAIF", "",
+             f"{'group':<22} {'internal':>9} {'switching':>10} {'leakage':>9} {'total':>9}",
+             f"{'':<22} {'mW':>9} {'mW':>10} {'mW':>9} {'mW':>9}"]
+    for group in [name for name, _ in GROUPS] + ["standard cells"]:
+        power = groups[group]
+        lines.append(f"{group:<22} {power['internal']:>9.3f} {power['switching']:>10.3f} {power['leakage']:>9.3f} "
+                     f"{power['total']:>9.3f}")
+    cells = groups["standard cells"]
+    lines.append(f"{'macros (estimate)':<22} {sram:>9.3f} {'-':>10} {'-':>9} {sram:>9.3f}")
+    lines.append(f"{'total (estimate)':<22} {cells['internal'] + sram:>9.3f} {cells['switching']:>10.3f} "
+                 f"{cells['leakage']:>9.3f} {cells['total'] + sram:>9.3f}")
+    lines += ["", "Macro access rates, each macro counted at "
+              f"{SRAM_FULL_RATE_MW:g} mW when accessed every cycle (the specification's figure):"]
+    for macro, percent in window["sram_access_percent"].items():
+        lines.append(f"  {macro:<24} {percent:>6.1f}% of cycles  {SRAM_FULL_RATE_MW * percent / 100:>7.3f} mW")
+    lines += ["",
+              "Clock network is report_power's clock group (clock buffers, inverters and clock gates), registers its",
+              "sequential group (flip-flops and latches, clock pins included).",
+              "Each macro is counted at the specification's 2 mW when accessed every cycle, scaled by the share of the",
+              "window in which its ce_in is high, and booked as internal power since the figure is not split by kind.",
+              "The macro row and the total rest on the typical-only fakeram7_128x64 model and are estimates. The",
+              "standard-cell rows depend on that model only through the slews at the macro outputs.",
+              f"The model's own Liberty gives {window['liberty_macro_mw']:.3f} mW for the eight macros whatever their "
+              "activity, which is not used here.", ""]
+    return "\n".join(lines)
+
+
+def write_reports(work, results):
+    for name, window in results["windows"].items():
+        (work / f"{name}.rpt").write_text(report_text(name, window, results))
+
+
+def read_report(path):
+    """Standard-cell total in mW and the window in ns, read back from a load report."""
+    text = need_file(path, "power report").read_text()
+    cells = re.search(r"^standard cells\s+\S+\s+\S+\s+\S+\s+([\d.]+)$", text, re.M)
+    window = re.search(r"window ([\d.]+) to ([\d.]+) ns", text)
+    if not cells or not window:
+        raise PowerError(f"{path} has no standard-cell total or no window")
+    return float(cells.group(1)), float(window.group(1)), float(window.group(2))
+
+
+def ratios(work, swap):
+    """The specification's ratios from the reports; with swap, idle.rpt stands for full load and full.rpt for idle."""
+    names = {"full": "full", "idle": "idle", "partial": "partial", "stretched": "stretched"}
+    if swap:
+        names["full"], names["idle"] = "idle", "full"
+    reports = {load: read_report(work / f"{name}.rpt") for load, name in names.items()}
+    full = reports["full"][0]
+    if full <= 0:
+        raise PowerError(f"full-load standard-cell power is {full} mW")
+    lines = [f"full load: {full:.3f} mW of standard-cell power ({names['full']}.rpt, "
+             f"{reports['full'][1]:.3f} to {reports['full'][2]:.3f} ns)"]
+    passed = True
+    for load, limit in (("idle", IDLE_LIMIT_PERCENT), ("partial", PARTIAL_LIMIT_PERCENT), ("stretched", None)):
+        share = 100.0 * reports[load][0] / full
+        source = f"{reports[load][0]:.3f} mW in {names[load]}.rpt"
+        if limit is None:
+            lines.append(f"INFO: power_{load}: {share:.1f}% of full-load standard-cell power ({source}), no target")
+        else:
+            verdict = "PASS" if share <= limit else "FAIL"
+            passed = passed and verdict == "PASS"
+            lines.append(f"{verdict}: power_{load}: {share:.1f}% of full-load standard-cell power ({source}), "
+                         f"limit {limit:g}%")
+    return lines, passed
 
 
 def parse_window(text):
@@ -545,9 +649,9 @@ def measure(arguments):
     started = time.monotonic()
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
-    odb = need_file(arguments.odb, "database").resolve()
+    odb = need_file(arguments.odb or final_odb(arguments.build), "database").resolve()
     sdc = need_file(arguments.sdc, "SDC").resolve()
-    spef = find_spef(odb, arguments.spef, arguments.estimate)
+    spef = find_spef(odb, arguments.spef, arguments.estimate, arguments.build)
     log(f"database {odb}")
     if spef:
         log(f"parasitics {spef}")
@@ -558,6 +662,8 @@ def measure(arguments):
     chosen = {window[0]: window for window in WINDOWS}
     for window in arguments.window:
         chosen[window[0]] = window
+    if arguments.swap_windows:
+        chosen["full"], chosen["idle"] = ("full", *chosen["idle"][1:]), ("idle", *chosen["full"][1:])
     figures = rtl_windows(work, rtl, bench, models, sorted({window[1] for window in chosen.values()}))
     windows = []
     for name, run_name, begin, end in chosen.values():
@@ -581,20 +687,24 @@ def measure(arguments):
         check_activity(window)
 
     power_report(work, odb, sdc, spef, windows)
-    parasitics = str(spef) if spef else "estimated from placement (development only)"
-    results = {"database": str(odb), "parasitics": parasitics, "windows": {}}
+    parasitics = f"{spef} (extracted)" if spef else "estimated from placement (development only)"
+    results = {"database": str(odb), "parasitics": parasitics, "sdc": str(sdc), "corner": liberty_corner(),
+               "windows": {}}
     for window in windows:
         if window["annotated_percent"] < ANNOTATED_MIN_PERCENT:
             raise PowerError(f"window {window['name']}: activity on {window['annotated_percent']:.1f}% of the pins, "
                              f"below {ANNOTATED_MIN_PERCENT:.0f}%")
         duty = window["activity"].macro_duty
+        groups, liberty_macro = group_power(window["power"])
         results["windows"][window["name"]] = {
             "run": window["run"],
             "begin_ns": window["begin_ps"] / 1000,
             "end_ns": window["end_ps"] / 1000,
             "cycles": round((window["end_ps"] - window["begin_ps"]) / PERIOD_PS),
             "annotated_percent": round(window["annotated_percent"], 2),
-            "cell_mw": {part: round(value, 4) for part, value in cell_power(window["power"]).items()},
+            "groups": {group: {kind: round(value, 4) for kind, value in power.items()}
+                       for group, power in groups.items()},
+            "liberty_macro_mw": round(liberty_macro, 3),
             "sram_mw": round(SRAM_FULL_RATE_MW * sum(duty.values()), 3),
             "sram_access_percent": {macro: round(100 * value, 1) for macro, value in sorted(duty.items())},
         }
@@ -605,57 +715,64 @@ def measure(arguments):
 def summary(results):
     windows = results["windows"]
     lines = [f"database: {results['database']}", f"parasitics: {results['parasitics']}",
-             "corner: typical (TT, 0.7 V, 25 C)", "",
-             f"{'window':<10} {'run':<13} {'cycles':>7} {'internal':>9} {'switching':>10} {'leakage':>8} "
-             f"{'clock':>7} {'cells':>7} {'SRAM':>6} {'pins':>7}",
-             f"{'':<10} {'':<13} {'':>7} {'mW':>9} {'mW':>10} {'mW':>8} {'mW':>7} {'mW':>7} {'mW':>6} {'%':>7}"]
+             f"corner: {results['corner']}", "",
+             f"{'window':<10} {'run':<13} {'begin':>10} {'end':>10} {'internal':>9} {'switching':>10} "
+             f"{'leakage':>8} {'clock':>7} {'cells':>7} {'SRAM':>6} {'pins':>6}",
+             f"{'':<10} {'':<13} {'ns':>10} {'ns':>10} {'mW':>9} {'mW':>10} {'mW':>8} {'mW':>7} {'mW':>7} "
+             f"{'mW':>6} {'%':>6}"]
     for name, window in windows.items():
-        cell = window["cell_mw"]
-        lines.append(f"{name:<10} {window['run']:<13} {window['cycles']:>7} {cell['internal']:>9.3f} "
-                     f"{cell['switching']:>10.3f} {cell['leakage']:>8.3f} {cell['clock']:>7.3f} {cell['total']:>7.3f} "
-                     f"{window['sram_mw']:>6.2f} {window['annotated_percent']:>7.1f}")
+        cells = window["groups"]["standard cells"]
+        lines.append(f"{name:<10} {window['run']:<13} {window['begin_ns']:>10.3f} {window['end_ns']:>10.3f} "
+                     f"{cells['internal']:>9.3f} {cells['switching']:>10.3f} {cells['leakage']:>8.3f} "
+                     f"{window['groups']['clock network']['total']:>7.3f} {cells['total']:>7.3f} "
+                     f"{window['sram_mw']:>6.2f} {window['annotated_percent']:>6.1f}")
     lines.append("")
-    lines.append("cells is standard-cell power, clock included. SRAM counts each macro at "
-                 f"{SRAM_FULL_RATE_MW:.0f} mW when accessed every cycle and is not standard-cell power.")
+    lines.append("cells is standard-cell power, clock network included. SRAM counts each macro at "
+                 f"{SRAM_FULL_RATE_MW:g} mW when accessed every cycle (an estimate) and is not standard-cell power.")
     lines.append("")
-    full = windows["full"]["cell_mw"]["total"]
-    verdicts = []
-    for name, limit in (("idle", IDLE_LIMIT_PERCENT), ("partial", PARTIAL_LIMIT_PERCENT), ("stretched", None)):
-        share = 100.0 * windows[name]["cell_mw"]["total"] / full
-        results[f"{name}_percent"] = round(share, 2)
-        if limit is None:
-            lines.append(f"INFO: power_{name}: {share:.1f}% of full-load standard-cell power, no target")
-        else:
-            verdict = "PASS" if share <= limit else "FAIL"
-            verdicts.append(verdict)
-            lines.append(f"{verdict}: power_{name}: {share:.1f}% of full-load standard-cell power, "
-                         f"limit {limit:.0f}%")
-    return lines, all(verdict == "PASS" for verdict in verdicts)
+    return lines
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--odb", default=DEFAULT_ODB, help="database (default: %(default)s)")
+    parser.add_argument("--build", type=Path, default=DEFAULT_BUILD,
+                        help="build folder whose final database and SPEF are measured (default: %(default)s)")
+    parser.add_argument("--odb", help="database (default: fft_engine/final.odb in the build folder)")
     parser.add_argument("--spef", help="parasitics (default: the SPEF that the flow or signoff wrote)")
     parser.add_argument("--estimate", action="store_true",
                         help="estimate parasitics from placement, for a database before routing")
     parser.add_argument("--sdc", default=DEFAULT_SDC, help="constraints (default: %(default)s)")
-    parser.add_argument("--work", default=ROOT / "build" / "power", help="build folder (default: %(default)s)")
+    parser.add_argument("--work", type=Path, default=DEFAULT_BUILD / "power",
+                        help="folder of the reports and the runs behind them (default: %(default)s)")
     parser.add_argument("--window", action="append", type=parse_window, default=[], metavar="NAME=RUN:BEGIN:END",
                         help="replace a window; BEGIN and END are FIGURE names or times in ns")
+    parser.add_argument("--swap-windows", action="store_true",
+                        help="exchange the full and idle windows, a bad input on which the ratios must fail")
+    parser.add_argument("--reports-only", action="store_true",
+                        help="measure nothing and take the ratios from the reports already in the work folder")
     arguments = parser.parse_args()
+    work = arguments.work
     try:
-        results = measure(arguments)
+        if not arguments.reports_only:
+            results = measure(arguments)
+            write_reports(work, results)
+            lines = summary(results)
+        else:
+            lines = []
+        # A measurement with swapped windows has already written each report under the other load's name.
+        ratio_lines, passed = ratios(work, arguments.swap_windows and arguments.reports_only)
     except PowerError as error:
         print(f"FAIL: power_loads: {error}", flush=True)
         return 1
-    lines, passed = summary(results)
+    lines += ratio_lines
     text = "\n".join(lines) + "\n"
-    work = Path(arguments.work)
-    (work / "power_loads.txt").write_text(text)
-    (work / "power_loads.json").write_text(json.dumps(results, indent=2) + "\n")
+    if not arguments.reports_only:
+        (work / "power_loads.txt").write_text(text)
+        (work / "power_loads.json").write_text(json.dumps(results, indent=2) + "\n")
     print(text, end="")
-    print(f"report in {work / 'power_loads.txt'}, {results['seconds']} s")
+    if not arguments.reports_only:
+        loads = ", ".join(str(work / f"{name}.rpt") for name in results["windows"])
+        print(f"reports {loads}, {results['seconds']} s")
     return 0 if passed else 1
 
 

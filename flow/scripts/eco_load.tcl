@@ -13,10 +13,20 @@ set eco_corners [eco_setting ECO_CORNERS]
 set eco_spef [eco_setting ECO_SPEF]
 
 # libraries
+# The kit's clock gate passes no rising edge in OpenSTA once its SE pin is held at 1 by case analysis, as in
+# shift mode, and every gated register is then left unclocked. The sequential libraries are read from copies
+# that eco_stage.sh makes in ECO_LIB_DIR, without the condition on that arc.
 source $::env(PLATFORM_TCL)
 define_corners {*}$eco_corners
 foreach corner $eco_corners {
-  foreach lib $::env(${corner}_LIB_FILES) { read_liberty -corner $corner $lib }
+  foreach lib $::env(${corner}_LIB_FILES) {
+    set copy [file join [eco_setting ECO_LIB_DIR] [regsub {\.gz$} [file tail $lib] ""]]
+    if {[string match *_SEQ_* [file tail $lib]]} {
+      if {![file exists $copy]} { utl::error FLW 974 "No copy of $lib in [eco_setting ECO_LIB_DIR]." }
+      set lib $copy
+    }
+    read_liberty -corner $corner $lib
+  }
 }
 
 # database and parasitics

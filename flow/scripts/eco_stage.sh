@@ -18,6 +18,22 @@ odb=$results/6_final.odb
 spef=$results/6_final.spef
 changed=0
 
+# sequential libraries without the clock gate's arc condition (see eco_load.tcl)
+export ECO_LIB_DIR=$work/libs
+mkdir -p "$ECO_LIB_DIR"
+platform_libs=$("${orfs[@]}" print-WC_LIB_FILES print-BC_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')
+for lib in $platform_libs; do
+  case $(basename "$lib") in
+    *_SEQ_*) ;;
+    *) continue ;;
+  esac
+  copy=$ECO_LIB_DIR/$(basename "$lib" .gz)
+  zcat -f "$lib" | sed '/when : "(ENA) + (!ENA \* SE)";/d' > "$copy"
+  removed=$(( $(zcat -f "$lib" | wc -l) - $(wc -l < "$copy") ))
+  [ "$removed" -gt 0 ] || { echo "eco: no clock-gate arc condition found in $lib"; exit 1; }
+done
+[ -n "$(ls "$ECO_LIB_DIR")" ] || { echo "eco: no sequential library found"; exit 1; }
+
 # one timing session per mode and corner, side by side
 check() {
   local round=$1 pids=() mode corner
