@@ -147,6 +147,13 @@ model:
 	command -v rumur > /dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	$(MAKE) -C model/murphi
 
+# equivalence proofs of the surviving mutants, each also run on its opposite change, which must fail (outside CI:
+# about four minutes)
+.PHONY: mutant-proofs
+mutant_proofs_work := build/mutant_proofs
+mutant-proofs:
+	formal/mutants/run.sh $(mutant_proofs_work)
+
 # the project's own checks of what the sign-off command does not measure; each must also fail on its bad input
 own-checks: synth
 	python3 scripts/reset_x_check.py

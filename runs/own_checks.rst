@@ -126,3 +126,87 @@ The placed database left out 2,426 tap cells and the 8 macros. The netlist
 from the placed database was synthesized before the current ``synth.v``, so
 the two rows come from different synthesis runs. The reset check did not run
 on this RTL (see above).
+
+Surviving mutants
+-----------------
+
+``signoff run signoff/fft_engine.toml --only mutants`` on commit 9e43679 passes both bars, with 28 of 30
+mutants caught over all modules and 19 of 20 in control logic. Three mutants survive. The command gives up on a
+proof over the whole engine after about a minute, so we prove each one on its own module with Yosys and
+SymbiYosys. ``make mutant-proofs`` runs these proofs from the checkout, with the scripts, miters and diffs in
+``formal/mutants/``. It copies ``rtl/`` into ``build/mutant_proofs/``, applies each mutation as a one-line diff
+to a renamed copy of its module and checks that copy against the original. The same check is run on the opposite
+change (``wrong.diff``) and must fail there, so none of the proofs passes by construction. The target fails
+unless all nine checks end as expected, and a time-out, a tool error or a diff that no longer applies is a
+failure. It takes about four minutes on at most two cores (232 s here), half of it in the induction for
+mutant 109.
+
+None of the three mutants changes a port, so no test can catch them, and they stay as survivors that the bars
+allow for. The mutant numbers belong to this draw and move when the RTL changes.
+
+======  ============================  =========================================  ====================  ===============================
+number  place                         change                                     folder                result
+======  ============================  =========================================  ====================  ===============================
+13      ``rtl/fft_lane.sv:272``,      ``quotient[16:15] == 2'b10 && carry_out``  ``lane_rounding``     equal on ``fft_lane``, all
+        in ``u_lane0.out_a``          stuck at 0 in the ``below`` term of                              5,118 matched bits
+                                      rounding                                                         (equiv_simple)
+15      ``rtl/fft_exch_rx.sv:195``    enable of half 1's header clock gate       ``rx_header_gate``    equal on ``fft_exch_rx``
+                                      stuck at 1                                                       (k-induction, depth 8)
+109     ``rtl/fft_exch_tx.sv:71``,    ``asm_valid_q`` stuck at 1 in the          ``tx_point_staging``  equal on ``fft_exch_tx`` while
+        in ``g_point[3]``             staging enable of point 3                                        every flit is whole
+                                                                                                       (k-induction, depth 8)
+======  ============================  =========================================  ====================  ===============================
+
+For mutant 13, Yosys matches the registers and outputs of both copies by name and proves each bit equal, given
+equal values one cycle before, with the ICG cell as a black box whose enable is compared. The miters of 15 and
+109 run the original module and the mutated copy side by side from a start of zeros, with the same registered
+inputs, ``scan_en`` low and a latch model of the ICG cell (``formal/mutants/icg_model.v``), and assert that
+every output is equal in every cycle. Their ``proof`` task adds the induction lemmas, and their ``ports`` task is
+a bounded check of the outputs alone, run on the wrong change to show that it differs at a port. Each solver step
+is half a ``core_clk`` period. The run on the RTL of commit 9e43679 gives::
+
+    ok    lane_rounding mutant equiv       pass   as expected    28 s  all 5118 matched bits proven
+    ok    lane_rounding wrong equiv        fail   as expected    35 s  unproven: out_a out_b
+    ok    rx_header_gate mutant proof      pass   as expected    35 s  successful proof by k-induction
+    ok    rx_header_gate wrong ports       fail   as expected     4 s  exch_in_credit_equal, step 7
+    ok    tx_point_staging mutant proof    pass   as expected   108 s  successful proof by k-induction
+    ok    tx_point_staging wrong ports     fail   as expected     6 s  exch_out_data_equal, step 9
+    PASS: mutant proofs, 9 of 9 checks as expected in 232 s
+
+Mutant 13 drops the term that keeps ``below`` low for the one quotient that rounds up onto -32,768 (bits 17:15
+at 110, bits 14:0 all ones and the round-up set). The rounded value there is 0x7fff + 1 = 0x8000, which is also
+the saturated value, so the term is redundant for every input. The diff changes the function and therefore all
+four of its calls in both lanes, which covers the one call that the command changed. With the term stuck at 1,
+the 64 output bits of ``out_a`` and ``out_b`` stay unproven.
+
+Mutant 15 makes half 1's header register follow its expected header in every cycle, where the original loads it
+one cycle after its round starts. The expected header depends only on the round number and on the configuration
+registered at ``xfer_start``. Both change only at a start or a release, which also close the round, and the
+header is read only while its round is open. The lemmas are that all other registers are equal and that the
+header of an open round equals its expected header. With the enable stuck at 0, the proof fails on that lemma,
+and the bounded check finds ``exch_in_credit`` different at step 7.
+
+Mutant 109 lets point 3's staging register load also in cycles without a beat, from input registers that still
+hold the last beat. That beat was staged already, so the load writes the same value again. The exception is a
+beat that arrives at the edge where the core reset asserts. The input registers take it while ``asm_valid_q`` is
+cleared, so the original drops it and the mutant stages its point 3. The staged value reaches a port only in a
+flit whose last beat lacks point 3 and whose earlier beats since the reset never staged it, which is a flit that
+is not whole.
+
+The proof of mutant 109 therefore assumes that every pushed flit is whole. This is the transmitter's own
+assertion ("flit pushed with positions missing"), which the RTL checks at every edge out of reset, and the miter
+takes it at the reset edge too. It holds because the crossbar builds whole flits. It sends each flit as one beat
+of four points or as two beats of complementary halves (points 0 and 1 with 2 and 3, or 0 and 2 with 1 and 3),
+from issue counts that restart at zero after a reset and at every stage. The lemmas are that all other registers
+are equal, that point 3's staging differs only while no point 3 is staged for the flit in assembly, and that a
+held beat which staged point 3 still matches the staging. The ``cover`` task shows that the two staging
+registers do differ under the assumption, also while a flit leaves, so the assumption does not rule the case
+out. With the assumption removed from the miter, the target fails, because the proof of the mutant finds FIFO
+entry 0 different at step 7. With the enable stuck at 0, the bounded check finds ``exch_out_data``
+different at step 9.
+
+No proof covers the whole engine, and the proofs run on the RTL with a model of the ICG cell, not on the
+netlist. The whole-flit rule at the reset edge rests on the crossbar's structure rather than on a proof, since
+neither the crossbar nor the sequencer is in the miter. An earlier bench run with a bound checker of the same
+rule at every edge found every pushed flit whole and no beat with point 3 at a reset edge, but that checker is
+not kept in the repository.
