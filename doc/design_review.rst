@@ -71,7 +71,8 @@ First review
        read path gains 60 ps.
      - clock tree script and its run records. Run 13 clocks the macros 295 to 303 ps after the edge against
        a target of 295 ps, with the registers' mean at 356 ps, in the flow's estimate at SS. The sign-off slack
-       and clocks checks at the fast and slow corners judge it (runs/signoff.csv, run 14): both pass, with hold at least +0.18 ps at every corner and port skew 39.1 ps against 44.45.
+       and clocks checks at the fast and slow corners judge it (runs/signoff.csv, run 15): both pass, with hold at
+       least +3.5 ps at every corner and port skew 26.4 ps against 44.45, and no ECO change.
    * - R7
      - Core reset alone in mid-round, with 5 of our flits in the router and 6 partner flits in our buffer. The
        reset loses 8 credits and restarts our count at 8 while the router still holds 5, so 13 flits can be sent
@@ -96,8 +97,8 @@ First review
      - Utilization is cells, taps and macros over the L-shaped core, measured by the project's floorplan check.
        signoff's utilisation_pct will read about 40%.
      - ``make check-floorplan`` in CI, which must be seen to fail once on a wrong outline (and on a cut scan
-       chain). Run 13's placement reads 53.2% over the L there, and signoff read 42.5% of the square on runs 12
-       to 14.
+       chain), and ``make signoff`` runs it on the final database too, with utilization reported there without a
+       bound. Run 15's placement reads 53.3% over the L, and signoff read 42.5% of the square on runs 12 to 15.
    * - R10
      - Partial load read as partner data at half rate with bricks back to back. Every round takes 256 cycles and
        a transform about 3,900, so power is about 75% of full load for any design, since the energy of a
@@ -106,7 +107,8 @@ First review
      - Partial load is half the full-load work, with bricks and partner data both at half rate. The stretched
        case is reported beside it, with no target.
      - power-load script on the final netlist (``test=workload``, ``test=idle_partial``, ``test=stretched``).
-       On run 14 with the flow's SPEF: idle 7.2%, partial 56.0%, stretched 81.5% of full-load cell power.
+       On run 15 with the flow's SPEF: idle 7.8%, partial 56.2%, stretched 81.7% of
+       full-load cell power (build/power/, one report a load).
 
 Second review
 =============

@@ -6,7 +6,7 @@ The fft_engine computes one node's share of the distributed 3D FFT and is handed
 macro in ASAP7. Its outline is a 158 um square with the northeast quarter removed, and the torus router sits in
 that notch, next to the exchange pins. This page gives what the block needs from the chip. The ports and registers
 are specified in the fft_engine interface, and the floorplan, clocking and timing budgets in the fft_engine
-specification. Figures measured on the layout come from run 14 in the table of runs, the last complete run
+specification. Figures measured on the layout come from run 15 in the table of runs, the last complete run
 (``make signoff``, SIGNOFF PASS).
 
 Clocks
@@ -20,17 +20,17 @@ Clocks
      - function mode
      - scan shift
      - at the pins
-     - mean arrival at the registers, run 14 (SS, TT, FF)
+     - mean arrival at the registers, run 15 (SS, TT, FF)
    * - ``core_clk``
      - 889 ps
      - 10 ns (100 MHz)
      - reference
-     - 331, 241, 192 ps
+     - 325, 236, 186 ps
    * - ``cfg_clk``
      - 1,778 ps, core_clk divided by two, rising edges aligned
      - 10 ns, the same clock as core_clk
      - within 40 ps of core_clk, either way
-     - 315, 221, 168 ps
+     - 341, 247, 193 ps
 
 cfg_clk is not divided inside the block. The chip's clock controller divides core_clk by two and drives cfg_clk
 with its rising edges aligned to every other rising edge of core_clk, and the AXI4-Lite port gets its own clock at
@@ -38,10 +38,11 @@ the boundary. The crossings between the two domains have no synchronizer and are
 paths. The constraints allow the two clock pins to arrive up to 40 ps apart in either direction, at every corner
 and in both modes, and carry that skew as extra uncertainty on every path between the clocks (65 ps for setup and
 48 ps for hold, against 25 ps and 8 ps within a clock). The chip's clock tree must hold the two pins to that.
-The pins are 1.68 um apart on the south edge (x = 36.96 and 38.64 um in run 14's LEF) and can be routed as a
+The pins are 1.68 um apart on the south edge (x = 36.96 and 38.64 um in run 15's LEF) and can be routed as a
 matched pair.
 
-Inside, both trees are built to the same mean insertion delay (run 14: 15 ps apart at SS), and the eight macros are
+Inside, both trees are built to the same mean insertion delay (run 15: cfg_clk 16 ps after core_clk at SS and 7 ps at
+FF), and the eight macros are
 clocked about 60 ps before their address and data registers. The outside delays that the fft_engine specification
 (Timing budget) gives each interface count from the mean arrival at the block's registers in the table above.
 They hold as stated when the chip clocks the neighbouring registers at that time, which means that its tree is
@@ -102,7 +103,7 @@ directions. The fft_engine interface (Exchange link) gives the rules in full. Th
 The engine drops a flit whose header does not match the round that it expects on that channel, flags it in
 STATUS.header_error and BAD_HEADER, and gives its credit back only when the flit used one. A dropped flit is never
 written. For the throughput that the specification promises (2,767 cycles between transforms on test=workload,
-run 14, against 2,800), the router must return each partner flit at most 150 cycles after ours and turn a credit
+run 15, against 2,800), the router must return each partner flit at most 150 cycles after ours and turn a credit
 into a flit at our port within about 10 cycles (an estimate from the fft_engine specification, Exchange link). A
 slower router stretches the rounds and loses no data.
 
@@ -110,7 +111,7 @@ Pins and notch
 ==============
 
 The 695 signal pins are spread evenly along their stretch of edge, on every other track of the edge's layer. The
-positions below are those of run 14's LEF, in um from the block's southwest corner.
+positions below are those of run 15's LEF, in um from the block's southwest corner.
 
 .. list-table::
    :header-rows: 1
@@ -155,7 +156,9 @@ positions below are those of run 14's LEF, in um from the block's southwest corn
 
 The notch spans x = 79.002 to 158 um and y = 79.110 to 158 um, with its inside corner on the placement grid. It is
 kept free of cells, wires and power on every layer, and the database holds a placement blockage and obstructions
-on M1 to M9 and the Pad layer there. The exchange pins lie on the block's side of the notch edges. Over its own L
+on M1 to M9 and the Pad layer there. The hand-off LEF has the 158 um square as its size, with obstructions over
+the L only, so the notch is free for the router. The GDS has no drawn shape in the notch. Its boundary layer
+(235/0) covers the square, and the placement blockage is written on layer 31/0 over the notch. The exchange pins lie on the block's side of the notch edges. Over its own L
 the block uses every layer up to M9, so nothing of the chip routes across it.
 
 Supplies
@@ -163,7 +166,7 @@ Supplies
 
 The block has one supply, VDD and VSS, shared by the standard cells and the macros, with no power domains. Signals
 route on M2 to M7, and M8 and M9 carry only power. The supply pins are the block's vertical M9 straps, 1.6 um wide
-at a pitch of 21.6 um for each net, from y = 1.07 um upward (run 14's LEF).
+at a pitch of 21.6 um for each net, from y = 1.07 um upward (run 15's LEF).
 
 .. list-table::
    :header-rows: 1
@@ -184,22 +187,22 @@ at a pitch of 21.6 um for each net, from y = 1.07 um upward (run 14's LEF).
      - 93.88, 115.48, 137.08
      - 78.11, below the notch
 
-Above M9 the kit has only the Pad layer, which run 14's LEF obstructs over the whole square. The chip's grid
+Above M9 the kit has only the Pad layer, which the hand-off LEF obstructs over the L. The chip's grid
 therefore joins the straps on M9 at their ends. Sign-off's IR check fed VDD and VSS at every strap, and the chip
 must connect all fifteen for its figures to hold.
 
 The specification's static IR-drop limit is 3% per rail, and in a hierarchy that limit is shared between the
 levels, because their drops add. The block takes 3% of its supply as its share, measured from the M9 straps. The
-chip's grid must deliver the supply to the straps within whatever share the chip keeps for itself. Run 14 measured
-1.61% on VDD (11.2 mV, at u_exch1.u_macro) and 1.38% on VSS (9.6 mV, at u_brick1_ram0.u_macro), static, at
-0.7 V with 60.7 mW, the full-load power of test=workload at TT.
+chip's grid must deliver the supply to the straps within whatever share the chip keeps for itself. Run 15 measured
+1.64% on VDD (11.5 mV, at u_exch1.u_macro) and 1.38% on VSS (9.7 mV, at u_brick1_ram0.u_macro), static, at
+0.7 V with 60.6 mW, the full-load power of test=workload at TT.
 
 Power
 =====
 
 The loads are those of the fft_engine specification (Power plan). Standard-cell power was computed by the
 project's power-load script at TT (0.7 V, 25 C) from the final netlist with the flow's parasitics, using the
-activity of the testbench runs named in the table (run 14).
+activity of the testbench runs named in the table (run 15, reports in build/power/).
 
 .. list-table::
    :header-rows: 1
@@ -212,26 +215,26 @@ activity of the testbench runs named in the table (run 14).
      - limit
    * - full
      - back-to-back forward transforms (test=workload)
-     - 19.6 mW
+     - 19.5 mW
      - 100%
      - reference
    * - partial
      - transforms at half the rate (test=idle_partial)
-     - 11.0 mW
-     - 56.0%
+     - 10.9 mW
+     - 56.2%
      - at most 60%
    * - idle
      - clocks running, enable set, no brick (test=idle_partial)
-     - 1.41 mW
-     - 7.2%
+     - 1.52 mW
+     - 7.8%
      - at most 15%
    * - stretched rounds
      - bricks back to back, partner flits at half rate (test=stretched)
-     - 16.0 mW
-     - 81.5%
+     - 15.9 mW
+     - 81.7%
      - none
 
-Sign-off's power check gave 60.7 mW in all at TT on test=workload (run 14). Of that, 41.4 mW is the eight macros,
+Sign-off's power check gave 60.6 mW in all at TT on test=workload (run 15). Of that, 41.4 mW is the eight macros,
 counted at 2 mW each when accessed every cycle, as the specification asks, plus the power in the fakeram7_128x64
 Liberty. The macro figures rest on that abstract model and are estimates. Power was computed at TT only.
 
@@ -239,8 +242,8 @@ Scan
 ====
 
 The block is full scan, with eight chains from ``scan_in[i]`` to ``scan_out[i]`` that hold all 8,653 scan flops
-(run 14, 1,081 or 1,082 flops a chain). Each chain starts and ends near the scan pins on the south edge. Three
-chains cross between the two clock domains at their turn, and a lockup latch sits at each crossing (six in run 14),
+(run 15, 1,081 or 1,082 flops a chain). Each chain starts and ends near the scan pins on the south edge. Three
+chains cross between the two clock domains at their turn, and a lockup latch sits at each crossing (six in run 15),
 so the skew between the clock pins can't break the shift. The reset synchronizers' flops are not in the chains.
 Every scan flop passes its bit on inverted (it has only an inverted output), and the pattern tool must take the
 chain order and polarity from the final netlist.
@@ -263,22 +266,24 @@ included, into every arc. Sign-off itself drove every input from a BUFx4 and loa
 
 Every arc is referred to a clock pin and includes the block's insertion delay, and each clock carries its minimum
 and maximum tree path. Input constraints are single values, and output delays are tables of load. In run 14's
-views 21 control outputs also have an arc from test_mode, which reaches them through the synchronized resets, and
+views (not counted again on run 15's) 21 control outputs also have an arc from test_mode, which reaches them through the synchronized resets, and
 each reset pin has only a setup arc against its clock, from the release at its synchronizer. In mission mode the
 chip should hold scan_en and test_mode at 0 by case analysis, as the block's function SDC does, and treat the reset
 pins as asynchronous.
 
-For timing with the netlist instead, the SDC comes as one file a mode, func.sdc (which reads block.sdc) and
-shift.sdc, and both read the derates of derate.sdc. Their port budgets are set from the mean register arrival on
-the built tree by a helper that the signoff command installs (/opt/signoff/sdc.tcl), and they must be read with that
-helper present and the clocks propagated. The final.sdc that the flow writes has these budgets resolved, for the
-flow's own constraints, in which scan_en and test_mode are left free.
+For timing with the netlist instead, build/views holds one SDC a mode (func.sdc and shift.sdc) that stands
+alone. The project's own constraints set the port budgets from the mean register arrival on the built tree, with
+procedures that the signoff command installs (/opt/signoff/sdc.tcl). The hand-off copies are written from them on
+the final database with each port delay as a figure, the budget plus the reference register's clock arrival (late
+at SS for -max, early at FF for -min), and hold no source command. In shift mode the kit's clock gate passes no
+rising edge in OpenSTA once SE is held at 1, so a netlist-level reader must take the ICG cell's arc condition out
+of the sequential Liberty, as scripts/read_views.tcl does, or every gated register goes unclocked.
 
 The fakeram7_128x64 macros have a typical view only. Flow and sign-off read it at every corner with a 10% derate
 instead of the 5% that covers on-chip variation elsewhere. Every figure for a path through a macro, in the block or
-in the views, is therefore an estimate. Run 14 signed off with setup +26.8 ps at SS and hold +0.18 ps at FF in
-function, and +1.0 ps at FF in shift. The hold margin is thin, and the six threshold-voltage swaps that closed it
-hold only for this layout.
+in the views, is therefore an estimate. Run 15 signed off with setup +22.9 ps at SS and hold +3.5 ps at FF in
+both modes, with no ECO change. The views are read back in a fresh OpenROAD session by ``make read-views``, as a
+macro in a small wrapper and as the netlist with its SPEF, in each mode.
 
 Hand-off views
 ==============
@@ -313,14 +318,13 @@ What was not checked
   DRC and LVS take the macros as black boxes with their LEF pins.
 - The kit has no antenna rules, and sign-off's antenna check had nothing to judge.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
-- Run 14's DRC deck ran on 52 of the die's 256 windows. It found 30,047 markers in 18 rules that stock blocks
+- Run 15's DRC deck ran on 52 of the die's 256 windows. It found 30,387 markers in 18 rules that stock blocks
   also break, which are not judged.
 - One set of RC rules serves both the slow and the fast corner, and wire capacitance is the same at both.
 - Only the modes func and shift are timed. A scan capture cycle is not a mode of its own.
 - IR drop is static only, and power was computed at TT only.
-- Run 14's LEF obstructs the whole 158 um square on every layer, the notch included, so it does not yet show the
-  notch free for the router, although the layout leaves it empty.
-- Three misses are listed as pending. Gated clock branches arrive up to 116 ps apart at SS (run 13), and the hold
-  buffers that this costs raised the cell count from 46,608 to 49,968. A header_error or brick_length_error raised
-  in the first of the two core cycles of its W1C clear is lost from STATUS. Utilization over the L reads 56.6% on
-  the final database (run 14) against the 53% set for the first placement.
+- The abstract writer's LEF obstructs the whole 158 um square. scripts/views_lef.tcl writes the hand-off LEF with
+  the obstructions over the L, after checking on the database that nothing lies in the notch.
+- Nothing is listed as pending. Run 15's clock sinks span 303 to 461 ps at SS (sign-off's clock_skew_ns, 158 ps),
+  set by two late registers, and repair after the tree adds about 3,300 hold buffers. The specification gives no
+  limit to either, and both are listed in the README as known weaknesses.

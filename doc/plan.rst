@@ -967,7 +967,9 @@ only if every result beat and every flit we send, header and data, match the vec
      - reset values, ID and unmapped addresses, writes with partial and empty strobes to NODE, SCALE, AXIS_SIZE,
        AXIS_ORDER and CTRL, write address and data in either order, a read and a write of SCALE in one cycle,
        config_error holding a loaded brick whose tlast is on beat 63, the next configuration written during a
-       transform with enable clear, W1C with and without the strobe of byte 1, and CYCLES after an inverse
+       transform with enable clear, W1C with and without the strobe of byte 1, a W1C clear of header_error met
+       by a dropped flit sampled from four edges before to two after the edge that raises BVALID, and CYCLES
+       after an inverse
    * - ``test=idle_partial``
      - workload, transforms 0 and 1
      - 1,000 idle cycles (enable set, no brick), then two transforms started 5,460 cycles apart, about half the

@@ -107,6 +107,22 @@ on both. On run 13's placement it passes (8 chains of 8,653 flops, 6 latches pas
 Before the latches were followed, the check counted them as plain flops and stopped chains 5 to 7 at them, and
 the CI run of the landing with run 12 failed on it.
 
+The check takes a stage (``CHECK_STAGE``). Starting utilization belongs to the first placement, so it holds
+utilization to 53 +- 3% only on the placed database. On the final database (``make check-floorplan-final``, run by
+``make signoff``) it reports utilization without a bound and holds everything else: the outline and the notch,
+nothing in the notch on any layer, pins, macros, keep-outs, the routing layers and the chains with their lockup
+latches. ``make test-check-floorplan-final`` moves a scan flop of a copy of the final database into the notch and
+cuts the first lockup latch's input, and the check must fail there. On run 14's final database it passed every
+line (utilization 56.6%, reported) and failed the copy::
+
+    FAIL: no instance in the notch (1 found)
+    FAIL: every shape and instance on VDD connects to its pins
+    FAIL: every shape and instance on VSS connects to its pins
+    FAIL: 7 of 8 chains from scan_in to scan_out, holding 7571 of 8653 scan flops ({chain 5 stops after 541 flops})
+    FAIL: the chains pass every lockup latch once (4 passes, 6 latches)
+
+Run 15 (``make signoff``) passes both stages: 53.3% over the L at placement and 56.7% on the final database.
+
 Results
 -------
 

@@ -540,7 +540,8 @@ def group_power(report):
         groups[name] = {kind: 1e3 * report[key][kind] for kind in KINDS}
     groups["standard cells"] = {kind: sum(groups[name][kind] for name, _ in GROUPS) for kind in KINDS}
     listed = 1e3 * (report["Total"]["total"] - report["Macro"]["total"] - report["Pad"]["total"])
-    if abs(listed - groups["standard cells"]["total"]) > 1e-3:
+    # report_power prints each figure to four digits, so the groups and the total agree only to rounding
+    if abs(listed - groups["standard cells"]["total"]) > 1e-3 + 5e-4 * abs(listed):
         raise PowerError(f"report_power groups add up to {groups['standard cells']['total']:.4f} mW, "
                          f"its total to {listed:.4f} mW")
     return groups, 1e3 * report["Macro"]["total"]

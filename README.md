@@ -6,48 +6,57 @@ runs three local radix-2 stages per axis on two butterfly lanes, and trades half
 over the torus router in each exchange round. The block is one flat hard macro in ASAP7 at 889 ps: about 45,000
 cells and eight fakeram7_128x64 macros inside an L-shaped outline whose northeast quarter is left to the router.
 
-![routed layout](runs/layout.png)
+![floorplan of run 15](runs/floorplan.png)
 
-The picture shows the GDS of run 14 in the table of runs (M1 to M7, drawn by scripts/gds_png.py): the six brick
-macros in two columns with the crossbar channel between them in the southwest quadrant, the two exchange macros
-under the notch, and the notch itself kept clear of every layer. The RTL is frozen, and with it the outline: a
+The picture is run 15's final database drawn by scripts/floorplan_png.py: the L with the router's notch, the six
+brick macros in two columns with the crossbar in the channel between them, the two exchange macros under the
+notch, and the standard cells coloured by unit (gates without a unit's name take the unit of the logic they
+drive). The routed GDS of the same run is in runs/layout.png. The RTL is frozen, and with it the outline: a
 158 um bounding square, 24,964 um2 of die and an L-shaped core of 18,214 um2 (the specification, section RTL
 freeze).
 
 ## Targets and results
 
-Status: **SIGNOFF PASS (run 14).** Run 14 is `make signoff` on the current commit: run 13 built the layout from an empty
-build folder (synthesis, floorplan, placement, clock tree, a detailed route that ends with no violation, the
-final database and GDS, the LEF and Liberty views) and run 14 added the threshold-voltage ECO of the final stage
-(six cells swapped for other flavours of the same footprint, flow/eco_vt.txt), then `signoff run --record` and
-the project's own checks (runs/13_clean_route.rst, figures in runs/signoff.csv). The last step of `make signoff`, the floorplan check on the
-final database, fails one line and makes the command exit with an error: utilization over the L reads 56.6%
-there (tree, repair and hold buffers), against the 53 +- 3% that the specification sets at first placement; the
-check has no option yet to leave that line to the placed database (listed in signoff/pending). The verdict is SIGNOFF PASS: 28 checks pass, and frozen, antenna, rebuilt, levels, faults and record have nothing to judge (no frozen view, no antenna rules in the kit, no rebuilt or hardened view, no fault or comparison listed). Run 13, the same layout before the ECO, missed hold by 4.1 ps at FF and port skew by 0.43 ps, with everything else passing.
+Status: **SIGNOFF PASS (run 15, commit 9e43679's flow on the RTL of 9a9d5a3).** Run 15 is `make signoff` from an
+empty build folder at 12 threads: synthesis, floorplan, placement, clock tree, a detailed route that ends with no
+violation, the final database with its ECO stage (which timed the block as sign-off does and found nothing to
+fix), the GDS and the hand-off views, then `signoff run --record` (28 checks pass; frozen, antenna, rebuilt,
+levels, faults and record have nothing to judge) and every own check of the project, and it exits 0
+(runs/15_closing_run.rst, figures in runs/signoff.csv).
 
-| target | limit | measured | run | commit |
-|---|---|---|---|---|
-| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload (run 14) | f266743 |
-| bit-exact against the model | every beat and flit | 12 bench runs pass; gate-level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim (run 14) | f266743 |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; lines 99.8%, branches 99.3%; mutants 29 of 30 and 19 of 20 | signoff coverage, mutants (run 14) | f266743 |
-| core_clk | 889 ps at SS with 5% OCV, extracted | setup +26.8 ps at SS, hold +0.18 ps at FF (func), +1.0 ps at FF (shift), +10.1 ps at SS | signoff slack (run 14) | f266743 |
-| die area (outline fixed at RTL freeze) | at most 24,964 um2 | 24,964 um2, the 158 um square around the L | signoff goals (run 14) | f266743 |
-| utilization over the L at first placement | 53% | 53.2% at a 158 um side (run 13's placement, make check-floorplan); signoff reads 42.5% of the square | runs 13, 14 | f266743 |
-| SLVT share | at most 25% of cells | 8.7% synthesized, 4.6% final (run 14) | scripts/vt_share.py | f266743 |
-| flops behind clock gates | at least 90% | 98.2% in the synthesized and final netlists (run 14) | scripts/gating_share.py | f266743 |
-| scan chains | 8, each shifting, lockup latches where the clock changes | 8 chains holding all 8,653 scan flops, 6 lockup latches (run 14; see runs/own_checks.rst) | scripts/scan_shift_check.py (run 14) | f266743 |
-| idle power | at most 15% of full load | 7.2% of full-load standard-cell power (final netlist with the flow's SPEF, run 14) | scripts/power_loads.py | f266743 |
-| partial-load power | at most 60% of full load | 56.0% (same run); stretched rounds 81.5%, no target | scripts/power_loads.py | f266743 |
-| full-load power | reported | 60.7 mW at TT on test=workload, 41.4 mW of it the macros | signoff power (run 14) | f266743 |
-| static IR drop per rail | 3% | 1.61% (signoff ir, worst rail) | signoff ir (run 14) | f266743 |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | signoff routing, drc, lvs (run 14) | f266743 |
+| target | limit | measured (run 15) | check |
+|---|---|---|---|
+| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload |
+| bit-exact against the model | every beat and flit | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; mutants 28 of 30 and 19 of 20, the three survivors proved to change no port (`make mutant-proofs`) | signoff coverage, mutants |
+| core_clk | 889 ps at SS with 5% OCV, extracted | setup +22.9 ps at SS; hold +3.5 ps at FF and +17.3 ps at SS, in func and shift | signoff slack |
+| port registers near their clock's mean | 44.45 ps (5% of the period) | 26.4 ps | signoff clocks |
+| clock-pin slew | 60 ps at TT | 37.5 ps | signoff clocks |
+| die area (outline fixed at RTL freeze) | at most 24,964 um2 | 24,964 um2, the 158 um square around the L | signoff goals |
+| utilization over the L at first placement | 53% | 53.3%; 56.7% on the final database, which has no bound; signoff reads 42.5% of the square | scripts/check_floorplan.tcl |
+| SLVT share | at most 25% of cells | 8.4% synthesized, 4.5% final | scripts/vt_share.py |
+| flops behind clock gates | at least 90% | 98.2% in the synthesized and final netlists | scripts/gating_share.py |
+| scan chains | 8, each shifting, lockup latches where the clock changes | 8 chains holding all 8,654 scan flops, 6 lockup latches | scripts/scan_shift_check.py |
+| idle power | at most 15% of full load | 7.8% of full-load standard-cell power | scripts/power_loads.py |
+| partial-load power | at most 60% of full load | 56.2%; stretched rounds 81.7%, no target | scripts/power_loads.py |
+| full-load power | reported | 60.6 mW at TT on test=workload, 41.4 mW of it the macros (estimate) | signoff power |
+| static IR drop per rail | 3% | 1.64% (worst rail) | signoff ir |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | signoff routing, drc, lvs |
 
 Figures that rest on the fakeram7_128x64 model, which has a typical view only, are estimates. The block is flat,
 so flat timing across a hierarchy does not apply. The exchange link's protocol is model-checked with Murphi
-(`make model`, outside CI). The ECO stage of flow/scripts/eco.tcl (repair on the routed database and a reroute of
-the changed nets, `make final ECO=1`) is not part of the default flow: its trial on run 13's route found the same
-hold misses as sign-off (-4.10 ps at FF, 5 endpoints) and planned 6 hold buffers, but its detailed route, which
-visits the whole block, had done 10% of its first pass after 10 minutes and was stopped, so it has no result.
+(`make model`, outside CI).
+
+Known weaknesses, measured on run 15 and left as they are:
+
+- Repair after the tree still adds about 3,300 hold buffers (46,814 to 50,099 cells). Balancing the gated branches
+  halved their spread but not this count, which the flow's hold margin of 12 ps sets on short register-to-register
+  paths, input ports and scan paths.
+- Sign-off's clock_skew_ns, the range of all sink arrivals, is 158 ps (run 14: 116), set by two late registers
+  (u_core_reset.stage1 and u_twiddle.valid_fold). The specification gives it no limit.
+- The cfg_clk root buffers stopped 16 ps past core_clk's mean at SS (the last BUFx4 added more than was missing).
+- The ECO stage's buffer and reroute half has not run on this flow, since no layout has needed it.
+- The bench builds without Verilator's --assert, so the RTL's own assertions do not run in CI.
 
 ## Tools
 
@@ -62,9 +71,12 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make test` | what CI runs: sign-off of the lock, design, bench, coverage and mutants; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks |
 | `make model` | regenerates the test vectors in tests/cases/ from the model, and runs the Murphi models of the exchange link |
 | `make model-check` | the model against a floating-point 3D DFT of the whole grid |
-| `make cts`, `make route`, `make final` | the clock tree, routing, and the final database with the threshold-voltage ECO and the GDS |
+| `make cts`, `make route`, `make final` | the clock tree, routing, and the final database with its ECO stage and the GDS |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each saving its database under build/; a stage runs again only when its own inputs' content changes |
-| `make power`, `make views` | the load power ratios, and the hand-off LEF and Liberty (one OpenROAD run a corner) beside the GDS, netlist, SPEF and SDC in build/fft_engine |
+| `make power` | power reports at idle, partial, full load and with stretched rounds in build/power/, and the ratios checked against their limits |
+| `make views`, `make read-views` | the hand-off views in build/views/ (GDS, LEF, Liberty at SS and FF, netlist, SPEF, a stand-alone SDC for each mode), and their read-back in a fresh OpenROAD session as a macro and as a netlist |
+| `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
+| `make picture` | the floorplan picture above, from the final database |
 | `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks |
 
 ## Layout of the repository
