@@ -3,8 +3,8 @@
 The engine computes one node's share of the 3D FFT for the long-range electrostatics of a 512-node
 molecular-dynamics machine. Each node holds an 8x8x8 brick of the 64^3 grid (its cyclic share on every axis),
 runs three local radix-2 stages per axis on two butterfly lanes, and trades half its brick with a partner node
-over the torus router in each exchange round. The block is one flat hard macro in ASAP7 at 889 ps: about 45,000
-cells and eight fakeram7_128x64 macros inside an L-shaped outline whose northeast quarter is left to the router.
+over the torus router in each exchange round. The block is one flat hard macro in ASAP7 at 889 ps: about 50,000
+placed cells and eight fakeram7_128x64 macros inside an L-shaped outline whose northeast quarter is left to the router.
 
 ![floorplan of run 15](runs/floorplan.png)
 
@@ -17,12 +17,14 @@ freeze).
 
 ## Targets and results
 
-Status: **SIGNOFF PASS (run 15, commit 9e43679's flow on the RTL of 9a9d5a3).** Run 15 is `make signoff` from an
+Status: **SIGNOFF PASS (run 15, `make signoff` on commit 4b84843, exit 0).** Run 15 is `make signoff` from an
 empty build folder at 12 threads: synthesis, floorplan, placement, clock tree, a detailed route that ends with no
 violation, the final database with its ECO stage (which timed the block as sign-off does and found nothing to
 fix), the GDS and the hand-off views, then `signoff run --record` (28 checks pass; frozen, antenna, rebuilt,
-levels, faults and record have nothing to judge) and every own check of the project, and it exits 0
-(runs/15_closing_run.rst, figures in runs/signoff.csv).
+levels, faults and record have nothing to judge) and every own check of the project. Its first pass stopped at
+the power reports on a rounding tolerance of our own script; with that fixed, the same command on the same build
+folder (every flow stage up to date) passed sign-off again with the same figures and exited 0. Later commits
+change only documents (runs/15_closing_run.rst, figures in runs/signoff.csv).
 
 | target | limit | measured (run 15) | check |
 |---|---|---|---|
@@ -57,6 +59,8 @@ Known weaknesses, measured on run 15 and left as they are:
 - The cfg_clk root buffers stopped 16 ps past core_clk's mean at SS (the last BUFx4 added more than was missing).
 - The ECO stage's buffer and reroute half has not run on this flow, since no layout has needed it.
 - The bench builds without Verilator's --assert, so the RTL's own assertions do not run in CI.
+- `.ci/run` on a clean clone with an empty HOME passed in 2,443 s (41 min) at commit d634967, on a machine that
+  was running `make signoff` beside it. The aim of 20 minutes is not met yet.
 
 ## Tools
 
