@@ -40,3 +40,5 @@ run  hold buffers after the tree     hold buffers after global rt   worst hold a
 The constraints were checked on their own before these runs
 (01_early_constraints). Run numbers 8 and 9 are not used: records 08 and 09 hold
 the power measurement on run 7 and the chain-order experiment behind run 10.
+The records 14_power_reports and 14_views_readback hold the first power reports by load and the first read-back of
+the hand-off views, both made on run 14's database before run 15.
