@@ -11,7 +11,9 @@ Placement
 ---------
 
 Utilization over the L is 53.3% (cells and taps 6,812 um2, macros 2,889 um2, L 18,216 um2), and the floorplan
-check passes every line on the placed database, its failing case included.
+check passes every line on the placed database, its failing case included. The placer put lane 0 through the
+channel between the brick columns and the crossbar just north of it (runs/floorplan.png), the other way round
+from the plan's placement list and from run 14. Timing met with it, and we left it.
 
 Tree
 ----

@@ -9,8 +9,9 @@ placed cells and eight fakeram7_128x64 macros inside an L-shaped outline whose n
 ![floorplan of run 15](runs/floorplan.png)
 
 The picture is run 15's final database drawn by scripts/floorplan_png.py: the L with the router's notch, the six
-brick macros in two columns with the crossbar in the channel between them, the two exchange macros under the
-notch, and the standard cells coloured by unit (gates without a unit's name take the unit of the logic they
+brick macros in two columns, the two exchange macros under the notch, and the standard cells coloured by unit. On
+this run the placer put lane 0 through the channel between the brick columns and the crossbar just north of it,
+where the plan has the crossbar in the channel and lane 0 north of it (gates without a unit's name take the unit of the logic they
 drive). The routed GDS of the same run is in runs/layout.png. The RTL is frozen, and with it the outline: a
 158 um bounding square, 24,964 um2 of die and an L-shaped core of 18,214 um2 (the specification, section RTL
 freeze).
