@@ -25,7 +25,9 @@ fix), the GDS and the hand-off views, then `signoff run --record` (28 checks pas
 levels, faults and record have nothing to judge) and every own check of the project. Its first pass stopped at
 the power reports on a rounding tolerance of our own script; with that fixed, the same command on the same build
 folder (every flow stage up to date) passed sign-off again with the same figures and exited 0. Later commits
-change only documents (runs/15_closing_run.rst, figures in runs/signoff.csv).
+change only documents (runs/15_closing_run.rst, figures in runs/signoff.csv). `signoff run --release` on the
+same build also ends in SIGNOFF PASS (29 checks, the record compared with runs/signoff.csv). This is not yet
+release 1.0: no `make signoff` has run from a fresh clone of a release commit, and no commit is tagged.
 
 | target | limit | measured (run 15) | check |
 |---|---|---|---|
