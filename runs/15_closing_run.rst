@@ -2,7 +2,10 @@ Closing run: balanced gated branches, the ECO stage, make signoff from an empty 
 ==============================================================================================
 
 Run 15 is ``make signoff`` (12 threads, the Makefile's default) from an empty build folder on the flow of commit
-9e43679 and the RTL of commit 9a9d5a3. It is the first run with the W1C fix in the RTL, the new tree hook
+9e43679 and the RTL of commit 9a9d5a3. It is the first run with the W1C fix in the RTL (an RTL change after the
+freeze: the clear of a sticky STATUS flag acted in both core cycles of its pulse, so an error raised in the first
+was lost, as reading the status block of fft_engine showed and the new sweep in test=regs confirms on the old
+RTL), the new tree hook
 (cfg_clk delay from buffers, gated branches balanced, gated port registers aligned within their own gate's tree,
 ports aligned again after the last slew repair) and the ECO stage at the end of the final stage, which replaces
 the list of six swaps that closed run 14.
