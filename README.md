@@ -62,8 +62,8 @@ Known weaknesses, measured on run 15 and left as they are:
 - The cfg_clk root buffers stopped 16 ps past core_clk's mean at SS (the last BUFx4 added more than was missing).
 - The ECO stage's buffer and reroute half has not run on this flow, since no layout has needed it.
 - The bench builds without Verilator's --assert, so the RTL's own assertions do not run in CI.
-- `.ci/run` on a clean clone with an empty HOME passed in 2,443 s (41 min) at commit d634967, on a machine that
-  was running `make signoff` beside it. The aim of 20 minutes is not met yet.
+- `.ci/run` on a clean clone with an empty HOME passed in 1,828 s (30 min) at commit aa441b1 (and in 2,443 s at
+  d634967 with `make signoff` running beside it). The aim of 20 minutes is not met yet.
 
 ## Tools
 
