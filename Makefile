@@ -128,10 +128,18 @@ config := signoff/fft_engine.toml
 
 test: ci
 
-ci: model-check own-checks
+# The checks run side by side in one make, four jobs at a time: the sign-off checks of the RTL and bench need no
+# flow, the own checks need only synthesis, and the floorplan checks and the early sign-off share the placed
+# database. Each job's output is printed whole when it ends. The flow's own make is not a recursive make here,
+# so it runs its steps one at a time as without -j.
+ci:
+	$(MAKE) -j4 --output-sync=target ci-parts
+
+.PHONY: ci-parts ci-signoff
+ci-parts: model-check own-checks ci-signoff check-floorplan test-check-floorplan early
+
+ci-signoff:
 	$(SIGNOFF) run $(config) --only lock,design,bench,coverage,mutants
-	$(MAKE) check-floorplan test-check-floorplan
-	$(MAKE) early
 
 early: place
 	$(SIGNOFF) run $(config) --early $(flow_handoff)/placed.odb
