@@ -19,8 +19,9 @@ rtl_files ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
 orfs_settings := DESIGN_CONFIG=$(design_config) WORK_HOME=$(flow_work) \
   NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(rtl_files)' DONT_USE_CELLS='$(dont_use)'
 # Plain make, not $(MAKE): make -n would otherwise run the stage lines and
-# write stamps for stages that never ran.
-orfs := make --no-print-directory -f $(FLOW_HOME)/Makefile $(orfs_settings)
+# write stamps for stages that never ran. -j1: the flow's steps depend on one another through files its
+# Makefile does not name, so a -j of the calling make must not reach it.
+orfs := make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(orfs_settings)
 
 flow_constraints := $(sort $(wildcard constraints/*.sdc))
 synth_inputs     := $(rtl_files) flow/config.mk constraints/flow.sdc
@@ -130,8 +131,9 @@ test: ci
 
 # The checks run side by side in one make, four jobs at a time: the sign-off checks of the RTL and bench need no
 # flow, the own checks need only synthesis, and the floorplan checks and the early sign-off share the placed
-# database. Each job's output is printed whole when it ends. The flow's own make is not a recursive make here,
-# so it runs its steps one at a time as without -j.
+# database. Each job's output is printed whole when it ends. The flow's own make is called with -j1, so it
+# runs its steps one at a time as without -j (it would otherwise take -j4 from MAKEFLAGS and start the
+# synthesis steps together).
 ci:
 	$(MAKE) -j4 --output-sync=target ci-parts
 
