@@ -129,16 +129,17 @@ config := signoff/fft_engine.toml
 
 test: ci
 
-# The checks run side by side in one make, four jobs at a time: the sign-off checks of the RTL and bench need no
-# flow, the own checks need only synthesis, and the floorplan checks and the early sign-off share the placed
-# database. Each job's output is printed whole when it ends. The flow's own make is called with -j1, so it
-# runs its steps one at a time as without -j (it would otherwise take -j4 from MAKEFLAGS and start the
-# synthesis steps together).
+# The checks run side by side in one make, four jobs at a time: the sign-off checks of the RTL and bench and the
+# bench with assertions need no flow, the own checks need only synthesis, and the floorplan checks and the early
+# sign-off share the placed database. The jobs' output interleaves. The flow's own make is called with -j1, so it
+# runs its steps one at a time as without -j (it would otherwise take -j4 from MAKEFLAGS and start the synthesis
+# steps together).
 ci:
-	$(MAKE) -j4 --output-sync=target ci-parts
+	$(MAKE) -j4 ci-parts
 
 .PHONY: ci-parts ci-signoff
-ci-parts: model-check own-checks ci-signoff check-floorplan test-check-floorplan early
+ci-parts: model-check own-checks ci-signoff bench-assertions test-bench-assertions check-floorplan \
+  test-check-floorplan early
 
 ci-signoff:
 	$(SIGNOFF) run $(config) --only lock,design,bench,coverage,mutants
@@ -150,6 +151,20 @@ early: place
 model-check:
 	python3 model/check_model.py
 	python3 model/test_cases.py
+
+.PHONY: bench-assertions test-bench-assertions
+bench_assertions_work := build/bench_assertions
+
+# the bench with the RTL's own assertions compiled in, since the sign-off bench check builds without --assert
+bench-assertions:
+	python3 scripts/bench_assertions.py $(bench_assertions_work)
+
+# and on a copy of the RTL without the sequencer's stage-turn wait, where the macro's assertion must fire
+test-bench-assertions:
+	mkdir -p $(bench_assertions_work)
+	! python3 scripts/bench_assertions.py --bad-input $(bench_assertions_work) > $(bench_assertions_work)/bad_input.txt
+	grep -q "^FAIL: bench_assertions: bad input: assertion rtl/sram_128x64.sv:[0-9]* fired .*read and write of the single port in one cycle" $(bench_assertions_work)/bad_input.txt
+	@echo "bench_assertions catches a read and a write that meet on one macro"
 
 # regenerates tests/cases/ from the model, then model-checks the exchange link (outside CI: several minutes)
 model:
