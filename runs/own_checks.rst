@@ -143,6 +143,25 @@ from the placed database was synthesized before the current ``synth.v``, so
 the two rows come from different synthesis runs. The reset check did not run
 on this RTL (see above).
 
+Bench with assertions
+---------------------
+
+The sign-off bench check builds the top-level bench with Verilator without ``--assert``, so the RTL's eleven
+immediate assertions (the exchange transmitter's and receiver's FIFO, header, staging and credit rules, and the
+macro wrapper's single port) never ran in it. ``scripts/bench_assertions.py`` builds the same bench and RTL with
+``--assert`` (``verilator --binary --timing``, the timescale and runs from the design description, the SRAM and
+ICG models from ``tb/models``), runs all twelve bench runs four at a time, and passes only if each ends with
+``BENCH PASS`` and no assertion fires. A build error, a crash, a time-out or a run without that last line fails.
+``make bench-assertions`` runs it, and both targets run in CI beside the flow.
+
+``make test-bench-assertions`` is its failing case. It builds a copy of the RTL in which the sequencer no longer
+waits at a stage turn (``turn_wait`` tied to 0), and the check must fail on the macro wrapper's assertion::
+
+    test=inverse  FAIL  0.0 s  assertion rtl/sram_128x64.sv:30 fired at 297.000 ns in fft_engine_tb.dut.u_brick1_ram0: sram_128x64: read and write of the single port in one cycle
+
+On commit 9fceae6 the unchanged RTL passes all twelve runs with the assertions compiled in (about 70 s, nearly all
+of it the build). Verilator names the line of the assertion's ``$error`` (30), one below the ``assert`` (29).
+
 Surviving mutants
 -----------------
 

@@ -527,6 +527,10 @@ module fft_engine_tb;
     load_first = first;
     load_count = count;
     load_sequence = first_sequence;
+
+    // Request one scheduling pass later, at the same time. Verilator 5.032 misses a wait condition that goes
+    // false and true again within one pass, as the loader's does when a request follows the last completion.
+    #0;
     load_requests++;
     wait (load_done == load_requests);
   endtask
