@@ -58,30 +58,34 @@ Known weaknesses, measured on run 15 and left as they are:
   halved their spread but not this count, which the flow's hold margin of 12 ps sets on short register-to-register
   paths, input ports and scan paths.
 - Sign-off's clock_skew_ns, the range of all sink arrivals, is 158 ps (run 14: 116), set by two late registers
-  (u_core_reset.stage1 and u_twiddle.valid_fold). The specification gives it no limit.
+  (u_core_reset.stage1 and u_twiddle.valid_fold, 491 and 486 ps at SS). Both hang behind two slew-repair buffers
+  in series on one leaf of ungated registers, which the tree gathered from across the die (from 43, 11 to
+  102, 74 um). Their paths have over 370 ps of setup slack and hold passes; the specification gives the range no
+  limit.
 - The cfg_clk root buffers stopped 16 ps past core_clk's mean at SS (the last BUFx4 added more than was missing).
 - The ECO stage's buffer and reroute half has not run on this flow, since no layout has needed it.
-- The bench builds without Verilator's --assert, so the RTL's own assertions do not run in CI.
 - `.ci/run` on a clean clone with an empty HOME passed in 1,828 s (30 min) at commit aa441b1 (and in 2,443 s at
   d634967 with `make signoff` running beside it). The aim of 20 minutes is not met yet.
 
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as
-signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator, Icarus Verilog, KLayout,
+signed off), OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang built in), Verilator (5.046 and Debian's 5.032 both
+run the bench), Icarus Verilog, KLayout,
 and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murphi models. Nothing from the ASAP7 kit is copied into the repository.
 
 ## Use
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs: sign-off of the lock, design, bench, coverage and mutants; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks |
+| `make test` | what CI runs, four jobs side by side: sign-off of the lock, design, bench, coverage and mutants; the bench with assertions (and its failing case); the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks |
 | `make model` | regenerates the test vectors in tests/cases/ from the model, and runs the Murphi models of the exchange link |
 | `make model-check` | the model against a floating-point 3D DFT of the whole grid |
 | `make cts`, `make route`, `make final` | the clock tree, routing, and the final database with its ECO stage and the GDS |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, each saving its database under build/; a stage runs again only when its own inputs' content changes |
 | `make power` | power reports at idle, partial, full load and with stretched rounds in build/power/, and the ratios checked against their limits |
 | `make views`, `make read-views` | the hand-off views in build/views/ (GDS, LEF, Liberty at SS and FF, netlist, SPEF, a stand-alone SDC for each mode), and their read-back in a fresh OpenROAD session as a macro and as a netlist |
+| `make bench-assertions` | the twelve bench runs with the RTL's own assertions compiled in (the sign-off bench check builds without them), and with `test-bench-assertions` its failing case |
 | `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
 | `make picture` | the floorplan picture above, from the final database |
 | `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks |
