@@ -58,7 +58,7 @@ Known weaknesses, measured on run 15 and left as they are:
   halved their spread but not this count, which the flow's hold margin of 12 ps sets on short register-to-register
   paths, input ports and scan paths.
 - Sign-off's clock_skew_ns, the range of all sink arrivals, is 158 ps (run 14: 116), set by two late registers
-  (u_core_reset.stage1 and u_twiddle.valid_fold, 491 and 486 ps at SS). Both hang behind two slew-repair buffers
+  (u_core_reset.stage1 and u_twiddle.valid_fold, 461 and 456 ps). Both hang behind two slew-repair buffers
   in series on one leaf of ungated registers, which the tree gathered from across the die (from 43, 11 to
   102, 74 um). Their paths have over 370 ps of setup slack and hold passes; the specification gives the range no
   limit.
