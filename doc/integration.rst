@@ -322,6 +322,11 @@ What was not checked
   also break, which are not judged.
 - One set of RC rules serves both the slow and the fast corner, and wire capacitance is the same at both.
 - Only the modes func and shift are timed. A scan capture cycle is not a mode of its own.
+- The block has not been timed inside a chip. Its worst hold slack at FF is a few picoseconds (+3.5 ps on run 15,
+  a core_clk to cfg_clk crossing), measured with each input driven by a BUFx4 and the two clock pins within the
+  skew that the constraints allow. A chip's own clock tree and drivers change the slews and arrivals at those
+  pins, so the chip's timing should time the block with the netlist and SPEF, or with the timing views, in its own
+  context rather than rely on that margin.
 - IR drop is static only, and power was computed at TT only.
 - The abstract writer's LEF obstructs the whole 158 um square. scripts/views_lef.tcl writes the hand-off LEF with
   the obstructions over the L, after checking on the database that nothing lies in the notch.
