@@ -6,8 +6,8 @@ The fft_engine computes one node's share of the distributed 3D FFT and is handed
 macro in ASAP7. Its outline is a 158 um square with the northeast quarter removed, and the torus router sits in
 that notch, next to the exchange pins. This page gives what the block needs from the chip. The ports and registers
 are specified in the fft_engine interface, and the floorplan, clocking and timing budgets in the fft_engine
-specification. Figures measured on the layout come from run 15 in the table of runs, the last complete run
-(``make signoff``, SIGNOFF PASS).
+specification. Figures measured on the layout come from run 15 in the table of runs (``make signoff``, SIGNOFF
+PASS). Run 16, the same command from a fresh clone of release 1.0, repeated every one of them.
 
 Clocks
 ======
@@ -241,7 +241,7 @@ Liberty. The macro figures rest on that abstract model and are estimates. Power 
 Scan
 ====
 
-The block is full scan, with eight chains from ``scan_in[i]`` to ``scan_out[i]`` that hold all 8,653 scan flops
+The block is full scan, with eight chains from ``scan_in[i]`` to ``scan_out[i]`` that hold all 8,654 scan flops
 (run 15, 1,081 or 1,082 flops a chain). Each chain starts and ends near the scan pins on the south edge. Three
 chains cross between the two clock domains at their turn, and a lockup latch sits at each crossing (six in run 15),
 so the skew between the clock pins can't break the shift. The reset synchronizers' flops are not in the chains.

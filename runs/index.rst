@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) in functional mode with placement parasitics and
 ideal clocks, so hold is not yet meaningful. Overflow is the share of
 global-placement tiles that its congestion estimate found overflowed, with
 the overflow of a global route in brackets where one was run. Area is that
-of the standard cells and taps. DRC is counted only once a run is routed. The rows of runs 12 to 15 give the
+of the standard cells and taps. DRC is counted only once a run is routed. The rows of runs 12 to 16 give the
 sign-off figures: extracted parasitics, propagated clocks, every corner, with DRC the detailed router's count.
 
 ===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
@@ -25,6 +25,7 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)  overf
 13   13_clean_route          sign-off   +26.8        0          -4.1 (FF)  0            0      7,338        route to pass 12, scan port buffers, make signoff
 14   13_clean_route          sign-off   +26.8        0          +0.18 (FF) 0            0      7,338        six threshold-voltage swaps on run 13
 15   15_closing_run          sign-off   +22.9        0          +3.5 (FF)  0            0      7,349        W1C fix, balanced gated branches, ECO stage
+16   16_release              sign-off   +22.9        0          +3.5 (FF)  0            0      7,349        release 1.0: make signoff from a fresh clone
 ===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -35,6 +36,7 @@ run  hold buffers after the tree     hold buffers after global rt   worst hold a
 13   3,360 (46,608 to 49,968 cells)  129                            -4.1 ps
 14   as run 13                       as run 13                      +0.18 ps
 15   3,279 (46,814 to 50,099 cells)  173                            +3.5 ps
+16   as run 15                       as run 15                      +3.5 ps
 ===  ==============================  =============================  ==================
 
 The constraints were checked on their own before these runs

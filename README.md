@@ -18,18 +18,23 @@ freeze).
 
 ## Targets and results
 
-Status: **SIGNOFF PASS (run 15, `make signoff` on commit 4b84843, exit 0).** Run 15 is `make signoff` from an
-empty build folder at 12 threads: synthesis, floorplan, placement, clock tree, a detailed route that ends with no
-violation, the final database with its ECO stage (which timed the block as sign-off does and found nothing to
-fix), the GDS and the hand-off views, then `signoff run --record` (28 checks pass; frozen, antenna, rebuilt,
-levels, faults and record have nothing to judge) and every own check of the project. Its first pass stopped at
-the power reports on a rounding tolerance of our own script; with that fixed, the same command on the same build
-folder (every flow stage up to date) passed sign-off again with the same figures and exited 0. Later commits
-change only documents (runs/15_closing_run.rst, figures in runs/signoff.csv). `signoff run --release` on the
-same build also ends in SIGNOFF PASS (29 checks, the record compared with runs/signoff.csv). This is not yet
-release 1.0: no `make signoff` has run from a fresh clone of a release commit, and no commit is tagged.
+Status: **release 1.0, SIGNOFF PASS** (tag v1.0, commit 0af8de1). Run 16 is `make signoff` from a fresh clone
+of that commit in an empty folder, at 12 threads: synthesis, floorplan, placement, clock tree, a detailed route
+that ends with no violation, the final database with its ECO stage (which timed the block as sign-off does and
+found nothing to fix), the GDS and the hand-off views, `signoff run --record` and every own check. It exited 0
+after 3 h 52 min. Sign-off passed 27 checks there; lock had nothing to compare in that folder, and frozen,
+antenna, rebuilt, levels, faults and record have nothing to judge in such a run. Run 16 repeats run 15 exactly:
+its clock-tree database is the same file to the byte, the detailed router counted the same violations on every
+pass, the 25 figures that `--record` wrote equal runs/signoff.csv as committed, and every own check printed run
+15's figures. `signoff run --release` on run 16's build, from a clone of the same commit beside the locked
+limits, ends in SIGNOFF PASS with 29 checks (lock passes, record 27 of 27 compared); frozen, antenna, rebuilt,
+levels and faults are not applicable. The record is runs/16_release.rst.
 
-| target | limit | measured (run 15) | check |
+Commits after v1.0 add the bench with the RTL's assertions and run CI's checks side by side, make the bench's
+case loader wait one scheduling pass so that Debian's Verilator 5.032 runs it too (the bench prints the same
+figures), and change documents. None of them is an input of a flow stage.
+
+| target | limit | measured (run 16, equal to run 15) | check |
 |---|---|---|---|
 | forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload |
 | bit-exact against the model | every beat and flit | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim |
@@ -52,7 +57,15 @@ Figures that rest on the fakeram7_128x64 model, which has a typical view only, a
 so flat timing across a hierarchy does not apply. The exchange link's protocol is model-checked with Murphi
 (`make model`, outside CI).
 
-Known weaknesses, measured on run 15 and left as they are:
+## Closed and open
+
+Every target in the table is met and signed off, and the project's pending list is empty. What could not be
+checked is listed in the integration notes (doc/integration.rst, What was not checked): the SRAM's typical-only
+model and empty GDS, a kit without antenna rules, LVS without device extraction, the DRC windows and rules that
+sign-off does not judge, one set of RC rules for every corner, static IR drop only, and the block not yet timed
+inside a chip, where its hold margin at FF (+3.5 ps) is small.
+
+Known weaknesses, measured on runs 15 and 16 and left as they are:
 
 - Repair after the tree still adds about 3,300 hold buffers (46,814 to 50,099 cells). Balancing the gated branches
   halved their spread but not this count, which the flow's hold margin of 12 ps sets on short register-to-register
