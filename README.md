@@ -77,8 +77,10 @@ Known weaknesses, measured on runs 15 and 16 and left as they are:
   limit.
 - The cfg_clk root buffers stopped 16 ps past core_clk's mean at SS (the last BUFx4 added more than was missing).
 - The ECO stage's buffer and reroute half has not run on this flow, since no layout has needed it.
-- `.ci/run` on a clean clone with an empty HOME passed in 1,828 s (30 min) at commit aa441b1 (and in 2,443 s at
-  d634967 with `make signoff` running beside it). The aim of 20 minutes is not met yet.
+- `.ci/run` on a clean clone with an empty HOME passed in 1,529 s (25 min) at commit c46709c, with its checks run
+  four at a time (an ECO trial of about six threads ran beside it); one after the other they took 1,828 s at
+  aa441b1. The aim of 20 minutes is not met: synthesis, floorplan and placement at 8 threads take about
+  20 minutes of it on their own, and the early sign-off and floorplan checks follow them.
 
 ## Tools
 
