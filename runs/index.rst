@@ -44,3 +44,5 @@ The constraints were checked on their own before these runs
 the power measurement on run 7 and the chain-order experiment behind run 10.
 The records 14_power_reports and 14_views_readback hold the first power reports by load and the first read-back of
 the hand-off views, both made on run 14's database before run 15.
+The record 16_eco_route_trial holds the first run of the ECO stage's buffer and reroute half, on run 15's final
+database with a stiffer hold constraint in a copy of the constraints.

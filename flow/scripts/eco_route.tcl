@@ -169,6 +169,7 @@ while {1} {
 }
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 966 "$violations DRC violations after detailed route."
+if {$violations > 0} { utl::error FLW 968 "The ECO route left $violations DRC violations." }
 check_antennas -report_file ${output_root}_antennas.log
 if {![design_is_routed]} { utl::error FLW 967 "Nets are left unrouted." }
 

@@ -76,7 +76,11 @@ Known weaknesses, measured on runs 15 and 16 and left as they are:
   102, 74 um). Their paths have over 370 ps of setup slack and hold passes; the specification gives the range no
   limit.
 - The cfg_clk root buffers stopped 16 ps past core_clk's mean at SS (the last BUFx4 added more than was missing).
-- The ECO stage's buffer and reroute half has not run on this flow, since no layout has needed it.
+- The ECO stage's buffer and reroute half, tried once on the final database with 8 ps more hold uncertainty in
+  func (runs/16_eco_route_trial.rst), added its 8 hold buffers, but the incremental detailed route stayed at 660
+  violations, mostly M1 and M2 spacing, through the two and a half passes of over half an hour each that it ran
+  before we stopped it. It is not shown to work on this flow, and it now fails the stage when violations remain. A miss that threshold-voltage swaps cannot mend needs a
+  new run of the route stage.
 - `.ci/run` on a clean clone with an empty HOME passed in 1,529 s (25 min) at commit c46709c, with its checks run
   four at a time (an ECO trial of about six threads ran beside it); one after the other they took 1,828 s at
   aa441b1. The aim of 20 minutes is not met: synthesis, floorplan and placement at 8 threads take about
