@@ -81,9 +81,9 @@ Known weaknesses, measured on runs 15 and 16 and left as they are:
   violations, mostly M1 and M2 spacing, through the two and a half passes of over half an hour each that it ran
   before we stopped it. It is not shown to work on this flow, and it now fails the stage when violations remain. A miss that threshold-voltage swaps cannot mend needs a
   new run of the route stage.
-- `.ci/run` on a clean clone with an empty HOME passed in 1,529 s (25 min) at commit c46709c, with its checks run
-  four at a time (an ECO trial of about six threads ran beside it); one after the other they took 1,828 s at
-  aa441b1. The aim of 20 minutes is not met: synthesis, floorplan and placement at 8 threads take about
+- `.ci/run` on a clean clone with an empty HOME passed in 1,542 s (26 min) at commit eb716f2 on an otherwise idle
+  machine, with its checks run four at a time (1,529 s at c46709c with an ECO trial beside it); one after the
+  other they took 1,828 s at aa441b1. The aim of 20 minutes is not met: synthesis, floorplan and placement at 8 threads take about
   20 minutes of it on their own, and the early sign-off and floorplan checks follow them.
 
 ## Tools
