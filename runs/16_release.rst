@@ -25,7 +25,7 @@ own checks                        35 min
 whole run                         3 h 52 min (13,902 s), exit 0
 ================================  ==========
 
-The machine also ran two CI clones, a helper's Verilator builds and an ECO trial during the run, so the times
+The machine also ran two CI clones, other Verilator builds and an ECO trial during the run, so the times
 are longer than on an idle machine. Detailed routing peaked at 20 GB.
 
 Repeatability
