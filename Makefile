@@ -274,3 +274,74 @@ signoff: final views
 	$(MAKE) read-views test-read-views
 	$(MAKE) check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final -o final -o place
 	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power, build/read_views"
+
+# Release 1.1: the credit-overflow ECO on release 1.0's final database
+# The frozen RTL, bench and flow stay as they are. The ECO's RTL and bench changes are patches that are applied to
+# copies under build/credit_overflow/src, and its layout work runs in a build folder of its own.
+eco_dir     := eco/credit_overflow
+eco_work    := build/credit_overflow
+eco_src     := $(eco_work)/src
+eco_patches := $(wildcard $(eco_dir)/rtl.patch $(eco_dir)/bench.patch)
+eco_flow    := $(CURDIR)/$(eco_work)/flow
+eco_results := $(eco_flow)/results/asap7/fft_engine/base
+eco_rtl     := $(addprefix $(CURDIR)/$(eco_src)/rtl/,$(notdir $(rtl_files)))
+eco_orfs    := make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(design_config) \
+  WORK_HOME=$(eco_flow) NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(eco_rtl)' DONT_USE_CELLS='$(dont_use)'
+
+.PHONY: eco-sources eco-synth
+eco-sources:
+	rm -rf $(eco_src) && mkdir -p $(eco_src)
+	cp -r rtl tb $(eco_src)/
+	for patch in $(eco_patches); do patch -s -p1 -d $(eco_src) < $$patch || exit 1; done
+
+# synthesis of the patched RTL, as the flow synthesizes release 1.0: the netlist that equivalence compares with
+eco-synth: eco-sources
+	@mkdir -p $(eco_work)/stamps
+	@hash=$$( { for file in $(eco_rtl) flow/config.mk constraints/flow.sdc; do sed '/^[[:space:]]*#/d' $$file; done; \
+	  echo "$(dont_use) $(MAKEOVERRIDES)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(eco_work)/stamps/synth ] && [ "$$(cat $(eco_work)/stamps/synth)" = "$$hash" ]; then \
+	  echo "eco-synth is up to date"; \
+	else \
+	  rm -f $(eco_work)/stamps/synth && $(eco_orfs) do-yosys-canonicalize do-yosys do-1_synth && \
+	  echo $$hash > $(eco_work)/stamps/synth; \
+	fi
+	cp $(eco_results)/1_2_yosys.v $(eco_work)/synth.v
+
+# The ECO session on a copy of release 1.0's final database (eco/credit_overflow/eco.tcl), then the flow's final
+# report and the ECO timing stage of release 1.0's final stage, and the GDS. The copy is the start that the frozen
+# check compares with, and no stage writes it.
+eco_handoff := $(eco_work)
+eco_inputs  := $(eco_handoff)/start.odb $(addprefix $(eco_dir)/,eco.tcl netlist.tcl place.tcl) \
+  $(scripts)/grt_layers.tcl $(layout_inputs) $(addprefix $(scripts)/,eco_stage.sh eco_load.tcl eco_check.tcl \
+  eco_fix.tcl eco_route.tcl upper_layer_rc.tcl)
+# The flow's run target hides the tool's exit status behind tee, so the session's result file is checked.
+eco_steps   := rm -f $(eco_results)/6_1_fill.odb && \
+  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/$(eco_dir)/eco.tcl RUN_LOG_NAME_STEM=6_eco_credit_overflow && \
+  test -f $(eco_results)/6_1_fill.odb && $(eco_orfs) do-6_report && \
+  $(scripts)/eco_stage.sh $(eco_results) $(eco_orfs) && $(eco_orfs) do-gds
+
+.PHONY: eco-start eco
+eco-start: final
+	@mkdir -p $(eco_handoff)
+	cmp -s $(flow_handoff)/final.odb $(eco_handoff)/start.odb || cp $(flow_handoff)/final.odb $(eco_handoff)/start.odb
+
+eco: eco-start eco-synth
+	@mkdir -p $(eco_results) $(eco_work)/stamps
+	@hash=$$( { for file in $(eco_inputs); do echo $$file; case $$file in *.odb) sha256sum < $$file ;; \
+	  *) sed '/^[[:space:]]*#/d' $$file ;; esac; done; echo "$(MAKEOVERRIDES)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(eco_work)/stamps/eco ] && [ "$$(cat $(eco_work)/stamps/eco)" = "$$hash" ]; then \
+	  echo "eco is up to date"; \
+	else \
+	  rm -f $(eco_work)/stamps/eco && cp $(flow_handoff)/final.sdc $(eco_results)/6_1_fill.sdc && \
+	  cp $(flow_handoff)/final.sdc $(eco_results)/6_final.sdc && \
+	  export ECO_START=$(CURDIR)/$(eco_handoff)/start.odb ECO_OUT=$(eco_results)/6_1_fill.odb \
+	    ECO_REPORTS=$(eco_flow)/reports/asap7/fft_engine/base/eco_credit_overflow && \
+	  $(eco_steps) && echo $$hash > $(eco_work)/stamps/eco; \
+	fi
+	NAMES_IN_ODB=$(eco_results)/6_final.odb NAMES_OUT_ODB=$(eco_handoff)/final.odb \
+	  NAMES_OUT_VERILOG=$(eco_handoff)/final.v $(OPENROAD) -no_init -exit flow/scripts/verilog_names.tcl
+	cp $(eco_results)/6_final.gds $(eco_handoff)/final.gds
+	cp $(eco_results)/6_final.sdc $(eco_handoff)/final.sdc
+	cp $(eco_results)/6_final.spef $(eco_handoff)/final.spef
+	cp $(eco_flow)/reports/asap7/fft_engine/base/eco_credit_overflow/changes.txt $(eco_handoff)/eco_changes.txt
+	cp $(eco_results)/eco/changes.txt $(eco_handoff)/eco_timing_changes.txt

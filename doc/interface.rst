@@ -181,6 +181,16 @@ Each flit sent on ch uses one credit, and the engine sends on ch only while its 
 holds up to 31 credits, so the router must never have more than 31 credits given and not yet used on one channel.
 Flits leave in order from one transmit FIFO, so a flit that waits for credit also holds back the flits behind it.
 
+A credit pulse in cycle t on channel ch overflows when the channel already holds 31 credits, that is, when the
+pulses counted on ch before cycle t, less the flits sent on ch in cycles up to and including t, number 31. A flit
+that leaves in cycle t + 1 does not make room for it, since the router gave the pulse before it saw that flit.
+Release 1.0 counts such a pulse, so the count wraps to 0 and the channel loses 32 credits. From release 1.1 the
+pulse is not counted. The channel keeps its 31 credits and goes on sending as before, so exactly 31 flits leave
+on it until the next counted pulse, and STATUS.credit_overflow is set at the second core_clk edge after the edge
+that samples the pulse, as header_error is for a dropped flit. The router then counts one credit more on that
+channel than the engine holds, until both are reset. Overflows on several channels in one cycle set the flag once
+and leave each channel at 31 credits.
+
 Receiving
 ---------
 
@@ -289,8 +299,8 @@ Map
    * - 0x018
      - STATUS
      - RO, W1C
-     - [0] busy (RO), [1] config_error (RO), [8] header_error, [9] brick_length_error, [10] core_reset_seen
-       (W1C)
+     - [0] busy (RO), [1] config_error (RO), [8] header_error, [9] brick_length_error, [10] core_reset_seen,
+       [11] credit_overflow from release 1.1 (W1C)
      - 0, then 0x400
    * - 0x01C
      - DONE_COUNT
@@ -312,10 +322,11 @@ Bits not listed read 0. Byte 0 holds CTRL, the x and y fields of AXIS_SIZE and N
 of SCALE. Byte 1 holds the z fields of AXIS_SIZE and NODE, the y field of SCALE and the W1C bits of STATUS, and
 byte 2 holds the z field of SCALE. Scale bits above an axis's stage count are ignored.
 
-CTRL to SCALE live in the cfg domain. STATUS.busy, the three sticky flags, DONE_COUNT, CYCLES and BAD_HEADER live in
+CTRL to SCALE live in the cfg domain. STATUS.busy, the sticky flags, DONE_COUNT, CYCLES and BAD_HEADER live in
 the core domain. config_error is computed from the cfg registers and is 1 when an AXIS_SIZE field is 3, when
 AXIS_ORDER is not an arrangement of 0, 1 and 2, or when a NODE coordinate is not below its axis's node count (for
-example NODE.x = 8 with AXIS_SIZE.x = 1, 8 nodes). header_error and brick_length_error set on the events above.
+example NODE.x = 8 with AXIS_SIZE.x = 1, 8 nodes). header_error, brick_length_error and credit_overflow set on
+the events above.
 core_reset_seen sets in the first cycle after the core domain leaves reset, so STATUS reads 0x400 after power-up.
 Writing 1 to a W1C bit clears it and writing 0 leaves it. Clearing header_error leaves BAD_HEADER as it is, and
 only a core reset clears BAD_HEADER.
@@ -410,10 +421,11 @@ Where requests meet
    * - W1C clear and a new event of the same flag
      - The clear reaches the core domain as a pulse of one cfg_clk cycle, which is two core_clk cycles, and acts
        at the first core_clk edge after the cfg_clk edge that raises the write's BVALID. The flag of a dropped
-       flit is set at the second core_clk edge after the edge that samples the flit at the port. An event set at
-       the clear's edge or later stays, since the event wins over a clear at the same edge, so a flit sampled one
-       core_clk edge before that cfg_clk edge leaves header_error set. Only events set before the clear's edge
-       are cleared.
+       flit, or of a credit overflow (release 1.1), is set at the second core_clk edge after the edge that
+       samples the flit or the pulse at the port. An event set at the clear's edge or later stays, since the
+       event wins over a clear at the same edge, so a flit sampled one core_clk edge before that cfg_clk edge
+       leaves header_error set, and an overflowing pulse sampled then leaves credit_overflow set. Only events set
+       before the clear's edge are cleared.
    * - two flits dropped before BAD_HEADER is read
      - BAD_HEADER holds the later one.
    * - CTRL.enable cleared while a brick loads
@@ -427,6 +439,11 @@ Where requests meet
      - The count ends unchanged.
    * - credit pulses on several channels in one cycle
      - Each channel gains one credit.
+   * - credit pulse on a channel that holds 31 credits (release 1.1)
+     - The pulse is not counted and sets STATUS.credit_overflow, also when a flit leaves on that channel in the
+       next cycle. The flit still uses a credit, so the channel then holds 30.
+   * - credit overflows on several channels in one cycle (release 1.1)
+     - Each channel keeps 31 credits, and credit_overflow is set once.
    * - flit in and credit pulse out (or credit in and flit out) in one cycle
      - Independent.
    * - flit on a channel whose round has no free buffer half

@@ -981,3 +981,63 @@ shift through all eight chains, the four-state reset simulation, the clock-gated
 utilization and pin sides, and the power loads. Only the cycle counts under Throughput and latency have been
 measured so far, in the workload run of ``signoff run --only bench``. The timing margins, utilization and power
 ratios remain estimates until signoff's slack check, the floorplan check and the power-load script measure them.
+
+
+Release 1.1: credit overflow
+============================
+
+Release 1.0 counts the router's transmit credits in a 5-bit count per channel and wraps it from 31 to 0 on a 32nd
+credit. Release 1.1 keeps the count at 31 and reports the router's fault in STATUS.credit_overflow (bit 11). The
+fft_engine interface gives the behaviour at the ports (Sending, the register map and Where requests meet). Ports,
+the rest of the register map and every other behaviour stay as in release 1.0.
+
+Logic
+-----
+
+In ``fft_exch_tx`` a registered credit pulse (``credit_q``) on a channel whose count is 31 is not added, whatever
+``sent_q`` holds, so the count becomes 31 or, with a flit taken off in the same cycle, 30. The pulse at the limit
+sets the channel's overflow term, and the OR of the twelve terms is registered once in ``credit_overflow``. That
+register puts the event as far from the port as the receiver's ``header_error``, so both flags set at the second
+core_clk edge after the edge that samples the port, and a W1C clear treats both alike. The flag
+``credit_overflow_flag`` sits with the other sticky flags behind the status clock gate, whose enable gains the
+event and the new clear. ``fft_regs`` gets the clear register ``clear_credit_overflow`` (STATUS write with bit 11
+set), which joins the other clears in ``clear_pulse`` and in its own clock gate's enable, and bit 11 of the STATUS
+read. The RTL's assertion on a wrapping count now checks that no count wraps either way.
+
+ECO on the routed block
+-----------------------
+
+The change is made on release 1.0's final database and not by a new run from RTL, so the frozen RTL, bench and flow
+still rebuild release 1.0 exactly. The RTL and bench changes are patches in eco/credit_overflow/, applied to copies,
+and the patched RTL is synthesized as release 1.0 was, for equivalence. The ECO session (eco/credit_overflow/eco.tcl)
+finds every object from the registers' RTL names and adds these cells, with no spare cells on the block and no cell
+removed or resized.
+
+=========================================================  =====  ===================================================
+cells                                                      count  job
+=========================================================  =====  ===================================================
+OR5x1, INVx1, NAND2x1, NOR2x1 per channel                  48     below-limit term, credit_q, counted pulse into the
+                                                                  adder, overflow term
+OR4x1 (3), OA31x2                                          4      OR of the twelve terms with the synchronous reset
+SDFHx1 ``u_exch_tx.credit_overflow``                       1      event register
+SDFHx1 ``u_regs.clear_credit_overflow``, NOR2x1, INVx1     3      W1C clear register, its data, the clear's true value
+AND2x2 (2)                                                 2      clear_pulse with the new clear, status clock enable
+                                                                  with the event
+AO21x1, AOI21x1, SDFHx1 ``credit_overflow_flag``           3      the flag's hold term, next state and register
+OA21x2                                                     1      bit 11 of the STATUS read
+total                                                      62
+=========================================================  =====  ===================================================
+
+The adder inputs that came from a channel's ``credit_q`` are moved to the counted pulse, and the clear and status
+enables to the new AND gates, 47 pins in all. The new cells take free sites next to the pins that they connect. A
+new cell replaces only filler and decap cells, keeps one site clear of any other cell, and the fill around it is
+completed afterwards, so no existing cell moves (frozen placement). Each new register is a scan flop stitched into
+its chain right after a flop of its own clock net and clocked from that flop's leaf: the event register after
+``u_exch_tx.credit_q[0]``, the flag after ``header_error_flag`` and the clear register after
+``clear_header_error``. The chains stay eight and grow to 8,657 flops. The goals of release 1.1's sign-off
+configuration are these counts: 62 cells added, none removed and none moved.
+
+The changed nets are routed again in the same session, between ``global_route -start_incremental`` and
+``-end_incremental``, and by the detailed router, which must end with no violation. The flow's final report, the
+ECO timing stage of release 1.0's final stage (both modes at SS and FF) and the GDS follow. If the incremental route
+can't be made clean, every net is routed again on the patched placement.

@@ -1,0 +1,71 @@
+# Release 1.1's ECO session on a copy of release 1.0's final database: the netlist change, its cells placed on
+# free sites, the changed nets routed incrementally, fill put back.
+#   ECO_START ECO_OUT ECO_REPORTS [ECO_STOP=placed]
+
+set here [file dirname [info script]]
+set reports $::env(ECO_REPORTS)
+file mkdir $reports
+read_db $::env(ECO_START)
+set block [ord::get_db_block]
+
+# The incremental global route must see the database before any edit.
+source $::env(FLOW_SCRIPTS)/grt_layers.tcl
+global_route -start_incremental
+
+source $here/netlist.tcl
+source $here/place.tcl
+global_connect
+foreach inst $eco_new_cells {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      utl::error FLW 1030 "[$inst getName]/[[$iterm getMTerm] getName] has no supply."
+    }
+  }
+}
+
+proc write_changes {} {
+  set file [open $::reports/changes.txt w]
+  puts $file [join $::eco_changes \n]
+  close $file
+}
+
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
+  write_changes
+  write_db $::env(ECO_OUT)
+  exit
+}
+
+# changed nets
+set rerouted {}
+foreach name [lsort [dict keys $eco_touched]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  lappend rerouted $name
+}
+utl::info FLW 1031 "[llength $rerouted] nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+set route_args [list -output_drc $reports/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+  -drc_report_iter_step 1 -verbose 1]
+detailed_route {*}$route_args
+set violations [drt::detailed_route_num_drvs]
+utl::info FLW 1032 "$violations violations after the detailed route"
+if {$violations > 0} { utl::error FLW 1033 "The ECO route left $violations violations ($reports/drc.rpt)." }
+
+# antennas of the rerouted nets
+for {set round 0} {[check_antennas -report_file $reports/antennas_$round.log] && $round < 3} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+  if {[drt::detailed_route_num_drvs] > 0} { utl::error FLW 1034 "The route after antenna repair has violations." }
+}
+if {![design_is_routed]} { utl::error FLW 1035 "Nets are left unrouted." }
+
+# fill and supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+lappend eco_changes {*}[lmap name $rerouted { string cat "rerouted " $name }]
+write_changes
+write_db $::env(ECO_OUT)
