@@ -11,6 +11,7 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -29,6 +30,7 @@ THREADS = 4
 
 DEFAULT_BUILD = ROOT / "build"
 DEFAULT_SDC = ROOT / "constraints" / "func.sdc"
+DEFAULT_DESIGN = ROOT / "design.json"
 
 BENCH_TOP = "fft_engine_tb"
 SCOPE = "fft_engine_tb/dut"
@@ -91,14 +93,33 @@ def need_file(path, what):
     return path
 
 
-def bench_sources():
-    design = json.loads(need_file(ROOT / "design.json", "design description").read_text())
-    rtl = [ROOT / name for name in design["files"]]
-    bench = [ROOT / name for name in design["bench"]["files"]]
-    models = sorted((ROOT / "tb" / "models").glob("*.sv"))
-    for path in rtl + bench + models:
-        need_file(path, "source")
-    return rtl, bench, models
+# Paths inside the project are shown from its root, as the design description lists them.
+def shown(path):
+    path = Path(os.path.abspath(path))
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
+
+
+def common_folder(files):
+    return ROOT / os.path.commonpath([str(Path(name).parent) for name in files])
+
+
+class Design:
+    """RTL, bench and cell models of a design description, whose files are named from the project root."""
+
+    def __init__(self, path):
+        self.path = Path(path)
+        description = json.loads(need_file(self.path, "design description").read_text())
+        self.rtl = [ROOT / name for name in description["files"]]
+        self.bench = [ROOT / name for name in description["bench"]["files"]]
+        self.runs = description["bench"]["plusargs"]
+        rtl_folder = common_folder(description["files"])
+        bench_folder = common_folder(description["bench"]["files"])
+        self.includes = ["-I" + str(bench_folder), "-I" + str(rtl_folder)]
+
+        # cell models in the bench's own folder
+        self.models = sorted((bench_folder / "models").glob("*.sv"))
+        for path in self.rtl + self.bench + self.models:
+            need_file(path, "source")
 
 
 def digest(paths, extra=""):
@@ -340,6 +361,18 @@ def final_odb(build):
     return Path(build) / "fft_engine" / "final.odb"
 
 
+def signoff_parasitics(odb, build):
+    """The TT SPEF that sign-off extracts for the configuration whose database is odb, if one names it."""
+    for config in sorted((ROOT / "signoff").glob("*.toml")):
+        try:
+            files = tomllib.loads(config.read_text()).get("files", {})
+        except tomllib.TOMLDecodeError as error:
+            raise PowerError(f"cannot read {config}: {error}") from None
+        if "odb" in files and (ROOT / files["odb"]).resolve() == odb.resolve():
+            return Path(build) / "signoff" / config.stem / "parasitics" / "TT.spef"
+    return None
+
+
 def find_spef(odb, spef, estimate, build):
     if estimate:
         if spef:
@@ -351,6 +384,11 @@ def find_spef(odb, spef, estimate, build):
     if odb.resolve() == final_odb(build).resolve():
         candidates += [Path(build) / "flow" / "results" / "asap7" / "fft_engine" / "base" / "6_final.spef",
                        Path(build) / "signoff" / "fft_engine" / "parasitics" / "TT.spef"]
+    else:
+        # Sign-off's extraction is taken only when it is newer than the database, so that it comes from this one.
+        extracted = signoff_parasitics(odb, build)
+        if extracted and extracted.is_file() and extracted.stat().st_mtime > odb.stat().st_mtime:
+            candidates.insert(0, extracted)
     for candidate in candidates:
         if candidate.is_file() and candidate.stat().st_size > 0:
             return candidate
@@ -367,23 +405,22 @@ def liberty_files():
     return files
 
 
-def verilator_common(work, top):
+def verilator_common(work, top, design):
     return ["verilator", "--timing", "--timescale", "1ns/1ps", *VERILATOR_WARNINGS, "--top-module", top,
             "--Mdir", work, "-j", str(THREADS), "-MAKEFLAGS", "OPT_FAST=-O1", "-MAKEFLAGS", "OPT_GLOBAL=-O1",
-            "-I" + str(ROOT / "tb"), "-I" + str(ROOT / "rtl")]
+            *design.includes]
 
 
-def rtl_windows(work, rtl, bench, models, runs):
+def rtl_windows(work, design, runs):
     """Run the bench on RTL for the window figures."""
-    listed = json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
     for run_name in runs:
-        if f"+test={run_name}" not in listed:
-            raise PowerError(f"design.json has no bench run +test={run_name}")
-    sources = models + rtl + bench
+        if f"+test={run_name}" not in design.runs:
+            raise PowerError(f"{shown(design.path)} has no bench run +test={run_name}")
+    sources = design.models + design.rtl + design.bench
     folder = work / "rtl"
     folder.mkdir(parents=True, exist_ok=True)
     binary = folder / "obj" / "bench"
-    command = verilator_common(folder / "obj", BENCH_TOP) + ["--binary", "-o", "bench", *sources]
+    command = verilator_common(folder / "obj", BENCH_TOP, design) + ["--binary", "-o", "bench", *sources]
 
     def build():
         shutil.rmtree(folder / "obj", ignore_errors=True)
@@ -425,18 +462,18 @@ def write_netlist(work, odb):
     return need_file(netlist, "netlist")
 
 
-def gate_simulation(work, netlist, bench, models, windows):
+def gate_simulation(work, netlist, design, windows):
     folder = work / "gates"
     folder.mkdir(parents=True, exist_ok=True)
-    shipped = shipped_modules(models)
+    shipped = shipped_modules(design.models)
     cells = folder / "cells.v"
     write_cell_models(cells, shipped)
     main = folder / "power_main.cpp"
     main.write_text(TRACE_MAIN % {"top": BENCH_TOP})
     config = folder / "trace.vlt"
     config.write_text(TRACE_CONFIG)
-    sources = [config, cells, *models, netlist, *bench, main]
-    command = verilator_common(folder / "obj", BENCH_TOP) + [
+    sources = [config, cells, *design.models, netlist, *design.bench, main]
+    command = verilator_common(folder / "obj", BENCH_TOP, design) + [
         "--cc", "--exe", "--build", "--trace-saif", "--trace-underscore", "-o", "bench", *sources]
 
     def build():
@@ -658,14 +695,16 @@ def measure(arguments):
         log(f"parasitics {spef}")
     else:
         log("parasitics estimated from placement (development only, not the final netlist)")
-    rtl, bench, models = bench_sources()
+    design = Design(arguments.design)
+    if Path(os.path.abspath(arguments.design)) != DEFAULT_DESIGN:
+        log(f"design description {shown(arguments.design)}")
 
     chosen = {window[0]: window for window in WINDOWS}
     for window in arguments.window:
         chosen[window[0]] = window
     if arguments.swap_windows:
         chosen["full"], chosen["idle"] = ("full", *chosen["idle"][1:]), ("idle", *chosen["full"][1:])
-    figures = rtl_windows(work, rtl, bench, models, sorted({window[1] for window in chosen.values()}))
+    figures = rtl_windows(work, design, sorted({window[1] for window in chosen.values()}))
     windows = []
     for name, run_name, begin, end in chosen.values():
         begin_ns = window_bounds(figures, run_name, begin)
@@ -677,7 +716,7 @@ def measure(arguments):
         log(f"window {name}: run {run_name}, {begin_ns:.3f} to {end_ns:.3f} ns")
 
     netlist = write_netlist(work, odb)
-    gate_figures = gate_simulation(work, netlist, bench, models, windows)
+    gate_figures = gate_simulation(work, netlist, design, windows)
     for window in windows:
         on_rtl = figures[window["run"]]
         on_gates = gate_figures[window["run"]]
@@ -743,8 +782,11 @@ def main():
     parser.add_argument("--estimate", action="store_true",
                         help="estimate parasitics from placement, for a database before routing")
     parser.add_argument("--sdc", default=DEFAULT_SDC, help="constraints (default: %(default)s)")
+    parser.add_argument("--design", type=Path, default=DEFAULT_DESIGN,
+                        help="design description whose RTL and bench give the activity (default: design.json)")
     parser.add_argument("--work", type=Path, default=DEFAULT_BUILD / "power",
-                        help="folder of the reports and the runs behind them (default: %(default)s)")
+                        help="folder of the reports and the runs behind them (default: %(default)s); "
+                             "another database needs a folder of its own, or its reports replace these")
     parser.add_argument("--window", action="append", type=parse_window, default=[], metavar="NAME=RUN:BEGIN:END",
                         help="replace a window; BEGIN and END are FIGURE names or times in ns")
     parser.add_argument("--swap-windows", action="store_true",

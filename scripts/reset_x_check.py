@@ -3,6 +3,7 @@
 
 import argparse
 import json
+import os
 import re
 import shutil
 import subprocess
@@ -11,8 +12,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 BENCH = "tests/reset_x_tb.sv"
-MODELS = ["tb/models/fakeram7_128x64.sv", "tb/models/ICGx1_ASAP7_75t_L.sv"]
-WORK = ROOT / "build" / "reset_x"
+MODELS = ["fakeram7_128x64.sv", "ICGx1_ASAP7_75t_L.sv"]
 SECONDS = 300
 
 DATA_BUSES = {"result_out_tdata", "exch_out_data", "exch_out_head", "axil_rdata"}
@@ -39,6 +39,16 @@ def fail(message):
     sys.exit(1)
 
 
+# Paths inside the project are shown from its root, as the design description lists them.
+def shown(path):
+    path = Path(os.path.abspath(path))
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
+
+
+def folder_of(files):
+    return Path(os.path.commonpath([str(Path(name).parent) for name in files]))
+
+
 def output_ports(top_file):
     text = re.sub(r"//.*", "", top_file.read_text())
     return re.findall(r"\boutput\s+(?:logic|wire|reg)?\s*(?:\[[^\]]*\]\s*)?(\w+)", text)
@@ -47,21 +57,30 @@ def output_ports(top_file):
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--skip-reset", action="store_true",
                     help="never assert either reset (a case that must fail)")
+parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                    help="design description, whose files are named from the project root (default design.json)")
+parser.add_argument("--work", type=Path, default=ROOT / "build" / "reset_x",
+                    help="work folder (default build/reset_x)")
 arguments = parser.parse_args()
+work = Path(os.path.abspath(arguments.work))
 
 # sources
-design = json.loads((ROOT / "design.json").read_text())
+# The cell models come from the models folder in the bench folder of the design description.
+if not arguments.design.is_file():
+    fail(f"no design description {arguments.design}")
+design = json.loads(arguments.design.read_text())
 top = design["top"]
-sources = design["files"] + MODELS + [BENCH]
+models = [str(folder_of(design["bench"]["files"]) / "models" / name) for name in MODELS]
+sources = design["files"] + models + [BENCH]
 for source in sources:
     if not (ROOT / source).is_file():
         fail(f"missing {source}")
-print(f"read design.json: top {top}, {len(design['files'])} RTL files")
+print(f"read {shown(arguments.design)}: top {top}, {len(design['files'])} RTL files")
 
 # control outputs against the top's ports
 top_file = next((ROOT / f for f in design["files"] if Path(f).stem == top), None)
 if top_file is None:
-    fail(f"no file for the top {top} in design.json")
+    fail(f"no file for the top {top} in {shown(arguments.design)}")
 outputs = output_ports(top_file)
 print(f"read {top_file.relative_to(ROOT)}: {len(outputs)} output ports")
 expected = set(outputs) - DATA_BUSES
@@ -74,28 +93,28 @@ print(f"control outputs ({len(CONTROL_OUTPUTS)}): {' '.join(CONTROL_OUTPUTS)}")
 for tool in ("iverilog", "vvp"):
     if shutil.which(tool) is None:
         fail(f"{tool} is not installed")
-WORK.mkdir(parents=True, exist_ok=True)
-image = (WORK / "reset_x.vvp").relative_to(ROOT)
-compile_command = ["iverilog", "-g2012", "-o", str(image), "-s", "reset_x_tb"] + sources
+work.mkdir(parents=True, exist_ok=True)
+image = shown(work / "reset_x.vvp")
+compile_command = ["iverilog", "-g2012", "-o", image, "-s", "reset_x_tb"] + sources
 print("compile:", " ".join(compile_command))
 result = subprocess.run(compile_command, cwd=ROOT, capture_output=True, text=True)
-(WORK / "compile.log").write_text(result.stdout + result.stderr)
+(work / "compile.log").write_text(result.stdout + result.stderr)
 if result.returncode != 0:
     errors = [line for line in (result.stdout + result.stderr).splitlines()
               if "error" in line.lower() or "sorry:" in line and "constant selects" not in line]
     for line in errors[:20]:
         print("  " + line)
-    fail(f"iverilog could not build the bench ({len(errors)} error lines, build/reset_x/compile.log)")
+    fail(f"iverilog could not build the bench ({len(errors)} error lines, {shown(work / 'compile.log')})")
 
 # simulate
-run_command = ["vvp", "-n", str(image)] + (["+skip_reset"] if arguments.skip_reset else [])
+run_command = ["vvp", "-n", image] + (["+skip_reset"] if arguments.skip_reset else [])
 print("run:", " ".join(run_command))
 try:
     result = subprocess.run(run_command, cwd=ROOT, capture_output=True, text=True, timeout=SECONDS)
 except subprocess.TimeoutExpired:
     fail(f"the simulation ran past {SECONDS} s")
 log = result.stdout + result.stderr
-(WORK / "run.log").write_text(log)
+(work / "run.log").write_text(log)
 
 # read the bench's lines
 known = {}
@@ -115,13 +134,13 @@ for line in log.splitlines():
         assertion_times.append(int(line.split()[1]))
 
 if result.returncode != 0 or summary is None:
-    fail(f"the simulation did not finish (exit {result.returncode}, build/reset_x/run.log)")
+    fail(f"the simulation did not finish (exit {result.returncode}, {shown(work / 'run.log')})")
 missing = [name for name in CONTROL_OUTPUTS if name not in known]
 if missing:
     fail(f"the bench gave no result for {' '.join(missing)}")
 if assertion_times:
     print(f"note: {len(assertion_times)} assertion messages from the RTL, the last at {max(assertion_times)} ps, "
-          "not judged here (build/reset_x/run.log)")
+          f"not judged here ({shown(work / 'run.log')})")
 
 unknown = [name for name in CONTROL_OUTPUTS if not known[name]]
 if unknown:

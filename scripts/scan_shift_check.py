@@ -2,6 +2,7 @@
 """Scan shift simulation through every chain of an fft_engine database, in Verilator on the ASAP7 cell models."""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -12,10 +13,9 @@ import time
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-WORK = ROOT / "build" / "scan_shift"
 BENCH = ROOT / "tests" / "scan_shift_tb.sv"
 NETLIST_TCL = ROOT / "scripts" / "scan_shift_netlist.tcl"
-MODELS = [ROOT / "tb" / "models" / "fakeram7_128x64.sv", ROOT / "tb" / "models" / "ICGx1_ASAP7_75t_L.sv"]
+MODELS = ["fakeram7_128x64.sv", "ICGx1_ASAP7_75t_L.sv"]
 KIT_CELLS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v", "asap7sc7p5t_OA_RVT_TT_201020.v",
              "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
 KIT_SEQUENTIAL = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
@@ -28,6 +28,12 @@ SECONDS = 300
 def fail(message):
     print(f"FAIL: scan_shift_check: {message}")
     sys.exit(1)
+
+
+# Paths inside the project are shown from its root.
+def shown(path):
+    path = Path(os.path.abspath(path))
+    return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
 
 
 # A tool that overruns is stopped with its whole process group, compiler jobs included.
@@ -51,10 +57,20 @@ parser.add_argument("--break-chain", type=int, metavar="N",
                     help="swap the SI pins of two flops of chain N in the simulated copy of the netlist, "
                          "a case that must fail")
 parser.add_argument("--seed", type=int, default=1, help="seed of the shifted pattern (default 1)")
+parser.add_argument("--design", type=Path, default=ROOT / "design.json",
+                    help="design description, for the top and the bench's models folder (default design.json)")
+parser.add_argument("--work", type=Path, default=ROOT / "build" / "scan_shift",
+                    help="work folder (default build/scan_shift)")
 arguments = parser.parse_args()
 started = time.monotonic()
+work = Path(os.path.abspath(arguments.work))
 
 # tools and inputs
+if not arguments.design.is_file():
+    fail(f"no design description {arguments.design}")
+design = json.loads(arguments.design.read_text())
+bench_folder = os.path.commonpath([str(Path(name).parent) for name in design["bench"]["files"]])
+models = [ROOT / bench_folder / "models" / name for name in MODELS]
 database = Path(arguments.database).resolve()
 if not database.is_file():
     fail(f"no database {database}")
@@ -65,28 +81,28 @@ kit = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7
 for name in KIT_CELLS + [KIT_SEQUENTIAL]:
     if not (kit / name).is_file():
         fail(f"no cell models {kit / name}")
-for source in MODELS + [BENCH, NETLIST_TCL]:
+for source in models + [BENCH, NETLIST_TCL]:
     if not source.is_file():
         fail(f"missing {source.relative_to(ROOT)}")
 if arguments.break_chain is not None and not 0 <= arguments.break_chain < CHAINS:
     fail(f"--break-chain takes a chain from 0 to {CHAINS - 1}")
-WORK.mkdir(parents=True, exist_ok=True)
+work.mkdir(parents=True, exist_ok=True)
 
 # netlist and chains from the database
-netlist = WORK / "netlist.v"
-chain_file = WORK / "chains.txt"
+netlist = work / "netlist.v"
+chain_file = work / "chains.txt"
 for stale in (netlist, chain_file):
     stale.unlink(missing_ok=True)
 environment = dict(os.environ, SCAN_ODB=str(database), SCAN_NETLIST=str(netlist), SCAN_CHAINS=str(chain_file),
                    SCAN_BREAK="" if arguments.break_chain is None else str(arguments.break_chain))
 print(f"database: {database}")
-result = run(["openroad", "-no_init", "-exit", "-threads", str(THREADS), str(NETLIST_TCL)], WORK / "openroad.log",
+result = run(["openroad", "-no_init", "-exit", "-threads", str(THREADS), str(NETLIST_TCL)], work / "openroad.log",
              SECONDS, cwd=ROOT, env=environment)
 for line in result.stdout.splitlines():
     if line.startswith(("broken copy", "FAIL")):
         print(line)
 if result.returncode != 0 or not netlist.is_file() or not chain_file.is_file():
-    fail(f"openroad could not write the netlist and chains (exit {result.returncode}, build/scan_shift/openroad.log)")
+    fail(f"openroad could not write the netlist and chains (exit {result.returncode}, {shown(work / 'openroad.log')})")
 
 chains = {}
 lines = chain_file.read_text().splitlines()
@@ -111,7 +127,7 @@ keep = {"ICGx1_ASAP7_75t_L"}
 text = netlist.read_text()
 mapped = cell_pattern.sub(lambda m: m.group(0) if f"{m.group(1)}_ASAP7_75t_{m.group(2)}" in keep
                           else f" {m.group(1)}_ASAP7_75t_R ", text)
-mapped_netlist = WORK / "netlist_rvt.v"
+mapped_netlist = work / "netlist_rvt.v"
 mapped_netlist.write_text(mapped)
 
 # Verilator evaluates the kit's sequential UDP tables like blocking logic, so a flop would pass on the value that
@@ -149,17 +165,17 @@ for name in registers:
         fail(f"no primitive {name} in {KIT_SEQUENTIAL}")
 sequential, replaced = re.subn(rf"^(\s*)({'|'.join(registers)}) \(", r"\1\2 state_\2 (", sequential,
                                flags=re.MULTILINE)
-sequential_copy = WORK / KIT_SEQUENTIAL
+sequential_copy = work / KIT_SEQUENTIAL
 sequential_copy.write_text(sequential + "\n" + "".join(registers.values()))
 
 # The other kit files define the same primitives behind include guards, so the copy comes first.
-cell_files = [sequential_copy] + [kit / name for name in KIT_CELLS] + MODELS
+cell_files = [sequential_copy] + [kit / name for name in KIT_CELLS] + models
 
 # every cell of the netlist has a model
 defined = set()
 for path in cell_files:
     defined.update(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.MULTILINE))
-used = set(re.findall(r"^ (\w+) \S+\s*\(", mapped, re.MULTILINE)) - {"fft_engine"}
+used = set(re.findall(r"^ (\w+) \S+\s*\(", mapped, re.MULTILINE)) - {design["top"]}
 missing = sorted(used - defined)
 if missing:
     fail(f"no model for {len(missing)} cells: {' '.join(missing[:10])}")
@@ -167,7 +183,7 @@ print(f"netlist: {len(used)} cell types, {replaced} storage primitives of the ki
 
 # build
 # The C++ is compiled without optimization: it is large and the run takes well under a second.
-build = WORK / "obj"
+build = work / "obj"
 shutil.rmtree(build, ignore_errors=True)
 compile_command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--top-module", "scan_shift_tb",
                    "-Mdir", str(build), "-o", "scan_shift", "-Wno-lint", "-Wno-style",
@@ -175,12 +191,12 @@ compile_command = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--t
                    "-MAKEFLAGS", "OPT_GLOBAL=-O0"] + \
                   [str(path) for path in cell_files + [mapped_netlist, BENCH]]
 print(f"compile: verilator --binary --timing -j {THREADS} ({len(cell_files) + 2} files)")
-result = run(compile_command, WORK / "compile.log", SECONDS)
+result = run(compile_command, work / "compile.log", SECONDS)
 if result.returncode != 0:
     errors = [line for line in result.stdout.splitlines() if line.startswith(("%Error", "%Warning"))]
     for line in errors[:10]:
         print("  " + line)
-    fail("verilator could not build the bench (build/scan_shift/compile.log)")
+    fail(f"verilator could not build the bench ({shown(work / 'compile.log')})")
 
 # simulate
 cycles = 2 * max(lengths) + EXTRA_CYCLES
@@ -188,7 +204,7 @@ plusargs = [f"+cycles={cycles}", f"+seed={arguments.seed}"]
 for chain in range(CHAINS):
     plusargs += [f"+length{chain}={chains[chain]['length']}", f"+inversions{chain}={chains[chain]['inversions']}"]
 print(f"run: {cycles} shift cycles at 100 MHz, seed {arguments.seed}")
-result = run([str(build / "scan_shift")] + plusargs, WORK / "run.log", SECONDS)
+result = run([str(build / "scan_shift")] + plusargs, work / "run.log", SECONDS)
 log = result.stdout
 
 # verdicts
@@ -200,7 +216,7 @@ for line in log.splitlines():
 if result.returncode != 0 or "SHIFTED" not in log or sorted(reports) != list(range(CHAINS)):
     for line in log.splitlines()[-10:]:
         print("  " + line)
-    fail(f"the simulation did not finish (exit {result.returncode}, build/scan_shift/run.log)")
+    fail(f"the simulation did not finish (exit {result.returncode}, {shown(work / 'run.log')})")
 
 print()
 print("chain  length  inversions  compared  mismatches  clocks                     result")

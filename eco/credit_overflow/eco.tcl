@@ -35,13 +35,14 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
   exit
 }
 
-# changed nets
+# changed nets, or with ECO_ROUTE=full every signal net, keeping the global routes as guides
 set rerouted {}
-foreach name [lsort [dict keys $eco_touched]] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+set full [expr {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "full"}]
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {!$full && ![dict exists $eco_touched [$net getName]]} continue
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-  lappend rerouted $name
+  lappend rerouted [$net getName]
 }
 utl::info FLW 1031 "[llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
