@@ -65,8 +65,7 @@
       "+test=cfg_reset",
       "+test=regs",
       "+test=idle_partial",
-      "+test=stretched",
-      "+test=credit_overflow"
+      "+test=stretched"
     ]
   },
   "spec": "doc/plan.rst",

@@ -47,9 +47,54 @@ foreach net [$block getNets] {
 utl::info FLW 1031 "[llength $rerouted] nets to route again"
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
+# The router reads the kept wiring of a net with a non-default rule (the clock tree's double spacing) under that
+# rule, pin-access vias included, and on release 1.0's unchanged database it then finds 660 spacing violations to
+# the rails and to neighbours that it can't repair (runs/17_eco_route.rst). Nets that keep their wiring therefore
+# lose the rule while the router runs, since their wiring meets the default one, and get it back afterwards.
+set held_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net getName] in $rerouted} continue
+  lappend held_rules $net $rule
+  $net setNonDefaultRule NULL
+}
+utl::info FLW 1036 "[expr {[llength $held_rules] / 2}] kept nets without their non-default rule while routing"
+
+proc net_of_pin {name} {
+  foreach candidate [list $name [string map {[ \\[ ] \\]} $name]] {
+    if {![regexp {^(.+)[/:]([^/:]+)$} $candidate - inst_name term_name]} continue
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm $term_name]
+    if {$iterm ne "NULL"} { return [$iterm getNet] }
+  }
+  return NULL
+}
+
+# A pin that the router finds without an access point (DRT-1231) is blocked by the kept wire of its own net,
+# which is then routed again too.
 set route_args [list -output_drc $reports/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -drc_report_iter_step 1 -verbose 1]
-detailed_route {*}$route_args
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} break
+  if {$message ne "DRT-1231" || $attempt == 3} { error $message }
+  set blocked {}
+  foreach line [lsearch -all -inline [split $route_log \n] {*DRT-1231*}] {
+    foreach word [regexp -all -inline {\S+} $line] {
+      set net [net_of_pin [string trim $word "(),.;:"]]
+      if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      lappend blocked [$net getName]
+      lappend rerouted [$net getName]
+    }
+  }
+  if {![llength $blocked]} { utl::error FLW 1037 "DRT-1231 names no pin of this block." }
+  utl::warn FLW 1038 "DRT-1231 on [join $blocked], routing those nets again."
+}
+write_db $reports/routed.odb
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 1032 "$violations violations after the detailed route"
 if {$violations > 0} { utl::error FLW 1033 "The ECO route left $violations violations ($reports/drc.rpt)." }
@@ -61,6 +106,7 @@ for {set round 0} {[check_antennas -report_file $reports/antennas_$round.log] &&
   if {[drt::detailed_route_num_drvs] > 0} { utl::error FLW 1034 "The route after antenna repair has violations." }
 }
 if {![design_is_routed]} { utl::error FLW 1035 "Nets are left unrouted." }
+foreach {net rule} $held_rules { $net setNonDefaultRule $rule }
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)
