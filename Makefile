@@ -263,7 +263,8 @@ test-read-views:
 picture: final
 	$(OPENROAD) -python -no_init -exit scripts/floorplan_png.py $(flow_handoff)/final.odb runs/floorplan.png
 
-# the whole flow from a clean checkout to GDS, the sign-off command and the project's own checks
+# the whole flow from a clean checkout to GDS, the sign-off command and the project's own checks, for release 1.0
+# and then for release 1.1, the ECO on release 1.0's final database
 signoff: final views
 	$(SIGNOFF) run $(config) --record
 	$(MAKE) own-checks
@@ -274,6 +275,7 @@ signoff: final views
 	$(MAKE) read-views test-read-views
 	$(MAKE) check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final -o final -o place
 	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power, build/read_views"
+	$(MAKE) eco-signoff -o final
 
 # Release 1.1: the credit-overflow ECO on release 1.0's final database
 # The frozen RTL, bench and flow stay as they are. The ECO's RTL and bench changes are patches that are applied to
@@ -325,7 +327,7 @@ eco-start: final
 	@mkdir -p $(eco_handoff)
 	cmp -s $(flow_handoff)/final.odb $(eco_handoff)/start.odb || cp $(flow_handoff)/final.odb $(eco_handoff)/start.odb
 
-eco: eco-start eco-synth
+eco: eco-start
 	@mkdir -p $(eco_results) $(eco_work)/stamps
 	@hash=$$( { for file in $(eco_inputs); do echo $$file; case $$file in *.odb) sha256sum < $$file ;; \
 	  *) sed '/^[[:space:]]*#/d' $$file ;; esac; done; echo "$(MAKEOVERRIDES)"; } | sha256sum | cut -c1-64 ); \
@@ -345,3 +347,42 @@ eco: eco-start eco-synth
 	cp $(eco_results)/6_final.spef $(eco_handoff)/final.spef
 	cp $(eco_flow)/reports/asap7/fft_engine/base/eco_credit_overflow/changes.txt $(eco_handoff)/eco_changes.txt
 	cp $(eco_results)/eco/changes.txt $(eco_handoff)/eco_timing_changes.txt
+
+# Release 1.1's hand-off views, written and read back as release 1.0's are, in build/credit_overflow/views
+eco_config := signoff/fft_engine_credit_overflow.toml
+eco_design := eco/credit_overflow/design.json
+eco_views  := $(eco_handoff)/views
+eco_view_settings := flow_work=$(eco_flow) flow_handoff=$(eco_handoff) views_dir=$(eco_views) \
+  signoff_spef=build/signoff/fft_engine_credit_overflow/parasitics
+
+.PHONY: eco-views eco-read-views eco-own-checks eco-power eco-signoff
+eco-views: eco
+	$(MAKE) views -o final $(eco_view_settings)
+
+eco-read-views:
+	$(MAKE) read-views test-read-views views_dir=$(eco_views) read_views_work=$(eco_work)/read_views \
+	  damaged_views=$(eco_work)/read_views_damaged
+
+# the own checks on the patched RTL and its synthesis, each with its failing case
+eco-own-checks: eco-synth
+	python3 scripts/reset_x_check.py --design $(eco_design) --work $(eco_work)/reset_x
+	! python3 scripts/reset_x_check.py --design $(eco_design) --work $(eco_work)/reset_x_bad --skip-reset > /dev/null
+	python3 scripts/gating_share.py $(eco_work)/synth.v
+	python3 scripts/vt_share.py $(eco_work)/synth.v
+
+eco-power:
+	python3 scripts/power_loads.py --design $(eco_design) --odb $(eco_handoff)/final.odb --work $(eco_work)/power
+	! python3 scripts/power_loads.py --design $(eco_design) --odb $(eco_handoff)/final.odb --work $(eco_work)/power \
+	  --reports-only --swap-windows > $(eco_work)/power/swapped.txt
+	grep -q "^FAIL: power_idle" $(eco_work)/power/swapped.txt
+
+# sign-off of release 1.1 and the own checks on its database
+eco-signoff: eco eco-synth eco-views
+	$(SIGNOFF) run $(eco_config) --record
+	$(MAKE) eco-own-checks
+	python3 scripts/gating_share.py $(eco_handoff)/final.v
+	python3 scripts/vt_share.py $(eco_handoff)/final.v
+	python3 scripts/scan_shift_check.py $(eco_handoff)/final.odb --design $(eco_design) --work $(eco_work)/scan_shift
+	$(MAKE) eco-power eco-read-views
+	$(MAKE) check-floorplan-final test-check-floorplan-final -o final flow_handoff=$(eco_handoff)
+	@echo "release 1.1 sign-off reports: build/signoff/fft_engine_credit_overflow/report.json; own checks under $(eco_work)"

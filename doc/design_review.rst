@@ -203,3 +203,68 @@ Model checking of the exchange link
        whenever issue stops.
      - Murphi link and receive-pipeline models (pass on the fix, fail on the old rule), ``test=stalls`` (receive
        credits must keep coming while transmit credit is withheld; fails on the old RTL)
+
+Release 1.1 review
+==================
+
+The plan's credit-overflow ECO (the fft_engine specification, Release 1.1) was reviewed in the same way before its
+RTL patch and scripts were written. The review found the hold rule at 31, overflows on several channels at once,
+a core reset at the edge of an overflow, a cfg reset alone, a clear at either edge of its pulse, a STATUS read at the
+edge where the flag sets, the credit counts' clock gate, the frozen placement check against fill and taps, new clock
+sinks without a kept clock tree and the setup of the new logic at 889 ps sound, and found five cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R11
+     - The only incremental route on this flow (18 nets) stalled at 660 M1 and M2 spacing violations after two and a
+       half passes of 34 to 46 min, and the patch touches about 250 nets. With the route capped at pass 12, a route
+       that doesn't converge runs about 7 h.
+     - high
+     - The same route session run on the unchanged database first (run 17) gave the same 660 violations, so the
+       edits are not their cause. They lie on the clock tree's nets with a non-default rule (191 of the 218 nets
+       named), against the rails and their neighbours: the router reads the kept wiring of such a net under the
+       rule, pin-access vias included. The ECO session takes the rule off every net that keeps its wiring while the
+       router runs and puts it back after. A full reroute of the patched placement stays the fallback.
+     - run 17 (unchanged database) and run 18 (the ECO), runs/17_eco_route.rst
+   * - R12
+     - The ECO stage writes into the flow's results folder and copies its result over 6_final.odb, and a change to
+       eco_route.tcl reruns release 1.0's final stage. The frozen check would then compare release 1.1 with itself,
+       and release 1.0's equivalence fails.
+     - medium
+     - The ECO runs in build/credit_overflow from build/credit_overflow/start.odb, a copy of release 1.0's final
+       database that no stage writes. Its scripts are new files in eco/credit_overflow, and release 1.0's flow
+       scripts are unchanged.
+     - ``make signoff`` from a clean checkout, which builds and signs off release 1.0 and then release 1.1 against
+       release 1.0's database
+   * - R13
+     - A new flop stitched by location between two flops of another gated branch, 20 ps earlier at FF, has about
+       12 - 20 = -8 ps of shift hold against +3.5 ps in release 1.0, and a cfg_clk flop among core_clk flops needs
+       two lockup latches.
+     - medium
+     - Each new flop follows a flop of its own clock net on the chain and is clocked from that flop's leaf: the
+       event register after ``u_exch_tx.credit_q[0]``, the flag after ``header_error_flag``, the clear register
+       after ``clear_header_error``.
+     - scan shift check on the ECO database (8 chains, 8,657 flops), hold at FF in shift mode at sign-off
+   * - R14
+     - At count 30, a credit pulse in the same cycle as a sent flit leaves count 31 with credit_q and sent_q both 1.
+       The router held 32 unused credits for a cycle, yet a rule that ignores a pulse only when sent_q is 0 sets no
+       flag, and would set it had the head flit been on another channel.
+     - low
+     - A pulse at count 31 sets the overflow whatever sent_q holds, and the count is held only when sent_q is 0.
+     - ``test=regs`` in release 1.1's bench: a pulse on a channel at 31 credits in the cycle in which a flit is
+       sent there, and pulses with no send (a variant without the fix fails)
+   * - R15
+     - Taken straight from credit_q, the flag sets one edge earlier than header_error for the same port cycle, so a
+       W1C clear at the next edge removes an overflow that a dropped flit in that cycle would survive.
+     - low
+     - The event is registered once in ``fft_exch_tx``, and the fft_engine interface gives the latency from the
+       pulse at the port to the flag.
+     - ``test=regs`` in release 1.1's bench: an overflow swept across the edges of a W1C clear of bit 11 (a variant
+       with the flag taken from credit_q fails)

@@ -1,0 +1,114 @@
+Run 17: the ECO route session on release 1.0's unchanged database
+=================================================================
+
+The only earlier trial of an incremental route on this flow (runs/16_eco_route_trial.rst, 18 nets after eight hold
+buffers) stalled at 660 violations, mostly M1 and M2 spacing. Before routing release 1.1's edits, we ran the same
+session on release 1.0's final database with no edit at all (eco/credit_overflow/route_unchanged.tcl): fill and
+decap cells out, ``global_route -start_incremental`` and ``-end_incremental`` with nothing in between, and the
+detailed router with the flow's settings, 8 threads, two passes.
+
+What the router found
+---------------------
+
+The unchanged database gave the trial's count exactly, so the trial's hold buffers and reroutes were not the cause::
+
+    [INFO DRT-0199]   Number of violations = 660.
+    Viol/Layer          M1     M2     M3
+    Metal Spacing      267    392      1
+
+Pin access took 8 min 39 s, pass 0 38 min and pass 1 another 36 min, and pass 1 ended at 660 too. The cell shapes
+that the router loaded were those of the original route (M1 region query 1,133,519 shapes in both sessions), so
+fill and decap cells, which the final stage adds after the route, were not in the way. The marker report after
+pass 1 names the sources of each marker::
+
+    violation type: Metal Spacing
+        srcs: net:clknet_0_u_stream_out.clk_output net:VDD
+        bbox = (7.7940, 120.6990) - (7.8300, 120.7170) on Layer M1
+    violation type: Metal Spacing
+        srcs: net:clknet_0_u_lane0.clk_product net:VDD
+        bbox = (33.4300, 80.7390) - (33.4670, 80.7660) on Layer M2
+
+570 of the 660 markers lie between a signal net and a rail, and 90 between two signal nets. The markers name 218
+signal nets, and 191 of them are clock-tree nets with one of the tree's non-default rules (CTS_NDR_*, double
+spacing; 212 nets of the block have one). The markers sit at the pins of clock buffers and clock gates, where the
+pin-access via and its M2 landing lie next to the rail. The original route drew those vias and reported no
+violation, and sign-off's DRC passes the GDS. When the router reads the same wiring back, it judges it under the
+net's non-default rule, pin access included, and it can't move the rail or the pin, so no pass repairs it.
+
+Fix
+---
+
+The ECO session (eco/credit_overflow/eco.tcl) takes the non-default rule off every net that keeps its wiring
+before the detailed route and puts it back afterwards. Those wires were drawn and checked under the rule already,
+and the default rule only lets the new wiring come as close to them as to any other net. Nets that are routed
+again keep their rule. In the ECO run below 212 nets were held so, and none of the 150 rerouted nets has a rule.
+
+Run 18: release 1.1's ECO on release 1.0's final database
+==========================================================
+
+``make eco`` at 8 threads, from build/credit_overflow/start.odb (a copy of release 1.0's final database). The
+session added the 62 cells of the ECO plan (the fft_engine specification, Release 1.1), moved 47 pins to them, put
+each new cell on free sites 0.5 um on average (2.8 um at most) from the mean of the pins that it connects, took out
+the 71 fill and decap cells under them, and marked 150 nets for routing. 212 kept nets lost their non-default rule
+for the route::
+
+    [INFO FLW-1012] netlist change: 62 cells added, 47 pins rewired
+    [INFO FLW-1022] 62 new cells placed, 71 fill cells removed under them
+    [INFO FLW-1031] 150 nets to route again
+    [INFO FLW-1036] 212 kept nets without their non-default rule while routing
+
+The router's passes, against run 17 and the trial:
+
+=====================  ============================  ==============================  ==================================
+pass                   trial (16_eco_route_trial)    run 17, unchanged database      run 18, ECO with the rule held off
+=====================  ============================  ==============================  ==================================
+pin access             13 min (6 threads)            8 min 39 s                      8 min 58 s
+0                      671, 46 min                   660, 38 min                     308, 14 min
+1                      660, 34 min                   660, 36 min                     24, 13 min
+2                      660 at half, stopped          not run                         20, 26 s
+3                                                                                    0, 14 s
+=====================  ============================  ==============================  ==================================
+
+Pass 0 of run 18 left the usual first-pass kinds on the new wiring (short 82, end-of-line keep-out 84, recheck 95,
+cut spacing 17, end-of-line 10, metal spacing 20) and no M1 spacing at all. The antenna check then found no
+violation, the fill step put 131 filler cells into the gaps left beside the new cells, and the flow's final report
+extracted the parasitics. The ECO timing stage of release 1.0's final stage (flow/scripts/eco_stage.sh) timed both
+modes at SS and FF::
+
+    fail func BC setup 198.88 ps (0 ends) hold -1.41 ps (1 ends) port 15.1 ps (...)
+    pass func WC setup 22.96 ps (0 ends) hold 17.37 ps (0 ends) port 26.4 ps (...)
+    [INFO FLW-0975] hold -1.41 ps at u_regs.axil_rdata[11]$_SDFF_PN0_/D
+
+The one miss is the new read path from ``credit_overflow_flag`` into bit 11 of the read data, a core_clk to cfg_clk
+path with no buffer on it. The fix session swapped the flag's flop from LVT to RVT, and round 1 passed in both
+modes at both corners (FF hold +3.33 ps, SS setup +22.96 ps)::
+
+    swapped credit_overflow_flag$_SDFFE_PN0P_ SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_R hold at u_regs.axil_rdata[11]$_SDFF_PN0_/D
+    eco: round 1 passes in both modes at SS and FF
+
+The GDS, netlist, SPEF and SDC of release 1.1 are in build/credit_overflow. runs/eco_1_1.png marks the 62 new cells
+(drawn 1.5 um larger than they are): 53 by the transmitter's credit counts, where the netlist change lies, and the
+flag, clear and read cells by the registers in the south arm, with one AND gate between them at the mean of its
+pins.
+
+Before and after
+----------------
+
+================================  ====================  ====================
+figure                            release 1.0 (run 16)  release 1.1 (run 18)
+================================  ====================  ====================
+cells added, removed, moved       -                     62, 0, 0
+fill cells removed, added         -                     71, 131
+nets routed again                 -                     150
+router violations                 0                     0
+setup at SS (ECO stage's check)   +22.9 ps              +22.96 ps
+hold at FF (ECO stage's check)    +3.5 ps               +3.33 ps
+scan flops                        8,654                 8,657
+================================  ====================  ====================
+
+Not checked here
+----------------
+
+- Run 17 shows that the unchanged database gives 660 markers under the non-default rules, and run 18 that the ECO
+  with the rules held off gives none of that kind. The unchanged database with the rules held off was not routed.
+- A full reroute, the plan's fallback, was not needed and not run.
