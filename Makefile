@@ -129,40 +129,45 @@ config := signoff/fft_engine.toml
 
 test: ci
 
-# The checks run side by side in one make, four jobs at a time: the sign-off checks of the RTL and bench and the
-# bench with assertions need no flow, the own checks need only synthesis, and the floorplan checks and the early
-# sign-off share the placed database. The jobs' output interleaves. The flow's own make is called with -j1, so it
-# runs its steps one at a time as without -j (it would otherwise take -j4 from MAKEFLAGS and start the synthesis
-# steps together).
+# The checks run side by side in one make: the sign-off checks of the RTL and bench and the bench with assertions
+# need no flow, the own checks need only synthesis, and the floorplan checks and the early sign-off share the placed
+# database. The jobs' output interleaves. The flow through placement is the longest part. Eight jobs cover the flow
+# and every check that can run beside it, so that no flow stage waits for a free job, and those checks run at a lower
+# priority. The flow's own make is called with -j1, so it runs its steps one at a time as without -j (it would
+# otherwise take -j8 from MAKEFLAGS and start the synthesis steps together).
+# SKIP_REPORT_METRICS leaves out the flow's timing and area reports after each stage, six to eight of CI's minutes.
+# The databases come out the same. The setting goes into the stages' stamps, so a later make signoff builds them
+# again with their reports.
 ci:
-	$(MAKE) -j4 ci-parts
+	$(MAKE) -j8 ci-parts SKIP_REPORT_METRICS=1
 
 .PHONY: ci-parts ci-signoff
 ci-parts: model-check own-checks ci-signoff bench-assertions test-bench-assertions check-floorplan \
   test-check-floorplan early
+ci-parts: lower_priority := nice -n 10
 
 ci-signoff:
-	$(SIGNOFF) run $(config) --only lock,design,bench,coverage,mutants
+	$(lower_priority) $(SIGNOFF) run $(config) --only lock,design,bench,coverage,mutants
 
 early: place
 	$(SIGNOFF) run $(config) --early $(flow_handoff)/placed.odb
 
 # the model against a floating-point 3D DFT, and the committed vectors against the model
 model-check:
-	python3 model/check_model.py
-	python3 model/test_cases.py
+	$(lower_priority) python3 model/check_model.py
+	$(lower_priority) python3 model/test_cases.py
 
 .PHONY: bench-assertions test-bench-assertions
 bench_assertions_work := build/bench_assertions
 
 # the bench with the RTL's own assertions compiled in, since the sign-off bench check builds without --assert
 bench-assertions:
-	python3 scripts/bench_assertions.py $(bench_assertions_work)
+	$(lower_priority) python3 scripts/bench_assertions.py $(bench_assertions_work)
 
 # and on a copy of the RTL without the sequencer's stage-turn wait, where the macro's assertion must fire
 test-bench-assertions:
 	mkdir -p $(bench_assertions_work)
-	! python3 scripts/bench_assertions.py --bad-input $(bench_assertions_work) > $(bench_assertions_work)/bad_input.txt
+	! $(lower_priority) python3 scripts/bench_assertions.py --bad-input $(bench_assertions_work) > $(bench_assertions_work)/bad_input.txt
 	grep -q "^FAIL: bench_assertions: bad input: assertion rtl/sram_128x64.sv:[0-9]* fired .*read and write of the single port in one cycle" $(bench_assertions_work)/bad_input.txt
 	@echo "bench_assertions catches a read and a write that meet on one macro"
 
@@ -181,12 +186,12 @@ mutant-proofs:
 
 # the project's own checks of what the sign-off command does not measure; each must also fail on its bad input
 own-checks: synth
-	python3 scripts/reset_x_check.py
-	! python3 scripts/reset_x_check.py --skip-reset > /dev/null
-	python3 scripts/gating_share.py $(flow_handoff)/synth.v
-	! python3 scripts/gating_share.py --example > /dev/null
-	python3 scripts/vt_share.py $(flow_handoff)/synth.v
-	! python3 scripts/vt_share.py --example > /dev/null
+	$(lower_priority) python3 scripts/reset_x_check.py
+	! $(lower_priority) python3 scripts/reset_x_check.py --skip-reset > /dev/null
+	$(lower_priority) python3 scripts/gating_share.py $(flow_handoff)/synth.v
+	! $(lower_priority) python3 scripts/gating_share.py --example > /dev/null
+	$(lower_priority) python3 scripts/vt_share.py $(flow_handoff)/synth.v
+	! $(lower_priority) python3 scripts/vt_share.py --example > /dev/null
 
 # power at idle, partial and full load and with stretched rounds, one report a load in build/power/, from the
 # final netlist, its parasitics and the bench's activity windows; then the same ratios with the full and idle
@@ -295,6 +300,13 @@ eco-sources:
 	rm -rf $(eco_src) && mkdir -p $(eco_src)
 	cp -r rtl tb $(eco_src)/
 	for patch in $(eco_patches); do patch -s -p1 -d $(eco_src) < $$patch || exit 1; done
+
+# release 1.1's design and bench checks on the patched copies, in CI beside release 1.0's
+.PHONY: ci-eco-bench
+ci-eco-bench: eco-sources
+	$(lower_priority) $(SIGNOFF) run signoff/fft_engine_credit_overflow.toml --only design,bench
+
+ci-parts: ci-eco-bench
 
 # synthesis of the patched RTL, as the flow synthesizes release 1.0: the netlist that equivalence compares with
 eco-synth: eco-sources

@@ -107,6 +107,14 @@ run 15, against 2,800), the router must return each partner flit at most 150 cyc
 into a flit at our port within about 10 cycles (an estimate from the fft_engine specification, Exchange link). A
 slower router stretches the rounds and loses no data.
 
+Release 1.1 adds STATUS.credit_overflow (bit 11, W1C). It is set when the router gives a credit pulse on a channel
+that already holds 31 credits, which breaks the rule above. Release 1.0 wraps that channel's count to 0 and loses
+32 credits, so the next round hangs. Release 1.1 ignores the pulse, keeps the channel at 31 credits and goes on.
+The router then counts one credit more on that channel than the engine holds, so one of its slots for our flits
+stays reserved until both sides are reset. The flag therefore points at a fault in the router's credit
+accounting, and software should clear it with a W1C write and report it. The flag sets at the second core_clk edge
+after the edge that samples the pulse, like header_error, and a core reset clears it.
+
 Pins and notch
 ==============
 
@@ -289,7 +297,9 @@ Hand-off views
 ==============
 
 ``make signoff`` builds every view from a clean checkout into build/fft_engine/ (``make final`` and ``make views``
-alone build the layout and the views). The README gives the sign-off status and the measured figures.
+alone build the layout and the views), and then release 1.1's into build/credit_overflow/ and its views/ folder
+(``make eco`` and ``make eco-views``). The ports and pins of both releases are the same. The README gives the
+sign-off status and the measured figures.
 
 .. list-table::
    :header-rows: 1
