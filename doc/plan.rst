@@ -969,7 +969,10 @@ only if every result beat and every flit we send, header and data, match the vec
        config_error holding a loaded brick whose tlast is on beat 63, the next configuration written during a
        transform with enable clear, W1C with and without the strobe of byte 1, a W1C clear of header_error met
        by a dropped flit sampled from four edges before to two after the edge that raises BVALID, and CYCLES
-       after an inverse
+       after an inverse. Release 1.1's bench adds the same sweep for a credit overflow and bit 11, a core reset
+       and a cfg reset alone with the flag set, and then a forward transform with overflows before it, on two
+       channels in one cycle, in the cycle in which a flit leaves (R14) and in mid-traffic, the check that
+       exactly 31 flits leave on a channel after its overflow, and the bit-exact result
    * - ``test=idle_partial``
      - workload, transforms 0 and 1
      - 1,000 idle cycles (enable set, no brick), then two transforms started 5,460 cycles apart, about half the
@@ -1038,6 +1041,8 @@ its chain right after a flop of its own clock net and clocked from that flop's l
 configuration are these counts: 62 cells added, none removed and none moved.
 
 The changed nets are routed again in the same session, between ``global_route -start_incremental`` and
-``-end_incremental``, and by the detailed router, which must end with no violation. The flow's final report, the
+``-end_incremental``, and by the detailed router, which must end with no violation. While it runs, the nets that
+keep their wiring lose their non-default rule, because the router judges kept wiring under that rule and finds
+violations at pin-access vias on the unchanged database (run 17). The flow's final report, the
 ECO timing stage of release 1.0's final stage (both modes at SS and FF) and the GDS follow. If the incremental route
 can't be made clean, every net is routed again on the patched placement.

@@ -24,3 +24,28 @@ fft_engine,setup_slack_ns,0.022916
 fft_engine,synth_cells,45627
 fft_engine,timed_endpoints,36644
 fft_engine,wire_length_um,282336
+fft_engine_credit_overflow,bench_cycles,2762
+fft_engine_credit_overflow,bench_full_begin_ns,2754.57
+fft_engine_credit_overflow,bench_full_end_ns,10134.2
+fft_engine_credit_overflow,bench_idle_begin_ns,146.341
+fft_engine_credit_overflow,bench_idle_end_ns,1035.34
+fft_engine_credit_overflow,bench_latency_cycles,3032
+fft_engine_credit_overflow,bench_partial_begin_ns,1038.9
+fft_engine_credit_overflow,bench_partial_end_ns,10746.8
+fft_engine_credit_overflow,bench_stretched_begin_ns,3544
+fft_engine_credit_overflow,bench_stretched_cycles,3655
+fft_engine_credit_overflow,bench_stretched_end_ns,13291.9
+fft_engine_credit_overflow,bench_transform_cycles,2767
+fft_engine_credit_overflow,cell_area_um2,7354.92
+fft_engine_credit_overflow,core_area_um2,24270.5
+fft_engine_credit_overflow,die_area_um2,24964
+fft_engine_credit_overflow,excepted_endpoints,16
+fft_engine_credit_overflow,exceptions,8
+fft_engine_credit_overflow,hold_slack_ns,0.003326
+fft_engine_credit_overflow,max_delays_ns,10.889
+fft_engine_credit_overflow,period_ns,0.889
+fft_engine_credit_overflow,power_mw,60.596
+fft_engine_credit_overflow,setup_slack_ns,0.022965
+fft_engine_credit_overflow,synth_cells,45461
+fft_engine_credit_overflow,timed_endpoints,36656
+fft_engine_credit_overflow,wire_length_um,282974

@@ -1,10 +1,11 @@
 #!/bin/bash
-# Equivalence proofs of the surviving mutants: run.sh WORK_DIR
+# Equivalence proofs of the surviving mutants: run.sh WORK_DIR [RTL_DIR]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
-work=${1:?usage: run.sh WORK_DIR}
+work=${1:?usage: run.sh WORK_DIR [RTL_DIR]}
+rtl=$(cd "${2:-$repo/rtl}" && pwd)
 
 # Tools
 for tool in yosys sby yosys-smtbmc yices-smt2 patch timeout; do
@@ -18,7 +19,7 @@ done
 rm -rf "$work"
 mkdir -p "$work"
 work=$(cd "$work" && pwd)
-cp -r "$repo/rtl" "$work/rtl"
+cp -r "$rtl" "$work/rtl"
 
 # Mutated copy
 # The diff goes into a copy of one module, which is renamed so that both copies elaborate together.

@@ -16,9 +16,19 @@ drive). The routed GDS of the same run is in runs/layout.png. The RTL is frozen,
 158 um bounding square, 24,964 um2 of die and an L-shaped core of 18,214 um2 (the specification, section RTL
 freeze).
 
+## Releases
+
+| release | commit | what it holds | signed off by |
+|---|---|---|---|
+| 1.0 | 0af8de1 | the engine as frozen at RTL freeze, routed and closed by the flow | run 16: `make signoff` from a fresh clone of that commit, SIGNOFF PASS (27 checks); `signoff run --release` on its build, SIGNOFF PASS (29 checks) |
+| 1.1 | the commit that records run 19 in runs/index.rst | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 19: `signoff run signoff/fft_engine_credit_overflow.toml` on run 18's ECO database, SIGNOFF FAIL on the rtl check alone (see below); not yet a `make signoff` from a fresh clone |
+
+A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
+with the repository, so the table above is the record.
+
 ## Targets and results
 
-Status: **release 1.0, SIGNOFF PASS** (tag v1.0, commit 0af8de1). Run 16 is `make signoff` from a fresh clone
+Status: **release 1.0, SIGNOFF PASS** (commit 0af8de1). Run 16 is `make signoff` from a fresh clone
 of that commit in an empty folder, at 12 threads: synthesis, floorplan, placement, clock tree, a detailed route
 that ends with no violation, the final database with its ECO stage (which timed the block as sign-off does and
 found nothing to fix), the GDS and the hand-off views, `signoff run --record` and every own check. It exited 0
@@ -28,11 +38,21 @@ its clock-tree database is the same file to the byte, the detailed router counte
 pass, the 25 figures that `--record` wrote equal runs/signoff.csv as committed, and every own check printed run
 15's figures. `signoff run --release` on run 16's build, from a clone of the same commit beside the locked
 limits, ends in SIGNOFF PASS with 29 checks (lock passes, record 27 of 27 compared); frozen, antenna, rebuilt,
-levels and faults are not applicable. The record is runs/16_release.rst.
+levels and faults are not applicable. The record is runs/16_release.rst. A later `make signoff` of commit 78a658d on this
+machine left a sign-off report with SIGNOFF PASS and 28 checks, lock passing, and the same figures.
 
-Commits after v1.0 add the bench with the RTL's assertions and run CI's checks side by side, make the bench's
-case loader wait one scheduling pass so that Debian's Verilator 5.032 runs it too (the bench prints the same
-figures), and change documents. None of them is an input of a flow stage.
+**Release 1.1, not signed off.** The credit-overflow ECO (the specification, Release 1.1) was made on a copy of
+release 1.0's final database by eco/credit_overflow/eco.tcl: 62 cells added on free sites, none removed or moved,
+47 pins rewired, 71 fill cells taken out under the new cells and 131 put back, 150 nets routed again
+incrementally, which ended with no router violation (run 18). The ECO timing stage then swapped one flop to RVT for
+a hold miss of -1.41 ps on the new STATUS read path. Worst setup at SS is +22.96 ps against +22.9 ps before, and
+hold at FF +3.33 ps against +3.5 ps. Sign-off of release 1.1 (run 19) passes 28 checks, frozen among them
+(ports, pins, pin order, outline and placement kept; cells added 62, removed 0, moved 0 as the plan counted), and
+equivalence with the resynthesized patched RTL, but fails the rtl check: it pairs and proves every register of
+the ECO's logic, yet leaves 439 registers of the lanes, crossbar, sequencer and stream output unpaired and 2,280
+next states unproved, in logic that the ECO does not touch and that the same check proves on release 1.0. The
+record is runs/17_eco_route.rst, and signoff/pending lists the miss. The make target `make signoff` now runs
+release 1.1's sign-off and own checks after release 1.0's.
 
 | target | limit | measured (run 16, equal to run 15) | check |
 |---|---|---|---|
@@ -59,13 +79,19 @@ so flat timing across a hierarchy does not apply. The exchange link's protocol i
 
 ## Closed and open
 
-Every target in the table is met and signed off, and the project's pending list is empty. What could not be
-checked is listed in the integration notes (doc/integration.rst, What was not checked): the SRAM's typical-only
-model and empty GDS, a kit without antenna rules, LVS without device extraction, the DRC windows and rules that
-sign-off does not judge, one set of RC rules for every corner, static IR drop only, and the block not yet timed
-inside a chip, where its hold margin at FF (+3.5 ps) is small.
+Release 1.0: every target in the table is met and signed off. What could not be checked is listed in the
+integration notes (doc/integration.rst, What was not checked): the SRAM's typical-only model and empty GDS, a kit
+without antenna rules, LVS without device extraction, the DRC windows and rules that sign-off does not judge, one
+set of RC rules for every corner, static IR drop only, and the block not yet timed inside a chip, where its hold
+margin at FF (+3.5 ps) is small.
 
-Known weaknesses, measured on runs 15 and 16 and left as they are:
+Release 1.1: the ECO's bench (the overflow sequence and the STATUS bit 11 sweep in test=regs), coverage (99.8%
+lines, 99.3% branches), mutants (29 of 30 and 19 of 20; the two survivors are release 1.0's, and `make
+mutant-proofs` proves on the patched RTL that they change no port), equivalence with the resynthesized patched
+RTL, the frozen table, timing in both modes at SS and FF, routing, DRC and LVS pass in run 19. It is not signed off:
+the rtl check fails (signoff/pending), and release 1.1 has not had its `make signoff` from a fresh clone.
+
+Known weaknesses, left as they are:
 
 - Repair after the tree still adds about 3,300 hold buffers (46,814 to 50,099 cells). Balancing the gated branches
   halved their spread but not this count, which the flow's hold margin of 12 ps sets on short register-to-register
@@ -76,16 +102,17 @@ Known weaknesses, measured on runs 15 and 16 and left as they are:
   102, 74 um). Their paths have over 370 ps of setup slack and hold passes; the specification gives the range no
   limit.
 - The cfg_clk root buffers stopped 16 ps past core_clk's mean at SS (the last BUFx4 added more than was missing).
-- The ECO stage's buffer and reroute half, tried once on the final database with 8 ps more hold uncertainty in
-  func (runs/16_eco_route_trial.rst), added its 8 hold buffers, but the incremental detailed route stayed at 660
-  violations, mostly M1 and M2 spacing, through the two and a half passes of over half an hour each that it ran
-  before we stopped it. It is not shown to work on this flow, and it now fails the stage when violations remain. A miss that threshold-voltage swaps cannot mend needs a
-  new run of the route stage.
-- `.ci/run` on a clean clone with an empty HOME passed in 1,542 s (26 min) at commit eb716f2 on an otherwise idle
-  machine, with its checks run four at a time (1,529 s at c46709c with an ECO trial beside it); one after the
-  other they took 1,828 s at aa441b1. The aim of 20 minutes is not met: synthesis, floorplan and placement at 8 threads take about
-  20 minutes of it on their own, and the early sign-off and floorplan checks follow them.
-
+- Release 1.0's ECO stage still carries the buffer and reroute half that stalled at 660 violations
+  (runs/16_eco_route_trial.rst). Run 17 found the cause: the detailed router judges the kept wiring of the clock
+  tree's nets under their non-default rule. Release 1.1's ECO session holds those rules off while it routes and
+  routed clean; release 1.0's flow/scripts/eco_route.tcl is frozen with the release and does not, so a miss there
+  that threshold-voltage swaps cannot mend still needs a new run of the route stage.
+- The new STATUS read path from the core-domain flag into the cfg-domain read data had the one hold miss of the
+  ECO (-1.41 ps at FF before a swap), and release 1.1's FF hold margin is +3.33 ps.
+- CI: `.ci/run` on a clean clone with an empty HOME took 1,090 s (18 min) on a quiet machine and 1,381 s to 1,450 s
+  with an 8-thread router job beside it, against 1,542 s before. The flow's metrics reports are skipped in CI only
+  (placed database byte-identical), and the checks run eight at a time with the side checks at lower priority.
+  The 20-minute aim is met only when no other large job shares the machine.
 ## Tools
 
 The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS counts as
@@ -97,7 +124,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs, four jobs side by side: sign-off of the lock, design, bench, coverage and mutants; the bench with assertions (and its failing case); the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks |
+| `make test` | what CI runs, eight jobs side by side: sign-off of the lock, design, bench, coverage and mutants; release 1.1's design and bench on the patched copies; the bench with assertions (and its failing case); the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks |
 | `make model` | regenerates the test vectors in tests/cases/ from the model, and runs the Murphi models of the exchange link |
 | `make model-check` | the model against a floating-point 3D DFT of the whole grid |
 | `make cts`, `make route`, `make final` | the clock tree, routing, and the final database with its ECO stage and the GDS |
@@ -107,7 +134,10 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make bench-assertions` | the twelve bench runs with the RTL's own assertions compiled in (the sign-off bench check builds without them), and with `test-bench-assertions` its failing case |
 | `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
 | `make picture` | the floorplan picture above, from the final database |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks |
+| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks, for release 1.0 and then for release 1.1 |
+| `make eco` | release 1.1: the ECO session on a copy of release 1.0's final database, the final report, the ECO timing stage and the GDS, in build/credit_overflow/ |
+| `make eco-sources`, `make eco-synth` | the patched copies of the RTL and bench (eco/credit_overflow/*.patch) and their synthesis |
+| `make eco-views`, `make eco-signoff` | release 1.1's hand-off views, and its sign-off with every own check on its database |
 
 ## Layout of the repository
 
@@ -123,3 +153,4 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | the specification (plan.rst), the interface, the design review and the integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
+| eco/ | release 1.1's ECO: the RTL and bench patches, the ECO session and its design description |
