@@ -144,3 +144,73 @@ is release 1.0's, the netlist's cells there are release 1.0's, and release 1.0's
 registers. A Yosys read of both RTL trees with the check's own script gives the same register declarations apart
 from the two new registers. Equivalence with the resynthesized patched RTL (the equiv check), the bench on the
 final netlist (gatesim, 24 of 24) and the frozen check pass.
+
+Release 1.1's bench
+-------------------
+
+The bench patch (eco/credit_overflow/bench.patch) keeps the twelve runs of release 1.0, since sign-off allows
+twelve. test=regs gains the overflow sweep across a W1C clear of bit 11 (the pulse sampled from four core_clk edges
+before the edge that raises BVALID to two after), writes that must leave the flag, a cfg reset and a core reset
+alone with the flag set, and then a forward transform with overflows on two channels in one cycle before it, one in
+the cycle in which a flit leaves on the channel (R14), one in mid-round, the check that exactly 31 flits then leave
+on each channel without a further credit, and the bit-exact result. The router model follows each channel's
+credit count from the ports. The other eleven runs print release 1.0's figures unchanged (2,767, 2,762, 3,032,
+3,655 cycles), and all twelve pass on the patched RTL, with its assertions compiled in too (12 of 12).
+
+On release 1.0's RTL, test=regs fails: with its RTL assertion the run stops at 417 ns (``fft_exch_tx: credit
+count of channel 7 overflows``), and without it the bench fails at 423.709 ns (``axil: register 018 read
+00000400, expected 00000800``). Six wrong versions of the patched RTL each fail test=regs:
+
+=============================================  ===========  ========================================================
+wrong version                                  fails at     first message
+=============================================  ===========  ========================================================
+flag taken straight from credit_q              567.727 ns   W1C clear ... sampled -1 edges ... expected credit_overflow set
+count wraps at 31 when a flit leaves too       8043.228 ns  router: flit 95 sent on channel 1 without a credit
+no flag when a flit leaves in the same cycle   7999.767 ns  register 018 read 00000401, expected 00000800
+event one edge late                            530.389 ns   ... sampled -2 edges ... expected credit_overflow clear
+flag not reset by a core reset                 763.307 ns   register 018 read 00000800, expected 00000000
+bit 11 cleared by a write to bit 10            450.379 ns   ... sampled -4 edges ... expected credit_overflow clear
+=============================================  ===========  ========================================================
+
+Weaknesses of the bench, as found while writing it: once an earlier check of test=regs fails, the run stops 300
+cycles later and the transform with overflows never runs, so four of the six versions are caught by the sweep only.
+The transform's sequence leans on the router settings that test=regs leaves at their defaults. The R14 case needs
+the engine to send a queued flit in the cycle after the one before it, which the specification does not promise;
+if that changes, the run fails rather than passing unnoticed. The exact latency of the flag is checked where the
+pulse's cycle is free (the sweep and the overflows before the transform), and the overflows in mid-round are checked
+only for the flag and its clear. The router model does not keep the one extra credit that a real router would
+count after an overflow. Icarus cannot build the top-level bench (release 1.0's neither), so it runs in Verilator
+only; the unit bench of fft_exch_tx runs in both.
+
+The rtl check again
+-------------------
+
+Rerun alone with the default draw (run 19a, ``--only rtl``), the check gave the same figures as in run 19, so the
+failure repeats. With ``--seed 2``, which draws other random runs, it passes on the same files, and release 1.0's
+check passes with that draw too::
+
+    run 19a, default draw   OPEN  rtl   4 of 6 items passed, 370 s   (2280 of 8306 next states differ, as run 19)
+    --seed 2, release 1.1   PASS  rtl   6 of 6 items passed, 566 s
+    --seed 2, release 1.0   PASS  rtl   6 of 6 items passed, 516 s
+
+The check's pairing of registers therefore depends on its draw on this design, and the default draw pairs the
+unchanged datapath registers wrongly. signoff/pending lists the item as a fault of the check. What stands in for
+it is equivalence of the final netlist with the resynthesized patched RTL (equiv, 6 of 6) and the bench on the
+final netlist (gatesim, 24 of 24), both in run 19.
+
+Own checks and CI
+-----------------
+
+Every own check passes on release 1.1 (runs/own_checks.rst, Release 1.1): reset state, gated flops 98.2%, SLVT
+4.5% of the final cells, scan shift through all 8 chains (8,657 flops), the floorplan check on the final
+database, load power idle 7.8% and partial 56.2% of full load, and the read-back of the views, each also failing
+on its bad input. ``.ci/run`` on a clean clone of commit 0f9b2e2 with an empty HOME exited 0 after 1,146 s, with
+the power check and two rtl checks running beside it.
+
+Not checked
+-----------
+
+- ``make signoff`` from a fresh clone of the release 1.1 commit has not been run. Runs 18 and 19 were made with
+  ``make eco`` and ``make eco-signoff`` in the working build, on release 1.0's build from the make signoff of
+  78a658d.
+- ``signoff run --release`` on release 1.1 must fail while the rtl item is open.

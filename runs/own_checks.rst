@@ -245,3 +245,27 @@ netlist. The whole-flit rule at the reset edge rests on the crossbar's structure
 neither the crossbar nor the sequencer is in the miter. An earlier bench run with a bound checker of the same
 rule at every edge found every pushed flit whole and no beat with point 3 at a reset edge, but that checker is
 not kept in the repository.
+
+Release 1.1
+-----------
+
+``make eco-signoff`` runs the same checks on release 1.1's patched RTL and database, each with the options
+``--design eco/credit_overflow/design.json`` and a work folder under build/credit_overflow/, so that release 1.0's
+results stay as they are. On run 18's database (with run 19's extracted parasitics for power):
+
+===============================================  ====================================================
+check                                            result
+===============================================  ====================================================
+reset state, patched RTL (and without reset)     PASS, 14 control outputs known (fails, 5 unknown)
+gated flops, patched synthesis and final         98.2% and 98.2%
+SLVT share, patched synthesis and final          7.0% and 4.5%
+scan shift through all chains                    PASS, 8 chains, 8,657 flops
+floorplan check, final database (bad copy)       all passed, 56.7% over the L (fails: notch, chain)
+load power (swapped windows)                     idle 7.8%, partial 56.2%, stretched 81.7% (fails)
+read-back of the views (damaged LEF)             PASS as macro and netlist, both modes (fails)
+mutant proofs, patched RTL                       9 of 9 as expected
+===============================================  ====================================================
+
+Full load is 19.467 mW of standard-cell power, against 19.463 mW in the same script's report on release 1.0's
+build, since the new logic idles while the router keeps its contract. The patched synthesis gives 7.0% SLVT where release 1.0's synthesis gave 8.4%; that netlist
+is only equivalence's reference, and the layout keeps release 1.0's cells.
