@@ -398,3 +398,13 @@ eco-signoff: eco eco-synth eco-views
 	$(MAKE) eco-power eco-read-views
 	$(MAKE) check-floorplan-final test-check-floorplan-final -o final flow_handoff=$(eco_handoff)
 	@echo "release 1.1 sign-off reports: build/signoff/fft_engine_credit_overflow/report.json; own checks under $(eco_work)"
+
+# The ECO's route session alone on release 1.0's unchanged database (run 17, about 1 h 25 min at 8 threads), which
+# showed the router's 660 spacing markers on nets with a non-default rule, and again with those rules held off
+# (run 17b); outside make signoff
+.PHONY: eco-route-unchanged
+eco-route-unchanged: eco-start
+	ROUTE_ODB=$(eco_handoff)/start.odb ROUTE_OUT=$(eco_work)/route_unchanged ROUTE_PASSES=1 ROUTE_THREADS=8 \
+	  $(OPENROAD) -no_init -exit $(eco_dir)/route_unchanged.tcl
+	ROUTE_ODB=$(eco_handoff)/start.odb ROUTE_OUT=$(eco_work)/route_unchanged_held ROUTE_PASSES=1 ROUTE_THREADS=8 \
+	  ROUTE_HOLD_RULES=1 $(OPENROAD) -no_init -exit $(eco_dir)/route_unchanged.tcl

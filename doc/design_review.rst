@@ -232,7 +232,8 @@ sinks without a kept clock tree and the setup of the new logic at 889 ps sound, 
        named), against the rails and their neighbours: the router reads the kept wiring of such a net under the
        rule, pin-access vias included. The ECO session takes the rule off every net that keeps its wiring while the
        router runs and puts it back after. A full reroute of the patched placement stays the fallback.
-     - run 17 (unchanged database) and run 18 (the ECO), runs/17_eco_route.rst
+     - run 17 (unchanged database, 660 violations), run 17b (the same with the rules held off, none after pass 0)
+       and run 18 (the ECO, none after four passes), runs/17_eco_route.rst
    * - R12
      - The ECO stage writes into the flow's results folder and copies its result over 6_final.odb, and a change to
        eco_route.tcl reruns release 1.0's final stage. The frozen check would then compare release 1.1 with itself,

@@ -43,6 +43,12 @@ before the detailed route and puts it back afterwards. Those wires were drawn an
 and the default rule only lets the new wiring come as close to them as to any other net. Nets that are routed
 again keep their rule. In the ECO run below 212 nets were held so, and none of the 150 rerouted nets has a rule.
 
+The same session on the unchanged database with every non-default rule held off (run 17b, ``ROUTE_HOLD_RULES=1``,
+8 threads) ended pass 0 with no violation at all, after 13 min, and stopped there::
+
+    [INFO FLW-0981] 212 nets routed without their non-default rule
+    [INFO DRT-0199]   Number of violations = 0.
+
 Run 18: release 1.1's ECO on release 1.0's final database
 ==========================================================
 
@@ -109,9 +115,9 @@ scan flops                        8,654                 8,657
 Not checked here
 ----------------
 
-- Run 17 shows that the unchanged database gives 660 markers under the non-default rules, and run 18 that the ECO
-  with the rules held off gives none of that kind. The unchanged database with the rules held off was not routed.
 - A full reroute, the plan's fallback, was not needed and not run.
+- Run 17 took every fill and decap cell out before routing, as the trial did, while run 18 keeps the fill and
+  takes out only the 71 cells under the new ones. ``make eco-route-unchanged`` repeats run 17.
 
 Run 19: sign-off of release 1.1
 ===============================
@@ -213,4 +219,8 @@ Not checked
 - ``make signoff`` from a fresh clone of the release 1.1 commit has not been run. Runs 18 and 19 were made with
   ``make eco`` and ``make eco-signoff`` in the working build, on release 1.0's build from the make signoff of
   78a658d.
-- ``signoff run --release`` on release 1.1 must fail while the rtl item is open.
+- ``signoff run --release`` on release 1.1 (run 19b) passes 29 checks, record 27 of 27 among them, and fails on the
+  open rtl item alone, as the release bars allow no open item::
+
+      SIGNOFF FAIL fft_engine_credit_overflow (not signed off): 29 passed; failed: rtl; not applicable: antenna,
+      rebuilt, levels, faults

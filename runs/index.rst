@@ -27,6 +27,7 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)  overf
 15   15_closing_run          sign-off   +22.9        0          +3.5 (FF)  0            0      7,349        W1C fix, balanced gated branches, ECO stage
 16   16_release              sign-off   +22.9        0          +3.5 (FF)  0            0      7,349        release 1.0: make signoff from a fresh clone
 17   17_eco_route            ECO route  n/a          n/a        n/a        n/a          660    7,349        ECO route session on release 1.0's unchanged database
+17b  17_eco_route            ECO route  n/a          n/a        n/a        n/a          0      7,349        run 17 with the non-default rules held off
 18   17_eco_route            ECO        +22.96       0          +3.33 (FF) n/a          0      7,355        release 1.1 ECO: 62 cells, 150 nets routed again
 19   17_eco_route            sign-off   +22.97       0          +3.33 (FF) n/a          0      7,355        release 1.1 sign-off of run 18: rtl check fails
 ===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
@@ -49,5 +50,6 @@ The records 14_power_reports and 14_views_readback hold the first power reports 
 the hand-off views, both made on run 14's database before run 15.
 The record 16_eco_route_trial holds the first run of the ECO stage's buffer and reroute half, on run 15's final
 database with a stiffer hold constraint in a copy of the constraints.
-Runs 17 to 19 are release 1.1's, on a copy of run 16's final database: the route session alone (run 17), the ECO
-with its route and timing stage (run 18, WNS and hold from the ECO stage's check), and its sign-off (run 19).
+Runs 17 to 19 are release 1.1's, on a copy of run 16's final database: the route session alone (run 17, and 17b
+with the non-default rules held off), the ECO with its route and timing stage (run 18, WNS and hold from the ECO
+stage's check), and its sign-off (run 19; 19a reran its rtl check and 19b is ``signoff run --release``).

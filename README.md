@@ -107,7 +107,8 @@ Known weaknesses, left as they are:
 - The cfg_clk root buffers stopped 16 ps past core_clk's mean at SS (the last BUFx4 added more than was missing).
 - Release 1.0's ECO stage still carries the buffer and reroute half that stalled at 660 violations
   (runs/16_eco_route_trial.rst). Run 17 found the cause: the detailed router judges the kept wiring of the clock
-  tree's nets under their non-default rule. Release 1.1's ECO session holds those rules off while it routes and
+  tree's nets under their non-default rule (run 17b, with the rules held off, routes the unchanged database with no
+  violation). Release 1.1's ECO session holds those rules off while it routes and
   routed clean; release 1.0's flow/scripts/eco_route.tcl is frozen with the release and does not, so a miss there
   that threshold-voltage swaps cannot mend still needs a new run of the route stage.
 - The new STATUS read path from the core-domain flag into the cfg-domain read data had the one hold miss of the
