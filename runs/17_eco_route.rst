@@ -210,8 +210,8 @@ Own checks and CI
 Every own check passes on release 1.1 (runs/own_checks.rst, Release 1.1): reset state, gated flops 98.2%, SLVT
 4.5% of the final cells, scan shift through all 8 chains (8,657 flops), the floorplan check on the final
 database, load power idle 7.8% and partial 56.2% of full load, and the read-back of the views, each also failing
-on its bad input. ``.ci/run`` on a clean clone of commit 0f9b2e2 with an empty HOME exited 0 after 1,146 s, with
-the power check and two rtl checks running beside it.
+on its bad input. ``.ci/run`` on a clean clone with an empty HOME exited 0 after 1,146 s at commit 0f9b2e2, with the
+power check and two rtl checks running beside it, and after 1,030 s at 1c4b266 on a quiet machine.
 
 Not checked
 -----------
