@@ -292,8 +292,11 @@ eco_patches := $(wildcard $(eco_dir)/rtl.patch $(eco_dir)/bench.patch)
 eco_flow    := $(CURDIR)/$(eco_work)/flow
 eco_results := $(eco_flow)/results/asap7/fft_engine/base
 eco_rtl     := $(addprefix $(CURDIR)/$(eco_src)/rtl/,$(notdir $(rtl_files)))
+# The router repeats its result only at a fixed thread count, so the ECO runs at 8 threads whatever NUM_CORES is:
+# release 1.1 was routed so (run 18).
+ECO_CORES   ?= 8
 eco_orfs    := make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(design_config) \
-  WORK_HOME=$(eco_flow) NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(eco_rtl)' DONT_USE_CELLS='$(dont_use)'
+  WORK_HOME=$(eco_flow) NUM_CORES=$(ECO_CORES) VERILOG_FILES='$(eco_rtl)' DONT_USE_CELLS='$(dont_use)'
 
 .PHONY: eco-sources eco-synth
 eco-sources:
@@ -312,7 +315,7 @@ ci-parts: ci-eco-bench
 eco-synth: eco-sources
 	@mkdir -p $(eco_work)/stamps
 	@hash=$$( { for file in $(eco_rtl) flow/config.mk constraints/flow.sdc; do sed '/^[[:space:]]*#/d' $$file; done; \
-	  echo "$(dont_use) $(MAKEOVERRIDES)"; } | sha256sum | cut -c1-64 ); \
+	  echo "$(eco_orfs)"; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(eco_work)/stamps/synth ] && [ "$$(cat $(eco_work)/stamps/synth)" = "$$hash" ]; then \
 	  echo "eco-synth is up to date"; \
 	else \
@@ -342,7 +345,7 @@ eco-start: final
 eco: eco-start
 	@mkdir -p $(eco_results) $(eco_work)/stamps
 	@hash=$$( { for file in $(eco_inputs); do echo $$file; case $$file in *.odb) sha256sum < $$file ;; \
-	  *) sed '/^[[:space:]]*#/d' $$file ;; esac; done; echo "$(MAKEOVERRIDES)"; } | sha256sum | cut -c1-64 ); \
+	  *) sed '/^[[:space:]]*#/d' $$file ;; esac; done; echo "$(eco_orfs)"; } | sha256sum | cut -c1-64 ); \
 	if [ -f $(eco_work)/stamps/eco ] && [ "$$(cat $(eco_work)/stamps/eco)" = "$$hash" ]; then \
 	  echo "eco is up to date"; \
 	else \
