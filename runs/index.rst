@@ -52,4 +52,4 @@ The record 16_eco_route_trial holds the first run of the ECO stage's buffer and 
 database with a stiffer hold constraint in a copy of the constraints.
 Runs 17 to 19 are release 1.1's, on a copy of run 16's final database: the route session alone (run 17, and 17b
 with the non-default rules held off), the ECO with its route and timing stage (run 18, WNS and hold from the ECO
-stage's check), and its sign-off (run 19; 19a reran its rtl check and 19b is ``signoff run --release``).
+stage's check), and its sign-off (run 19; 19a and 19c reran its rtl check and 19b is ``signoff run --release``).
