@@ -332,7 +332,8 @@ eco_inputs  := $(eco_handoff)/start.odb $(addprefix $(eco_dir)/,eco.tcl netlist.
   $(scripts)/grt_layers.tcl $(layout_inputs) $(addprefix $(scripts)/,eco_stage.sh eco_load.tcl eco_check.tcl \
   eco_fix.tcl eco_route.tcl upper_layer_rc.tcl)
 # The flow's run target hides the tool's exit status behind tee, so the session's result file is checked.
-eco_steps   := rm -f $(eco_results)/6_1_fill.odb && \
+# (A name of its own: release 1.0's final stage reads eco_steps when its recipe runs, which is after this line.)
+eco_session_steps := rm -f $(eco_results)/6_1_fill.odb && \
   $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/$(eco_dir)/eco.tcl RUN_LOG_NAME_STEM=6_eco_credit_overflow && \
   test -f $(eco_results)/6_1_fill.odb && $(eco_orfs) do-6_report && \
   $(scripts)/eco_stage.sh $(eco_results) $(eco_orfs) && $(eco_orfs) do-gds
@@ -353,7 +354,7 @@ eco: eco-start
 	  cp $(flow_handoff)/final.sdc $(eco_results)/6_final.sdc && \
 	  export ECO_START=$(CURDIR)/$(eco_handoff)/start.odb ECO_OUT=$(eco_results)/6_1_fill.odb \
 	    ECO_REPORTS=$(eco_flow)/reports/asap7/fft_engine/base/eco_credit_overflow && \
-	  $(eco_steps) && echo $$hash > $(eco_work)/stamps/eco; \
+	  $(eco_session_steps) && echo $$hash > $(eco_work)/stamps/eco; \
 	fi
 	NAMES_IN_ODB=$(eco_results)/6_final.odb NAMES_OUT_ODB=$(eco_handoff)/final.odb \
 	  NAMES_OUT_VERILOG=$(eco_handoff)/final.v $(OPENROAD) -no_init -exit flow/scripts/verilog_names.tcl
