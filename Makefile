@@ -143,7 +143,7 @@ ci:
 
 .PHONY: ci-parts ci-signoff
 ci-parts: model-check own-checks ci-signoff bench-assertions test-bench-assertions check-floorplan \
-  test-check-floorplan early
+  test-check-floorplan early make-vars-check
 ci-parts: lower_priority := nice -n 10
 
 ci-signoff:
@@ -151,6 +151,13 @@ ci-signoff:
 
 early: place
 	$(SIGNOFF) run $(config) --early $(flow_handoff)/placed.odb
+
+# no variable of this Makefile is given a value twice (a recipe reads the last one, also above it), and a copy
+# with a second assignment must fail
+.PHONY: make-vars-check
+make-vars-check:
+	python3 scripts/make_vars_check.py
+	! python3 scripts/make_vars_check.py --bad-input > /dev/null
 
 # the model against a floating-point 3D DFT, and the committed vectors against the model
 model-check:

@@ -129,7 +129,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs, eight jobs side by side: sign-off of the lock, design, bench, coverage and mutants; release 1.1's design and bench on the patched copies; the bench with assertions (and its failing case); the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks |
+| `make test` | what CI runs, eight jobs side by side: sign-off of the lock, design, bench, coverage and mutants; release 1.1's design and bench on the patched copies; the bench with assertions (and its failing case); the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks; the Makefile's variables each assigned once (and its failing case) |
 | `make model` | regenerates the test vectors in tests/cases/ from the model, and runs the Murphi models of the exchange link |
 | `make model-check` | the model against a floating-point 3D DFT of the whole grid |
 | `make cts`, `make route`, `make final` | the clock tree, routing, and the final database with its ECO stage and the GDS |
@@ -137,6 +137,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make power` | power reports at idle, partial, full load and with stretched rounds in build/power/, and the ratios checked against their limits |
 | `make views`, `make read-views` | the hand-off views in build/views/ (GDS, LEF, Liberty at SS and FF, netlist, SPEF, a stand-alone SDC for each mode), and their read-back in a fresh OpenROAD session as a macro and as a netlist |
 | `make bench-assertions` | the twelve bench runs with the RTL's own assertions compiled in (the sign-off bench check builds without them), and with `test-bench-assertions` its failing case |
+| `make make-vars-check` | fails when the Makefile gives a variable a value twice, and on a copy with a second assignment must fail (a recipe reads the last value, also above it: release 1.1's first fresh-clone `make signoff` stopped on such a pair, run 20) |
 | `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
 | `make picture` | the floorplan picture above, from the final database |
 | `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks, for release 1.0 and then for release 1.1 |
