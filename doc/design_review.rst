@@ -243,7 +243,8 @@ sinks without a kept clock tree and the setup of the new logic at 889 ps sound, 
        database that no stage writes. Its scripts are new files in eco/credit_overflow, and release 1.0's flow
        scripts are unchanged.
      - ``make signoff`` from a clean checkout, which builds and signs off release 1.0 and then release 1.1 against
-       release 1.0's database
+       release 1.0's database (run 20, runs/20_release_1_1.rst: release 1.0 repeats run 16, and release 1.1's
+       frozen check passes against the copy with cells added 62, removed 0 and moved 0)
    * - R13
      - A new flop stitched by location between two flops of another gated branch, 20 ps earlier at FF, has about
        12 - 20 = -8 ps of shift hold against +3.5 ps in release 1.0, and a cfg_clk flop among core_clk flops needs

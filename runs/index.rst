@@ -30,6 +30,8 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)  overf
 17b  17_eco_route            ECO route  n/a          n/a        n/a        n/a          0      7,349        run 17 with the non-default rules held off
 18   17_eco_route            ECO        +22.96       0          +3.33 (FF) n/a          0      7,355        release 1.1 ECO: 62 cells, 150 nets routed again
 19   17_eco_route            sign-off   +22.97       0          +3.33 (FF) n/a          0      7,355        release 1.1 sign-off of run 18: rtl check fails
+20   20_release_1_1          sign-off   +22.9        0          +3.5 (FF)  0            0      7,349        make signoff, fresh clone: release 1.0 as run 16
+20   20_release_1_1          sign-off   +22.97       0          +3.33 (FF) n/a          0      7,355        and release 1.1 as runs 18 and 19 (rtl open)
 ===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -41,6 +43,7 @@ run  hold buffers after the tree     hold buffers after global rt   worst hold a
 14   as run 13                       as run 13                      +0.18 ps
 15   3,279 (46,814 to 50,099 cells)  173                            +3.5 ps
 16   as run 15                       as run 15                      +3.5 ps
+20   as run 15                       as run 15                      +3.5 ps
 ===  ==============================  =============================  ==================
 
 The constraints were checked on their own before these runs
@@ -53,3 +56,5 @@ database with a stiffer hold constraint in a copy of the constraints.
 Runs 17 to 19 are release 1.1's, on a copy of run 16's final database: the route session alone (run 17, and 17b
 with the non-default rules held off), the ECO with its route and timing stage (run 18, WNS and hold from the ECO
 stage's check), and its sign-off (run 19; 19a and 19c reran its rtl check and 19b is ``signoff run --release``).
+Run 20 is ``make signoff`` from a fresh clone: release 1.0 from RTL and then release 1.1's ECO, with both sign-offs
+and every own check, and ``signoff run --release`` on each.

@@ -21,7 +21,7 @@ freeze).
 | release | commit | what it holds | signed off by |
 |---|---|---|---|
 | 1.0 | 0af8de1 | the engine as frozen at RTL freeze, routed and closed by the flow | run 16: `make signoff` from a fresh clone of that commit, SIGNOFF PASS (27 checks); `signoff run --release` on its build, SIGNOFF PASS (29 checks) |
-| 1.1 (not signed off) | the commit that records run 19 in runs/index.rst | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 19: `signoff run signoff/fft_engine_credit_overflow.toml` on run 18's ECO database, 28 checks pass and the rtl check is open as a fault of the check (see below); no `make signoff` from a fresh clone yet |
+| 1.1 (open: one check, a fault of the sign-off command) | 699a522 | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 20: `make signoff` from a fresh clone (resumed once, after the fix in that commit, see the record), SIGNOFF OPEN (28 checks pass, the rtl check open as a fault of the check) with every own check passing; `signoff run --release` on its build: SIGNOFF FAIL on that open item alone (29 checks pass) |
 
 A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
 with the repository, so the table above is the record.
@@ -39,23 +39,30 @@ pass, the 25 figures that `--record` wrote equal runs/signoff.csv as committed, 
 15's figures. `signoff run --release` on run 16's build, from a clone of the same commit beside the locked
 limits, ends in SIGNOFF PASS with 29 checks (lock passes, record 27 of 27 compared); frozen, antenna, rebuilt,
 levels and faults are not applicable. The record is runs/16_release.rst. A later `make signoff` of commit 78a658d on this
-machine left a sign-off report with SIGNOFF PASS and 28 checks, lock passing, and the same figures.
+machine left a sign-off report with SIGNOFF PASS and 28 checks, lock passing, and the same figures. Run 20 built
+release 1.0 once more from RTL, in a fresh clone on a machine that kept none of the earlier builds, and repeated every figure (SIGNOFF PASS,
+28 checks); `signoff run --release` on that build passed with 29 checks.
 
-**Release 1.1, not signed off.** The credit-overflow ECO (the specification, Release 1.1) was made on a copy of
-release 1.0's final database by eco/credit_overflow/eco.tcl: 62 cells added on free sites, none removed or moved,
-47 pins rewired, 71 fill cells taken out under the new cells and 131 put back, 150 nets routed again
-incrementally, which ended with no router violation (run 18; sign-off counts 367 nets whose wiring changed, since the
-router also moved neighbours' wires). The ECO timing stage then swapped one flop to RVT for
-a hold miss of -1.41 ps on the new STATUS read path. Worst setup at SS is +22.96 ps against +22.9 ps before, and
-hold at FF +3.33 ps against +3.5 ps. Sign-off of release 1.1 (run 19) passes 28 checks, frozen among them
-(ports, pins, pin order, outline and placement kept; cells added 62, removed 0, moved 0 as the plan counted), and
-equivalence with the resynthesized patched RTL, but not the rtl check. With its default draw that check pairs and
-proves every register of the ECO's logic, yet leaves 439 registers of the lanes, crossbar, sequencer and stream
-ports unpaired and 2,280 next states unproved, in logic that the ECO does not touch; it does so again when rerun,
-and with `--seed 2` it passes on the same files, as it does for release 1.0. signoff/pending lists it as a fault of
-the check ('tool:'), with equivalence and the bench on the final netlist standing in. Every own check passes on
-release 1.1's database. The record is runs/17_eco_route.rst (runs 17 to 19). The make target `make signoff` now runs
-release 1.1's sign-off and own checks after release 1.0's.
+**Release 1.1, commit 699a522, SIGNOFF OPEN on one check that is a fault of the sign-off command.** The
+credit-overflow ECO (the specification, Release 1.1) was made on a copy of release 1.0's final database by
+eco/credit_overflow/eco.tcl: 62 cells added on free sites, none removed or moved, 47 pins rewired, 71 fill cells
+taken out under the new cells and 131 put back, 150 nets routed again incrementally, which ended with no router
+violation (run 18; sign-off counts 367 nets whose wiring changed, since the router also moved neighbours' wires).
+The ECO timing stage then swapped one flop to RVT for a hold miss of -1.41 ps on the new STATUS read path. Worst
+setup at SS is +22.97 ps against +22.9 ps before, and hold at FF +3.33 ps against +3.5 ps. Run 20 is `make
+signoff` from a fresh clone: release 1.0 from RTL (SIGNOFF PASS, 28 checks, lock passing; every figure as run 16)
+and then the ECO, which repeated run 18 exactly (the same cells, the same router counts pass by pass, the same
+swap), its sign-off and every own check on its database. The clone was first made of 6f6aba3, whose Makefile gave
+one variable two values so that release 1.0's final stage started the ECO's steps and stopped; 699a522 mends that,
+and the run went on in the same clone from release 1.0's final stage (the stages before it were up to date, with
+the same inputs). Sign-off of release 1.1 passes 28 checks, frozen among them (ports, pins, pin order, outline and
+placement kept; cells added 62, removed 0, moved 0 as the plan counted), and equivalence with the resynthesized
+patched RTL, but not the rtl check. With its default draw that check pairs and proves every register of the ECO's
+logic, yet leaves 439 registers of the lanes, crossbar, sequencer and stream ports unpaired and 2,280 next states
+unproved, in logic that the ECO does not touch; it did so in four runs, the last on a machine that kept none of the earlier builds, and
+with `--seed 2` it passes on the same files, as it does for release 1.0. signoff/pending lists it as a fault of
+the check ('tool:'), with equivalence and the bench on the final netlist standing in. The records are
+runs/17_eco_route.rst (runs 17 to 19) and runs/20_release_1_1.rst (run 20).
 
 | target | limit | measured (run 16, equal to run 15) | check |
 |---|---|---|---|
@@ -91,8 +98,11 @@ margin at FF (+3.5 ps) is small.
 Release 1.1: the ECO's bench (the overflow sequence and the STATUS bit 11 sweep in test=regs), coverage (99.8%
 lines, 99.3% branches), mutants (29 of 30 and 19 of 20; the two survivors are release 1.0's, and `make
 mutant-proofs` proves on the patched RTL that they change no port), equivalence with the resynthesized patched
-RTL, the frozen table, timing in both modes at SS and FF, routing, DRC and LVS pass in run 19. It is not signed off:
-the rtl check fails (signoff/pending), and release 1.1 has not had its `make signoff` from a fresh clone.
+RTL, the frozen table, timing in both modes at SS and FF, routing, DRC and LVS pass in runs 19 and 20, and every
+own check passes on its database in run 20 (scan shift through 8 chains with 8,657 flops, gating 98.2%, SLVT 7.0%
+synthesized and 4.5% final, the reset check on the patched RTL, the final floorplan check, idle 7.8% and partial
+56.2% of full load, the read-back of its views, each with its failing case). It is not signed off: the rtl check
+fails as a fault of the check (signoff/pending), so `signoff run --release` fails on that open item alone.
 
 Known weaknesses, left as they are:
 
@@ -114,7 +124,7 @@ Known weaknesses, left as they are:
 - The new STATUS read path from the core-domain flag into the cfg-domain read data had the one hold miss of the
   ECO (-1.41 ps at FF before a swap), and release 1.1's FF hold margin is +3.33 ps.
 - CI: `.ci/run` on a clean clone with an empty HOME exited 0 after 1,030 s (17 min) at commit 1c4b266 on a quiet
-  machine, and after 1,146 s at 0f9b2e2 with other checks running beside it, against 1,542 s before. The flow's metrics reports are skipped in CI only (placed database byte-identical), and the
+  machine, after 736 s at 6f6aba3 on the machine of run 20 (beside that run's clock tree and routing), and after 1,146 s at 0f9b2e2 with other checks running beside it, against 1,542 s before. The flow's metrics reports are skipped in CI only (placed database byte-identical), and the
   checks run eight at a time with the side checks at lower priority. The 20-minute aim holds only while no other
   large job shares the machine (1,381 s to 1,450 s beside an 8-thread router job).
 
@@ -137,7 +147,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make power` | power reports at idle, partial, full load and with stretched rounds in build/power/, and the ratios checked against their limits |
 | `make views`, `make read-views` | the hand-off views in build/views/ (GDS, LEF, Liberty at SS and FF, netlist, SPEF, a stand-alone SDC for each mode), and their read-back in a fresh OpenROAD session as a macro and as a netlist |
 | `make bench-assertions` | the twelve bench runs with the RTL's own assertions compiled in (the sign-off bench check builds without them), and with `test-bench-assertions` its failing case |
-| `make make-vars-check` | fails when the Makefile gives a variable a value twice, and on a copy with a second assignment must fail (a recipe reads the last value, also above it: release 1.1's first fresh-clone `make signoff` stopped on such a pair, run 20) |
+| `make make-vars-check` | checks that the Makefile gives each variable one value, since a recipe reads the last one, even one written below it (release 1.1's first `make signoff` from a fresh clone stopped on such a pair, run 20), and that a copy with a second assignment fails |
 | `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
 | `make picture` | the floorplan picture above, from the final database |
 | `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks, for release 1.0 and then for release 1.1 |
