@@ -87,6 +87,8 @@ the same single hold miss and made the same swap::
     [INFO FLW-0977] pass func WC setup 22.96 ps (0 ends) hold 17.37 ps (0 ends) port 26.4 ps (...)
 
 Release 1.1's ``signoff run --record`` also left runs/signoff.csv equal to the committed file.
+eco/credit_overflow/picture.py on run 20's ECO database and change list drew runs/eco_1_1.png again, and the new
+file equals the committed one (run 18's) byte for byte: the 62 new cells stand where run 18 put them.
 
 Sign-off
 --------
