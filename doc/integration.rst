@@ -7,7 +7,8 @@ macro in ASAP7. Its outline is a 158 um square with the northeast quarter remove
 that notch, next to the exchange pins. This page gives what the block needs from the chip. The ports and registers
 are specified in the fft_engine interface, and the floorplan, clocking and timing budgets in the fft_engine
 specification. Figures measured on the layout come from run 15 in the table of runs (``make signoff``, SIGNOFF
-PASS). Run 16, the same command from a fresh clone of release 1.0, repeated every one of them.
+PASS). Run 16, the same command from a fresh clone of release 1.0, repeated every one of them, and so did runs 20
+and 21, which also build release 1.1.
 
 Clocks
 ======

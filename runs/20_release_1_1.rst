@@ -1,5 +1,5 @@
-Release 1.1: make signoff from a fresh clone (run 20)
-=====================================================
+Release 1.1: make signoff from a fresh clone (runs 20 and 21)
+=============================================================
 
 Run 20 is ``make signoff`` in a fresh clone of this repository, made beside the locked limits into an empty
 folder, with an empty HOME and the Makefile's default of 12 threads (the ECO at its own 8). It builds and signs off
@@ -29,7 +29,7 @@ The clone was then moved to 699a522 (``git pull``) and ``make signoff`` was star
 detailed routing were up to date by their stamps, which hash the stages' input files and settings, none of which
 differ between the two commits, and the run went on from release 1.0's final stage. Release 1.1's commit is
 therefore 699a522. What ran is one clone whose flow stages up to routing were made under 6f6aba3 with the same
-inputs; a single uninterrupted ``make signoff`` of 699a522 was not made in this session.
+inputs. Run 21, below, is the same command without a stop, in a second fresh clone, of commit 12afd4a.
 
 Stages
 ------
@@ -175,8 +175,43 @@ CI beside the run
 ``.ci/run`` on a clean clone of 6f6aba3, with ``env -i`` leaving only PATH and an empty HOME, exited 0 after 736 s
 while this run built the clock tree and routed beside it.
 
+Run 21: the same, without a stop
+--------------------------------
+
+Run 21 is ``make signoff`` in a second fresh clone, of commit 12afd4a (699a522 with make-vars-check added to CI),
+beside the locked limits, into an empty folder, with an empty HOME, at the same thread counts. Run 20's
+``--release`` run of release 1.1 shared the machine for its first 11 minutes, and run 21's own two ``--release``
+runs, named below, ran beside its later stages. It exited 0 after 2 h 14 min (8,070 s)::
+
+    synthesis 2 min, floorplan 2 min, placement 10 min, clock tree 15 min, global route 6 min,
+    detailed route and fill 35 min (11,984, 1,077, 444, 10 and 0 violations), final stage 3 min, views 2 min,
+    release 1.0 signoff run --record 8 min, own checks 10 min,
+    ECO session 13 min (308, 24, 20 and 0 violations), final report, ECO timing stage and GDS 7 min,
+    patched synthesis and views 4 min, release 1.1 signoff run --record 9 min, own checks 9 min
+
+    SIGNOFF PASS fft_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN fft_engine_credit_overflow (not signed off): 28 passed; open: rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+Run 21 repeats run 20. Every verdict line of both sign-offs and every result line of the own checks (PASS and
+pass lines, the power summaries, the read-back's delay lines) equal run 20's once the seconds are left out (209
+lines each, compared with diff). The clock-tree database and both final netlists are the same files as run 20's,
+both ``--record`` runs left runs/signoff.csv equal to the committed file, and the figures in both report.json
+files equal run 20's but one: the mutants check settled mutant 13 (rtl/fft_lane.sv:272) as equivalent in run 21,
+where it gave 30 of 30, and as a survivor in run 20 and the earlier runs, where it gave 29 of 30; the bar passes
+either way, and ``make mutant-proofs`` proves that this mutant changes no port. The same mutant was settled as
+equivalent in run 20's ``--release`` run of release 1.1 as well, so the check's verdict on it varies between runs
+of the same files; that figure is not among those that ``--record`` writes.
+
+``signoff run --release`` on run 21's build, each with its own output folder and an empty HOME::
+
+    release 1.0:  SIGNOFF PASS fft_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release 1.1:  SIGNOFF FAIL fft_engine_credit_overflow (not signed off): 29 passed; failed: rtl; not applicable: antenna, rebuilt, levels, faults
+
+Release 1.1's fails on the open rtl item alone, with the same counts as in run 20.
+
 Not checked
 -----------
 
-- A single uninterrupted ``make signoff`` of 699a522 (see above).
-- The rtl check of release 1.1 (open, 'tool:').
+- The rtl check of release 1.1 (open, 'tool:'): equivalence and the bench on the final netlist stand in for it.
+- What runs 16 to 19 left on the machine: none of it was there to compare with byte for byte, so run 20 is compared
+  with the committed figures, run records and pictures, and run 21 with run 20.

@@ -32,6 +32,7 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)  overf
 19   17_eco_route            sign-off   +22.97       0          +3.33 (FF) n/a          0      7,355        release 1.1 sign-off of run 18: rtl check fails
 20   20_release_1_1          sign-off   +22.9        0          +3.5 (FF)  0            0      7,349        make signoff, fresh clone: release 1.0 as run 16
 20   20_release_1_1          sign-off   +22.97       0          +3.33 (FF) n/a          0      7,355        and release 1.1 as runs 18 and 19 (rtl open)
+21   20_release_1_1          sign-off   +22.97       0          +3.33 (FF) n/a          0      7,355        run 20 again without a stop, both releases
 ===  ======================  =========  ===========  =========  =========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -44,6 +45,7 @@ run  hold buffers after the tree     hold buffers after global rt   worst hold a
 15   3,279 (46,814 to 50,099 cells)  173                            +3.5 ps
 16   as run 15                       as run 15                      +3.5 ps
 20   as run 15                       as run 15                      +3.5 ps
+21   as run 15                       as run 15                      +3.5 ps
 ===  ==============================  =============================  ==================
 
 The constraints were checked on their own before these runs
@@ -57,4 +59,5 @@ Runs 17 to 19 are release 1.1's, on a copy of run 16's final database: the route
 with the non-default rules held off), the ECO with its route and timing stage (run 18, WNS and hold from the ECO
 stage's check), and its sign-off (run 19; 19a and 19c reran its rtl check and 19b is ``signoff run --release``).
 Run 20 is ``make signoff`` from a fresh clone: release 1.0 from RTL and then release 1.1's ECO, with both sign-offs
-and every own check, and ``signoff run --release`` on each.
+and every own check, and ``signoff run --release`` on each. Run 21 is the same command without a stop in a second fresh clone; its row gives
+release 1.1's figures, and its release 1.0 figures equal run 20's.

@@ -21,7 +21,7 @@ freeze).
 | release | commit | what it holds | signed off by |
 |---|---|---|---|
 | 1.0 | 0af8de1 | the engine as frozen at RTL freeze, routed and closed by the flow | run 16: `make signoff` from a fresh clone of that commit, SIGNOFF PASS (27 checks); `signoff run --release` on its build, SIGNOFF PASS (29 checks) |
-| 1.1 (open: one check, a fault of the sign-off command) | 699a522 | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 20: `make signoff` from a fresh clone (resumed once, after the fix in that commit, see the record), SIGNOFF OPEN (28 checks pass, the rtl check open as a fault of the check) with every own check passing; `signoff run --release` on its build: SIGNOFF FAIL on that open item alone (29 checks pass) |
+| 1.1 (open: one check, a fault of the sign-off command) | 12afd4a | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 21: `make signoff` from a fresh clone of that commit, exit 0: release 1.0 SIGNOFF PASS (28 checks), release 1.1 SIGNOFF OPEN (28 checks pass, the rtl check open as a fault of the check), every own check passing on both; `signoff run --release` on its build: release 1.0 SIGNOFF PASS (29 checks), release 1.1 SIGNOFF FAIL on the open rtl item alone (29 checks pass); run 20 repeated by run 21 |
 
 A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
 with the repository, so the table above is the record.
@@ -43,7 +43,7 @@ machine left a sign-off report with SIGNOFF PASS and 28 checks, lock passing, an
 release 1.0 once more from RTL, in a fresh clone on a machine that kept none of the earlier builds, and repeated every figure (SIGNOFF PASS,
 28 checks); `signoff run --release` on that build passed with 29 checks.
 
-**Release 1.1, commit 699a522, SIGNOFF OPEN on one check that is a fault of the sign-off command.** The
+**Release 1.1, commit 12afd4a, SIGNOFF OPEN on one check that is a fault of the sign-off command.** The
 credit-overflow ECO (the specification, Release 1.1) was made on a copy of release 1.0's final database by
 eco/credit_overflow/eco.tcl: 62 cells added on free sites, none removed or moved, 47 pins rewired, 71 fill cells
 taken out under the new cells and 131 put back, 150 nets routed again incrementally, which ended with no router
@@ -55,16 +55,18 @@ and then the ECO, which repeated run 18 exactly (the same cells, the same router
 swap), its sign-off and every own check on its database. The clone was first made of 6f6aba3, whose Makefile gave
 one variable two values so that release 1.0's final stage started the ECO's steps and stopped; 699a522 mends that,
 and the run went on in the same clone from release 1.0's final stage (the stages before it were up to date, with
-the same inputs). Sign-off of release 1.1 passes 28 checks, frozen among them (ports, pins, pin order, outline and
+the same inputs). Run 21 is the same command without a stop in a second fresh clone, of 12afd4a (699a522 with
+the Makefile check added to CI): it exited 0 after 2 h 14 min and repeated run 20 line for line. Sign-off of release
+1.1 passes 28 checks, frozen among them (ports, pins, pin order, outline and
 placement kept; cells added 62, removed 0, moved 0 as the plan counted), and equivalence with the resynthesized
 patched RTL, but not the rtl check. With its default draw that check pairs and proves every register of the ECO's
 logic, yet leaves 439 registers of the lanes, crossbar, sequencer and stream ports unpaired and 2,280 next states
 unproved, in logic that the ECO does not touch; it did so in four runs, the last on a machine that kept none of the earlier builds, and
 with `--seed 2` it passes on the same files, as it does for release 1.0. signoff/pending lists it as a fault of
 the check ('tool:'), with equivalence and the bench on the final netlist standing in. The records are
-runs/17_eco_route.rst (runs 17 to 19) and runs/20_release_1_1.rst (run 20).
+runs/17_eco_route.rst (runs 17 to 19) and runs/20_release_1_1.rst (runs 20 and 21).
 
-| target | limit | measured (run 16, equal to run 15) | check |
+| target | limit | measured (run 16, equal to runs 15, 20 and 21) | check |
 |---|---|---|---|
 | forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload |
 | bit-exact against the model | every beat and flit | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim |
@@ -99,10 +101,11 @@ Release 1.1: the ECO's bench (the overflow sequence and the STATUS bit 11 sweep 
 lines, 99.3% branches), mutants (29 of 30 and 19 of 20; the two survivors are release 1.0's, and `make
 mutant-proofs` proves on the patched RTL that they change no port), equivalence with the resynthesized patched
 RTL, the frozen table, timing in both modes at SS and FF, routing, DRC and LVS pass in runs 19 and 20, and every
-own check passes on its database in run 20 (scan shift through 8 chains with 8,657 flops, gating 98.2%, SLVT 7.0%
+own check passes on its database in runs 20 and 21 (scan shift through 8 chains with 8,657 flops, gating 98.2%, SLVT 7.0%
 synthesized and 4.5% final, the reset check on the patched RTL, the final floorplan check, idle 7.8% and partial
 56.2% of full load, the read-back of its views, each with its failing case). It is not signed off: the rtl check
-fails as a fault of the check (signoff/pending), so `signoff run --release` fails on that open item alone.
+fails as a fault of the check (signoff/pending), so `signoff run --release` fails on that open item alone (runs 20
+and 21).
 
 Known weaknesses, left as they are:
 
