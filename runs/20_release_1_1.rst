@@ -64,8 +64,11 @@ Repeatability
 
 Release 1.0 repeats runs 15 and 16. The detailed router counted the same violations pass by pass (11,984,
 1,077, 444, 10 and 0), the ECO timing stage found nothing to fix, ``signoff run --record`` wrote its 25 figures and
-runs/signoff.csv equals the committed file, and every own check printed run 16's figures; the power script's
-summary equals run 16's to the last digit::
+runs/signoff.csv equals the committed file, and every own check printed run 16's figures. One sign-off figure
+that --record does not write differs: the mutants check (signoff 1.6d) set mutant 15 aside by its own rule, as one
+that changes only a RAM's idle pins, unused reads, the order of words or scan mode, and drew another, so release
+1.0 gave 29 of 30 where run 16 gave 28 of 30, with survivors 13 and 109 as in run 16. The power script's summary
+equals run 16's to the last digit::
 
     window     run                begin        end  internal  switching  leakage   clock   cells   SRAM   pins
     full       workload        2754.567  10134.156    12.044      7.357    0.063   5.174  19.463   7.87  100.0

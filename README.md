@@ -66,11 +66,11 @@ with `--seed 2` it passes on the same files, as it does for release 1.0. signoff
 the check ('tool:'), with equivalence and the bench on the final netlist standing in. The records are
 runs/17_eco_route.rst (runs 17 to 19) and runs/20_release_1_1.rst (runs 20 and 21).
 
-| target | limit | measured (run 16, equal to runs 15, 20 and 21) | check |
+| target | limit | measured (run 16, equal to run 15; runs 20 and 21 repeat every figure but the mutant counts) | check |
 |---|---|---|---|
 | forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload |
 | bit-exact against the model | every beat and flit | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; mutants 28 of 30 and 19 of 20, the three survivors proved to change no port (`make mutant-proofs`) | signoff coverage, mutants |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; mutants 28 of 30 and 19 of 20, the three survivors proved to change no port (`make mutant-proofs`); 29 of 30 in run 20 and 30 of 30 in run 21, where the check set mutant 15 aside by its own rule and judged mutant 13 a survivor in one run and equivalent in the other | signoff coverage, mutants |
 | core_clk | 889 ps at SS with 5% OCV, extracted | setup +22.9 ps at SS; hold +3.5 ps at FF and +17.3 ps at SS, in func and shift | signoff slack |
 | port registers near their clock's mean | 44.45 ps (5% of the period) | 26.4 ps | signoff clocks |
 | clock-pin slew | 60 ps at TT | 37.5 ps | signoff clocks |
