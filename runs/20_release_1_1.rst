@@ -27,15 +27,18 @@ second assignment appended; it also fails on 6f6aba3's Makefile (``eco_steps is 
 
 The clone was then moved to 699a522 (``git pull``) and ``make signoff`` was started again in it. Synthesis to
 detailed routing were up to date by their stamps, which hash the stages' input files and settings, none of which
-differ between the two commits, and the run went on from release 1.0's final stage. Release 1.1's commit is
-therefore 699a522. What ran is one clone whose flow stages up to routing were made under 6f6aba3 with the same
-inputs. Run 21, below, is the same command without a stop, in a second fresh clone, of commit 12afd4a.
+differ between the two commits, and the run went on from release 1.0's final stage. What ran is one clone whose
+flow stages up to routing were made under 6f6aba3 with the same inputs. Run 21, below, is the same command without
+a stop, in a second fresh clone, of commit 12afd4a (699a522 with make-vars-check added to CI), and 12afd4a is
+release 1.1's commit.
 
 Stages
 ------
 
-The machine was otherwise idle, except for one CI clone (``.ci/run``, 12 minutes) beside the clock tree, global
-route and the first ten minutes of detailed routing.
+Times are UTC. The machine was otherwise idle, except for one CI clone (``.ci/run``, 12 minutes) beside the clock
+tree, global route and the first ten minutes of detailed routing, and the two ``signoff run --release`` runs named
+below beside release 1.0's own checks and the ECO (18:29 to 18:55) and beside release 1.1's own checks (from
+19:34).
 
 ========================================================  ============  =====================
 stage                                                     wall time     end
