@@ -127,7 +127,8 @@ Known weaknesses, left as they are:
 - The new STATUS read path from the core-domain flag into the cfg-domain read data had the one hold miss of the
   ECO (-1.41 ps at FF before a swap), and release 1.1's FF hold margin is +3.33 ps.
 - CI: `.ci/run` on a clean clone with an empty HOME exited 0 after 1,030 s (17 min) at commit 1c4b266 on a quiet
-  machine, after 736 s at 6f6aba3 on the machine of run 20 (beside that run's clock tree and routing), and after 1,146 s at 0f9b2e2 with other checks running beside it, against 1,542 s before. The flow's metrics reports are skipped in CI only (placed database byte-identical), and the
+  machine, after 736 s at 6f6aba3 on the machine of run 20 (beside that run's clock tree and routing) and after 445 s at
+  b42296b there on an idle machine, and after 1,146 s at 0f9b2e2 with other checks running beside it, against 1,542 s before. The flow's metrics reports are skipped in CI only (placed database byte-identical), and the
   checks run eight at a time with the side checks at lower priority. The 20-minute aim holds only while no other
   large job shares the machine (1,381 s to 1,450 s beside an 8-thread router job).
 
