@@ -75,12 +75,14 @@ module fft_engine (
   logic        header_error_flag;
   logic        brick_length_error_flag;
   logic        core_reset_seen_flag;
+  logic        credit_overflow_flag;
   logic [31:0] done_count;
   logic [31:0] cycles;
   logic [8:0]  bad_header_status;
   logic        clear_header_error;
   logic        clear_brick_length_error;
   logic        clear_core_reset_seen;
+  logic        clear_credit_overflow;
 
   fft_regs u_regs (
     .cfg_clk(cfg_clk),
@@ -116,12 +118,14 @@ module fft_engine (
     .status_header_error(header_error_flag),
     .status_brick_length_error(brick_length_error_flag),
     .status_core_reset_seen(core_reset_seen_flag),
+    .status_credit_overflow(credit_overflow_flag),
     .done_count(done_count),
     .cycles(cycles),
     .bad_header(bad_header_status),
     .clear_header_error(clear_header_error),
     .clear_brick_length_error(clear_brick_length_error),
-    .clear_core_reset_seen(clear_core_reset_seen)
+    .clear_core_reset_seen(clear_core_reset_seen),
+    .clear_credit_overflow(clear_credit_overflow)
   );
 
   // sequencer
@@ -342,6 +346,7 @@ module fft_engine (
   logic [63:0] rx_wr_data1;
   logic        header_error;
   logic [7:0]  bad_header;
+  logic        credit_overflow;
 
   fft_exch_tx u_exch_tx (
     .clk(core_clk),
@@ -356,7 +361,8 @@ module fft_engine (
     .exch_out_valid(exch_out_valid),
     .exch_out_head(exch_out_head),
     .exch_out_data(exch_out_data),
-    .exch_out_credit(exch_out_credit)
+    .exch_out_credit(exch_out_credit),
+    .credit_overflow(credit_overflow)
   );
 
   fft_exch_rx u_exch_rx (
@@ -504,9 +510,9 @@ module fft_engine (
 
   // A W1C clear arrives as one cfg_clk cycle, two core_clk cycles. It acts in the first of them only, so that
   // an event in the second is kept, and an event in the same cycle as the clear wins over it.
-  assign clear_pulse = clear_header_error || clear_brick_length_error || clear_core_reset_seen;
+  assign clear_pulse = clear_header_error || clear_brick_length_error || clear_core_reset_seen || clear_credit_overflow;
   assign clear_now = clear_pulse && !clear_pulse_seen;
-  assign status_event = header_error || length_error || clear_pulse || clear_pulse_seen || !core_reset_done || !core_rst_sync_n;
+  assign status_event = header_error || length_error || credit_overflow || clear_pulse || clear_pulse_seen || !core_reset_done || !core_rst_sync_n;
 
   clock_gate u_status_gate (.clk(core_clk), .enable(status_event), .test_enable(scan_en), .gated_clk(status_clock));
 
@@ -515,6 +521,7 @@ module fft_engine (
       header_error_flag <= 1'b0;
       brick_length_error_flag <= 1'b0;
       core_reset_seen_flag <= 1'b0;
+      credit_overflow_flag <= 1'b0;
       core_reset_done <= 1'b0;
       bad_header_status <= 9'd0;
       clear_pulse_seen <= 1'b0;
@@ -536,6 +543,11 @@ module fft_engine (
         brick_length_error_flag <= 1'b1;
       end else if (clear_now && clear_brick_length_error) begin
         brick_length_error_flag <= 1'b0;
+      end
+      if (credit_overflow) begin
+        credit_overflow_flag <= 1'b1;
+      end else if (clear_now && clear_credit_overflow) begin
+        credit_overflow_flag <= 1'b0;
       end
     end
   end

@@ -2,7 +2,8 @@
 // their flit is complete, and the flit is then pushed into a 16-flit FIFO. The head flit leaves
 // when its channel holds a router credit, so a flit that waits for credit also holds back the
 // flits behind it. We keep one credit count per channel, raised by the router's credit pulses and
-// lowered by every flit sent.
+// lowered by every flit sent. A credit pulse on a channel whose count is already 31 breaks the
+// router's contract: the count stays at 31 and credit_overflow is raised for one cycle.
 module fft_exch_tx (
   input  logic         clk,
   input  logic         rst_n,
@@ -16,7 +17,8 @@ module fft_exch_tx (
   output logic         exch_out_valid,
   output logic [7:0]   exch_out_head,
   output logic [127:0] exch_out_data,
-  input  logic [11:0]  exch_out_credit
+  input  logic [11:0]  exch_out_credit,
+  output logic         credit_overflow
 );
 
   localparam int DEPTH = 16;
@@ -193,13 +195,32 @@ module fft_exch_tx (
     .gated_clk   (clk_credit)
   );
 
+  // A pulse at count 31 means that the router holds 32 unused credits, whether or not a flit
+  // leaves in the same cycle. It is not added, so the count never wraps.
+  logic [CHANNELS-1:0] at_limit;
+  logic [CHANNELS-1:0] overflow;
+  logic [4:0]          credit_next [CHANNELS];
+
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_credit
+    assign at_limit[channel] = credit_count[channel] == 5'd31;
+    assign overflow[channel] = credit_q[channel] & at_limit[channel];
+    assign credit_next[channel] = credit_count[channel] + 5'(credit_q[channel] & !at_limit[channel]) - 5'(sent_q[channel]);
+
     always_ff @(posedge clk_credit) begin
       if (!rst_n) begin
         credit_count[channel] <= '0;
       end else begin
-        credit_count[channel] <= credit_count[channel] + 5'(credit_q[channel]) - 5'(sent_q[channel]);
+        credit_count[channel] <= credit_next[channel];
       end
+    end
+  end
+
+  // Overflow event, registered once so that it reaches STATUS as far from the port as header_error
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_overflow <= 1'b0;
+    end else begin
+      credit_overflow <= |overflow;
     end
   end
 
@@ -274,8 +295,11 @@ module fft_exch_tx (
   for (genvar channel = 0; channel < CHANNELS; channel++) begin : g_overflow
     always_ff @(posedge clk) begin
       if (rst_n) begin
-        assert (!(credit_q[channel] && !sent_q[channel] && credit_count[channel] == 5'd31))
-        else $error("fft_exch_tx: credit count of channel %0d overflows", channel);
+        assert (!(credit_count[channel] == 5'd31 && credit_next[channel] == 5'd0))
+        else $error("fft_exch_tx: credit count of channel %0d wraps from 31 to 0", channel);
+
+        assert (!(credit_count[channel] == 5'd0 && credit_next[channel] == 5'd31))
+        else $error("fft_exch_tx: credit count of channel %0d wraps from 0 to 31", channel);
       end
     end
   end

@@ -41,12 +41,14 @@ module fft_regs (
   input  logic        status_header_error,
   input  logic        status_brick_length_error,
   input  logic        status_core_reset_seen,
+  input  logic        status_credit_overflow,
   input  logic [31:0] done_count,
   input  logic [31:0] cycles,
   input  logic [8:0]  bad_header,
   output logic        clear_header_error,
   output logic        clear_brick_length_error,
-  output logic        clear_core_reset_seen
+  output logic        clear_core_reset_seen,
+  output logic        clear_credit_overflow
 );
 
   // register map
@@ -321,7 +323,7 @@ module fft_regs (
 
   // STATUS clear pulses
   assign status_write = write_commit & (write_address == OFFSET_STATUS[11:2]) & write_strobe[1];
-  assign clear_enable = ~cfg_rst_n | status_write | clear_header_error | clear_brick_length_error | clear_core_reset_seen;
+  assign clear_enable = ~cfg_rst_n | status_write | clear_header_error | clear_brick_length_error | clear_core_reset_seen | clear_credit_overflow;
 
   clock_gate u_gate_clear (
     .clk(cfg_clk),
@@ -335,10 +337,12 @@ module fft_regs (
       clear_header_error <= 1'b0;
       clear_brick_length_error <= 1'b0;
       clear_core_reset_seen <= 1'b0;
+      clear_credit_overflow <= 1'b0;
     end else begin
       clear_header_error <= status_write & write_data[8];
       clear_brick_length_error <= status_write & write_data[9];
       clear_core_reset_seen <= status_write & write_data[10];
+      clear_credit_overflow <= status_write & write_data[11];
     end
   end
 
@@ -361,7 +365,7 @@ module fft_regs (
       OFFSET_SCALE:
         read_value = scale_value;
       OFFSET_STATUS:
-        read_value = {21'd0, status_core_reset_seen, status_brick_length_error, status_header_error, 6'd0, cfg_config_error, status_busy};
+        read_value = {20'd0, status_credit_overflow, status_core_reset_seen, status_brick_length_error, status_header_error, 6'd0, cfg_config_error, status_busy};
       OFFSET_DONE_COUNT:
         read_value = done_count;
       OFFSET_CYCLES:

@@ -37,7 +37,11 @@ module fft_engine_tb;
   localparam logic [31:0] HEADER_ERROR = 32'h100;
   localparam logic [31:0] LENGTH_ERROR = 32'h200;
   localparam logic [31:0] CORE_RESET_SEEN = 32'h400;
-  localparam logic [31:0] STATUS_ERRORS = BUSY | CONFIG_ERROR | HEADER_ERROR | LENGTH_ERROR;
+  localparam logic [31:0] CREDIT_OVERFLOW = 32'h800;
+  localparam logic [31:0] STATUS_ERRORS = BUSY | CONFIG_ERROR | HEADER_ERROR | LENGTH_ERROR | CREDIT_OVERFLOW;
+
+  // Credits that a transmit channel holds at most
+  localparam int CREDIT_LIMIT = 31;
 
   // Clocks and resets
   logic core_clk = 0;
@@ -929,7 +933,121 @@ module fft_engine_tb;
     quiet = 0;
   endtask
 
-  // Register map, and configuration written while a transform runs
+  // Edges from a STATUS write requested just after a cfg_clk edge to the edge that raises its BVALID
+  task automatic measure_write_latency(input logic [31:0] data, output int latency);
+    int write_edge;
+
+    cfg_tick();
+    write_edge = cycle;
+    bvalid_rise_edge = -1;
+    u_axil.write(STATUS, data);
+    latency = bvalid_rise_edge - write_edge;
+    if (bvalid_rise_edge < 0 || latency <= 0) begin
+      fail($sformatf("no BVALID edge seen for a write started at edge %0d", write_edge));
+    end
+  endtask
+
+  // A W1C clear of credit_overflow meets an overflowing pulse on the channels of mask, sampled offset edges from
+  // the edge that raises BVALID. Each channel of mask holds 31 credits and has no flit to send.
+  task automatic overflow_against_clear(input logic [11:0] mask, input int offset, input int latency);
+    int write_edge;
+    int events;
+    int clear_edge;
+    int set_edge;
+    logic [31:0] value;
+    logic [31:0] expected;
+    string outcome;
+
+    for (int channel = 0; channel < 12; channel++) begin
+      if (mask[channel] && u_router.engine_count[channel] != CREDIT_LIMIT) begin
+        fail($sformatf("channel %0d holds %0d credits before its overflow, not %0d", channel,
+                       u_router.engine_count[channel], CREDIT_LIMIT));
+      end
+    end
+
+    cfg_tick();
+    write_edge = cycle + 8;
+    events = u_router.overflow_events;
+    u_router.send_credit(mask, write_edge + latency + offset - 2);
+    wait_until_cycle(write_edge);
+    u_axil.write(STATUS, CREDIT_OVERFLOW);
+    wait_cycles(8);
+
+    if (u_router.overflow_events != events + 1 || u_router.overflow_mask != mask) begin
+      fail($sformatf("pulse on channels %03h: %0d overflows seen, the last on channels %03h", mask,
+                     u_router.overflow_events - events, u_router.overflow_mask));
+    end
+    else if (u_router.overflow_edge - bvalid_rise_edge != offset) begin
+      fail($sformatf("overflowing pulse sampled at edge %0d, %0d edges from BVALID at edge %0d, instead of %0d",
+                     u_router.overflow_edge, u_router.overflow_edge - bvalid_rise_edge, bvalid_rise_edge, offset));
+    end
+
+    // Cleared only if the flag was set before the clear's edge
+    clear_edge = bvalid_rise_edge + 1;
+    set_edge = u_router.overflow_edge + 2;
+    expected = (set_edge >= clear_edge) ? CREDIT_OVERFLOW : 32'h0;
+    u_axil.read(STATUS, value);
+    if ((value & CREDIT_OVERFLOW) !== expected) begin
+      outcome = (expected != 0) ? "credit_overflow set" : "credit_overflow clear";
+      fail($sformatf("W1C clear with an overflowing pulse sampled %0d edges from the BVALID edge: STATUS %08h, expected %s",
+                     offset, value, outcome));
+    end
+  endtask
+
+  // The same sweep for credit_overflow. Channel 7 is filled to 31 credits first, and with no transform
+  // running it sends nothing, so every later pulse on it overflows.
+  task automatic sweep_credit_overflow_clear();
+    logic [11:0] mask;
+    int latency;
+
+    quiet = 1;
+    mask = 12'h080;
+    u_router.inject(mask, CREDIT_LIMIT - u_router.engine_count[7]);
+    wait_cycles(4);
+    if (u_router.engine_count[7] != CREDIT_LIMIT || u_router.overflow_events != 0) begin
+      fail($sformatf("channel 7 holds %0d credits, with %0d overflows", u_router.engine_count[7],
+                     u_router.overflow_events));
+    end
+    check_status(32'h0, CREDIT_OVERFLOW);
+    measure_write_latency(CREDIT_OVERFLOW, latency);
+
+    for (int offset = -4; offset <= 2; offset++) begin
+      // Flag set by a first overflow
+      u_router.send_credit(mask, cycle);
+      wait_cycles(6);
+      check_status(CREDIT_OVERFLOW, CREDIT_OVERFLOW);
+
+      overflow_against_clear(mask, offset, latency);
+    end
+
+    // Writing 0 to bit 11, or 1 without the strobe of byte 1, leaves the flag
+    check_status(CREDIT_OVERFLOW, CREDIT_OVERFLOW);
+    u_axil.write(STATUS, 32'h0);
+    check_status(CREDIT_OVERFLOW, CREDIT_OVERFLOW);
+    u_axil.write(STATUS, ~CREDIT_OVERFLOW);
+    check_status(CREDIT_OVERFLOW, CREDIT_OVERFLOW);
+    u_axil.write_strobed(STATUS, CREDIT_OVERFLOW, 4'b1101);
+    check_status(CREDIT_OVERFLOW, CREDIT_OVERFLOW);
+
+    // A cfg reset alone leaves the flag set
+    cfg_rst_n = 0;
+    repeat (12) cfg_tick();
+    cfg_rst_n = 1;
+    u_axil.expect_read(AXIS_SIZE, 32'h111, 32'h333);
+    check_status(CREDIT_OVERFLOW, STATUS_ERRORS);
+
+    // A core reset alone clears it from its first edge
+    core_rst_n = 0;
+    wait_cycles(4);
+    check_status(32'h0, STATUS_ERRORS | CORE_RESET_SEEN);
+    tick();
+    core_rst_n = 1;
+    wait_exch_ready(64);
+    check_status(CORE_RESET_SEEN, STATUS_ERRORS | CORE_RESET_SEEN);
+    quiet = 0;
+  endtask
+
+  // Register map, configuration written while a transform runs, and credit overflows around a later transform
   task automatic test_regs();
     logic [31:0] line_params [7];
     logic [31:0] inverse_params [7];
@@ -954,6 +1072,7 @@ module fft_engine_tb;
     u_axil.expect_read(ID, ID_VALUE, 32'hffff_ffff);
 
     sweep_header_error_clear();
+    sweep_credit_overflow_clear();
 
     // Unmapped addresses read 0 and ignore writes
     unmapped = '{12'h028, 12'h02c, 12'h040, 12'h100, 12'h800, 12'hffc};
@@ -1063,6 +1182,8 @@ module fft_engine_tb;
     if (value < TRANSFORM_FLOOR) begin
       fail($sformatf("CYCLES reads %0d after an inverse on 8 nodes an axis, below %0d", value, TRANSFORM_FLOOR));
     end
+
+    credit_overflow_transform();
   endtask
 
   // Idle with the engine enabled, then transforms started at half the full rate
@@ -1128,6 +1249,162 @@ module fft_engine_tb;
     end
     check_status(32'h0, STATUS_ERRORS);
     check_done_count(transforms);
+  endtask
+
+  // Wait for the overflow numbered count, at most limit cycles
+  task automatic wait_overflow(input int count, input int limit);
+    int waited;
+    waited = 0;
+    while (u_router.overflow_events < count && waited < limit) begin
+      tick();
+      waited++;
+    end
+    if (u_router.overflow_events < count) begin
+      fail($sformatf("no credit overflow within %0d cycles", limit));
+    end
+  endtask
+
+  // A starved channel that overflowed sends exactly its 31 credits, then waits for a new one
+  task automatic expect_flits_after_overflow(input int channel, input int hold);
+    int flits;
+    int idle;
+
+    idle = 0;
+    while (idle < hold) begin
+      flits = u_router.flits_since_overflow[channel];
+      tick();
+      idle = (u_router.flits_since_overflow[channel] == flits) ? idle + 1 : 0;
+    end
+    if (u_router.flits_since_overflow[channel] != CREDIT_LIMIT || u_router.sent_count >= u_router.flit_total) begin
+      fail($sformatf("%0d flits left on channel %0d after its overflow with no new credit, expected %0d and then none",
+                     u_router.flits_since_overflow[channel], channel, CREDIT_LIMIT));
+    end
+  endtask
+
+  task automatic expect_overflow_flag();
+    wait_cycles(8);
+    check_status(CREDIT_OVERFLOW, CREDIT_OVERFLOW);
+    u_axil.write(STATUS, CREDIT_OVERFLOW);
+    check_status(32'h0, CREDIT_OVERFLOW);
+  endtask
+
+  // Credit overflows around one forward transform on 8 nodes an axis, after both resets. Its rounds
+  // send on channels 2, 1, 0, 6, 5, 4, 10, 9 and 8.
+  task automatic credit_overflow_transform();
+    int round_channel [9];
+    int latency;
+    int events;
+    int first_event;
+
+    watchdog_limit = cycle + 9000;
+    round_channel = '{2, 1, 0, 6, 5, 4, 10, 9, 8};
+    first_event = u_router.overflow_events;
+
+    // Both resets held while the streams, the router and the settings of the register checks are cleared
+    core_rst_n = 0;
+    cfg_rst_n = 0;
+    bad_tlast_brick = -1;
+    u_axil.response_delay_max = 0;
+    clear_streams();
+
+    // The router keeps back every credit of channels 5 and 6 until the test lets them go, and gives
+    // round 0 only 63, so that its last flit waits with round 1's first flits behind it.
+    u_router.credit_cap[5] = 0;
+    u_router.credit_cap[6] = 0;
+    u_router.credit_cap[2] = FLITS_PER_ROUND - 1;
+    power_on();
+    load_case("workload", 0, 1, 0);
+    for (int round = 0; round < 9; round++) begin
+      if (int'(u_router.sent_flit[round * FLITS_PER_ROUND][131:128]) != round_channel[round]) begin
+        fail($sformatf("round %0d of the workload sends on channel %0d, not %0d", round,
+                       u_router.sent_flit[round * FLITS_PER_ROUND][131:128], round_channel[round]));
+      end
+    end
+
+    // Before the transform, channels 5 and 6 overflow together with no flit to send. The flag of the
+    // first overflow is set before the clear's edge, and that of the second at it.
+    check_status(CORE_RESET_SEEN, STATUS_ERRORS | CORE_RESET_SEEN);
+    u_router.inject(12'h060, CREDIT_LIMIT);
+    wait_cycles(4);
+    if (u_router.engine_count[5] != CREDIT_LIMIT || u_router.engine_count[6] != CREDIT_LIMIT
+        || u_router.overflow_events != first_event) begin
+      fail($sformatf("channels 5 and 6 hold %0d and %0d credits after %0d pulses, with %0d overflows",
+                     u_router.engine_count[5], u_router.engine_count[6], CREDIT_LIMIT,
+                     u_router.overflow_events - first_event));
+    end
+    check_status(32'h0, CREDIT_OVERFLOW);
+    measure_write_latency(CREDIT_OVERFLOW, latency);
+    overflow_against_clear(12'h060, -2, latency);
+    overflow_against_clear(12'h060, -1, latency);
+    if (u_router.overflow_with_flit) begin
+      fail("a flit left on channel 5 or 6 before the transform");
+    end
+    u_axil.write(STATUS, CREDIT_OVERFLOW);
+    check_status(32'h0, CREDIT_OVERFLOW);
+
+    configure(params, params[2]);
+    brick_limit = brick_total;
+
+    // Round 0 stops at its 63rd flit. Channel 1 is filled to 31 credits and gets no more from the router.
+    wait_flits(FLITS_PER_ROUND - 1);
+    wait_cycles(300);
+    if (u_router.sent_count != FLITS_PER_ROUND - 1 || u_router.engine_count[2] != 0) begin
+      fail($sformatf("round 0 with 63 credits: %0d flits sent, channel 2 holds %0d", u_router.sent_count,
+                     u_router.engine_count[2]));
+    end
+    u_router.inject(12'h002, CREDIT_LIMIT - u_router.engine_count[1]);
+    wait_cycles(4);
+    u_router.credit_cap[1] = u_router.pulses_seen[1];
+    if (u_router.engine_count[1] != CREDIT_LIMIT || u_router.sent_count != FLITS_PER_ROUND - 1) begin
+      fail($sformatf("channel 1 holds %0d credits, and %0d flits have left", u_router.engine_count[1],
+                     u_router.sent_count));
+    end
+    check_status(32'h0, CREDIT_OVERFLOW);
+
+    // The 64th credit of round 0 lets its last flit go. A pulse on channel 1 in the cycle in which that
+    // flit leaves overflows, and round 1's first flit leaves in the next cycle.
+    events = u_router.overflow_events;
+    u_router.react(2, 12'h002);
+    u_router.credit_cap[2] = u_router.NO_CAP;
+    wait_overflow(events + 1, 100);
+    wait_cycles(2);
+    if (u_router.overflow_mask != 12'h002 || !u_router.overflow_with_flit) begin
+      fail($sformatf("overflow on channels %03h, with a flit in the next cycle %b: expected channel 1 and a flit",
+                     u_router.overflow_mask, u_router.overflow_with_flit));
+    end
+    expect_overflow_flag();
+
+    // Channel 1 then sends 31 flits, since the flit in the next cycle used one of the 31 credits
+    expect_flits_after_overflow(1, 200);
+    u_router.credit_cap[1] = u_router.NO_CAP;
+
+    // Channels 6 and 5 each send 31 flits of their rounds on the credits that they kept
+    wait_flits(3 * FLITS_PER_ROUND + 1);
+    expect_flits_after_overflow(6, 200);
+    u_router.credit_cap[6] = u_router.NO_CAP;
+    wait_flits(4 * FLITS_PER_ROUND + 1);
+    expect_flits_after_overflow(5, 200);
+    u_router.credit_cap[5] = u_router.NO_CAP;
+
+    // Channel 10 gets a pulse every cycle in the middle of its round until one overflows
+    wait_flits(6 * FLITS_PER_ROUND + 8);
+    events = u_router.overflow_events;
+    check_status(32'h0, CREDIT_OVERFLOW);
+    u_router.fill_mask = 12'h400;
+    wait_overflow(events + 1, 200);
+    if (u_router.overflow_mask != 12'h400 || u_router.overflow_sent_count >= 7 * FLITS_PER_ROUND) begin
+      fail($sformatf("overflow on channels %03h after %0d flits: expected channel 10 within round 6",
+                     u_router.overflow_mask, u_router.overflow_sent_count));
+    end
+    expect_overflow_flag();
+
+    // Two overflows before the transform, one on channel 1 and one on channel 10, and no other
+    drain();
+    if (u_router.overflow_events != first_event + 4) begin
+      fail($sformatf("%0d credit overflows, expected 4", u_router.overflow_events - first_event));
+    end
+    check_status(32'h0, STATUS_ERRORS);
+    check_done_count(1);
   endtask
 
   // Run-time choice of test

@@ -17,6 +17,11 @@ module router_model #(
 
   localparam int CHANNELS = 12;
   localparam int SLOTS = 8;
+  localparam int CREDIT_LIMIT = 31;
+  localparam int NO_CAP = 1 << 30;
+
+  // Room for the credits that a test adds beyond the router's slots
+  localparam int RELEASE_SLOTS = 64;
   localparam int FLITS_PER_ROUND = 64;
   localparam int MAX_ROUNDS = MAX_FLITS / FLITS_PER_ROUND;
 
@@ -42,7 +47,23 @@ module router_model #(
   // Our side
   int engine_credit [CHANNELS];
   int release_count [CHANNELS];
-  int release_time [CHANNELS][SLOTS];
+  int release_time [CHANNELS][RELEASE_SLOTS];
+  int credit_cap [CHANNELS];
+  logic [11:0] returned_credit;
+  logic [11:0] injected_credit;
+
+  assign exch_out_credit = returned_credit | injected_credit;
+
+  // The engine's credit count of each channel, followed from the ports as the interface defines it
+  int engine_count [CHANNELS];
+  int pulses_seen [CHANNELS];
+  int flits_since_overflow [CHANNELS];
+  int overflow_events = 0;
+  int overflow_edge = -1;
+  logic [11:0] overflow_mask = 0;
+  logic [11:0] overflow_watch = 0;
+  bit overflow_with_flit = 0;
+  int overflow_sent_count = 0;
 
   // Settings
   bit checking = 0;
@@ -69,6 +90,14 @@ module router_model #(
   logic [135:0] probe_flit = 0;
   int single_cycle = -1;
   logic [135:0] single_flit = 0;
+  int credit_cycle = -1;
+  logic [11:0] credit_mask = 0;
+  int inject_count = 0;
+  logic [11:0] inject_mask = 0;
+  logic [11:0] fill_mask = 0;
+  bit react_armed = 0;
+  int react_channel = 0;
+  logic [11:0] react_mask = 0;
 
   logic last_exch_ready = 0;
   int credit_idle = 0;
@@ -77,7 +106,8 @@ module router_model #(
     trace = $test$plusargs("trace");
     void'($value$plusargs("partner_delay=%d", partner_delay));
     void'($value$plusargs("partner_gap=%d", partner_gap));
-    exch_out_credit = 0;
+    returned_credit = 0;
+    injected_credit = 0;
     exch_in_valid = 0;
     exch_in_head = 0;
     exch_in_data = 0;
@@ -107,9 +137,13 @@ module router_model #(
       partner_credit[channel] = 0;
       engine_credit[channel] = 0;
       release_count[channel] = SLOTS;
-      for (int slot = 0; slot < SLOTS; slot++) begin
+      for (int slot = 0; slot < RELEASE_SLOTS; slot++) begin
         release_time[channel][slot] = 0;
       end
+      credit_cap[channel] = NO_CAP;
+      engine_count[channel] = 0;
+      pulses_seen[channel] = 0;
+      flits_since_overflow[channel] = 0;
     end
     for (int round = 0; round < MAX_ROUNDS; round++) begin
       round_delivered[round] = 0;
@@ -213,6 +247,7 @@ module router_model #(
     int waiting;
     bit ready;
     bit settled_low;
+    logic [11:0] credit_next;
 
     ready = (exch_ready === 1'b1);
 
@@ -224,7 +259,7 @@ module router_model #(
                exch_out_valid, exch_out_head, exch_out_credit, exch_in_valid, exch_in_head, exch_in_credit);
     end
 
-    // Flits from the engine
+    // Flits from the engine. A flit in cycle t needs a credit from a pulse before t.
     if (checking && exch_out_valid === 1'b1 && settled_low) begin
       fail("exch_out_valid while exch_ready is low");
     end
@@ -233,13 +268,21 @@ module router_model #(
       if (channel >= CHANNELS) begin
         fail($sformatf("flit with header %02h names no channel", exch_out_head));
       end
-      else if (engine_credit[channel] <= 0) begin
+      else if (engine_count[channel] <= 0) begin
         fail($sformatf("flit %0d sent on channel %0d without a credit", sent_count, channel));
+      end
+      else if (release_count[channel] >= RELEASE_SLOTS) begin
+        fail($sformatf("flit %0d on channel %0d finds no free router slot", sent_count, channel));
       end
       else begin
         engine_credit[channel]--;
+        engine_count[channel]--;
+        flits_since_overflow[channel]++;
         release_time[channel][release_count[channel]] = cycle + $urandom_range(return_max, return_min);
         release_count[channel]++;
+      end
+      if (channel < CHANNELS && overflow_watch[channel]) begin
+        overflow_with_flit = 1;
       end
       if (sent_count >= flit_total) begin
         fail($sformatf("flit %02h_%032h beyond the %0d expected", exch_out_head, exch_out_data, flit_total));
@@ -253,6 +296,34 @@ module router_model #(
         sent_time[sent_count] = cycle;
         sent_count++;
       end
+    end
+
+    // Credit pulses to the engine. A pulse in cycle t on a channel that holds 31 credits after the flits
+    // up to and including t is not counted, and sets credit_overflow two edges after this one.
+    overflow_watch = 0;
+    if (ready) begin
+      for (channel = 0; channel < CHANNELS; channel++) begin
+        if (exch_out_credit[channel] === 1'b1) begin
+          pulses_seen[channel]++;
+          if (engine_count[channel] == CREDIT_LIMIT) begin
+            overflow_watch[channel] = 1'b1;
+            flits_since_overflow[channel] = 0;
+          end
+          else begin
+            engine_count[channel]++;
+          end
+        end
+      end
+    end
+    if (overflow_watch != 0) begin
+      $display("router: credit overflow on channels %03h, pulse sampled at edge %0d, %0d flits sent", overflow_watch,
+               cycle + 1, sent_count);
+      overflow_events++;
+      overflow_edge = cycle + 1;
+      overflow_mask = overflow_watch;
+      overflow_with_flit = 0;
+      overflow_sent_count = sent_count;
+      fill_mask &= ~overflow_watch;
     end
 
     // Credits from the engine. Round g may be credited only when round g - 2, which
@@ -305,8 +376,10 @@ module router_model #(
       for (channel = 0; channel < CHANNELS; channel++) begin
         partner_credit[channel] = 0;
         engine_credit[channel] = 0;
+        engine_count[channel] = 0;
+        pulses_seen[channel] = 0;
         release_count[channel] = SLOTS;
-        for (int slot = 0; slot < SLOTS; slot++) begin
+        for (int slot = 0; slot < RELEASE_SLOTS; slot++) begin
           release_time[channel][slot] = 0;
         end
       end
@@ -352,19 +425,28 @@ module router_model #(
       end
     end
 
-    // Credits for our flits, returned some cycles after the router took them
-    exch_out_credit <= 12'h000;
+    // Credits for our flits, returned some cycles after the router took them. A channel gets no more
+    // than credit_cap pulses. Credits that a test added beyond the slots are kept back when they return.
+    credit_next = 12'h000;
     if (ready && !(cycle >= starve_begin && cycle < starve_end)) begin
       for (channel = 0; channel < CHANNELS; channel++) begin
-        if (release_count[channel] > 0 && release_time[channel][0] <= cycle) begin
-          exch_out_credit[channel] <= 1'b1;
-          engine_credit[channel]++;
-          for (int slot = 1; slot < SLOTS; slot++) begin
+        if (release_count[channel] > 0 && release_time[channel][0] <= cycle
+            && pulses_seen[channel] < credit_cap[channel]) begin
+          if (engine_count[channel] + release_count[channel] <= SLOTS) begin
+            credit_next[channel] = 1'b1;
+            engine_credit[channel]++;
+          end
+          for (int slot = 1; slot < RELEASE_SLOTS; slot++) begin
             release_time[channel][slot - 1] = release_time[channel][slot];
           end
           release_count[channel]--;
         end
       end
+    end
+
+    // One credit pulse outside the credit flow
+    if (credit_cycle >= 0 && cycle == credit_cycle) begin
+      credit_next |= credit_mask;
     end
 
     // One flit outside the credit flow
@@ -383,10 +465,30 @@ module router_model #(
       exch_in_valid <= 1;
       exch_in_head <= probe_flit[135:128];
       exch_in_data <= probe_flit[127:0];
-      exch_out_credit <= probe_credit;
+      credit_next = probe_credit;
     end
+    returned_credit <= credit_next;
 
     last_exch_ready <= exch_ready;
+  end
+
+  // Pulses that a test adds, driven 50 ps after the edge so that they can answer the flit of the same
+  // cycle: a number of pulses in a row, a pulse every cycle until the channel overflows, or one pulse
+  // in the cycle in which a flit of react_channel leaves.
+  always @(posedge clk) begin
+    logic [11:0] credit;
+
+    #50ps;
+    credit = fill_mask;
+    if (inject_count > 0) begin
+      credit |= inject_mask;
+      inject_count--;
+    end
+    if (react_armed && exch_out_valid === 1'b1 && int'(exch_out_head[3:0]) == react_channel) begin
+      credit |= react_mask;
+      react_armed = 0;
+    end
+    injected_credit = credit;
   end
 
   // Ask for one flit whose header is the next partner flit's XOR mask, sent with a credit of its channel
@@ -406,6 +508,26 @@ module router_model #(
   task automatic send_flit(input logic [135:0] flit, input int at_cycle);
     single_flit = flit;
     single_cycle = at_cycle;
+  endtask
+
+  // Drive a credit pulse from the edge numbered at_cycle for one cycle, whatever the slots
+  task automatic send_credit(input logic [11:0] mask, input int at_cycle);
+    credit_mask = mask;
+    credit_cycle = at_cycle;
+  endtask
+
+  // Credit pulses on the channels of mask in count cycles in a row, from the next edge
+  task automatic inject(input logic [11:0] mask, input int count);
+    inject_mask = mask;
+    inject_count = count;
+    wait (inject_count == 0);
+  endtask
+
+  // A pulse on the channels of mask in the cycle in which the next flit of channel leaves
+  task automatic react(input int channel, input logic [11:0] mask);
+    react_channel = channel;
+    react_mask = mask;
+    react_armed = 1;
   endtask
 
   task automatic set_round_delay(input int round, input int delay);

@@ -5,6 +5,7 @@ module fft_exch_tx_tb;
   localparam int DEPTH = 16;
   localparam int LOG_SIZE = 64;
   localparam int CREDIT_LIMIT = 28;
+  localparam int CREDIT_MAX = 31;
 
   logic         clk;
   logic         rst_n;
@@ -19,6 +20,7 @@ module fft_exch_tx_tb;
   logic [7:0]   exch_out_head;
   logic [127:0] exch_out_data;
   logic [11:0]  exch_out_credit;
+  logic         credit_overflow;
 
   fft_exch_tx u_dut (
     .clk             (clk),
@@ -33,7 +35,8 @@ module fft_exch_tx_tb;
     .exch_out_valid  (exch_out_valid),
     .exch_out_head   (exch_out_head),
     .exch_out_data   (exch_out_data),
-    .exch_out_credit (exch_out_credit)
+    .exch_out_credit (exch_out_credit),
+    .credit_overflow (credit_overflow)
   );
 
   initial begin
@@ -59,6 +62,8 @@ module fft_exch_tx_tb;
   // Reference state since the last reset
   // A flit whose last points arrive in cycle a can leave in cycle a + 3, and a credit pulse in
   // cycle b can pay for a flit in cycle b + 3. The head flit leaves in the first cycle that both allow.
+  // A pulse in cycle b on a channel that holds 31 credits after the flits up to and including b is not
+  // counted, and raises credit_overflow in cycle b + 2.
   logic [7:0]   flit_head [LOG_SIZE];
   logic [127:0] flit_data [LOG_SIZE];
   int           flit_cycle [LOG_SIZE];
@@ -68,6 +73,10 @@ module fft_exch_tx_tb;
   int           credit_total [CHANNELS];
   int           credit_ring [4][CHANNELS];
   int           sent_on [CHANNELS];
+  logic         overflow_ring [4];
+  int           overflow_count;
+  int           overflow_with_flit;
+  logic [CHANNELS-1:0] overflow_last;
   logic [127:0] driven_flit;
 
   task automatic clear_reference();
@@ -81,6 +90,10 @@ module fft_exch_tx_tb;
         credit_ring[slot][channel] = 0;
       end
     end
+    for (int slot = 0; slot < 4; slot++) begin
+      overflow_ring[slot] = 1'b0;
+    end
+    overflow_last = '0;
   endtask
 
   // Checker, between clock edges
@@ -114,7 +127,17 @@ module fft_exch_tx_tb;
     if (due && exch_out_valid === expect_valid) begin
       sent_on[channel] = sent_on[channel] + 1;
       flit_sent = flit_sent + 1;
+      if (overflow_last[channel]) begin
+        overflow_with_flit = overflow_with_flit + 1;
+      end
     end
+
+    // Overflow event
+    if (credit_overflow !== overflow_ring[cycle % 4]) begin
+      report_failure($sformatf("credit_overflow %b, expected %b", credit_overflow, overflow_ring[cycle % 4]));
+    end
+    overflow_ring[cycle % 4] = 1'b0;
+    overflow_last = '0;
 
     // Free slots
     while (flit_pushed < flit_count && flit_cycle[flit_pushed % LOG_SIZE] <= cycle - 2) begin
@@ -137,9 +160,15 @@ module fft_exch_tx_tb;
         flit_count = flit_count + 1;
       end
       for (int credit_channel = 0; credit_channel < CHANNELS; credit_channel++) begin
-        if (exch_out_credit[credit_channel]) begin
+        if (exch_out_credit[credit_channel] && credit_total[credit_channel] - sent_on[credit_channel] == CREDIT_MAX) begin
+          overflow_last[credit_channel] = 1'b1;
+        end else if (exch_out_credit[credit_channel]) begin
           credit_total[credit_channel] = credit_total[credit_channel] + 1;
         end
+      end
+      if (overflow_last != '0) begin
+        overflow_ring[(cycle + 2) % 4] = 1'b1;
+        overflow_count = overflow_count + 1;
       end
     end
     for (int credit_channel = 0; credit_channel < CHANNELS; credit_channel++) begin
@@ -261,6 +290,8 @@ module fft_exch_tx_tb;
     cycle = 0;
     passed = 0;
     failed = 0;
+    overflow_count = 0;
+    overflow_with_flit = 0;
     clear_reference();
     rst_n = 1'b0;
     test_enable = 1'b0;
@@ -305,6 +336,47 @@ module fft_exch_tx_tb;
     if (flit_sent != flit_count) begin
       report_failure($sformatf("%0d of %0d flits on saved credit sent", flit_sent, flit_count));
     end
+
+    // Credit overflow
+    // Channels 4, 7 and 9 save 31 credits. A 32nd pulse on channel 4 alone is not counted, and then one on
+    // channels 7 and 9 together.
+    for (int credit = 0; credit < 31; credit++) begin
+      exch_out_credit = 12'h290;
+      next_cycle();
+    end
+    exch_out_credit = 12'h010;
+    next_cycle();
+    exch_out_credit = 12'h280;
+    next_cycle();
+    exch_out_credit = '0;
+    repeat (4) next_cycle();
+
+    // A pulse in the cycle before a flit on channel 4 leaves is not counted either, and the flit leaves
+    // channel 4 with 30 credits. A pulse in the cycle in which a flit leaves is counted.
+    send_flit(4'd4, 4'b0000, 0);
+    next_cycle();
+    give_credit(4'd4);
+    repeat (4) next_cycle();
+    give_credit(4'd4);
+    send_flit(4'd4, 4'b0000, 0);
+    next_cycle();
+    next_cycle();
+    give_credit(4'd4);
+    repeat (4) next_cycle();
+    if (overflow_count != 3 || overflow_with_flit != 1) begin
+      report_failure($sformatf("%0d overflows, %0d with a flit in the next cycle, expected 3 and 1", overflow_count,
+                               overflow_with_flit));
+    end
+
+    // The 31 credits of channel 4 send 31 flits, and the 32nd waits for a new pulse
+    for (int flit = 0; flit < 32; flit++) begin
+      send_flit(4'd4, 4'b0000, 0);
+    end
+    repeat (8) next_cycle();
+    if (flit_count - flit_sent != 1) begin
+      report_failure($sformatf("%0d flits wait after 32 on 31 credits, expected 1", flit_count - flit_sent));
+    end
+    drain();
 
     // Reset with flits queued, credits held and half a flit in assembly
     for (int flit = 0; flit < 10; flit++) begin
