@@ -270,3 +270,56 @@ sinks without a kept clock tree and the setup of the new logic at 889 ps sound, 
        pulse at the port to the flag.
      - ``test=regs`` in release 1.1's bench: an overflow swept across the edges of a W1C clear of bit 11 (a variant
        with the flag taken from credit_q fails)
+
+Release 1.2 review
+==================
+
+The plan's re-spin (the fft_engine specification, Release 1.2) was reviewed in the same way before its flow
+changes were made, against the requirements, release 1.0's run records, the scan scripts and the kit's Liberty
+files. The review found the spare count (about 300, some 0.6% of 48,600 cells), the clock range of 158 ps (461 less
+303 ps) and a placed-cell count that fits the hold count sound, and found three cases. None of them is covered
+yet, because release 1.2's runs have not been made. The last column names the check that will cover each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - A hold margin set to the measured gap between the flow and sign-off (8.6 ps on run 15) repairs to +8.6 ps
+       in the flow's view, so sign-off reads about 0 ps at FF, and run 13's gap of 16 ps gives a negative slack.
+       Holding +3.5 ps needs 8.6 + 3.5 = 12.1 ps, about today's 12 ps margin, so that lever saves nothing. An
+       HB4xp67 does the work of about 2.8 BUFx2 at FF (estimate), not three or four, so the other levers land
+       near 1,500 to 2,000 hold cells, and the first plan's 1,200 hold cells and 48,500 placed cells can't both
+       be met.
+     - high
+     - The margin stays at the measured gap plus the +3.5 ps floor and is measured again on each closing run. The
+       input registers' need is cut at its cause (early clocking within the port window, or placement). The
+       targets become at most 1,700 hold cells and at most 48,600 placed cells, against release 1.0's 3,452 hold
+       cells (run 15: 3,279 after the tree and 173 after global route).
+     - Open. To be covered by the hold cells counted by kind of endpoint after the tree and after global route,
+       the placed cells counted as release 1.0 counts its 50,280, and sign-off hold at FF in both modes (at least
+       +3.5 ps), on release 1.2's runs.
+   * - R17
+     - A full-load target of 18.5 mW rests on removing hold cells alone, which saves about 0.4 mW (about 2,000
+       cells at about 0.19 uW each, estimate) of release 1.0's 19.46 mW (run 16), while the clock changes touch
+       two registers and one root. The target would stay on the pending list, and the release could not sign
+       off with that list empty.
+     - medium
+     - No target on full-load power. It is reported by group beside release 1.0's, and a group that rises needs a
+       reason. Idle and partial load keep their limits as shares of full load.
+     - Open. To be covered by the power-load script at the three loads on release 1.2's final database, with
+       release 1.0's figures by group (run 16) beside them.
+   * - R18
+     - Spare scan flops with clock, D, SI and SE tied lie on no chain, and the scan check counts every SDFH
+       instance as a scan flop, so it fails. The kit has no 2:1 mux, so that spare kind can't be placed.
+     - medium
+     - Spare flops are clocked from the nearest ungated leaf, have D tied low and are stitched into that leaf's
+       chain. The mux is an AO22x1 with an inverter, and the plan names the kit's cells (the Integration notes,
+       Spare cells).
+     - Open. To be covered by the scan shift check through all eight chains with the spare flops counted among
+       the scan flops, and the floorplan and scan check with the spares listed, on release 1.2's final database.

@@ -6,9 +6,31 @@ The fft_engine computes one node's share of the distributed 3D FFT and is handed
 macro in ASAP7. Its outline is a 158 um square with the northeast quarter removed, and the torus router sits in
 that notch, next to the exchange pins. This page gives what the block needs from the chip. The ports and registers
 are specified in the fft_engine interface, and the floorplan, clocking and timing budgets in the fft_engine
-specification. Figures measured on the layout come from run 15 in the table of runs (``make signoff``, SIGNOFF
-PASS). Run 16, the same command from a fresh clone of release 1.0, repeated every one of them, and so did runs 20
-and 21, which also build release 1.1.
+specification.
+
+This page describes release 1.2, which is built from RTL with the credit-overflow logic in it. It keeps release
+1.0's outline, pins and pin order, so the block fits the chip's floorplan as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - release
+     - commit
+     - what it is
+   * - 1.0
+     - 0af8de1 (tag v1.0)
+     - the design as frozen at RTL freeze, signed off in run 16
+   * - 1.1
+     - 12afd4a
+     - release 1.0 with the credit-overflow logic added as an ECO on its final database
+   * - 1.2
+     - main
+     - the block built again from RTL, with that logic in the RTL and spare cells for metal-only fixes
+
+Until release 1.2's runs are recorded, figures measured on the layout are release 1.0's and come from run 15 in the
+table of runs (``make signoff``, SIGNOFF PASS). Run 16, the same command from a fresh clone of release 1.0,
+repeated every one of them, and so did runs 20 and 21, which also built release 1.1.
 
 Clocks
 ======
@@ -108,13 +130,13 @@ run 15, against 2,800), the router must return each partner flit at most 150 cyc
 into a flit at our port within about 10 cycles (an estimate from the fft_engine specification, Exchange link). A
 slower router stretches the rounds and loses no data.
 
-Release 1.1 adds STATUS.credit_overflow (bit 11, W1C). It is set when the router gives a credit pulse on a channel
-that already holds 31 credits, which breaks the rule above. Release 1.0 wraps that channel's count to 0 and loses
-32 credits, so the next round hangs. Release 1.1 ignores the pulse, keeps the channel at 31 credits and goes on.
+STATUS.credit_overflow (bit 11, W1C) is set when the router gives a credit pulse on a channel that already holds
+31 credits, which breaks the rule above. The engine ignores the pulse, keeps the channel at 31 credits and goes on.
 The router then counts one credit more on that channel than the engine holds, so one of its slots for our flits
 stays reserved until both sides are reset. The flag therefore points at a fault in the router's credit
 accounting, and software should clear it with a W1C write and report it. The flag sets at the second core_clk edge
-after the edge that samples the pulse, like header_error, and a core reset clears it.
+after the edge that samples the pulse, like header_error, and a core reset clears it. Release 1.0 has no such flag.
+It wraps the channel's count to 0 and loses 32 credits, so the next round hangs.
 
 Pins and notch
 ==============
@@ -263,6 +285,51 @@ released so that the resets can't disturb the chains. Both are 0 in function. Th
 modes. The chip's test controller must therefore change them only between clock edges and hold them for at least
 one shift cycle (10 ns). In shift the ports have 2,500 ps of the 10 ns period outside the block.
 
+Spare cells
+===========
+
+The block carries spare cells, so that a late fix can be made in the metal and via layers alone, with every cell
+left where it is. Such a fix can use only the spare cells and the cells already in the design. Every spare stands
+with its inputs tied to a constant and its outputs open, so an unused spare does not switch. A fix cuts the tie of
+each input that it needs, connects that input and the output to its own nets, and leaves the other inputs tied.
+Sign-off and the project's own checks judge the spares as design cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - kind
+     - use in a fix
+   * - INVx1, INVx2
+     - inversion, and the select's complement for a mux
+   * - BUFx2
+     - a buffer on a long or heavily loaded net, or a small delay
+   * - NAND2x1, NOR2x1, AND2x2, OR2x2
+     - two-input logic, for example an enable or a term added to a condition. With one input tied, a NAND2 or
+       NOR2 is an inverter.
+   * - AO22x1
+     - a 2:1 mux, with an INVx1 for the select's complement, since the kit has no mux cell
+   * - AOI22x1, OAI22x1
+     - inverting and-or and or-and terms of four inputs
+   * - XOR2x1
+     - a comparison, a parity term or an inversion under control of a signal
+   * - TIEHIx1, TIELOx1
+     - a constant for a pin that a fix ties off
+   * - SDFHx1
+     - a spare flop for a new register
+
+The spare flops are SDFHx1 scan flops stitched into the scan chains. Each is clocked from the nearest ungated leaf
+of the clock tree and has its D input tied low. A fix that needs a register therefore rewires only D and the
+output, and the clock, the chain and the test pins stay as they are. A new register takes a spare flop on its own
+clock (core_clk or cfg_clk). The flop has no reset and no clock gate, so a fix builds any reset or enable into the
+logic in front of D, for example an AO22x1 mux that returns the flop's own value through an inverter while the
+enable is low. Its only output is inverted (QN) and also drives the next scan input on its chain, so a fix adds its
+loads to that net and takes the inversion into account.
+
+The spares stand in clusters spread over the L, each near logic that a late fix is likely to touch. A fix takes
+its cells from the cluster nearest the logic that it changes, and the changed nets are then routed again
+incrementally, as in the flow's ECO route step.
+
 Timing views
 ============
 
@@ -298,9 +365,9 @@ Hand-off views
 ==============
 
 ``make signoff`` builds every view from a clean checkout into build/fft_engine/ (``make final`` and ``make views``
-alone build the layout and the views), and then release 1.1's into build/credit_overflow/ and its views/ folder
-(``make eco`` and ``make eco-views``). The ports and pins of both releases are the same. The README gives the
-sign-off status and the measured figures.
+alone build the layout and the views). Releases 1.0 and 1.1 are built from clones of their commits (0af8de1 and
+12afd4a), with the make targets that each commit's README names. The ports and pins of the three releases are the
+same. The README gives the sign-off status and the measured figures.
 
 .. list-table::
    :header-rows: 1
@@ -342,5 +409,5 @@ What was not checked
 - The abstract writer's LEF obstructs the whole 158 um square. scripts/views_lef.tcl writes the hand-off LEF with
   the obstructions over the L, after checking on the database that nothing lies in the notch.
 - Nothing is listed as pending. Run 15's clock sinks span 303 to 461 ps at SS (sign-off's clock_skew_ns, 158 ps),
-  set by two late registers, and repair after the tree adds about 3,300 hold buffers. The specification gives no
-  limit to either, and both are listed in the README as known weaknesses.
+  set by two late registers, and repair after the tree adds about 3,300 hold buffers. Release 1.0 had no limit on
+  either, and release 1.2 sets targets on both (the fft_engine specification, Release 1.2).

@@ -183,13 +183,12 @@ Flits leave in order from one transmit FIFO, so a flit that waits for credit als
 
 A credit pulse in cycle t on channel ch overflows when the channel already holds 31 credits, that is, when the
 pulses counted on ch before cycle t, less the flits sent on ch in cycles up to and including t, number 31. A flit
-that leaves in cycle t + 1 does not make room for it, since the router gave the pulse before it saw that flit.
-Release 1.0 counts such a pulse, so the count wraps to 0 and the channel loses 32 credits. From release 1.1 the
-pulse is not counted. The channel keeps its 31 credits and goes on sending as before, so exactly 31 flits leave
-on it until the next counted pulse, and STATUS.credit_overflow is set at the second core_clk edge after the edge
-that samples the pulse, as header_error is for a dropped flit. The router then counts one credit more on that
-channel than the engine holds, until both are reset. Overflows on several channels in one cycle set the flag once
-and leave each channel at 31 credits.
+that leaves in cycle t + 1 does not make room for it, since the router gave the pulse before it saw that flit. The
+engine does not count such a pulse. The channel keeps its 31 credits and goes on sending as before, so exactly 31
+flits leave on it until the next counted pulse, and STATUS.credit_overflow is set at the second core_clk edge after
+the edge that samples the pulse, as header_error is for a dropped flit. The router then counts one credit more on
+that channel than the engine holds, until both are reset. Overflows on several channels in one cycle set the flag
+once and leave each channel at 31 credits.
 
 Receiving
 ---------
@@ -300,7 +299,7 @@ Map
      - STATUS
      - RO, W1C
      - [0] busy (RO), [1] config_error (RO), [8] header_error, [9] brick_length_error, [10] core_reset_seen,
-       [11] credit_overflow from release 1.1 (W1C)
+       [11] credit_overflow (W1C)
      - 0, then 0x400
    * - 0x01C
      - DONE_COUNT
@@ -421,7 +420,7 @@ Where requests meet
    * - W1C clear and a new event of the same flag
      - The clear reaches the core domain as a pulse of one cfg_clk cycle, which is two core_clk cycles, and acts
        at the first core_clk edge after the cfg_clk edge that raises the write's BVALID. The flag of a dropped
-       flit, or of a credit overflow (release 1.1), is set at the second core_clk edge after the edge that
+       flit, or of a credit overflow, is set at the second core_clk edge after the edge that
        samples the flit or the pulse at the port. An event set at the clear's edge or later stays, since the
        event wins over a clear at the same edge, so a flit sampled one core_clk edge before that cfg_clk edge
        leaves header_error set, and an overflowing pulse sampled then leaves credit_overflow set. Only events set
@@ -439,10 +438,10 @@ Where requests meet
      - The count ends unchanged.
    * - credit pulses on several channels in one cycle
      - Each channel gains one credit.
-   * - credit pulse on a channel that holds 31 credits (release 1.1)
+   * - credit pulse on a channel that holds 31 credits
      - The pulse is not counted and sets STATUS.credit_overflow, also when a flit leaves on that channel in the
        next cycle. The flit still uses a credit, so the channel then holds 30.
-   * - credit overflows on several channels in one cycle (release 1.1)
+   * - credit overflows on several channels in one cycle
      - Each channel keeps 31 credits, and credit_overflow is set once.
    * - flit in and credit pulse out (or credit in and flit out) in one cycle
      - Independent.
@@ -458,3 +457,19 @@ Where requests meet
      - As described under Cfg reset alone.
    * - access in the first cycle after a reset
      - As described under First cycle after a reset.
+
+
+Releases
+========
+
+This document describes release 1.2. The three releases have the same ports and register map, and differ only in
+the handling of a credit overflow.
+
+=======  ====================  ===============================================================================
+release  commit                credit overflow
+=======  ====================  ===============================================================================
+1.0      0af8de1 (tag v1.0)    STATUS bit 11 reads 0. An overflowing pulse is counted, so the channel's count
+                               wraps to 0, the channel loses 32 credits and the transform hangs in its next round.
+1.1      12afd4a               as described above, made as an ECO on release 1.0's layout
+1.2      main                  as described above, in the RTL
+=======  ====================  ===============================================================================

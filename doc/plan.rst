@@ -548,6 +548,22 @@ the router must turn a credit into a flit at our port within about 10 cycles (es
 the rounds and loses nothing. On the transmit side, 4 of the 16 slots can hold flits that wait for credit before
 issue stops, which covers about 8 cycles of credit delay at the send rate.
 
+Credit overflow
+---------------
+
+``fft_exch_tx`` counts each channel's transmit credits in 5 bits, and the router may hold at most 31 credits given
+and not yet used on a channel. A registered credit pulse (``credit_q``) on a channel whose count is 31 is not
+added, whatever ``sent_q`` holds, so the count becomes 31 or, with a flit taken off in the same cycle, 30. The
+router then holds 32 credits, so the pulse sets the channel's overflow term, also when a flit leaves in the same
+cycle (review finding R14). The OR of the twelve terms is registered once in ``credit_overflow``. That register
+puts the event as far from the port as the receiver's ``header_error``, so both flags set at the second core_clk
+edge after the edge that samples the port, and a W1C clear treats both alike (review finding R15).
+
+The sticky flag ``credit_overflow_flag`` sits with the other sticky flags behind the status clock gate, whose
+enable includes the event and the clear. ``fft_regs`` holds the clear register ``clear_credit_overflow`` (a STATUS
+write with bit 11 set), which joins the other clears in ``clear_pulse`` and in its own clock gate's enable, and
+drives bit 11 of the STATUS read. The RTL's assertion checks that no count wraps either way.
+
 
 Throughput and latency
 ======================
@@ -782,7 +798,8 @@ The RTL is frozen from the commit that records this section. The outline is fixe
      - 53.1% (run 5 of the table of runs)
 
 A later RTL change needs a reason from a report, a review finding or a failing test, and is recorded in the table
-of runs. The figures below the placement list are at S = 150 where they say so.
+of runs. Release 1.2 is the first such change (see Releases). It takes the credit-overflow logic into the RTL and
+keeps the outline. The figures below the placement list are at S = 150 where they say so.
 
 Placement
 ---------
@@ -969,10 +986,10 @@ only if every result beat and every flit we send, header and data, match the vec
        config_error holding a loaded brick whose tlast is on beat 63, the next configuration written during a
        transform with enable clear, W1C with and without the strobe of byte 1, a W1C clear of header_error met
        by a dropped flit sampled from four edges before to two after the edge that raises BVALID, and CYCLES
-       after an inverse. Release 1.1's bench adds the same sweep for a credit overflow and bit 11, a core reset
-       and a cfg reset alone with the flag set, and then a forward transform with overflows before it, on two
-       channels in one cycle, in the cycle in which a flit leaves (R14) and in mid-traffic, the check that
-       exactly 31 flits leave on a channel after its overflow, and the bit-exact result
+       after an inverse. Then the same sweep for a credit overflow and bit 11, a core reset and a cfg reset
+       alone with the flag set, and a forward transform with overflows before it, on two channels in one cycle,
+       in the cycle in which a flit leaves (R14) and in mid-traffic, the check that exactly 31 flits leave on a
+       channel after its overflow, and the bit-exact result
    * - ``test=idle_partial``
      - workload, transforms 0 and 1
      - 1,000 idle cycles (enable set, no brick), then two transforms started 5,460 cycles apart, about half the
@@ -986,63 +1003,137 @@ measured so far, in the workload run of ``signoff run --only bench``. The timing
 ratios remain estimates until signoff's slack check, the floorplan check and the power-load script measure them.
 
 
-Release 1.1: credit overflow
-============================
+Releases
+========
 
-Release 1.0 counts the router's transmit credits in a 5-bit count per channel and wraps it from 31 to 0 on a 32nd
-credit. Release 1.1 keeps the count at 31 and reports the router's fault in STATUS.credit_overflow (bit 11). The
-fft_engine interface gives the behaviour at the ports (Sending, the register map and Where requests meet). Ports,
-the rest of the register map and every other behaviour stay as in release 1.0.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
 
-Logic
------
+   * - release
+     - commit
+     - what it is
+   * - 1.0
+     - 0af8de1 (tag v1.0)
+     - the design as frozen at RTL freeze, routed and closed by the flow and signed off in run 16, without the
+       credit-overflow logic
+   * - 1.1
+     - 12afd4a
+     - release 1.0 with the credit-overflow logic added as an ECO on its final database
+   * - 1.2
+     - main
+     - the block built again from RTL, with the credit-overflow logic in the RTL
 
-In ``fft_exch_tx`` a registered credit pulse (``credit_q``) on a channel whose count is 31 is not added, whatever
-``sent_q`` holds, so the count becomes 31 or, with a flit taken off in the same cycle, 30. The pulse at the limit
-sets the channel's overflow term, and the OR of the twelve terms is registered once in ``credit_overflow``. That
-register puts the event as far from the port as the receiver's ``header_error``, so both flags set at the second
-core_clk edge after the edge that samples the port, and a W1C clear treats both alike. The flag
-``credit_overflow_flag`` sits with the other sticky flags behind the status clock gate, whose enable gains the
-event and the new clear. ``fft_regs`` gets the clear register ``clear_credit_overflow`` (STATUS write with bit 11
-set), which joins the other clears in ``clear_pulse`` and in its own clock gate's enable, and bit 11 of the STATUS
-read. The RTL's assertion on a wrapping count now checks that no count wraps either way.
+Each release is built from a clone of its commit. This specification describes release 1.2.
 
-ECO on the routed block
------------------------
+Release 1.1
+-----------
 
-The change is made on release 1.0's final database and not by a new run from RTL, so the frozen RTL, bench and flow
-still rebuild release 1.0 exactly. The RTL and bench changes are patches in eco/credit_overflow/, applied to copies,
-and the patched RTL is synthesized as release 1.0 was, for equivalence. The ECO session (eco/credit_overflow/eco.tcl)
-finds every object from the registers' RTL names and adds these cells, with no spare cells on the block and no cell
-removed or resized.
+Release 1.1 added the credit-overflow logic (Exchange link, Credit overflow) to release 1.0's final database, so
+that the frozen RTL and flow still rebuilt release 1.0 exactly. The block had no spare cells, so the ECO put 62 new
+cells on free sites, removed, resized and moved none, stitched each of its three new scan flops in right after a
+flop of its own clock net, and routed the 150 changed nets again incrementally (run 18). The incremental routes
+before it stalled at 660 spacing markers at the pin-access vias of clock-tree nets with a non-default rule, because
+the detailed router judges the kept wiring of such a net under that rule (the ECO route trial and run 17). With the
+rule taken off every net that kept its wiring during the route and put back after, the route was clean (runs 17b
+and 18). The flow's own ECO route step (flow/scripts/eco_route.tcl) now does the same. Release 1.1's patches, ECO
+session and sign-off configuration stay at its commit.
 
-=========================================================  =====  ===================================================
-cells                                                      count  job
-=========================================================  =====  ===================================================
-OR5x1, INVx1, NAND2x1, NOR2x1 per channel                  48     below-limit term, credit_q, counted pulse into the
-                                                                  adder, overflow term
-OR4x1 (3), OA31x2                                          4      OR of the twelve terms with the synchronous reset
-SDFHx1 ``u_exch_tx.credit_overflow``                       1      event register
-SDFHx1 ``u_regs.clear_credit_overflow``, NOR2x1, INVx1     3      W1C clear register, its data, the clear's true value
-AND2x2 (2)                                                 2      clear_pulse with the new clear, status clock enable
-                                                                  with the event
-AO21x1, AOI21x1, SDFHx1 ``credit_overflow_flag``           3      the flag's hold term, next state and register
-OA21x2                                                     1      bit 11 of the STATUS read
-total                                                      62
-=========================================================  =====  ===================================================
+Release 1.2
+-----------
 
-The adder inputs that came from a channel's ``credit_q`` are moved to the counted pulse, and the clear and status
-enables to the new AND gates, 47 pins in all. The new cells take free sites next to the pins that they connect. A
-new cell replaces only filler and decap cells, keeps one site clear of any other cell, and the fill around it is
-completed afterwards, so no existing cell moves (frozen placement). Each new register is a scan flop stitched into
-its chain right after a flop of its own clock net and clocked from that flop's leaf: the event register after
-``u_exch_tx.credit_q[0]``, the flag after ``header_error_flag`` and the clear register after
-``clear_header_error``. The chains stay eight and grow to 8,657 flops. The goals of release 1.1's sign-off
-configuration are these counts: 62 cells added, none removed and none moved.
+Release 1.2 is the block built again from RTL, the first full rebuild since the freeze. The RTL is release 1.0's
+with the credit-overflow logic and nothing else, and the bench is release 1.1's. The lock holds both, and a further
+change to either needs a reason from a report, a review finding or a failing test. The outline, the pins and their
+order stay as in release 1.0, so the block drops into the chip's floorplan unchanged. We use the rebuild to take
+back the cells that hold repair spent, to mend the clock tree's outliers, to leave spare cells for later metal-only
+fixes, and to make synthesis keep the RTL's register names. Review findings R16 to R18 shaped the plan below.
 
-The changed nets are routed again in the same session, between ``global_route -start_incremental`` and
-``-end_incremental``, and by the detailed router, which must end with no violation. While it runs, the nets that
-keep their wiring lose their non-default rule, because the router judges kept wiring under that rule and finds
-violations at pin-access vias on the unchanged database (run 17). The flow's final report, the
-ECO timing stage of release 1.0's final stage (both modes at SS and FF) and the GDS follow. If the incremental route
-can't be made clean, every net is routed again on the patched placement.
+Hold repair
+   Release 1.0 spent 3,452 cells on hold, 3,279 buffers after the clock tree and 173 after global route (run 15,
+   repeated by run 16). Run 15's record sorts run 14's 3,333 hold buffers by what they served: 1,175 the input
+   ports, whose minimum input delay is 0 at the mean clock arrival (about 3.6 buffers a bit), 652 scan SI pins, and
+   1,407 data pins between branches of the tree. Each was a buffer added to reach the flow's margin of 12 ps at FF.
+   That margin has to stay, because the flow reads hold at FF about 8.6 ps kinder than sign-off does (run 15) and
+   sign-off must still see +3.5 ps (review finding R16). It is measured again on every closing run. We cut the
+   count at its causes instead.
+
+   Hold repair uses the kit's hold buffers (the HB cells), each of which gives several times the delay of the small
+   buffers used before, so a path needs fewer cells. The input registers' need is cut where it arises, by clocking
+   them early within their port window (44.45 ps, of which release 1.0 used 26.4 ps) or by placing them so that the
+   port path carries the delay. The scan chains are ordered by clock leaf after the tree, so most shift hops stay
+   within one leaf, where Q to SI sees no skew.
+
+Clock tree
+   In release 1.0 the range of sink arrivals, which sign-off reports as clock_skew_ns, was 158 ps at SS (run 15),
+   set by u_core_reset.stage1 at 461 ps and u_twiddle.valid_fold at 456 ps, with the next register at 418 ps. Both
+   hang behind two slew-repair buffers in series on one leaf of ungated registers that the tree gathered from
+   across the die. The tree now clusters each leaf by place, so that no leaf spans the die and no slew-repair
+   buffers end in series on one leaf. Run 14's tree had a range of 116 ps. cfg_clk's root buffers stopped 16 ps
+   past core_clk's mean arrival at SS (run 15), because the last BUFx4 added more than was missing, and the root is
+   to land within 10 ps.
+
+Spare cells
+   About 300 spare cells, some 0.6% of the placed cells, stand in clusters over the L near the logic that a late
+   fix would touch. Release 1.1 had none and had to place new cells on the base layers. The spare flops are scan
+   flops on the chains, clocked from the nearest ungated leaf, so that the tree, the scan check and the gating
+   share see them as ordinary flops (review finding R18). The kinds and how a fix uses them are in the Integration
+   notes (Spare cells). Every sign-off and own check judges the spares as design cells. A kind that a check rightly
+   objects to leaves the set, and the run's record says why.
+
+Register names
+   Release 1.0's synthesis names the registers of an unpacked array as one flat vector (the lanes' ``difference``,
+   for example), so the rtl check can pair them with the RTL only through its random simulation. On release 1.1 its
+   default draw failed on these registers in the lanes, crossbar, sequencer and stream ports, while ``--seed 2``
+   proved every item on the same files (runs 19 to 21). Release 1.2's synthesis keeps the RTL's register names bit
+   by bit, so that the check pairs every register by name.
+
+Power
+   Idle and partial load keep their limits as shares of full load. Full load gets no target. Release 1.0's standard
+   cells drew 19.46 mW at TT on test=workload (run 16), 5.17 mW of it in the clock network, and the hold cells that
+   this release removes are a small part of that (review finding R17). Release 1.2 reports full-load power by group
+   beside release 1.0's, and a group that rises needs a reason in the run's record.
+
+Sign-off
+   ``make signoff`` from a clean checkout builds release 1.2 and signs it off with an empty pending list. The
+   hand-off LEF keeps release 1.0's size and every pin's shapes. Releases 1.0 and 1.1 are built from their commits.
+
+The targets of release 1.2 are below. Every target of the requirements holds as before. The hold-cell target is
+about half of release 1.0's count, and the placed-cell target follows from it (50,280 less the 1,752 hold cells
+saved is 48,528). Setup may give up part of release 1.0's margin to the early-clocked input registers and the
+slower hold cells, but not below +15 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - target
+     - release 1.0 (run 16)
+     - release 1.2
+   * - cells spent on hold, after the tree and after global route
+     - 3,452
+     - at most 1,700
+   * - placed cells, counted as release 1.0 counts its 50,280, spares aside
+     - 50,280
+     - at most 48,600
+   * - setup at SS, both modes
+     - +22.9 ps
+     - at least +15 ps
+   * - hold at FF, both modes
+     - +3.5 ps
+     - at least +3.5 ps
+   * - clock_skew_ns (range of sink arrivals)
+     - 158 ps
+     - at most 120 ps
+   * - cfg_clk mean arrival against core_clk's at SS
+     - 16 ps
+     - at most 10 ps
+   * - spare cells
+     - none
+     - about 300, spare flops on the chains
+   * - rtl check, default draw
+     - open on release 1.1
+     - pass
+   * - full-load standard-cell power at TT, test=workload
+     - 19.46 mW
+     - reported by group beside release 1.0's, and a group that rises has a reason

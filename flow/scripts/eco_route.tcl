@@ -141,6 +141,19 @@ foreach name [dict keys $touched] {
 }
 global_route -end_incremental -congestion_report_file ${output_root}_congestion.rpt
 
+# The router judges the kept wiring of a net with a non-default rule (the clock tree's double spacing) under that
+# rule, pin-access vias included, and stalls on spacing markers to the rails that no pass can repair (runs 17 and
+# 17b: 660 on the unchanged database, none with the rules held off). Nets that keep their wiring therefore route
+# without their rule and get it back after the route. Their wiring was drawn and checked under the rule already.
+set held_rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule eq "NULL" || [$net getWire] eq "NULL"} continue
+  dict set held_rules [$net getName] $rule
+  $net setNonDefaultRule NULL
+}
+utl::info FLW 978 "[dict size $held_rules] kept nets without their non-default rule while routing."
+
 set route_args [list -output_drc ${output_root}_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
 set attempt 1
@@ -161,6 +174,11 @@ while {1} {
       if {$net eq "NULL"} continue
       destroy_wire $net
       lappend blocked [$net getName]
+      # routed again, so under its own rule
+      if {[dict exists $held_rules [$net getName]]} {
+        $net setNonDefaultRule [dict get $held_rules [$net getName]]
+        dict unset held_rules [$net getName]
+      }
     }
   }
   if {![llength $blocked]} { utl::error FLW 964 "DRT-1231 names no pin of this block." }
@@ -172,6 +190,7 @@ utl::info FLW 966 "$violations DRC violations after detailed route."
 if {$violations > 0} { utl::error FLW 968 "The ECO route left $violations DRC violations." }
 check_antennas -report_file ${output_root}_antennas.log
 if {![design_is_routed]} { utl::error FLW 967 "Nets are left unrouted." }
+dict for {name rule} $held_rules { [$block findNet $name] setNonDefaultRule $rule }
 
 # fill and supplies
 filler_placement $::env(FILL_CELLS)

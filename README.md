@@ -21,10 +21,12 @@ freeze).
 | release | commit | what it holds | signed off by |
 |---|---|---|---|
 | 1.0 | 0af8de1 | the engine as frozen at RTL freeze, routed and closed by the flow | run 16: `make signoff` from a fresh clone of that commit, SIGNOFF PASS (27 checks); `signoff run --release` on its build, SIGNOFF PASS (29 checks) |
-| 1.1 (open: one check, a fault of the sign-off command) | 12afd4a | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 21: `make signoff` from a fresh clone of that commit, exit 0: release 1.0 SIGNOFF PASS (28 checks), release 1.1 SIGNOFF OPEN (28 checks pass, the rtl check open as a fault of the check), every own check passing on both; `signoff run --release` on its build: release 1.0 SIGNOFF PASS (29 checks), release 1.1 SIGNOFF FAIL on the open rtl item alone (29 checks pass); run 20 repeated by run 21 |
+| 1.1 (open: one check, a fault of the sign-off command) | 12afd4a | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 21: `make signoff` from a fresh clone of that commit, exit 0: release 1.0 SIGNOFF PASS (28 checks), release 1.1 SIGNOFF OPEN (28 checks pass, the rtl check open with "2280 of 8306 registers' next states differ from the RTL" and "246 of 592 macro inputs differ from the RTL", where `--seed 2` proves all six items on the same files), every own check passing on both; `signoff run --release` on its build: release 1.0 SIGNOFF PASS (29 checks), release 1.1 SIGNOFF FAIL on the open rtl item alone (29 checks pass); run 20 repeated by run 21 |
 
 A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
-with the repository, so the table above is the record.
+with the repository, so the table above is the record. Release 1.2 is built on main from RTL that carries the
+credit-overflow logic itself. Release 1.1's ECO folder (eco/credit_overflow), its sign-off configuration and its
+make targets left main with release 1.2, so release 1.1 is built from a clone of commit 12afd4a.
 
 ## Targets and results
 
@@ -60,11 +62,11 @@ the Makefile check added to CI): it exited 0 after 2 h 14 min and repeated run 2
 1.1 passes 28 checks, frozen among them (ports, pins, pin order, outline and
 placement kept; cells added 62, removed 0, moved 0 as the plan counted), and equivalence with the resynthesized
 patched RTL, but not the rtl check. With its default draw that check pairs and proves every register of the ECO's
-logic, yet leaves 439 registers of the lanes, crossbar, sequencer and stream ports unpaired and 2,280 next states
-unproved, in logic that the ECO does not touch; it did so in four runs, the last on a machine that kept none of the earlier builds, and
-with `--seed 2` it passes on the same files, as it does for release 1.0. signoff/pending lists it as a fault of
-the check ('tool:'), with equivalence and the bench on the final netlist standing in. The records are
-runs/17_eco_route.rst (runs 17 to 19) and runs/20_release_1_1.rst (runs 20 and 21).
+logic, but reports "2280 of 8306 registers' next states differ from the RTL" and "246 of 592 macro inputs differ
+from the RTL", all outside the ECO's logic. It did so in four runs, the last on a machine that kept none of the
+earlier builds. With `--seed 2` the check proves all six items on the same files, as it does for release 1.0.
+Release 1.1's signoff/pending lists the item as a fault of the check ('tool:'), with equivalence and the bench on
+the final netlist standing in. The records are runs/17_eco_route.rst (runs 17 to 19) and runs/20_release_1_1.rst (runs 20 and 21).
 
 | target | limit | measured (run 16, equal to run 15; runs 20 and 21 repeat every figure but the mutant counts) | check |
 |---|---|---|---|
@@ -104,7 +106,7 @@ RTL, the frozen table, timing in both modes at SS and FF, routing, DRC and LVS p
 own check passes on its database in runs 20 and 21 (scan shift through 8 chains with 8,657 flops, gating 98.2%, SLVT 7.0%
 synthesized and 4.5% final, the reset check on the patched RTL, the final floorplan check, idle 7.8% and partial
 56.2% of full load, the read-back of its views, each with its failing case). It is not signed off: the rtl check
-fails as a fault of the check (signoff/pending), so `signoff run --release` fails on that open item alone (runs 20
+fails as a fault of the check (release 1.1's signoff/pending), so `signoff run --release` fails on that open item alone (runs 20
 and 21).
 
 Known weaknesses, left as they are:
@@ -143,7 +145,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs, eight jobs side by side: sign-off of the lock, design, bench, coverage and mutants; release 1.1's design and bench on the patched copies; the bench with assertions (and its failing case); the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks; the Makefile's variables each assigned once (and its failing case) |
+| `make test` | what CI runs, eight jobs side by side: sign-off of the lock, design, bench, coverage and mutants; the bench with assertions (and its failing case); the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks; the Makefile's variables each assigned once (and its failing case) |
 | `make model` | regenerates the test vectors in tests/cases/ from the model, and runs the Murphi models of the exchange link |
 | `make model-check` | the model against a floating-point 3D DFT of the whole grid |
 | `make cts`, `make route`, `make final` | the clock tree, routing, and the final database with its ECO stage and the GDS |
@@ -154,10 +156,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make make-vars-check` | checks that the Makefile gives each variable one value, since a recipe reads the last one, even one written below it (release 1.1's first `make signoff` from a fresh clone stopped on such a pair, run 20), and that a copy with a second assignment fails |
 | `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
 | `make picture` | the floorplan picture above, from the final database |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks, for release 1.0 and then for release 1.1 |
-| `make eco` | release 1.1: the ECO session on a copy of release 1.0's final database, the final report, the ECO timing stage and the GDS, in build/credit_overflow/ |
-| `make eco-sources`, `make eco-synth` | the patched copies of the RTL and bench (eco/credit_overflow/*.patch) and their synthesis |
-| `make eco-views`, `make eco-signoff` | release 1.1's hand-off views, and its sign-off with every own check on its database |
+| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks |
 
 ## Layout of the repository
 
@@ -173,4 +172,3 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | the specification (plan.rst), the interface, the design review and the integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
-| eco/ | release 1.1's ECO: the RTL and bench patches, the ECO session and its design description |
