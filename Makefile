@@ -24,7 +24,7 @@ orfs_settings := DESIGN_CONFIG=$(design_config) WORK_HOME=$(flow_work) \
 orfs := make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(orfs_settings)
 
 flow_constraints := $(sort $(wildcard constraints/*.sdc))
-synth_inputs     := $(rtl_files) flow/config.mk constraints/flow.sdc
+synth_inputs     := $(rtl_files) flow/config.mk constraints/flow.sdc flow/scripts/synth_names.tcl
 layout_inputs    := flow/config.mk $(flow_constraints)
 
 # each stage's own hook scripts

@@ -31,6 +31,7 @@ export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
 export ABC_AREA               = 0
 export ABC_CLOCK_PERIOD_IN_PS = 889
+export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_names.tcl
 
 # floorplan
 # OUTLINE_SIDE is the side of the bounding square. The northeast quarter is
