@@ -30,8 +30,8 @@ layout_inputs    := flow/config.mk $(flow_constraints)
 # each stage's own hook scripts
 scripts := flow/scripts
 floorplan_inputs := $(layout_inputs) $(addprefix $(scripts)/,outline.tcl pins.tcl floorplan.tcl scan_replace.tcl macros.tcl pdn.tcl)
-place_inputs     := $(layout_inputs) $(scripts)/scan_stitch.tcl
-cts_inputs       := $(layout_inputs) $(addprefix $(scripts)/,cts_pre.tcl cts_post.tcl port_clocks.tcl clock_slew.tcl)
+place_inputs     := $(layout_inputs) $(addprefix $(scripts)/,scan_stitch.tcl spares.tcl)
+cts_inputs       := $(layout_inputs) $(addprefix $(scripts)/,cts_pre.tcl cts_post.tcl port_clocks.tcl clock_slew.tcl scan_order.tcl)
 route_inputs     := $(layout_inputs) $(scripts)/grt_layers.tcl
 final_inputs     := $(layout_inputs) $(scripts)/upper_layer_rc.tcl
 
@@ -200,6 +200,22 @@ own-checks: synth
 	$(lower_priority) python3 scripts/vt_share.py $(flow_handoff)/synth.v
 	! $(lower_priority) python3 scripts/vt_share.py --example > /dev/null
 
+# Hold cells by kind of endpoint after the tree and after global route, and the bound of release 1.2 on the
+# final database: at most 1,700 hold cells and 48,600 placed cells, spares aside (doc/plan.rst, Release 1.2).
+# The same count must fail on a copy with 2,000 more hold cells.
+.PHONY: hold-cells test-hold-cells
+hold_count := $(OPENROAD) -no_init -exit scripts/hold_cells.tcl
+hold-cells: final
+	HOLD_ODB=$(flow_handoff)/cts.odb HOLD_STAGE=tree $(hold_count)
+	HOLD_ODB=$(flow_results)/5_1_grt.odb HOLD_STAGE="global route" $(hold_count)
+	HOLD_ODB=$(flow_handoff)/final.odb HOLD_STAGE=final HOLD_MAX=1700 PLACED_MAX=48600 $(hold_count)
+
+test-hold-cells: final
+	! HOLD_ODB=$(flow_handoff)/final.odb HOLD_STAGE=final HOLD_MAX=1700 PLACED_MAX=48600 HOLD_BAD_INPUT=2000 \
+	  $(hold_count) > $(flow_handoff)/hold_cells_bad.log 2>&1
+	grep -q "^FAIL: hold_cells: [0-9]* hold cells, above 1700" $(flow_handoff)/hold_cells_bad.log
+	@echo "hold_cells rejects 2,000 more hold cells"
+
 # power at idle, partial and full load and with stretched rounds, one report a load in build/power/, from the
 # final netlist, its parasitics and the bench's activity windows; then the same ratios with the full and idle
 # reports exchanged, which must fail
@@ -283,6 +299,7 @@ signoff: final views
 	python3 scripts/vt_share.py $(flow_handoff)/final.v
 	python3 scripts/scan_shift_check.py $(flow_handoff)/final.odb
 	$(MAKE) power -o final
+	$(MAKE) hold-cells test-hold-cells -o final
 	$(MAKE) read-views test-read-views
 	$(MAKE) check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final -o final -o place
 	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power, build/read_views"

@@ -66,3 +66,17 @@ reason = "lockup latches of the scan chains, one where a chain passes between co
 what = "constant_output"
 names = ["axil_bresp", "axil_rresp"]
 reason = "every AXI4-Lite response is OKAY; unmapped addresses read 0 and ignore writes (fft_engine interface, Registers)"
+
+# Release 1.2's own targets, beside the specification's limits (doc/plan.rst, Release 1.2)
+
+[[goal]]
+figure = "setup_slack_ns"              # at SS in both modes
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"               # at FF in both modes
+min = 0.0035
+
+[[goal]]
+figure = "clock_skew_ns"               # range of sink arrivals; 158 ps in release 1.0
+max = 0.120

@@ -82,9 +82,12 @@ proc clock_slew::repair {block limit} {
       lassign [center [$driver getBBox]] dx dy
       set near [expr {abs($dx - $xs) + abs($dy - $ys) < 10 * [$block getDbUnitsPerMicron]}]
 
-      # a weak gate, or a nearby buffer whose every load is late: a larger driver
+      # A weak gate, a nearby buffer whose every load is late, or a buffer of this repair: a larger driver.
+      # A second repair buffer behind the first put two in series on one leaf on release 1.0's tree and left its
+      # registers 120 ps after the mean.
       set bigger [next_size $master]
-      if {$bigger ne "" && ([string match ICG* $master] || ($near && $loads == [llength $iterms]))} {
+      set ours [string match clock_slew_buffer_* [$driver getName]]
+      if {$bigger ne "" && ([string match ICG* $master] || $ours || ($near && $loads == [llength $iterms]))} {
         replace_cell [$driver getName] $bigger
         estimate_parasitics -placement
         incr upsized

@@ -36,32 +36,118 @@ proc center {shape} {
 # beside the tree's root buffer, since a cell at the port drove the long wire to it at 320 ps of slew on run 12.
 # Only input pins move to each new cell: with the last cell's own output among the loads, 24 cells left cfg_clk
 # at 229 ps against core_clk's 356 on run 13's first tree.
-set cfg_mean [mean_arrival cfg_clk]
-set core_mean [mean_arrival core_clk]
-set root [[$block findBTerm cfg_clk] getNet]
-set first_load [lindex [$root getITerms] 0]
-lassign [center [[$first_load getInst] getBBox]] rx ry
-set added 0
-while {$core_mean - $cfg_mean > 8 && $added < 40} {
-  set missing [expr {$core_mean - $cfg_mean}]
-  set cell [expr {$missing > 25 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
-  set loads {}
-  foreach iterm [$root getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-  }
-  insert_buffer -buffer_cell $cell -net [$root getName] -load_pins $loads \
-    -buffer_name cfg_clk_delay_$added -net_name cfg_clk_delayed_$added \
-    -location [list [expr {$rx / 1000.0 + 1.0 * ($added / 20)}] [expr {$ry / 1000.0 + 1.0 + $added % 20}]]
-  set buffer [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] cfg_clk_delay_$added*] 0]
-  set root [[[$block findInst $buffer] findITerm Y] getNet]
-  incr added
-  estimate_parasitics -placement
+proc cfg_root_delay {block} {
   set cfg_mean [mean_arrival cfg_clk]
+  set core_mean [mean_arrival core_clk]
+  set root [[$block findBTerm cfg_clk] getNet]
+  set last ""
+  for {set index 0} {$index < $::cfg_cells} {incr index} {
+    set last [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] cfg_clk_delay_$index*] 0]
+    set root [[[$block findInst $last] findITerm Y] getNet]
+  }
+  if {$::cfg_cells == 0} {
+    lassign [center [[[lindex [$root getITerms] 0] getInst] getBBox]] ::cfg_x ::cfg_y
+  }
+  set without_last ""
+  while {$core_mean - $cfg_mean > 8 && $::cfg_cells < 40} {
+    set without_last $cfg_mean
+    set missing [expr {$core_mean - $cfg_mean}]
+    set cell [expr {$missing > 25 ? "BUFx4_ASAP7_75t_L" : "BUFx2_ASAP7_75t_L"}]
+    set loads {}
+    foreach iterm [$root getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    }
+    set index $::cfg_cells
+    insert_buffer -buffer_cell $cell -net [$root getName] -load_pins $loads \
+      -buffer_name cfg_clk_delay_$index -net_name cfg_clk_delayed_$index \
+      -location [list [expr {$::cfg_x / 1000.0 + 1.0 * ($index / 20)}] [expr {$::cfg_y / 1000.0 + 1.0 + $index % 20}]]
+    set last [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] cfg_clk_delay_$index*] 0]
+    set root [[[$block findInst $last] findITerm Y] getNet]
+    incr ::cfg_cells
+    estimate_parasitics -placement
+    set cfg_mean [mean_arrival cfg_clk]
+  }
+
+  # The last root cell can overshoot by more than was missing (26 ps late on release 1.2's first tree), so its
+  # size is chosen by the measured result, and a cell just added comes out again where cfg_clk lands closer
+  # without it.
+  if {$last ne ""} {
+    set best_cell [[[$block findInst $last] getMaster] getName]
+    set best_error [expr {abs($cfg_mean - $core_mean)}]
+    foreach cell {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} {
+      replace_cell $last $cell
+      estimate_parasitics -placement
+      set error [expr {abs([mean_arrival cfg_clk] - $core_mean)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best_cell $cell
+      }
+    }
+    replace_cell $last $best_cell
+    estimate_parasitics -placement
+    set cfg_mean [mean_arrival cfg_clk]
+    if {$without_last ne "" && $best_error > $core_mean - $without_last} {
+      set cell [$block findInst $last]
+      set input_net [[$cell findITerm A] getNet]
+      set output_net [[$cell findITerm Y] getNet]
+      foreach iterm [$output_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          $iterm disconnect
+          $iterm connect $input_net
+        }
+      }
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $output_net
+      estimate_parasitics -placement
+      set cfg_mean [mean_arrival cfg_clk]
+      incr ::cfg_cells -1
+    }
+  }
+  utl::info FLW 933 [format "cfg_clk mean arrival %.0f ps against core_clk %.0f ps after %d root cells" $cfg_mean \
+    $core_mean $::cfg_cells]
 }
-utl::info FLW 933 [format "cfg_clk mean arrival %.0f ps against core_clk %.0f ps after %d root cells" $cfg_mean $core_mean $added]
+
+set ::cfg_cells 0
+cfg_root_delay $block
 
 # Gated branches to their clock's mean, before the macros take their clock from the free-running tree
 port_clocks::balance_gates $block $port_window $gate_reach
+
+# Free-running registers. The tree builder gives the few ungated registers a sparse tree of their own, whose
+# leaves reach across the die and arrive after the gated branches (release 1.2's first tree: u_core_reset.stage1
+# 75 um from its leaf buffer, and the ungated lane and sequencer registers 30 to 100 ps past the mean). Each
+# register that is late or far from its driver moves to a free-running net within 25 um that arrives nearer
+# the mean, at most four to a net.
+set means [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]]
+set free [dict create core_clk [port_clocks::free_nets $block core_clk] cfg_clk [port_clocks::free_nets $block cfg_clk]]
+set near [expr {25 * [$block getDbUnitsPerMicron]}]
+set taken [dict create]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [port_clocks::gate_of $inst] ne ""} continue
+  set iterm [$inst findITerm CLK]
+  set driver [[$iterm getNet] getFirstOutput]
+  set found [port_clocks::arrival [$inst getName] CLK]
+  if {$driver eq "NULL" || $found eq ""} continue
+  lassign $found clock time
+  set off [expr {$time - [dict get $means $clock]}]
+  lassign [center [$iterm getBBox]] px py
+  lassign [center [[$driver getInst] getBBox]] dx dy
+  set far [expr {abs($px - $dx) + abs($py - $dy) > $near}]
+  if {abs($off) <= $port_window && !$far} continue
+  set driver_time [lindex [port_clocks::arrival [[$driver getInst] getName] [[$driver getMTerm] getName]] 1]
+  set best [port_clocks::nearest_net [port_clocks::open_nets [dict get $free $clock] $taken] $iterm \
+    [expr {$driver_time - $off}] $near]
+  if {$best eq ""} continue
+  set error [expr {abs([lindex $best 1] - $driver_time + $off)}]
+  if {$far ? $error > $port_window : $error >= abs($off) - 4} continue
+  $iterm disconnect
+  $iterm connect [lindex $best 0]
+  dict incr taken [lindex $best 0]
+  incr moved
+}
+estimate_parasitics -placement
+utl::info FLW 937 "$moved free-running registers moved nearer their clock's mean or their driver."
 
 # Macro clocks. Each macro is clocked about 60 ps before the registers' mean arrival, from a free-running tree
 # net driven within 60 um of its clock pin.
@@ -161,9 +247,44 @@ clock_slew::repair $block $clock_slew_limit
 port_clocks::report $block [port_clocks::registers $block] \
   [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]] "after the last slew repair"
 
+# The balancing, the macro clocks and the port alignment move core_clk's mean (340 to 382 ps on release 1.2's
+# first tree), so cfg_clk's root is matched to it once more.
+cfg_root_delay $block
+
+# chains by clock leaf, before hold repair
+source $::env(FLOW_SCRIPTS)/scan_order.tcl
+
 # the port budgets follow the tree that now stands
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -setup
+
+# Hold repair takes the kit's hold buffers, which the flow's other steps may not use. An HB4xp67 gives about
+# three times the hold delay of a BUFx2 at FF.
+set hold_buffers [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_buffers
+
+# An input's minimum delay is 0 at the mean clock arrival, so nearly every input bit misses hold at FF by about
+# 45 ps (1,411 of release 1.2's first 3,677 hold buffers served inputs). The port's own buffer becomes a hold
+# buffer where its output misses, which saves a cell a bit.
+set port_swaps 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk cfg_clk core_rst_n cfg_rst_n scan_en test_mode}} continue
+  set loads {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match BUFx* [[$buffer getMaster] getName]]} continue
+  set output [get_pins [$buffer getName]/Y]
+  if {[get_property $output slack_min] >= 0} continue
+  replace_cell [$buffer getName] HB4xp67_ASAP7_75t_R
+  incr port_swaps
+}
+estimate_parasitics -placement
+utl::info FLW 936 "$port_swaps input port buffers made hold buffers."
+repair_timing_helper -hold
+set_dont_use $hold_buffers
 detailed_placement
 check_placement -verbose

@@ -10,7 +10,8 @@
 namespace eval port_clocks {}
 
 set port_window 12.0   ;# ps: groups closer than this to the mean stay where they are
-set port_reach  40.0   ;# um: the farthest that a clock pin is moved to a net's driver
+set port_reach  25.0   ;# um: the farthest that a clock pin is moved to a net's driver
+set ::port_net_share 4 ;# clock pins that one alignment may move onto any one net
 
 # The registers (not gates or macros) on port paths, as the timer sees them: the
 # endpoints of the timing arcs from each data input, and the startpoints of those
@@ -145,6 +146,15 @@ proc port_clocks::nearest_net {candidates iterm wanted reach} {
   return $best
 }
 
+# candidates whose net has taken fewer than the share of moved pins
+proc port_clocks::open_nets {candidates taken} {
+  return [lmap candidate $candidates {
+    set net [lindex $candidate 0]
+    if {[dict exists $taken $net] && [dict get $taken $net] >= $::port_net_share} continue
+    set candidate
+  }]
+}
+
 proc port_clocks::report {block registers means label} {
   set worst 0.0
   set outside 0
@@ -187,6 +197,7 @@ proc port_clocks::align {block window reach_um} {
   set moved 0
   set delayed 0
   set ::port_clocks::failed 0
+  set taken [dict create]
   set groups [dict create]
   set below [dict create]
   foreach name $registers {
@@ -204,10 +215,11 @@ proc port_clocks::align {block window reach_um} {
     if {abs($off) <= $window} continue
     if {![dict exists $below [$gate getName]]} { dict set below [$gate getName] [gate_nets $gate] }
     set iterm [$inst findITerm CLK]
-    set best [nearest_net [dict get $below [$gate getName]] $iterm [expr {$time - $off}] $reach]
+    set best [nearest_net [open_nets [dict get $below [$gate getName]] $taken] $iterm [expr {$time - $off}] $reach]
     if {$best eq "" || abs([lindex $best 1] - ($time - $off)) >= abs($off) - 4} continue
     $iterm disconnect
     $iterm connect [lindex $best 0]
+    dict incr taken [lindex $best 0]
     incr moved
     utl::info FLW 948 [format "gated %s: offset %+.1f ps, clock pin to %s below %s (driver at %.0f ps)" \
       $name $off [[lindex $best 0] getName] [$gate getName] [lindex $best 1]]
@@ -225,10 +237,11 @@ proc port_clocks::align {block window reach_um} {
     set iterm [$inst findITerm CLK]
     set now [lindex [arrival $name CLK] 1]
     set wanted [expr {$now - $off}]
-    set best [nearest_net [dict get $free [dict get $group clock]] $iterm $wanted $reach]
+    set best [nearest_net [open_nets [dict get $free [dict get $group clock]] $taken] $iterm $wanted $reach]
     if {$best ne "" && abs([lindex $best 1] - $wanted) < abs($off) - 4} {
       $iterm disconnect
       $iterm connect [lindex $best 0]
+      dict incr taken [lindex $best 0]
       incr moved
       utl::info FLW 942 [format "%s %s: mean offset %+.1f ps, clock pin to %s (driver at %.0f ps, wanted %.0f)" \
         $kind $name $off [[lindex $best 0] getName] [lindex $best 1] $wanted]

@@ -7,13 +7,18 @@
 # gate of their register group), groups in order of their mean height. A hop
 # between two gated branches is a hold path as long as the branches' skew; on
 # run 5 grouping cut such hops from 6,018 to 422 and the hold TNS after the tree
-# from -57.4 ns to -20.4 ns (runs/09_chain_order.rst).
+# from -57.4 ns to -20.4 ns (runs/09_chain_order.rst). Once the tree is built,
+# scan_order.tcl groups each half again by clock leaf.
 #
 # Within each half the flops of core_clk come before those of cfg_clk going
 # north and after them going south, so that a chain changes clock at most
 # twice, at its turn. Where it does, a lockup latch (DLLx1, open while the
 # launching flop's clock is low) holds the shifted bit for half a cycle, so that
 # the skew between the two clock ports can't break the shift.
+
+# spare cells first, so that the chains take the spare flops
+source $::env(FLOW_SCRIPTS)/spares.tcl
+
 set block [ord::get_db_block]
 set chains 8
 
