@@ -119,10 +119,47 @@ port_clocks::balance_gates $block $port_window $gate_reach
 # register that is late or far from its driver moves to a free-running net within 25 um that arrives nearer
 # the mean, at most four to a net.
 set means [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]]
+
+# The ungated registers' tree (core_clk_regs) is balanced as a whole first, as a gated branch is: its root buffer
+# moves to the free-running net that corrects the registers' mean offset. On release 1.2's first trees it stood
+# behind five delay buffers of the tree builder, and 113 of the 150 latest sinks were its registers.
+set regs_root [$block findNet core_clk_regs]
+if {$regs_root ne "NULL" && [$regs_root getFirstOutput] ne "NULL"} {
+  set offsets {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [port_clocks::gate_of $inst] ne ""} continue
+    set found [port_clocks::arrival [$inst getName] CLK]
+    if {$found eq "" || [lindex $found 0] ne "core_clk"} continue
+    lappend offsets [expr {[lindex $found 1] - [dict get $means core_clk]}]
+  }
+  set offset [expr {[llength $offsets] ? [tcl::mathop::+ {*}$offsets] / [llength $offsets] : 0.0}]
+  set root_buffer [[$regs_root getFirstOutput] getInst]
+  set root_input [$root_buffer findITerm A]
+  set input_time [lindex [port_clocks::arrival [$root_buffer getName] A] 1]
+  if {$offset > $port_window && $input_time ne ""} {
+    # only nets ahead of the root buffer, never its own subtree
+    set earlier [lmap candidate [port_clocks::free_nets $block core_clk] {
+      if {[lindex $candidate 1] >= $input_time} continue
+      set candidate
+    }]
+    set best [port_clocks::nearest_net $earlier $root_input \
+      [expr {$input_time - $offset}] [expr {80 * [$block getDbUnitsPerMicron]}]]
+    if {$best ne "" && abs([lindex $best 1] - $input_time + $offset) < abs($offset) - 4} {
+      $root_input disconnect
+      $root_input connect [lindex $best 0]
+      estimate_parasitics -placement
+      set means [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]]
+    }
+  }
+  utl::info FLW 938 [format "ungated registers %+.1f ps from core_clk's mean; their root buffer %s is fed from %s" \
+    $offset [$root_buffer getName] [[$root_input getNet] getName]]
+}
+
 set free [dict create core_clk [port_clocks::free_nets $block core_clk] cfg_clk [port_clocks::free_nets $block cfg_clk]]
 set near [expr {25 * [$block getDbUnitsPerMicron]}]
 set taken [dict create]
 set moved 0
+set buffered 0
 foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]] || [port_clocks::gate_of $inst] ne ""} continue
   set iterm [$inst findITerm CLK]
@@ -138,16 +175,28 @@ foreach inst [$block getInsts] {
   set driver_time [lindex [port_clocks::arrival [[$driver getInst] getName] [[$driver getMTerm] getName]] 1]
   set best [port_clocks::nearest_net [port_clocks::open_nets [dict get $free $clock] $taken] $iterm \
     [expr {$driver_time - $off}] $near]
-  if {$best eq ""} continue
-  set error [expr {abs([lindex $best 1] - $driver_time + $off)}]
-  if {$far ? $error > $port_window : $error >= abs($off) - 4} continue
+  set error [expr {$best eq "" ? 1e9 : abs([lindex $best 1] - $driver_time + $off)}]
+  if {$far && $error > $port_window} {
+    # no net near enough at the right time: one from twice as far, through a buffer of its own beside the pin
+    set best [port_clocks::nearest_net [dict get $free $clock] $iterm [expr {[dict get $means $clock] - 35}] [expr {2 * $near}]]
+    if {$best eq ""} continue
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    set suffix [regsub -all {[^A-Za-z0-9]} [$inst getName] _]
+    port_clocks::insert -buffer_cell BUFx4_ASAP7_75t_L -net [[lindex $best 0] getName] -load_pins [list [$inst getName]/CLK] \
+      -buffer_name free_clock_buffer_$suffix -net_name free_clock_$suffix \
+      -location [list [expr {$px / 1000.0}] [expr {$py / 1000.0}]]
+    incr buffered
+    continue
+  }
+  if {$best eq "" || (!$far && $error >= abs($off) - 4)} continue
   $iterm disconnect
   $iterm connect [lindex $best 0]
   dict incr taken [lindex $best 0]
   incr moved
 }
 estimate_parasitics -placement
-utl::info FLW 937 "$moved free-running registers moved nearer their clock's mean or their driver."
+utl::info FLW 937 "$moved free-running registers moved nearer their clock's mean or their driver, $buffered behind a buffer of their own."
 
 # Macro clocks. Each macro is clocked about 60 ps before the registers' mean arrival, from a free-running tree
 # net driven within 60 um of its clock pin.
@@ -247,14 +296,15 @@ clock_slew::repair $block $clock_slew_limit
 port_clocks::report $block [port_clocks::registers $block] \
   [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]] "after the last slew repair"
 
-# The balancing, the macro clocks and the port alignment move core_clk's mean (340 to 382 ps on release 1.2's
-# first tree), so cfg_clk's root is matched to it once more.
-cfg_root_delay $block
-
 # chains by clock leaf, before hold repair
 source $::env(FLOW_SCRIPTS)/scan_order.tcl
 
-# the port budgets follow the tree that now stands
+# The port budgets follow the tree that now stands. The balancing, the macro clocks, the port alignment and the
+# SDC's derates move core_clk's mean (340 to 382 ps on release 1.2's first tree), so cfg_clk's root is matched to
+# it once more under the SDC, which is then read again for cfg_clk's budgets.
+source $::env(PROJECT_SDC)
+estimate_parasitics -placement
+cfg_root_delay $block
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 repair_timing_helper -setup
@@ -266,7 +316,8 @@ unset_dont_use $hold_buffers
 
 # An input's minimum delay is 0 at the mean clock arrival, so nearly every input bit misses hold at FF by about
 # 45 ps (1,411 of release 1.2's first 3,677 hold buffers served inputs). The port's own buffer becomes a hold
-# buffer where its output misses, which saves a cell a bit.
+# buffer where its output misses hold and has the setup slack for an HB4xp67 at SS (about 100 ps more than a
+# BUFx2; a stream enable into a clock gate missed setup by 96 ps without that condition).
 set port_swaps 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {core_clk cfg_clk core_rst_n cfg_rst_n scan_en test_mode}} continue
@@ -278,7 +329,7 @@ foreach bterm [$block getBTerms] {
   set buffer [[lindex $loads 0] getInst]
   if {![string match BUFx* [[$buffer getMaster] getName]]} continue
   set output [get_pins [$buffer getName]/Y]
-  if {[get_property $output slack_min] >= 0} continue
+  if {[get_property $output slack_min] >= 0 || [get_property $output slack_max] < 150} continue
   replace_cell [$buffer getName] HB4xp67_ASAP7_75t_R
   incr port_swaps
 }
