@@ -296,43 +296,6 @@ clock_slew::repair $block $clock_slew_limit
 port_clocks::report $block [port_clocks::registers $block] \
   [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]] "after the last slew repair"
 
-# Late sinks. A register more than 45 ps after its clock's mean moves to the net within 25 um, below its own gate
-# or free-running, that arrives nearest the mean. On release 1.2's second tree the latest nine registers (434 to
-# 466 ps against a mean of 359) set the range of sink arrivals.
-set means [dict create core_clk [mean_arrival core_clk] cfg_clk [mean_arrival cfg_clk]]
-set free [dict create core_clk [port_clocks::free_nets $block core_clk] cfg_clk [port_clocks::free_nets $block cfg_clk]]
-set below [dict create]
-set taken [dict create]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
-  set found [port_clocks::arrival [$inst getName] CLK]
-  if {$found eq ""} continue
-  lassign $found clock time
-  set off [expr {$time - [dict get $means $clock]}]
-  if {$off <= 45} continue
-  set iterm [$inst findITerm CLK]
-  set driver [[$iterm getNet] getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set driver_time [lindex [port_clocks::arrival [[$driver getInst] getName] [[$driver getMTerm] getName]] 1]
-  set gate [port_clocks::gate_of $inst]
-  if {$gate eq ""} {
-    set candidates [dict get $free $clock]
-  } else {
-    if {![dict exists $below [$gate getName]]} { dict set below [$gate getName] [port_clocks::gate_nets $gate] }
-    set candidates [dict get $below [$gate getName]]
-  }
-  set best [port_clocks::nearest_net [port_clocks::open_nets $candidates $taken] $iterm [expr {$driver_time - $off}] $near]
-  if {$best eq "" || abs([lindex $best 1] - $driver_time + $off) >= $off - 10} continue
-  $iterm disconnect
-  $iterm connect [lindex $best 0]
-  dict incr taken [lindex $best 0]
-  incr moved
-}
-estimate_parasitics -placement
-utl::info FLW 939 "$moved late registers moved nearer their clock's mean."
-clock_slew::repair $block $clock_slew_limit
-
 # chains by clock leaf, before hold repair
 source $::env(FLOW_SCRIPTS)/scan_order.tcl
 

@@ -8,6 +8,3 @@ set_global_routing_layer_adjustment M3 0.5
 set_global_routing_layer_adjustment M4 0.3
 set_global_routing_layer_adjustment M5 0.2
 set_global_routing_layer_adjustment M6-M7 0.15
-
-# hold repair after global route takes the kit's hold buffers too, as after the tree
-unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
