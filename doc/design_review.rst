@@ -274,11 +274,10 @@ sinks without a kept clock tree and the setup of the new logic at 889 ps sound, 
 Release 1.2 review
 ==================
 
-The plan's re-spin (the fft_engine specification, Release 1.2) was reviewed in the same way before its flow
-changes were made, against the requirements, release 1.0's run records, the scan scripts and the kit's Liberty
-files. The review found the spare count (about 300, some 0.6% of 48,600 cells), the clock range of 158 ps (461 less
-303 ps) and a placed-cell count that fits the hold count sound, and found three cases. None of them is covered
-yet, because release 1.2's runs have not been made. The last column names the check that will cover each.
+The plan of the re-spin (the fft_engine specification, Release 1.2) met three findings before its flow changes
+were made. The same findings hold the spare count (about 300, some 0.6% of 48,600 cells), the clock range of
+158 ps (461 less 303 ps) and a placed-cell count that fits the hold count to be sound. The last column names the
+run or check that covers each case, and what is still open.
 
 .. list-table::
    :header-rows: 1

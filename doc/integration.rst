@@ -320,14 +320,56 @@ Sign-off and the project's own checks judge the spares as design cells.
 
 The spare flops are SDFHx1 scan flops stitched into the scan chains. Each is clocked from the nearest ungated leaf
 of the clock tree and has its D input tied low. A fix that needs a register therefore rewires only D and the
-output, and the clock, the chain and the test pins stay as they are. A new register takes a spare flop on its own
-clock (core_clk or cfg_clk). The flop has no reset and no clock gate, so a fix builds any reset or enable into the
+output, and the clock, the chain and the test pins stay as they are. Every spare flop is on core_clk, so a new
+cfg_clk register can't be made from one. The flop has no reset and no clock gate, so a fix builds any reset or enable into the
 logic in front of D, for example an AO22x1 mux that returns the flop's own value through an inverter while the
 enable is low. Its only output is inverted (QN) and also drives the next scan input on its chain, so a fix adds its
 loads to that net and takes the inversion into account.
 
-The spares stand in clusters spread over the L, each near logic that a late fix is likely to touch. A fix takes
-its cells from the cluster nearest the logic that it changes, and the changed nets are then routed again
+The spares stand in twelve clusters of 25 cells, placed by flow/scripts/spares.tcl after global placement among
+the cells of the unit that a fix would most likely touch, one or two clusters a unit, at least 5 um from the macros
+and the notch. Each cluster holds four INVx1, three each of NAND2x1 and NOR2x1, two each of AND2x2, OR2x2, AO22x1
+and SDFHx1, and one each of INVx2, BUFx2, AOI22x1, OAI22x1, XOR2x1, TIEHIx1 and TIELOx1; every gate input and
+every flop's D is tied to the cluster's TIELOx1. The gates and ties are marked dont_touch, so a fix clears that
+mark on the spares it uses. The clusters' centres after global placement, from run 23, are below. Spare instance
+names begin with ``spare_`` and the cluster's name (``spare_lane0_0_nand2x1_1``, for example).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - cluster
+     - unit
+     - centre (x, y), um
+   * - lane0_0, lane0_1
+     - lane 0
+     - (32.5, 43.0), (80.0, 15.0)
+   * - lane1_0, lane1_1
+     - lane 1
+     - (51.3, 85.4), (94.5, 64.5)
+   * - xbar_0
+     - crossbar
+     - (44.5, 71.6)
+   * - sequencer_0
+     - sequencer
+     - (112.8, 19.6)
+   * - stream_in_0
+     - stream in
+     - (9.4, 90.7)
+   * - stream_out_0
+     - stream out
+     - (16.1, 130.2)
+   * - regs_0
+     - registers
+     - (115.6, 2.3)
+   * - exch_rx_0
+     - exchange in
+     - (129.5, 45.1)
+   * - exch_tx_0, exch_tx_1
+     - exchange out
+     - (43.7, 111.5), (53.6, 135.2)
+
+A fix takes its cells from the cluster nearest the logic that it changes, and the changed nets are then routed again
 incrementally, as in the flow's ECO route step.
 
 Timing views

@@ -1059,17 +1059,21 @@ Hold repair
    count at its causes instead.
 
    Hold repair uses the kit's hold buffers (the HB cells), each of which gives several times the delay of the small
-   buffers used before, so a path needs fewer cells. The input registers' need is cut where it arises, by clocking
-   them early within their port window (44.45 ps, of which release 1.0 used 26.4 ps) or by placing them so that the
-   port path carries the delay. The scan chains are ordered by clock leaf after the tree, so most shift hops stay
-   within one leaf, where Q to SI sees no skew.
+   buffers used before, so a path needs fewer cells. The input registers' need is cut where it arises. Each input
+   already has a buffer of its own at its pin, and where that buffer's output misses hold, it becomes an HB4xp67,
+   which gives the delay without a further cell. We did not clock the input registers early within their port
+   window, because an early register also launches early into its own fanout, whose hold would then take the
+   cells instead. The scan chains are ordered by clock leaf after the tree, so most shift hops stay within one
+   leaf, where Q to SI sees no skew.
 
 Clock tree
    In release 1.0 the range of sink arrivals, which sign-off reports as clock_skew_ns, was 158 ps at SS (run 15),
    set by u_core_reset.stage1 at 461 ps and u_twiddle.valid_fold at 456 ps, with the next register at 418 ps. Both
    hang behind two slew-repair buffers in series on one leaf of ungated registers that the tree gathered from
-   across the die. The tree now clusters each leaf by place, so that no leaf spans the die and no slew-repair
-   buffers end in series on one leaf. Run 14's tree had a range of 116 ps. cfg_clk's root buffers stopped 16 ps
+   across the die. The tree now clusters each leaf by place (at most 20 sinks within 25 um), balances the ungated
+   registers' tree as a whole as it balances a gated branch, moves a register that lies far from its leaf or
+   arrives late to a nearer net, and lets the slew repair upsize its own buffers rather than add a second one in
+   series. Run 14's tree had a range of 116 ps. cfg_clk's root buffers stopped 16 ps
    past core_clk's mean arrival at SS (run 15), because the last BUFx4 added more than was missing, and the root is
    to land within 10 ps.
 
@@ -1100,8 +1104,7 @@ Sign-off
 
 The targets of release 1.2 are below. Every target of the requirements holds as before. The hold-cell target is
 about half of release 1.0's count, and the placed-cell target follows from it (50,280 less the 1,752 hold cells
-saved is 48,528). Setup may give up part of release 1.0's margin to the early-clocked input registers and the
-slower hold cells, but not below +15 ps.
+saved is 48,528). Setup may give up part of release 1.0's margin to the slower hold cells, but not below +15 ps.
 
 .. list-table::
    :header-rows: 1

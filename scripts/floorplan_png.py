@@ -23,6 +23,7 @@ UNITS = [
     ("stream in", "u_stream_in.", ("brick_in_",), 0x2ca02c),
     ("stream out", "u_stream_out.", ("result_out_",), 0x10b0a0),
     ("registers", "u_regs.", ("axil_",), 0x8c564b),
+    ("spare cells", "spare_", (), 0x000000),
 ]
 GREY = len(UNITS)
 GREY_COLOUR = 0xa8a8a8

@@ -1,0 +1,120 @@
+Release 1.2: the clock tree and hold repair (runs 22 and 23)
+=============================================================
+
+Release 1.2 is built again from RTL with the credit-overflow logic in the RTL. These runs judge the flow's
+changes at the clock tree and global route, one cause at a time, before a full run. All ran at 8 threads in
+clones of this repository with build folders of their own. Figures in the flow's view come from the flow's logs
+and from a timing session on the tree database with the flow's SDC and clock wires estimated on M5, as the tree
+step estimates them (an early session without that setting read the clock wires at the platform's 51 ohm/um and
+showed hold misses that the flow does not have, so its figures are not used here).
+
+Run 22: release 1.2's RTL through release 1.0's flow
+-----------------------------------------------------
+
+Commit 5842bff (the RTL and bench of release 1.2, release 1.0's flow) to the clock tree. The port alignment moved
+136 registers of u_exch_rx's input stage onto the one net below their clock gate, the slew repair then put them
+behind one BUFx8, and the next alignment found them 100 ps late::
+
+    [INFO FLW-0948] gated u_exch_rx.in_data\[0\]$_DFF_P_: offset +28.1 ps, clock pin to clknet_0_u_exch_rx.clk_input below u_exch_rx.u_gate_input.u_icg (driver at 349 ps)
+    [INFO FLW-0952] clock slew: 5 buffers inserted, 5 drivers upsized; 189 pins still over 50 ps, worst 147.8 ps at u_exch_rx.in_data[2]$_DFF_P_/CLK
+    [INFO FLW-0941] after the last slew repair: 656 port registers, worst offset +102.1 ps from their clock's mean, 222 beyond 25 ps
+    [INFO RSZ-0046] Found 1534 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 3677 hold buffers.
+
+Counted by scripts/hold_cells.tcl, the 3,677 BUFx2 served 1,411 input ports, 754 scan data inputs and 1,512
+other data pins, for 50,376 placed cells. The same tree with those buffers taken out and hold repaired again with
+the kit's hold buffers allowed took 2,186 HB4xp67 (hold repair picks that kind by itself), so the kind of buffer
+alone roughly halves the count. The hold-cell check fails on this database (3,677 hold cells, 50,376 placed
+cells), which is its first failing input.
+
+The ungated registers showed the late sinks of release 1.0 again. The tree builder gives them a sparse tree of
+their own (core_clk_regs) behind five of its delay buffers, whose leaves reach across the die: u_core_reset.stage1
+at (30, 3) um hung on a leaf buffer at (104, 21) um through a slew-repair buffer, and u_lane1.valid_value on two
+slew-repair buffers in series, 64 um apart.
+
+Runs 22a and 22b: the tree hook, on run 22's placement
+--------------------------------------------------------
+
+Run 22a changed the tree hook only: hold repair takes HB4xp67, the port alignment moves at most four pins onto
+one net, the slew repair upsizes its own buffers before it adds another, and cfg_clk's last root cell is sized by
+the measured result (343 ps against core_clk's 340 ps, where run 22 left 366 against 340). After the last slew
+repair the worst port register was +33.0 ps from its clock's mean and no clock pin was over 50 ps, and hold
+repair took 1,689 HB4xp67 (input ports 325, scan data inputs 618, data pins 746), for 48,381 placed cells.
+
+Each input bit still took one hold cell. Run 22b makes the input port's own buffer the hold buffer where its
+output misses hold (314 of them), moves free-running registers that are late or far from their driver, and orders
+the chains by clock leaf after the tree. A first try of the free-register move was stopped: it allowed a far
+register any net within reach, whatever its time, and one port register ended 277 ps early. With the time held
+within 12 ps of the wanted arrival, run 22b took 1,249 hold cells (input ports 289, scan data inputs 353, data
+pins 607), for 47,939 placed cells.
+
+Run 23: release 1.2's synthesis and spare cells
+------------------------------------------------
+
+Commit bf12dc1 adds synthesis that keeps the RTL's register names and the spare cells (300 in 12 clusters, 24 of
+them scan flops on the chains), from synthesis to the tree. Ordering by clock leaf put 6,734 of 8,673 shift hops
+inside one leaf, against 4,752 as stitched. Hold repair took 1,151 cells (input ports 290, scan data inputs 326,
+data pins 535), for 47,797 placed cells and 300 spare cells. In the flow's view setup was +4.65 ps at SS and hold
++10.67 ps at FF. The range of sink arrivals was 219 ps, from the macros at 315 ps to a spare flop at 534 ps
+behind two slew-repair buffers; 113 of the 150 latest sinks were ungated registers.
+
+Run 23a: the ungated tree balanced, to global route
+----------------------------------------------------
+
+Commit b8b3829 balances the ungated registers' tree as a whole from its root buffer, as a gated branch is
+balanced, gives a far register with no net at the right time a buffer of its own, and swaps a port buffer only
+where its output has 150 ps of setup slack. The tree hook printed::
+
+    [INFO FLW-0938] ungated registers +38.0 ps from core_clk's mean; their root buffer clkbuf_regs_0_core_clk is fed from clknet_1_0__leaf_core_clk
+    [INFO FLW-0937] 28 free-running registers moved nearer their clock's mean or their driver, 18 behind a buffer of their own.
+    [INFO FLW-0941] after the last slew repair: 656 port registers, worst offset +29.2 ps from their clock's mean, 133 beyond 25 ps
+    [INFO FLW-0929] Before: 4751 of 8673 hops inside one leaf, 37987 um of hops. After: 6734 of 8673 hops inside one leaf, 38658 um of hops.
+    [INFO FLW-0933] cfg_clk mean arrival 360 ps against core_clk 359 ps after 7 root cells
+    [INFO FLW-0936] 320 input port buffers made hold buffers.
+    [INFO RSZ-0032] Inserted 704 hold buffers.
+
+The range of sink arrivals fell to 160 ps (306 to 466 ps; the 99th percentile at 419 ps). The latest nine
+registers, 434 to 466 ps, are sequencer and crossbar registers, two of them the chains' first flops. Global route
+had no overflow (M2 48.8%, M3 45.6%, M4 30.5%) and its repair added 66 hold buffers, BUFx2, since the flow's
+global route step sets the cells it may use again before its repair.
+
+Runs 23b and 23c: the late sinks, on run 23's placement
+--------------------------------------------------------
+
+Both traced the latest registers of run 23a first. u_sequencer.read_pair[0] at (38.6, 44.0) um hangs on a leaf of
+its clock gate whose buffer stands at (93.7, 27.3) um, through a slew-repair buffer, and u_xbar.lane0_b[5] at
+(81.3, 16.2) um on a leaf at (55.0, 42.1) um. The tree builder had clustered these gated trees by itself, up to
+50 um across::
+
+    [INFO CTS-0206] Best clustering solution was found from clustering size of 10 and clustering diameter of 50.
+    [INFO CTS-0098] Clock net "u_sequencer.u_walk_gate.gated_clk"
+    [INFO CTS-0101]  Average sink wire length 50.32 um
+
+Run 23b added a last step that moves a register more than 45 ps past its clock's mean to the net within 25 um,
+below its own gate or free-running, that arrives nearest the mean. It moved four registers, and the range of sink
+arrivals stayed at 160 ps (306 to 466 ps), since no net of those gates lies near their latest registers.
+
+Run 23c set the tree builder's leaves to at most 20 sinks within 25 um and let the last step reach 50 um. The port
+registers came out closer to their means (worst +20.7 ps, none beyond 25 ps, where run 23a had 133 beyond 25 ps),
+and the step moved 19 registers. But the range grew to 199 ps (284 to 483 ps): u_sequencer.read_pair[0] and
+write_pair[0] went later on their new, longer nets (the step judged a net by its driver's arrival, without the
+wire to the pin), and the exchange macro u_exch0 came out earlier. Setup in the flow's view fell to -4.2 ps.
+Hold repair took 1,105 cells. Both changes were taken out again (commit f53b6e9), so the flow is run 23a's.
+
+Hold cells and placed cells
+---------------------------
+
+==========================  ==========  ============  ==========  ==========  ==========  ===========
+run                         input port  scan SI       data pin    after tree  after GRT   placed cells
+==========================  ==========  ============  ==========  ==========  ==========  ===========
+release 1.0 (run 15)        n/a         n/a           n/a         3,279       173         50,280
+22 (BUFx2)                  1,411       754           1,512       3,677       not run     50,376
+22a (HB4xp67)               325         618           746         1,689       not run     48,381
+22b (port buffers, leaves)  289         353           607         1,249       not run     47,939
+23 (names, spares)          290         326           535         1,151       not run     47,797
+23a (ungated tree)          297         355           495         1,081       66          47,801
+23c (leaves of 25 um)       308         301           496         1,105       not run     47,438
+==========================  ==========  ============  ==========  ==========  ==========  ===========
+
+The kinds of run 23a are counted after global route (1,147 cells). Placed cells leave the spare cells out and are
+counted after global route for run 23a and after the tree for the others. Run 15's count by kind was not made.
