@@ -1,25 +1,27 @@
-# Timing of the routed block in one mode at one corner, judged as sign-off judges it: setup and hold slack of
-# at least 0, and every port register within 5% of the period (44.45 ps) of its clock's mean arrival
+# Timing of the routed block in one mode at one corner, judged as sign-off judges it: setup slack of at least 0,
+# hold slack of at least the block's floor of +3.5 ps, and every port register within 5% of the period (44.45 ps)
+# of its clock's mean arrival
 
 source $::env(FLOW_SCRIPTS)/eco_load.tcl
 
 set setup [worst_slack setup]
 set hold [worst_slack hold]
 set setup_ends [llength [failing_ends setup 0]]
-set hold_ends [llength [failing_ends hold 0]]
+set hold_floor 3.5
+set hold_ends [llength [failing_ends hold $hold_floor]]
 set registers [port_registers $block]
 set offsets [port_offsets $registers [clock_means]]
 set port [lindex [lsort -real -decreasing -index 0 [lmap entry $offsets { lreplace $entry 0 0 [expr {abs([lindex $entry 0])}] }]] 0]
 set port_limit 44.45
 
-foreach path_end [lrange [failing_ends hold 0] 0 9] {
+foreach path_end [lrange [failing_ends hold $hold_floor] 0 9] {
   utl::info FLW 975 [format "hold %.2f ps at %s" [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end path] pin]]]
 }
 foreach path_end [lrange [failing_ends setup 0] 0 9] {
   utl::info FLW 976 [format "setup %.2f ps at %s" [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end path] pin]]]
 }
 
-set verdict [expr {$setup >= 0 && $hold >= 0 && [lindex $port 0] <= $port_limit ? "pass" : "fail"}]
+set verdict [expr {$setup >= 0 && $hold >= $hold_floor && [lindex $port 0] <= $port_limit ? "pass" : "fail"}]
 set line [format "%s %s %s setup %.2f ps (%d ends) hold %.2f ps (%d ends) port %.1f ps (%s, %d registers)" \
   $verdict $eco_mode $eco_corners $setup $setup_ends $hold $hold_ends [lindex $port 0] [lindex $port 1] [llength $registers]]
 utl::info FLW 977 $line

@@ -3,7 +3,8 @@
 
 source $::env(FLOW_SCRIPTS)/eco_load.tcl
 
-set hold_margin [eco_setting ECO_HOLD_MARGIN 2]
+# Hold is mended to 5 ps, above the block's +3.5 ps floor at FF (doc/plan.rst, Release 1.2).
+set hold_margin [eco_setting ECO_HOLD_MARGIN 5]
 set setup_margin [eco_setting ECO_SETUP_MARGIN 2]
 set port_bound [eco_setting ECO_PORT_BOUND 40]
 set slvt_cap [eco_setting ECO_SLVT_CAP 20]
