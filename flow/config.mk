@@ -54,6 +54,11 @@ export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 
+# repair
+# Slews are repaired to 10% under the Liberty limit. Run 23a's routed block had 22 pins at 0.327 ns at FF on one
+# BUFx10 net of 108 loads, against the limit of 0.32 ns, which the flow's estimate had passed.
+export SLEW_MARGIN = 10
+
 # placement
 # Chains are stitched by location once global placement has placed the flops.
 export GPL_TIMING_DRIVEN      = 1
