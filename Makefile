@@ -216,22 +216,6 @@ test-hold-cells: final
 	grep -q "^FAIL: hold_cells: [0-9]* hold cells, above 1700" $(flow_handoff)/hold_cells_bad.log
 	@echo "hold_cells rejects 2,000 more hold cells"
 
-# cfg_clk's mean arrival within 10 ps of core_clk's at SS on the final database, as the ECO stage times it, and
-# the same check must fail on a copy with a BUFx4 at cfg_clk's port. The flow's run target hides the exit status,
-# so the verdict lines are read from the output.
-.PHONY: clock-means test-clock-means
-clock_means := ECO_MODE=func ECO_CORNERS=WC ECO_ODB=$(flow_results)/6_final.odb ECO_SPEF=$(flow_results)/6_final.spef \
-  ECO_LIB_DIR=$(flow_results)/eco/libs $(orfs) run RUN_SCRIPT=$(CURDIR)/scripts/clock_means.tcl
-clock-means: final
-	$(clock_means) RUN_LOG_NAME_STEM=clock_means > $(flow_handoff)/clock_means.log 2>&1
-	grep "^clock means\|^FAIL\|^PASS" $(flow_handoff)/clock_means.log
-	grep -q "^PASS: clock_means" $(flow_handoff)/clock_means.log
-
-test-clock-means: final
-	CLOCK_MEANS_BAD_INPUT=1 $(clock_means) RUN_LOG_NAME_STEM=clock_means_bad > $(flow_handoff)/clock_means_bad.log 2>&1
-	grep -q "^FAIL: clock_means: cfg_clk .* beyond 10 ps" $(flow_handoff)/clock_means_bad.log
-	@echo "clock_means rejects cfg_clk delayed at its port"
-
 # power at idle, partial and full load and with stretched rounds, one report a load in build/power/, from the
 # final netlist, its parasitics and the bench's activity windows; then the same ratios with the full and idle
 # reports exchanged, which must fail
@@ -315,7 +299,7 @@ signoff: final views
 	python3 scripts/vt_share.py $(flow_handoff)/final.v
 	python3 scripts/scan_shift_check.py $(flow_handoff)/final.odb
 	$(MAKE) power -o final
-	$(MAKE) hold-cells test-hold-cells clock-means test-clock-means -o final
+	$(MAKE) hold-cells test-hold-cells -o final
 	$(MAKE) read-views test-read-views
 	$(MAKE) check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final -o final -o place
 	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power, build/read_views"

@@ -80,3 +80,9 @@ min = 0.0035
 [[goal]]
 figure = "clock_skew_ns"               # range of sink arrivals; 158 ps in release 1.0
 max = 0.120
+
+[[goal]]
+figure = "cfg_clk_offset_ns"           # cfg_clk's mean arrival against core_clk's at SS; 16 ps in release 1.0
+value = "clock_arrival_cfg_clk_func_SS_ns - clock_arrival_core_clk_func_SS_ns"
+min = -0.010
+max = 0.010

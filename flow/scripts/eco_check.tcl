@@ -1,6 +1,8 @@
 # Timing of the routed block in one mode at one corner, judged as sign-off judges it: setup slack of at least 0,
 # hold slack of at least the block's floor of +3.5 ps, and every port register within 5% of the period (44.45 ps)
-# of its clock's mean arrival
+# of its clock's mean arrival. At the slow corner the clock is also compared with release 1.2's targets, with a
+# little room (core_clk's registers within 118 ps of each other, cfg_clk's mean within 8 ps of core_clk's): a
+# miss there is marked "clock open", which asks for one fix session but does not fail the stage.
 
 source $::env(FLOW_SCRIPTS)/eco_load.tcl
 
@@ -21,9 +23,21 @@ foreach path_end [lrange [failing_ends setup 0] 0 9] {
   utl::info FLW 976 [format "setup %.2f ps at %s" [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end path] pin]]]
 }
 
+set clock_ok 1
+set clock_text ""
+if {$eco_corners eq "WC"} {
+  lassign [sink_range] earliest earliest_pin latest latest_pin
+  set offset [cfg_offset]
+  set clock_ok [expr {$latest - $earliest <= 118 && abs($offset) <= 8}]
+  set clock_text [format " range %.1f ps (%s to %s) cfg_clk %+.1f ps" [expr {$latest - $earliest}] \
+    [get_full_name $earliest_pin] [get_full_name $latest_pin] $offset]
+}
+
 set verdict [expr {$setup >= 0 && $hold >= $hold_floor && [lindex $port 0] <= $port_limit ? "pass" : "fail"}]
-set line [format "%s %s %s setup %.2f ps (%d ends) hold %.2f ps (%d ends) port %.1f ps (%s, %d registers)" \
-  $verdict $eco_mode $eco_corners $setup $setup_ends $hold $hold_ends [lindex $port 0] [lindex $port 1] [llength $registers]]
+if {!$clock_ok} { append clock_text " clock open" }
+set line [format "%s %s %s setup %.2f ps (%d ends) hold %.2f ps (%d ends) port %.1f ps (%s, %d registers)%s" \
+  $verdict $eco_mode $eco_corners $setup $setup_ends $hold $hold_ends [lindex $port 0] [lindex $port 1] [llength $registers] \
+  $clock_text]
 utl::info FLW 977 $line
 set result [open [eco_setting ECO_RESULT] w]
 puts $result $line

@@ -108,6 +108,62 @@ proc failing_paths {check below} {
   return $found
 }
 
+# cfg_clk's root cells, one flavour at a time toward core_clk's mean at SS. The tree step matches the two on
+# estimated clock wires, and run 23a's routed block read cfg_clk 13.8 ps late.
+set offset [cfg_offset]
+set cfg_swaps 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {abs($offset) <= 6} break
+  if {![string match cfg_clk_delay_* [$inst getName]]} continue
+  set original [$inst getMaster]
+  set other [flavour_step $original [expr {$offset > 0 ? 1 : -1}]]
+  if {$other eq ""} continue
+  replace_cell [$inst getName] [$other getName]
+  set now [cfg_offset]
+  if {abs($now) >= abs($offset)} {
+    replace_cell [$inst getName] [$original getName]
+    continue
+  }
+  lappend changes [format "swapped %s %s %s cfg_clk %+.1f to %+.1f ps from core_clk" [$inst getName] \
+    [$original getName] [$other getName] $offset $now]
+  set offset $now
+  incr cfg_swaps
+}
+utl::info FLW 979 [format "cfg_clk root: %d threshold-voltage swaps, %+.1f ps from core_clk's mean" $cfg_swaps $offset]
+
+# Range of core_clk's sink arrivals: the clock cell in front of the latest register is made one flavour faster,
+# or the one in front of the earliest one flavour slower, while the range narrows and setup keeps its margin.
+set range_swaps 0
+for {set step 0} {$step < 12} {incr step} {
+  lassign [sink_range] earliest earliest_pin latest latest_pin
+  set range [expr {$latest - $earliest}]
+  if {$range <= 116} break
+  set setup_before [worst_slack setup]
+  set narrowed 0
+  foreach {pin direction} [list $latest_pin 1 $earliest_pin -1] {
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    set original [$inst getMaster]
+    set other [flavour_step $original $direction]
+    if {$other eq ""} continue
+    replace_cell [$inst getName] [$other getName]
+    lassign [sink_range] now_earliest - now_latest -
+    if {$now_latest - $now_earliest >= $range - 0.5 || [worst_slack setup] < min($setup_before, $setup_margin)} {
+      replace_cell [$inst getName] [$original getName]
+      continue
+    }
+    lappend changes [format "swapped %s %s %s clock range %.1f to %.1f ps" [$inst getName] [$original getName] \
+      [$other getName] $range [expr {$now_latest - $now_earliest}]]
+    incr range_swaps
+    set narrowed 1
+    break
+  }
+  if {!$narrowed} break
+}
+lassign [sink_range] earliest - latest -
+utl::info FLW 980 [format "clock range: %d threshold-voltage swaps, %.1f ps" $range_swaps [expr {$latest - $earliest}]]
+
 # Port skew first, since it moves clock arrivals: a port register far from its clock's mean gets a faster or
 # slower flavour of the clock cell that drives it, when every port register on that net ends nearer the mean and
 # setup keeps its margin. Hold paths that it shortens are mended by the hold swaps after it.

@@ -97,6 +97,24 @@ proc port_offsets {registers means} {
   return $offsets
 }
 
+# {earliest pin latest pin} of core_clk's registers at the slow corner, midway between early and late, in ps;
+# sign-off's clock_skew_ns is the range of the same arrivals (macros aside)
+proc sink_range {} {
+  lassign [::clock_arrival::measure core_clk] name pins by_corner
+  set values {}
+  dict for {pin corners} $pins {
+    if {[dict exists $corners WC]} { lappend values [list [sta::time_sta_ui [dict get $corners WC]] $pin] }
+  }
+  set values [lsort -real -index 0 $values]
+  return [concat [lindex $values 0] [lindex $values end]]
+}
+
+# cfg_clk's mean register arrival less core_clk's at the slow corner, in ps
+proc cfg_offset {} {
+  set means [clock_means]
+  return [expr {[dict get $means WC cfg_clk] - [dict get $means WC core_clk]}]
+}
+
 # worst slack of a check (setup or hold) over the loaded corners, in ps
 proc worst_slack {check} {
   return [sta::time_sta_ui [sta::worst_slack_cmd [expr {$check eq "setup" ? "max" : "min"}]]]

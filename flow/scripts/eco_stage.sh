@@ -52,7 +52,8 @@ check() {
 }
 
 for round in 0 1 2 3; do
-  if check $round; then
+  # a clock target missed is mended in the first round only
+  if check $round && { [ $round -gt 0 ] || ! grep -q " clock open" "$work"/check_${round}_*.txt; }; then
     echo "eco: round $round passes in both modes at SS and FF"
     break
   fi
@@ -61,7 +62,7 @@ for round in 0 1 2 3; do
     exit 1
   fi
   for mode in func shift; do
-    grep -q "^fail $mode " "$work"/check_${round}_${mode}_*.txt || continue
+    grep -q "^fail $mode \|^pass $mode .* clock open" "$work"/check_${round}_${mode}_*.txt || continue
     out=$work/round${round}_$mode.odb
     ECO_MODE=$mode ECO_CORNERS="WC BC" ECO_ODB=$odb ECO_SPEF=$spef ECO_OUT_ODB=$out \
       "${orfs[@]}" run RUN_SCRIPT=$scripts/eco_fix.tcl RUN_LOG_NAME_STEM=6_eco_fix_${round}_$mode
