@@ -300,9 +300,12 @@ run or check that covers each case, and what is still open.
        input registers' need is cut at its cause (early clocking within the port window, or placement). The
        targets become at most 1,700 hold cells and at most 48,600 placed cells, against release 1.0's 3,452 hold
        cells (run 15: 3,279 after the tree and 173 after global route).
-     - Open. To be covered by the hold cells counted by kind of endpoint after the tree and after global route,
-       the placed cells counted as release 1.0 counts its 50,280, and sign-off hold at FF in both modes (at least
-       +3.5 ps), on release 1.2's runs.
+     - Runs 22 to 23a (runs/22_release_1_2_tree.rst): hold cells counted by kind of endpoint after the tree and
+       after global route by scripts/hold_cells.tcl (run 23a: 1,147, of them 297 input ports, 355 scan inputs and
+       495 data pins; 47,801 placed cells), and sign-off hold at FF in both modes. Run 23a measured a gap of
+       16.4 ps between the flow's view and the routed block, so the margin is now 20 ps; with the ECO stage's
+       floor, run 23d signed off +5.64 ps. The input registers' need is cut at the port's own buffer rather than
+       by early clocking (the plan, Release 1.2). Open until a closing run repeats both at the 20 ps margin.
    * - R17
      - A full-load target of 18.5 mW rests on removing hold cells alone, which saves about 0.4 mW (about 2,000
        cells at about 0.19 uW each, estimate) of release 1.0's 19.46 mW (run 16), while the clock changes touch
@@ -311,8 +314,9 @@ run or check that covers each case, and what is still open.
      - medium
      - No target on full-load power. It is reported by group beside release 1.0's, and a group that rises needs a
        reason. Idle and partial load keep their limits as shares of full load.
-     - Open. To be covered by the power-load script at the three loads on release 1.2's final database, with
-       release 1.0's figures by group (run 16) beside them.
+     - Run 23a: scripts/power_loads.py at the three loads (idle 8.1%, partial 56.4%) and full load by group
+       beside release 1.0's (clock network +0.21 mW for the spare flops, the free registers' own buffers and
+       longer clock wires; combinational -0.22 mW with the hold cells), runs/22_release_1_2_tree.rst.
    * - R18
      - Spare scan flops with clock, D, SI and SE tied lie on no chain, and the scan check counts every SDFH
        instance as a scan flop, so it fails. The kit has no 2:1 mux, so that spare kind can't be placed.
@@ -320,5 +324,8 @@ run or check that covers each case, and what is still open.
      - Spare flops are clocked from the nearest ungated leaf, have D tied low and are stitched into that leaf's
        chain. The mux is an AO22x1 with an inverter, and the plan names the kit's cells (the Integration notes,
        Spare cells).
-     - Open. To be covered by the scan shift check through all eight chains with the spare flops counted among
-       the scan flops, and the floorplan and scan check with the spares listed, on release 1.2's final database.
+     - Run 23a: scripts/scan_shift_check.py shifts all eight chains with 8,681 flops, the 24 spare flops among
+       them (a placed copy with one spare flop taken off its chain fails it: "the chains hold 8680 of 8681 scan
+       flops"); the final floorplan check holds 8,681 of
+       8,681 scan flops on the chains; sign-off's structure and size checks pass with the spares and need no
+       [[allow]] row.

@@ -78,6 +78,78 @@ registers, 434 to 466 ps, are sequencer and crossbar registers, two of them the 
 had no overflow (M2 48.8%, M3 45.6%, M4 30.5%) and its repair added 66 hold buffers, BUFx2, since the flow's
 global route step sets the cells it may use again before its repair.
 
+Run 23a to the end: sign-off and own checks
+--------------------------------------------
+
+Run 23a went on through detailed route (no violation after the fifth pass, 49 min at 8 threads), the final
+stage and the views, and ``signoff run`` (without ``--record``). The ECO stage found one hold miss at FF and
+mended it with one swap::
+
+    fail func BC setup 218.80 ps (0 ends) hold -4.34 ps (1 ends) port 18.4 ps (u_stream_in.entry_valid$_SDFF_PN0_, 656 registers)
+    pass func WC setup 35.14 ps (0 ends) hold 12.03 ps (0 ends) port 33.0 ps (u_stream_in.entry_data\[0\]$_DFF_P_, 656 registers)
+    swapped u_sequencer.done_count\[28\]$_SDFFE_PN0P_ SDFHx1_ASAP7_75t_L SDFHx1_ASAP7_75t_R hold at u_regs.axil_rdata[28]$_SDFF_PN0_/D
+
+Sign-off passed 26 checks, among them rtl with its default draw (6 of 6; synthesis keeps the register names),
+equiv, structure and size with the spare cells, crossings, gatesim, mutants (100% and 95% of the control
+mutants), slack, clocks, routing, DRC, LVS and IR (1.61%). It failed three::
+
+    fail slew/func/FF: 22 pins over; worst _71828_/A 0.3273 ns (at most 0.32), _71824_/A 0.3273 ns (at most 0.32)
+    fail hold_slack_ns: 0.003154 (at least 0.0035)
+    fail clock_skew_ns: 0.1283 (at most 0.12)
+
+and record, whose figures are release 1.0's until ``--record`` writes this release's (wire length 288,381 um
+against 282,336 um). The slews are the 108 loads of one placement buffer (BUFx10), 2% over the limit at FF,
+which the flow's estimate had passed; the flow now repairs slews to 10% under the limit (SLEW_MARGIN). The hold
+miss at FF was 16.4 ps worse than the flow's view after global route (+12.0 ps), against release 1.0's 8.6 ps, so
+the flow's hold margin is now that gap plus the +3.5 ps floor, 20 ps, and the ECO stage judges hold against the
+floor and mends it to 5 ps. Sign-off's own figures put cfg_clk's mean 13.8 ps after core_clk's at SS (343.7
+against 329.9 ps), where the tree step, on estimated clock wires, had matched them to 1 ps.
+
+Every own check passed on run 23a's final database: scan shift through all 8 chains with 8,681 flops (the 24
+spare flops among them), gating 98.0% (the spare flops are ungated), SLVT 4.8%, hold cells 1,147 and placed cells
+47,801, the final floorplan check, and power at the three loads (idle 8.1%, partial 56.4% of full load). The
+standard cells drew 19.514 mW at full load against release 1.0's 19.463 mW (run 15, as run 16):
+
+===============  ===========  ===========  ========
+group            release 1.0  run 23a      change
+===============  ===========  ===========  ========
+clock network    5.174 mW     5.385 mW     +0.211
+registers        6.702 mW     6.762 mW     +0.060
+combinational    7.587 mW     7.367 mW     -0.220
+standard cells   19.463 mW    19.514 mW    +0.051
+===============  ===========  ===========  ========
+
+Combinational power fell with the hold cells (1,147 against 3,452). The clock network rose: it drives 24 more
+flops (the spare flops), 18 buffers of its own in front of far free-running registers and 7 cfg_clk root cells,
+and the moved registers hang on longer wires. The registers rose by the spare flops and the credit-overflow
+registers.
+
+Run 23d: the clock in the ECO stage, on run 23a's final database
+-----------------------------------------------------------------
+
+The tree step can't see the routed clock, so the last few picoseconds of the clock targets are mended where the
+routed block is timed, in the ECO stage. At SS it now also compares the range of core_clk's sink arrivals and
+cfg_clk's mean with release 1.2's targets (with 2 ps of room), and a miss asks for one fix session, which swaps
+cfg_clk's root cells one flavour at a time toward core_clk's mean and the clock cell in front of the latest (or
+earliest) register while the range narrows and setup keeps its margin. A clock miss never fails the stage. The
+range is measured as sign-off measures it, on the registers without the macros: the stage read 128.3 ps on run
+23a's database, equal to sign-off's figure. The stage ran on a copy of run 23a's final database with commit ffe3bdf::
+
+    pass func WC setup 35.14 ps (0 ends) hold 12.03 ps (0 ends) port 33.0 ps (u_stream_in.entry_data\[0\]$_DFF_P_, 656 registers) range 128.3 ps (u_xbar.asm_head[6]$_DFF_P_/CLK to u_sequencer.write_pair[0]$_SDFF_PN1_/CLK) cfg_clk +13.8 ps clock open
+    [INFO FLW-0979] cfg_clk root: 3 threshold-voltage swaps, +2.6 ps from core_clk's mean
+    [INFO FLW-0980] clock range: 2 threshold-voltage swaps, 112.0 ps
+    pass func BC setup 218.83 ps (0 ends) hold 5.64 ps (0 ends) port 18.4 ps (u_stream_in.entry_valid$_SDFF_PN0_, 656 registers)
+    pass func WC setup 30.29 ps (0 ends) hold 11.34 ps (0 ends) port 33.0 ps (u_stream_in.entry_data\[0\]$_DFF_P_, 656 registers) range 112.0 ps (...) cfg_clk +2.6 ps
+
+Nine swaps in all: three cfg_clk root cells to SLVT, the slew-repair buffer in front of u_sequencer.write_pair[0]
+to SLVT and a gated leaf buffer of the crossbar to RVT, and four hold swaps. Sign-off of the result passed every
+goal (setup +30.3 ps at SS, hold +5.64 ps at FF, clock_skew_ns 112.0 ps, cfg_clk +2.6 ps) and the same 26 checks,
+and failed electrical (run 23a's placement, made before the slew margin), record, and one goal row::
+
+    fail pending/clock_skew_ns: nothing fails under the pending row fft_engine:goals:clock_skew_ns: remove the row
+
+since the pending list of that commit still held the clock-range row, which commit dd3d241 removes.
+
 Runs 23b and 23c: the late sinks, on run 23's placement
 --------------------------------------------------------
 

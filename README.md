@@ -23,6 +23,8 @@ freeze).
 | 1.0 | 0af8de1 | the engine as frozen at RTL freeze, routed and closed by the flow | run 16: `make signoff` from a fresh clone of that commit, SIGNOFF PASS (27 checks); `signoff run --release` on its build, SIGNOFF PASS (29 checks) |
 | 1.1 (open: one check, a fault of the sign-off command) | 12afd4a | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 21: `make signoff` from a fresh clone of that commit, exit 0: release 1.0 SIGNOFF PASS (28 checks), release 1.1 SIGNOFF OPEN (28 checks pass, the rtl check open with "2280 of 8306 registers' next states differ from the RTL" and "246 of 592 macro inputs differ from the RTL", where `--seed 2` proves all six items on the same files), every own check passing on both; `signoff run --release` on its build: release 1.0 SIGNOFF PASS (29 checks), release 1.1 SIGNOFF FAIL on the open rtl item alone (29 checks pass); run 20 repeated by run 21 |
 
+| 1.2 (in progress, not signed off) | main | the credit-overflow logic in the RTL, built again from RTL: hold repair with the kit's hold buffers, the clock tree's outliers mended, 300 spare cells, synthesis that keeps the RTL's register names; release 1.0's outline, pins and pin order | not yet: run 23a signed off all but three items, run 23d mended two of them in the ECO stage; the closing run (`make signoff` from a fresh clone of the release commit) is still to come |
+
 A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
 with the repository, so the table above is the record. Release 1.2 is built on main from RTL that carries the
 credit-overflow logic itself. Release 1.1's ECO folder (eco/credit_overflow), its sign-off configuration and its
@@ -68,6 +70,26 @@ earlier builds. With `--seed 2` the check proves all six items on the same files
 Release 1.1's signoff/pending lists the item as a fault of the check ('tool:'), with equivalence and the bench on
 the final netlist standing in. The records are runs/17_eco_route.rst (runs 17 to 19) and runs/20_release_1_1.rst (runs 20 and 21).
 
+**Release 1.2, in progress on main, not signed off.** The RTL and bench now carry the credit-overflow logic
+themselves (the lock holds them), and the block is built again from RTL with the same outline, pins and pin order.
+Runs 22 and 23 (runs/22_release_1_2_tree.rst) judged the flow's changes at the clock tree and global route, one
+cause at a time. Hold repair takes the kit's HB4xp67 and an input's own port buffer becomes a hold buffer where it
+misses hold, the ungated registers' tree is balanced as a whole, far or late registers move to nearer nets, the
+chains are ordered by clock leaf after the tree, 300 spare cells stand in twelve clusters with 24 spare flops on
+the chains, and synthesis keeps the RTL's register names. On run 23a (8 threads, not a fresh clone) the hold
+cells fell from release 1.0's 3,452 to 1,147 (1,081 after the tree, 66 after global route) and the placed cells
+to 47,801 (spares aside), and sign-off passed 26 checks, the rtl check with its default draw among them. It
+failed three: 22 pins 2% over the slew limit at FF on one placement buffer's net, hold at FF +3.15 ps against the
++3.5 ps floor (the routed block read 16.4 ps worse than the flow's view), and clock_skew_ns 128.3 ps against 120,
+with cfg_clk 13.8 ps after core_clk's mean. The flow now repairs slews to 10% under the limit, repairs hold to
+that gap plus the floor (20 ps), and its ECO stage mends the clock in the routed block by threshold-voltage swaps:
+on a copy of run 23a's final database (run 23d) it brought clock_skew_ns to 112.0 ps and cfg_clk to +2.6 ps, hold
+at FF to +5.64 ps and setup at SS to +30.3 ps, and sign-off passed every goal. Every own check passed on run 23a's
+database (scan shift through 8 chains with 8,681 flops, the spare flops among them; gating 98.0%; SLVT 4.8%; the
+final floorplan check; idle 8.1% and partial 56.4% of full load; full load 19.51 mW of standard cells against
+release 1.0's 19.46 mW, by group in the record). No run has yet made release 1.2 with all of these changes from a
+clean checkout, and the pending list is empty.
+
 | target | limit | measured (run 16, equal to run 15; runs 20 and 21 repeat every figure but the mutant counts) | check |
 |---|---|---|---|
 | forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload |
@@ -109,7 +131,13 @@ synthesized and 4.5% final, the reset check on the patched RTL, the final floorp
 fails as a fault of the check (release 1.1's signoff/pending), so `signoff run --release` fails on that open item alone (runs 20
 and 21).
 
-Known weaknesses, left as they are:
+Release 1.2: open until its closing run. Run 23a and run 23d cover review findings R16 to R18 (doc/design_review.rst),
+and the release's targets are sign-off goals (setup at least +15 ps, hold at least +3.5 ps, clock_skew_ns at most
+120 ps, cfg_clk within 10 ps of core_clk's mean) or own checks (scripts/hold_cells.tcl: at most 1,700 hold cells
+and 48,600 placed cells, spares aside). The hand-off LEF has not yet been compared with release 1.1's, and the
+ECO stage's route half has not yet been run on a release 1.2 database.
+
+Known weaknesses of release 1.0, left as they are there (release 1.2 works on the first four):
 
 - Repair after the tree still adds about 3,300 hold buffers (46,814 to 50,099 cells). Balancing the gated branches
   halved their spread but not this count, which the flow's hold margin of 12 ps sets on short register-to-register
@@ -155,6 +183,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make bench-assertions` | the twelve bench runs with the RTL's own assertions compiled in (the sign-off bench check builds without them), and with `test-bench-assertions` its failing case |
 | `make make-vars-check` | checks that the Makefile gives each variable one value, since a recipe reads the last one, even one written below it (release 1.1's first `make signoff` from a fresh clone stopped on such a pair, run 20), and that a copy with a second assignment fails |
 | `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
+| `make hold-cells` | hold cells by kind of endpoint after the tree, after global route and on the final database, and the placed cells, against release 1.2's bounds (with `test-hold-cells` its failing case) |
 | `make picture` | the floorplan picture above, from the final database |
 | `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks |
 
