@@ -190,3 +190,10 @@ release 1.0 (run 15)        n/a         n/a           n/a         3,279       17
 
 The kinds of run 23a are counted after global route (1,147 cells). Placed cells leave the spare cells out and are
 counted after global route for run 23a and after the tree for the others. Run 15's count by kind was not made.
+
+Pictures
+--------
+
+runs/floorplan_1_2.png is run 23d's final database drawn by scripts/floorplan_png.py, with the cells by unit and
+the twelve spare clusters in black (the clock, reset and scan pins on the die's edge are black too), and
+runs/layout_1_2.png its GDS drawn by scripts/gds_png.py. The placement and routing are run 23a's.
