@@ -89,10 +89,11 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/cts_post.tcl
 export PROJECT_SDC            = $(PROJECT_DIR)/constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-# Hold is repaired to the gap between the flow's view and the routed block's at FF plus the block's +3.5 ps floor.
-# On run 23a the flow read +12.0 ps after global route where the routed block read -4.3 ps (a 16.4 ps gap, at
-# u_regs.axil_rdata[28]), so the margin is 20 ps.
-export HOLD_SLACK_MARGIN      = 20
+# Hold is repaired to 12 ps, release 1.0's gap of 8.6 ps between the flow's view and the routed block at FF plus
+# the block's +3.5 ps floor. Run 23a's one path with a larger gap (16.4 ps, a core_clk to cfg_clk crossing) is
+# left to the ECO stage, which mends hold to the floor on the routed block: a 20 ps margin took 5,930 cells on the
+# scan hops alone (run 24).
+export HOLD_SLACK_MARGIN      = 12
 export SETUP_SLACK_MARGIN     = 5
 
 # final
