@@ -303,9 +303,11 @@ run or check that covers each case, and what is still open.
      - Runs 22 to 23a (runs/22_release_1_2_tree.rst): hold cells counted by kind of endpoint after the tree and
        after global route by scripts/hold_cells.tcl (run 23a: 1,147, of them 297 input ports, 355 scan inputs and
        495 data pins; 47,801 placed cells), and sign-off hold at FF in both modes. Run 23a measured a gap of
-       16.4 ps between the flow's view and the routed block, so the margin is now 20 ps; with the ECO stage's
-       floor, run 23d signed off +5.64 ps. The input registers' need is cut at the port's own buffer rather than
-       by early clocking (the plan, Release 1.2). Open until a closing run repeats both at the 20 ps margin.
+       16.4 ps between the flow's view and the routed block on one core_clk to cfg_clk crossing. A margin of
+       that gap plus the floor (20 ps) took 6,610 hold cells, 5,930 on scan hops (run 24), so the margin stays
+       at 12 ps and the ECO stage mends hold on the routed block to the +3.5 ps floor (run 23d: +5.64 ps with
+       four swaps). The input registers' need is cut at the port's own buffer rather than by early clocking (the
+       plan, Release 1.2). Open until a closing run repeats it.
    * - R17
      - A full-load target of 18.5 mW rests on removing hold cells alone, which saves about 0.4 mW (about 2,000
        cells at about 0.19 uW each, estimate) of release 1.0's 19.46 mW (run 16), while the clock changes touch

@@ -101,8 +101,8 @@ and record, whose figures are release 1.0's until ``--record`` writes this relea
 against 282,336 um). The slews are the 108 loads of one placement buffer (BUFx10), 2% over the limit at FF,
 which the flow's estimate had passed; the flow now repairs slews to 10% under the limit (SLEW_MARGIN). The hold
 miss at FF was 16.4 ps worse than the flow's view after global route (+12.0 ps), against release 1.0's 8.6 ps, so
-the flow's hold margin is now that gap plus the +3.5 ps floor, 20 ps, and the ECO stage judges hold against the
-floor and mends it to 5 ps. Sign-off's own figures put cfg_clk's mean 13.8 ps after core_clk's at SS (343.7
+the flow's hold margin was raised to that gap plus the +3.5 ps floor, 20 ps (run 24 below), and the ECO stage
+now judges hold against the floor and mends it to 5 ps. Sign-off's own figures put cfg_clk's mean 13.8 ps after core_clk's at SS (343.7
 against 329.9 ps), where the tree step, on estimated clock wires, had matched them to 1 ps.
 
 Every own check passed on run 23a's final database: scan shift through all 8 chains with 8,681 flops (the 24
@@ -190,6 +190,25 @@ release 1.0 (run 15)        n/a         n/a           n/a         3,279       17
 
 The kinds of run 23a are counted after global route (1,147 cells). Placed cells leave the spare cells out and are
 counted after global route for run 23a and after the tree for the others. Run 15's count by kind was not made.
+
+Run 24: a hold margin of 20 ps
+-------------------------------
+
+Run 24 was ``make signoff`` in a fresh clone of commit 79fed39 (the 20 ps margin and the slew margin), with an
+empty HOME and the Makefile's 12 threads. It was stopped during detailed routing, once the tree's hold repair had
+shown the cost of the margin::
+
+    [INFO FLW-0941] after the last slew repair: 656 port registers, worst offset +19.9 ps from their clock's mean, 0 beyond 25 ps
+    [INFO FLW-0936] 322 input port buffers made hold buffers.
+    [INFO RSZ-0046] Found 6976 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 6150 hold buffers.
+
+scripts/hold_cells.tcl counted 6,610 hold cells after the tree (input ports 306, scan data inputs 5,930, data pins
+374) and 53,277 placed cells. A shift hop within one leaf is a direct wire from QN to SI with about 18 ps of hold
+slack at FF, so at a 20 ps margin nearly every hop took an HB4xp67. The gap of run 23a is one path, a core_clk to
+cfg_clk crossing, and the ECO stage now mends such a path on the routed block, so the margin went back to 12 ps
+(commit b39a172). Its synthesis, floorplan and placement read no hold margin, so run 25 goes on from run 24's
+placement. The slew margin's repair in placement fixed 6 nets (11 buffers inserted, 2 cells resized).
 
 Pictures
 --------

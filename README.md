@@ -81,8 +81,9 @@ cells fell from release 1.0's 3,452 to 1,147 (1,081 after the tree, 66 after glo
 to 47,801 (spares aside), and sign-off passed 26 checks, the rtl check with its default draw among them. It
 failed three: 22 pins 2% over the slew limit at FF on one placement buffer's net, hold at FF +3.15 ps against the
 +3.5 ps floor (the routed block read 16.4 ps worse than the flow's view), and clock_skew_ns 128.3 ps against 120,
-with cfg_clk 13.8 ps after core_clk's mean. The flow now repairs slews to 10% under the limit, repairs hold to
-that gap plus the floor (20 ps), and its ECO stage mends the clock in the routed block by threshold-voltage swaps:
+with cfg_clk 13.8 ps after core_clk's mean. The flow now repairs slews to 10% under the limit, its ECO stage
+mends hold on the routed block to the +3.5 ps floor (a hold margin of 20 ps in the flow instead took 6,610 hold
+cells after the tree, run 24, and was taken back to 12 ps), and it mends the clock by threshold-voltage swaps:
 on a copy of run 23a's final database (run 23d) it brought clock_skew_ns to 112.0 ps and cfg_clk to +2.6 ps, hold
 at FF to +5.64 ps and setup at SS to +30.3 ps, and sign-off passed every goal. Every own check passed on run 23a's
 database (scan shift through 8 chains with 8,681 flops, the spare flops among them; gating 98.0%; SLVT 4.8%; the
