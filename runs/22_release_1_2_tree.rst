@@ -207,8 +207,9 @@ scripts/hold_cells.tcl counted 6,610 hold cells after the tree (input ports 306,
 374) and 53,277 placed cells. A shift hop within one leaf is a direct wire from QN to SI with about 18 ps of hold
 slack at FF, so at a 20 ps margin nearly every hop took an HB4xp67. The gap of run 23a is one path, a core_clk to
 cfg_clk crossing, and the ECO stage now mends such a path on the routed block, so the margin went back to 12 ps
-(commit b39a172). Its synthesis, floorplan and placement read no hold margin, so run 25 goes on from run 24's
-placement. The slew margin's repair in placement fixed 6 nets (11 buffers inserted, 2 cells resized).
+(commit b39a172). Run 25 goes on from run 24's placement with commit b39a172. Of the stages before the tree,
+only the floorplan's setup repair is given the hold margin, so a fresh clone of b39a172 need not repeat run 24's
+placement exactly. The slew margin's repair in placement fixed 6 nets (11 buffers inserted, 2 cells resized).
 
 Pictures
 --------
