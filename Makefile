@@ -216,6 +216,26 @@ test-hold-cells: final
 	grep -q "^FAIL: hold_cells: [0-9]* hold cells, above 1700" $(flow_handoff)/hold_cells_bad.log
 	@echo "hold_cells rejects 2,000 more hold cells"
 
+# The die, core and every pin's shapes of the final database against release 1.1's, whose ECO kept release 1.0's
+# floorplan: release 1.1's floorplan is built from its commit in a clone of its own. The comparison must fail on a
+# copy with one pin moved by a track.
+.PHONY: compare-pins test-compare-pins
+release_1_1 := build/release_1_1
+release_1_1_floorplan := $(release_1_1)/build/fft_engine/floorplan.odb
+compare_pins := PINS_REFERENCE=$(release_1_1_floorplan) PINS_ODB=$(flow_handoff)/final.odb $(OPENROAD) -no_init -exit \
+  scripts/compare_pins.tcl
+$(release_1_1_floorplan):
+	rm -rf $(release_1_1) && git clone -q . $(release_1_1) && git -C $(release_1_1) checkout -q 12afd4a
+	$(MAKE) -C $(release_1_1) floorplan
+
+compare-pins: final $(release_1_1_floorplan)
+	$(compare_pins)
+
+test-compare-pins: final $(release_1_1_floorplan)
+	! PINS_BAD_INPUT=1 $(compare_pins) > $(flow_handoff)/compare_pins_bad.log 2>&1
+	grep -q "^FAIL: compare_pins: 1 pins differ .*exch_in_valid" $(flow_handoff)/compare_pins_bad.log
+	@echo "compare_pins rejects a pin moved by a track"
+
 # power at idle, partial and full load and with stretched rounds, one report a load in build/power/, from the
 # final netlist, its parasitics and the bench's activity windows; then the same ratios with the full and idle
 # reports exchanged, which must fail
@@ -299,7 +319,7 @@ signoff: final views
 	python3 scripts/vt_share.py $(flow_handoff)/final.v
 	python3 scripts/scan_shift_check.py $(flow_handoff)/final.odb
 	$(MAKE) power -o final
-	$(MAKE) hold-cells test-hold-cells -o final
+	$(MAKE) hold-cells test-hold-cells compare-pins test-compare-pins -o final
 	$(MAKE) read-views test-read-views
 	$(MAKE) check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final -o final -o place
 	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power, build/read_views"
