@@ -191,6 +191,20 @@ release 1.0 (run 15)        n/a         n/a           n/a         3,279       17
 The kinds of run 23a are counted after global route (1,147 cells). Placed cells leave the spare cells out and are
 counted after global route for run 23a and after the tree for the others. Run 15's count by kind was not made.
 
+Pins and outline against release 1.1
+-------------------------------------
+
+Release 1.1's floorplan was built again from its commit (12afd4a, ``make floorplan`` in a clone of its own), and
+scripts/compare_pins.tcl compared it with run 23d's final database: the same die (158 x 158 um) and core, and the
+same 695 signal pins, each with the same direction, layer and shapes, so the same order on every edge. The same
+comparison fails on a copy with exch_in_valid moved by one track::
+
+    PASS: compare_pins: the same die, core and pins as .../rel11fp/fft_engine/floorplan.odb
+    FAIL: compare_pins: 1 pins differ in name, direction, layer or shape: exch_in_valid
+
+The hand-off LEF is written from the final database (scripts/views_lef.tcl) and read back against the netlist;
+it was not compared with release 1.1's LEF file itself, which no build on this machine holds.
+
 Run 24: a hold margin of 20 ps
 -------------------------------
 

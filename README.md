@@ -135,8 +135,9 @@ and 21).
 Release 1.2: open until its closing run. Run 23a and run 23d cover review findings R16 to R18 (doc/design_review.rst),
 and the release's targets are sign-off goals (setup at least +15 ps, hold at least +3.5 ps, clock_skew_ns at most
 120 ps, cfg_clk within 10 ps of core_clk's mean) or own checks (scripts/hold_cells.tcl: at most 1,700 hold cells
-and 48,600 placed cells, spares aside). The hand-off LEF has not yet been compared with release 1.1's, and the
-ECO stage's route half has not yet been run on a release 1.2 database.
+and 48,600 placed cells, spares aside). The die, core and all 695 pins of run 23d's final database equal those of
+release 1.1's floorplan built again from its commit (scripts/compare_pins.tcl, `make compare-pins`); the LEF
+file itself was not compared. The ECO stage's route half has not yet been run on a release 1.2 database.
 
 Known weaknesses of release 1.0, left as they are there (release 1.2 works on the first four):
 
@@ -185,6 +186,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make make-vars-check` | checks that the Makefile gives each variable one value, since a recipe reads the last one, even one written below it (release 1.1's first `make signoff` from a fresh clone stopped on such a pair, run 20), and that a copy with a second assignment fails |
 | `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
 | `make hold-cells` | hold cells by kind of endpoint after the tree, after global route and on the final database, and the placed cells, against release 1.2's bounds (with `test-hold-cells` its failing case) |
+| `make compare-pins` | the final database's die, core and pins against release 1.1's floorplan, built from its commit (with `test-compare-pins` its failing case) |
 | `make picture` | the floorplan picture above, from the final database |
 | `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks |
 
