@@ -265,9 +265,10 @@ report_state "after swaps"
 
 # Buffers and sizing
 # What swaps could not mend goes to the resizer: hold buffers, and sizing or buffering on long paths. Its cells
-# are legalized with every other cell locked and their nets routed again.
+# are legalized with every other cell locked and their nets routed again. Hold counts as left below the block's
+# +3.5 ps floor, which the check judges.
 set resized 0
-set hold_left [llength [failing_ends hold 0]]
+set hold_left [llength [failing_ends hold 3.5]]
 set setup_left [llength [failing_ends setup 0]]
 if {$hold_left || $setup_left} {
   source $::env(FLOW_SCRIPTS)/eco_route.tcl
