@@ -3,8 +3,10 @@
 
 source $::env(FLOW_SCRIPTS)/eco_load.tcl
 
-# Hold is mended to 5 ps, above the block's +3.5 ps floor at FF (doc/plan.rst, Release 1.2).
-set hold_margin [eco_setting ECO_HOLD_MARGIN 5]
+# Hold is mended to 8 ps in this session's view, so that the check's own FF session reads the block's +3.5 ps
+# floor (doc/plan.rst, Release 1.2). With both corners loaded this session read hold up to 2.4 ps kinder than the
+# check at FF (run 23e), and at a 5 ps margin three endpoints stayed at +2.62 ps through three rounds.
+set hold_margin [eco_setting ECO_HOLD_MARGIN 8]
 set setup_margin [eco_setting ECO_SETUP_MARGIN 2]
 set port_bound [eco_setting ECO_PORT_BOUND 40]
 set slvt_cap [eco_setting ECO_SLVT_CAP 20]
