@@ -191,6 +191,32 @@ release 1.0 (run 15)        n/a         n/a           n/a         3,279       17
 The kinds of run 23a are counted after global route (1,147 cells). Placed cells leave the spare cells out and are
 counted after global route for run 23a and after the tree for the others. Run 15's count by kind was not made.
 
+Run 23e: the ECO stage's route half, on run 23d's final database
+-----------------------------------------------------------------
+
+The route half of the ECO stage (flow/scripts/eco_route.tcl, with the non-default rules of kept nets held off as
+release 1.1's ECO session needed) was run on a copy of run 23d's final database, with core_clk's hold uncertainty
+raised from 8 to 16 ps in that copy's constraints only, so that swaps alone could not mend hold, as release 1.0's
+trial did (runs/16_eco_route_trial.rst). Round 0 made 322 hold swaps, then 27 hold buffers and 2 slew buffers, and
+routed 58 nets again with 217 kept nets held off their rule; the router ended with no violation::
+
+    [INFO FLW-0961] after swaps (func): setup -1040.37 ps, hold 0.55 ps, 0 setup and 25 hold endpoints under margin
+    [INFO RSZ-0032] Inserted 27 hold buffers.
+    [INFO FLW-0963] 540 changes so far, 58 nets to route again.
+    [INFO FLW-0978] 217 kept nets without their non-default rule while routing.
+    [INFO DRT-0199]   Number of violations = 71.
+    [INFO DRT-0199]   Number of violations = 4.
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO FLW-0966] 0 DRC violations after detailed route.
+
+(The setup figure after the swaps is the one release 1.0's trial also printed and is not traced; the resizer
+found no setup violation.) The stage then stopped after three rounds: the check's FF session read +2.62 ps at
+three endpoints, while the fix session, with both corners loaded, read +4.21 ps and then +5.00 ps after two
+swaps, so no round mended them. A first try of this run stopped the same way at +2.64 ps before reaching the route
+half, since the fix session handed hold to the resizer only below 0 while the check judges the +3.5 ps floor
+(commit bc3b20d). The fix session now mends hold to 8 ps in its own view (commit 430c400); that setting was not
+run again on this copy.
+
 Pins and outline against release 1.1
 -------------------------------------
 

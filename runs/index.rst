@@ -41,6 +41,7 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)   over
 23b  22_release_1_2_tree     tree       n/a          n/a        n/a         n/a          n/a    n/a          late-sink step (taken out)
 23c  22_release_1_2_tree     tree       -4.2         n/a        n/a         n/a          n/a    n/a          leaves of 25 um (taken out)
 23d  22_release_1_2_tree     sign-off   +30.3        0          +5.64 (FF)  n/a          0      7,242        ECO stage clock swaps on run 23a
+23e  22_release_1_2_tree     ECO route  +30.95       0          +2.62 (FF)  n/a          0      n/a          ECO route half with a stiffer hold uncertainty
 ===  ======================  =========  ===========  =========  ==========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:

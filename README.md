@@ -137,7 +137,9 @@ and the release's targets are sign-off goals (setup at least +15 ps, hold at lea
 120 ps, cfg_clk within 10 ps of core_clk's mean) or own checks (scripts/hold_cells.tcl: at most 1,700 hold cells
 and 48,600 placed cells, spares aside). The die, core and all 695 pins of run 23d's final database equal those of
 release 1.1's floorplan built again from its commit (scripts/compare_pins.tcl, `make compare-pins`); the LEF
-file itself was not compared. The ECO stage's route half has not yet been run on a release 1.2 database.
+file itself was not compared. The ECO stage's route half routed 58 nets with 27 hold buffers to no violation on a
+copy of run 23d's database with a stiffer hold uncertainty (run 23e), whose stage then stopped on three hold
+endpoints at +2.62 ps that its fix session read as mended; the fix session's hold margin was raised for that.
 
 Known weaknesses of release 1.0, left as they are there (release 1.2 works on the first four):
 
