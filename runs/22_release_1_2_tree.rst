@@ -186,10 +186,52 @@ release 1.0 (run 15)        n/a         n/a           n/a         3,279       17
 23 (names, spares)          290         326           535         1,151       not run     47,797
 23a (ungated tree)          297         355           495         1,081       66          47,801
 23c (leaves of 25 um)       308         301           496         1,105       not run     47,438
+24 (hold margin 20 ps)      306         5,930         374         6,610       not run     53,277
+25 (margin 12 ps again)     307         349           450         1,016       90          47,785
 ==========================  ==========  ============  ==========  ==========  ==========  ===========
 
-The kinds of run 23a are counted after global route (1,147 cells). Placed cells leave the spare cells out and are
+The kinds of runs 23a and 25 are counted after global route (1,147 and 1,106 cells). Placed cells leave the spare cells out and are
 counted after global route for run 23a and after the tree for the others. Run 15's count by kind was not made.
+
+Run 25: the flow of commit 430c400 from the tree on, on run 24's placement
+----------------------------------------------------------------------------
+
+Run 25 built the tree, routes, final stage and views of commit b39a172 (hold margin 12 ps, slew margin 10%) on
+run 24's placement in run 24's clone, at 12 threads with an empty HOME, and ran the final stage's ECO scripts of
+commit 430c400 (the stages' other inputs are the same in both commits), then ``signoff run --record`` and the own
+checks. The tree and global route::
+
+    [INFO FLW-0938] ungated registers -8.0 ps from core_clk's mean; their root buffer clkbuf_regs_0_core_clk is fed from delaynet_32_core_clk
+    [INFO FLW-0937] 19 free-running registers moved nearer their clock's mean or their driver, 20 behind a buffer of their own.
+    [INFO FLW-0941] after the last slew repair: 656 port registers, worst offset +19.9 ps from their clock's mean, 0 beyond 25 ps
+    [INFO FLW-0929] Before: 4708 of 8673 hops inside one leaf, 38025 um of hops. After: 6731 of 8673 hops inside one leaf, 38697 um of hops.
+    [INFO FLW-0936] 322 input port buffers made hold buffers.
+
+Hold repair took 1,016 cells after the tree (input ports 304, scan data inputs 312, data pins 400) and 90 after
+global route, 1,106 in all, for 47,785 placed cells and 300 spare cells. Global route had no overflow (M2 48.4%,
+M3 45.8%), and the detailed router ended with no violation after its fourth pass (31 min). The ECO stage found
+setup +15.27 ps at SS, hold -0.85 ps at FF on one endpoint, a range of sink arrivals of 88.2 ps, and cfg_clk 17.8
+ps after core_clk's mean; it swapped four cfg_clk root cells to SLVT (+2.9 ps) and eight flops to RVT for hold,
+and passed in round 1 with hold +8.30 ps at FF.
+
+Sign-off passed 27 checks and failed one::
+
+    PASS  goals        7 of 7 items passed
+            pass setup_slack_ns: 0.015273 (at least 0.015)
+            pass hold_slack_ns: 0.008299 (at least 0.0035)
+            pass clock_skew_ns: 0.088233 (at most 0.12)
+            pass cfg_clk_offset_ns/max: 0.002872 (at most 0.01)
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 40 pins over; worst _71828_/A 0.3276 ns (at most 0.32), _71824_/A 0.3276 ns (at most 0.32)
+    SIGNOFF FAIL fft_engine (not signed off): 27 passed; failed: electrical
+
+Among the passes are rtl (default draw), equiv, gatesim, structure and size with the spares, crossings, mutants
+(30 of 30 caught, 4 set aside by the check's rule; control 19 of 20), coverage (99.8% lines, 99.3% branches),
+routing, DRC, LVS, IR (1.61%) and power (60.62 mW at TT). The slew miss is run 23a's again, on the same net of
+108 loads behind one placement buffer: the slew margin judges the placement estimate, which passes this net, and
+the routed slew at FF (0.328 ns) is higher than at SS (0.313 ns). signoff/pending lists it with the fix planned
+for the next closing run. ``--record`` wrote 26 figures into run 25's clone; the repository's runs/signoff.csv was
+left as it was, since run 25 is not a release.
 
 Run 23e: the ECO stage's route half, on run 23d's final database
 -----------------------------------------------------------------

@@ -42,6 +42,8 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)   over
 23c  22_release_1_2_tree     tree       -4.2         n/a        n/a         n/a          n/a    n/a          leaves of 25 um (taken out)
 23d  22_release_1_2_tree     sign-off   +30.3        0          +5.64 (FF)  n/a          0      7,242        ECO stage clock swaps on run 23a
 23e  22_release_1_2_tree     ECO route  +30.95       0          +2.62 (FF)  n/a          0      n/a          ECO route half with a stiffer hold uncertainty
+24   22_release_1_2_tree     tree       n/a          n/a        n/a         n/a          n/a    n/a          fresh clone, hold margin 20 ps (stopped)
+25   22_release_1_2_tree     sign-off   +15.27       0          +8.30 (FF)  0            0      7,242        margin 12 ps, slew margin, ECO clock swaps
 ===  ======================  =========  ===========  =========  ==========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -57,6 +59,8 @@ run  hold buffers after the tree     hold buffers after global rt   worst hold a
 21   as run 15                       as run 15                      +3.5 ps
 23a  1,081 (HB4xp67)                 66 (BUFx2)                     +3.15 ps
 23d  as run 23a                      as run 23a                     +5.64 ps
+24   6,610 (HB4xp67)                 not run                        not run
+25   1,016 (HB4xp67)                 90 (BUFx2)                     +8.30 ps
 ===  ==============================  =============================  ==================
 
 The constraints were checked on their own before these runs

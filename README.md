@@ -23,7 +23,7 @@ freeze).
 | 1.0 | 0af8de1 | the engine as frozen at RTL freeze, routed and closed by the flow | run 16: `make signoff` from a fresh clone of that commit, SIGNOFF PASS (27 checks); `signoff run --release` on its build, SIGNOFF PASS (29 checks) |
 | 1.1 (open: one check, a fault of the sign-off command) | 12afd4a | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 21: `make signoff` from a fresh clone of that commit, exit 0: release 1.0 SIGNOFF PASS (28 checks), release 1.1 SIGNOFF OPEN (28 checks pass, the rtl check open with "2280 of 8306 registers' next states differ from the RTL" and "246 of 592 macro inputs differ from the RTL", where `--seed 2` proves all six items on the same files), every own check passing on both; `signoff run --release` on its build: release 1.0 SIGNOFF PASS (29 checks), release 1.1 SIGNOFF FAIL on the open rtl item alone (29 checks pass); run 20 repeated by run 21 |
 
-| 1.2 (in progress, not signed off) | main | the credit-overflow logic in the RTL, built again from RTL: hold repair with the kit's hold buffers, the clock tree's outliers mended, 300 spare cells, synthesis that keeps the RTL's register names; release 1.0's outline, pins and pin order | not yet: run 23a signed off all but three items, run 23d mended two of them in the ECO stage; the closing run (`make signoff` from a fresh clone of the release commit) is still to come |
+| 1.2 (in progress, not signed off) | main | the credit-overflow logic in the RTL, built again from RTL: hold repair with the kit's hold buffers, the clock tree's outliers mended, 300 spare cells, synthesis that keeps the RTL's register names; release 1.0's outline, pins and pin order | not yet: run 25 passed 27 sign-off checks and every goal and failed electrical (slew at FF on one net, listed in signoff/pending); the closing run (`make signoff` from a fresh clone of the release commit) is still to come |
 
 A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
 with the repository, so the table above is the record. Release 1.2 is built on main from RTL that carries the
@@ -88,8 +88,12 @@ on a copy of run 23a's final database (run 23d) it brought clock_skew_ns to 112.
 at FF to +5.64 ps and setup at SS to +30.3 ps, and sign-off passed every goal. Every own check passed on run 23a's
 database (scan shift through 8 chains with 8,681 flops, the spare flops among them; gating 98.0%; SLVT 4.8%; the
 final floorplan check; idle 8.1% and partial 56.4% of full load; full load 19.51 mW of standard cells against
-release 1.0's 19.46 mW, by group in the record). No run has yet made release 1.2 with all of these changes from a
-clean checkout, and the pending list is empty.
+release 1.0's 19.46 mW, by group in the record). Run 25 made the tree, routes and final stage of the present flow
+on the placement of a fresh clone (run 24), at 12 threads: 1,106 hold cells and 47,785 placed cells, and sign-off
+passed 27 checks and every goal (setup +15.27 ps at SS, hold +8.30 ps at FF, clock_skew_ns 88.2 ps, cfg_clk
++2.9 ps from core_clk's mean). It failed one, electrical: 40 pins 2.4% over the slew limit at FF, all on one
+placement buffer's net of 108 loads, as on run 23a; signoff/pending lists it with the fix planned for the next run.
+No run has yet made release 1.2 from a clean checkout with `make signoff`.
 
 | target | limit | measured (run 16, equal to run 15; runs 20 and 21 repeat every figure but the mutant counts) | check |
 |---|---|---|---|
