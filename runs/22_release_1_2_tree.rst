@@ -256,8 +256,14 @@ found no setup violation.) The stage then stopped after three rounds: the check'
 three endpoints, while the fix session, with both corners loaded, read +4.21 ps and then +5.00 ps after two
 swaps, so no round mended them. A first try of this run stopped the same way at +2.64 ps before reaching the route
 half, since the fix session handed hold to the resizer only below 0 while the check judges the +3.5 ps floor
-(commit bc3b20d). The fix session now mends hold to 8 ps in its own view (commit 430c400); that setting was not
-run again on this copy.
+(commit bc3b20d). The fix session now mends hold to 8 ps in its own view (commit 430c400). Run again on the same
+copy with that setting, round 0 inserted 285 hold buffers and marked 573 nets to route again::
+
+    [INFO RSZ-0032] Inserted 285 hold buffers.
+    [INFO FLW-0963] 2515 changes so far, 573 nets to route again.
+
+and its detailed route had not ended when this record was written; it was stopped with the session, so the stage's
+result at 8 ps on this copy is not known.
 
 Pins and outline against release 1.1
 -------------------------------------

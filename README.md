@@ -136,14 +136,17 @@ synthesized and 4.5% final, the reset check on the patched RTL, the final floorp
 fails as a fault of the check (release 1.1's signoff/pending), so `signoff run --release` fails on that open item alone (runs 20
 and 21).
 
-Release 1.2: open until its closing run. Run 23a and run 23d cover review findings R16 to R18 (doc/design_review.rst),
+Release 1.2: open until its closing run. Runs 23a, 23d and 25 cover review findings R16 to R18 (doc/design_review.rst),
 and the release's targets are sign-off goals (setup at least +15 ps, hold at least +3.5 ps, clock_skew_ns at most
 120 ps, cfg_clk within 10 ps of core_clk's mean) or own checks (scripts/hold_cells.tcl: at most 1,700 hold cells
 and 48,600 placed cells, spares aside). The die, core and all 695 pins of run 23d's final database equal those of
 release 1.1's floorplan built again from its commit (scripts/compare_pins.tcl, `make compare-pins`); the LEF
 file itself was not compared. The ECO stage's route half routed 58 nets with 27 hold buffers to no violation on a
 copy of run 23d's database with a stiffer hold uncertainty (run 23e), whose stage then stopped on three hold
-endpoints at +2.62 ps that its fix session read as mended; the fix session's hold margin was raised for that.
+endpoints at +2.62 ps that its fix session read as mended; the fix session's hold margin was raised to 8 ps for
+that (run 25's ECO stage mended its one hold miss with it), and the same copy at 8 ps took 285 hold buffers and
+573 nets to route again, a route that had not ended when this record was written. Open: the slew at FF on one
+net (run 25, signoff/pending), and the closing run.
 
 Known weaknesses of release 1.0, left as they are there (release 1.2 works on the first four):
 
