@@ -233,6 +233,24 @@ the routed slew at FF (0.328 ns) is higher than at SS (0.313 ns). signoff/pendin
 for the next closing run. ``--record`` wrote 26 figures into run 25's clone; the repository's runs/signoff.csv was
 left as it was, since run 25 is not a release.
 
+Every own check passed on run 25: the reset check and the gating (98.2%) and SLVT (8.4%) shares of the synthesized
+netlist; on the final netlist gating 98.0% and SLVT 4.7%; scan shift through all 8 chains with 8,681 flops; hold
+cells (1,106 after global route, bounds 1,700 and 48,600) with its failing copy; the read-back of the views as a
+macro and as a netlist in both modes, and its damaged LEF failing; the final floorplan check and its failing copy;
+power at the three loads (idle 8.3%, partial 56.4% of full load). The die, core and 695 pins equal release 1.1's
+floorplan (scripts/compare_pins.tcl). Full-load standard-cell power by group against release 1.0 (run 15):
+
+===============  ===========  ===========  ========
+group            release 1.0  run 25       change
+===============  ===========  ===========  ========
+clock network    5.174 mW     5.369 mW     +0.195
+registers        6.702 mW     6.764 mW     +0.062
+combinational    7.587 mW     7.362 mW     -0.225
+standard cells   19.463 mW    19.495 mW    +0.032
+===============  ===========  ===========  ========
+
+The groups moved as on run 23a, for the same reasons.
+
 Run 23e: the ECO stage's route half, on run 23d's final database
 -----------------------------------------------------------------
 
