@@ -146,7 +146,8 @@ copy of run 23d's database with a stiffer hold uncertainty (run 23e), whose stag
 endpoints at +2.62 ps that its fix session read as mended; the fix session's hold margin was raised to 8 ps for
 that (run 25's ECO stage mended its one hold miss with it), and the same copy at 8 ps took 285 hold buffers and
 573 nets to route again, a route that had not ended when this record was written. Open: the slew at FF on one
-net (run 25, signoff/pending), and the closing run.
+net (run 25, signoff/pending), and the closing run. CI (`.ci/run` on a clean clone with an empty HOME) exited 0
+after 463 s at b35b7ec and 468 s at 7c4c568, beside runs 24 and 25, and after 485 s at 77ce7a3.
 
 Known weaknesses of release 1.0, left as they are there (release 1.2 works on the first four):
 
