@@ -55,8 +55,9 @@ export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 
 # repair
-# Slews are repaired to 10% under the Liberty limit. Run 23a's routed block had 22 pins at 0.327 ns at FF on one
-# BUFx10 net of 108 loads, against the limit of 0.32 ns, which the flow's estimate had passed.
+# Slews are repaired to 10% under the Liberty limit. Runs 23a and 25 had 22 and 40 pins at 0.327 ns at FF on one
+# BUFx10 net of 108 loads, against the limit of 0.32 ns, which the flow's estimate had passed at half that slew;
+# the flow's constraints now bound fanout at 64 loads (constraints/flow.sdc), where routed slews stayed under 0.22 ns.
 export SLEW_MARGIN = 10
 
 # placement
@@ -94,7 +95,9 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 # left to the ECO stage, which mends hold to the floor on the routed block: a 20 ps margin took 5,930 cells on the
 # scan hops alone (run 24).
 export HOLD_SLACK_MARGIN      = 12
-export SETUP_SLACK_MARGIN     = 5
+# Setup is repaired to 15 ps: run 25 closed at +6 ps in the flow's view after global route (margin 5) and read
+# +15.3 ps at sign-off, on the edge of release 1.2's +15 ps target.
+export SETUP_SLACK_MARGIN     = 15
 
 # final
 # The fakeram macros come with an abstract only, so the merged GDS holds an empty cell for each.
