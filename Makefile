@@ -236,6 +236,22 @@ test-compare-pins: final $(release_1_1_floorplan)
 	grep -q "^FAIL: compare_pins: 1 pins differ .*exch_in_valid" $(flow_handoff)/compare_pins_bad.log
 	@echo "compare_pins rejects a pin moved by a track"
 
+# The hand-off LEF's size and pins against release 1.1's die and pins (its floorplan, as above); make views first.
+# Release 1.1's own LEF comes only from its full ECO run, which this does not repeat. The comparison must fail on a
+# copy of the LEF with one pin moved by a track.
+.PHONY: compare-lef test-compare-lef
+compare_lef := PINS_REFERENCE=$(release_1_1_floorplan) $(OPENROAD) -no_init -exit scripts/compare_pins.tcl
+compare-lef: $(release_1_1_floorplan)
+	PINS_LEF=$(views_dir)/fft_engine.lef $(compare_lef)
+
+test-compare-lef: $(release_1_1_floorplan)
+	awk '{ if ($$0 == "  PIN exch_in_valid") pin = 1; if ($$0 == "  END exch_in_valid") pin = 0; \
+	  if (pin && $$1 == "RECT" && !moved) { $$3 = sprintf("%.3f", $$3 + 0.036); $$5 = sprintf("%.3f", $$5 + 0.036); moved = 1 } \
+	  print }' $(views_dir)/fft_engine.lef > $(flow_handoff)/compare_lef_bad.lef
+	! PINS_LEF=$(flow_handoff)/compare_lef_bad.lef $(compare_lef) > $(flow_handoff)/compare_lef_bad.log 2>&1
+	grep -q "^FAIL: compare_pins: 1 LEF pins differ .*exch_in_valid" $(flow_handoff)/compare_lef_bad.log
+	@echo "compare_pins rejects a LEF with a pin moved by a track"
+
 # power at idle, partial and full load and with stretched rounds, one report a load in build/power/, from the
 # final netlist, its parasitics and the bench's activity windows; then the same ratios with the full and idle
 # reports exchanged, which must fail
@@ -320,7 +336,7 @@ signoff: final views
 	python3 scripts/scan_shift_check.py $(flow_handoff)/final.odb
 	$(MAKE) power -o final
 	$(MAKE) hold-cells test-hold-cells compare-pins test-compare-pins -o final
-	$(MAKE) read-views test-read-views
+	$(MAKE) read-views test-read-views compare-lef test-compare-lef
 	$(MAKE) check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final -o final -o place
 	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power, build/read_views"
 
