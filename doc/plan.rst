@@ -1077,6 +1077,15 @@ Clock tree
    past core_clk's mean arrival at SS (run 15), because the last BUFx4 added more than was missing, and the root is
    to land within 10 ps.
 
+Slew and fanout
+   The flow repairs slew to 10% under the Liberty limit (0.32 ns) on its placement estimate. On nets of many loads
+   the routed slew came out about twice that estimate: run 25's one electrical miss was a placement buffer of 108
+   loads that read 0.158 ns estimated and 0.328 ns routed at FF, and the five nets of 95 to 108 loads had the five
+   highest routed slews, while no net of 64 loads or fewer came above 0.215 ns. The flow's constraints therefore
+   bound fanout at 64 loads, so that repair splits such nets before the tree. The bound is the flow's alone;
+   sign-off judges slew as before. Setup is repaired to 15 ps rather than 5, since run 25 closed at +6 ps in the
+   flow's view after global route and read +15.3 ps at sign-off, on the edge of the target below.
+
 Spare cells
    About 300 spare cells, some 0.6% of the placed cells, stand in clusters over the L near the logic that a late
    fix would touch. Release 1.1 had none and had to place new cells on the base layers. The spare flops are scan
@@ -1100,7 +1109,10 @@ Power
 
 Sign-off
    ``make signoff`` from a clean checkout builds release 1.2 and signs it off with an empty pending list. The
-   hand-off LEF keeps release 1.0's size and every pin's shapes. Releases 1.0 and 1.1 are built from their commits.
+   hand-off LEF keeps release 1.0's size and every pin's shapes: ``make compare-pins`` compares the final database's
+   die, core and pins, and ``make compare-lef`` the hand-off LEF's size and pins, with release 1.1's floorplan built
+   from its commit (release 1.1's ECO kept release 1.0's floorplan). Release 1.1's own LEF file comes only from its
+   full ECO run, which these checks do not repeat. Releases 1.0 and 1.1 are built from their commits.
 
 The targets of release 1.2 are below. Every target of the requirements holds as before. The hold-cell target is
 about half of release 1.0's count, and the placed-cell target follows from it (50,280 less the 1,752 hold cells

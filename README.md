@@ -197,6 +197,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
 | `make hold-cells` | hold cells by kind of endpoint after the tree, after global route and on the final database, and the placed cells, against release 1.2's bounds (with `test-hold-cells` its failing case) |
 | `make compare-pins` | the final database's die, core and pins against release 1.1's floorplan, built from its commit (with `test-compare-pins` its failing case) |
+| `make compare-lef` | the hand-off LEF's size and pins (build/views, after `make views`) against release 1.1's die and pins from the same floorplan (with `test-compare-lef` its failing case) |
 | `make picture` | the floorplan picture above, from the final database |
 | `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks |
 
