@@ -231,7 +231,8 @@ routing, DRC, LVS, IR (1.61%) and power (60.62 mW at TT). The slew miss is run 2
 108 loads behind one placement buffer: the slew margin judges the placement estimate, which passes this net, and
 the routed slew at FF (0.328 ns) is higher than at SS (0.313 ns). signoff/pending lists it with the fix planned
 for the next closing run. ``--record`` wrote 26 figures into run 25's clone; the repository's runs/signoff.csv was
-left as it was, since run 25 is not a release.
+left as it was, since run 25 is not a release. Run 26 (runs/26_release_1_2.rst) bounds fanout at 64 loads for
+this miss and is release 1.2's closing run.
 
 Every own check passed on run 25: the reset check and the gating (98.2%) and SLVT (8.4%) shares of the synthesized
 netlist; on the final netlist gating 98.0% and SLVT 4.7%; scan shift through all 8 chains with 8,681 flops; hold

@@ -44,6 +44,7 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)   over
 23e  22_release_1_2_tree     ECO route  +30.95       0          +2.62 (FF)  n/a          0      n/a          ECO route half with a stiffer hold uncertainty
 24   22_release_1_2_tree     tree       n/a          n/a        n/a         n/a          n/a    n/a          fresh clone, hold margin 20 ps (stopped)
 25   22_release_1_2_tree     sign-off   +15.27       0          +8.30 (FF)  0            0      7,242        margin 12 ps, slew margin, ECO clock swaps
+26   26_release_1_2          sign-off   +28.99       0          +7.58 (FF)  0            0      7,248        release 1.2: make signoff, fresh clone, fanout 64
 ===  ======================  =========  ===========  =========  ==========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -61,6 +62,7 @@ run  hold buffers after the tree     hold buffers after global rt   worst hold a
 23d  as run 23a                      as run 23a                     +5.64 ps
 24   6,610 (HB4xp67)                 not run                        not run
 25   1,016 (HB4xp67)                 90 (BUFx2)                     +8.30 ps
+26   1,026 (HB4xp67)                 91 (BUFx2)                     +7.58 ps
 ===  ==============================  =============================  ==================
 
 The constraints were checked on their own before these runs
@@ -80,3 +82,5 @@ Runs 22 and 23 are release 1.2's, from RTL with the credit-overflow logic: its t
 cause at a time (22 to 22b on run 22's placement, 23 to 23c with release 1.2's synthesis and spare cells; the
 tree rows give the flow's view), run 23a carried on to sign-off, and run 23d is the ECO stage's clock swaps on a
 copy of run 23a's final database.
+Run 26 is release 1.2: ``make signoff`` from a fresh clone of the release commit, with the fanout bound of 64 loads
+and setup repaired to 15 ps, and ``signoff run --release`` on its build.

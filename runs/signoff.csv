@@ -11,19 +11,20 @@ fft_engine,bench_stretched_begin_ns,3544
 fft_engine,bench_stretched_cycles,3655
 fft_engine,bench_stretched_end_ns,13291.9
 fft_engine,bench_transform_cycles,2767
-fft_engine,cell_area_um2,7348.67
+fft_engine,cell_area_um2,7248
+fft_engine,cfg_clk_offset_ns,0.00239892
 fft_engine,core_area_um2,24270.5
 fft_engine,die_area_um2,24964
 fft_engine,excepted_endpoints,16
 fft_engine,exceptions,8
-fft_engine,hold_slack_ns,0.003479
+fft_engine,hold_slack_ns,0.007581
 fft_engine,max_delays_ns,10.889
 fft_engine,period_ns,0.889
-fft_engine,power_mw,60.5925
-fft_engine,setup_slack_ns,0.022916
-fft_engine,synth_cells,45627
-fft_engine,timed_endpoints,36644
-fft_engine,wire_length_um,282336
+fft_engine,power_mw,60.7269
+fft_engine,setup_slack_ns,0.02899
+fft_engine,synth_cells,45311
+fft_engine,timed_endpoints,36704
+fft_engine,wire_length_um,287204
 fft_engine_credit_overflow,bench_cycles,2762
 fft_engine_credit_overflow,bench_full_begin_ns,2754.57
 fft_engine_credit_overflow,bench_full_end_ns,10134.2
