@@ -17,7 +17,7 @@ set_false_path -hold -from $test_inputs
 # The flow's slew repair judges a placement estimate, and on nets of many
 # loads the routed slew came out about twice that estimate: on run 25 one
 # placement buffer of 108 loads (BUFx10, net4944) read 0.158 ns estimated and
-# 0.328 ns routed at FF, over the 0.32 ns limit, and the five nets of 95 to 108
-# loads were the five highest routed slews. No net of 64 loads or fewer came
-# above 0.215 ns routed. Repair therefore splits nets above 64 loads.
+# 0.328 ns routed at FF, over the 0.32 ns limit, and the five highest routed
+# slews were all on nets of 95 to 108 loads. No net of 64 loads or fewer came
+# above 0.208 ns routed. Repair therefore splits nets above 64 loads.
 set_max_fanout 64 [current_design]

@@ -307,7 +307,10 @@ run or check that covers each case, and what is still open.
        that gap plus the floor (20 ps) took 6,610 hold cells, 5,930 on scan hops (run 24), so the margin stays
        at 12 ps and the ECO stage mends hold on the routed block to the +3.5 ps floor (run 23d: +5.64 ps with
        four swaps). The input registers' need is cut at the port's own buffer rather than by early clocking (the
-       plan, Release 1.2). Open until a closing run repeats it.
+       plan, Release 1.2). Run 26, release 1.2's closing run (runs/26_release_1_2.rst), repeats it from a
+       fresh clone: 1,117 hold cells (1,026 after the tree, 91 after global route; input ports 211, scan inputs
+       332, data pins 574), 47,911 placed cells, a gap of 5.8 ps between the flow's view after global route
+       (+12.0 ps) and the routed block (+6.18 ps) at FF, and +7.58 ps at sign-off after the ECO stage's swaps.
    * - R17
      - A full-load target of 18.5 mW rests on removing hold cells alone, which saves about 0.4 mW (about 2,000
        cells at about 0.19 uW each, estimate) of release 1.0's 19.46 mW (run 16), while the clock changes touch
@@ -318,7 +321,9 @@ run or check that covers each case, and what is still open.
        reason. Idle and partial load keep their limits as shares of full load.
      - Run 23a: scripts/power_loads.py at the three loads (idle 8.1%, partial 56.4%) and full load by group
        beside release 1.0's (clock network +0.21 mW for the spare flops, the free registers' own buffers and
-       longer clock wires; combinational -0.22 mW with the hold cells), runs/22_release_1_2_tree.rst.
+       longer clock wires; combinational -0.22 mW with the hold cells), runs/22_release_1_2_tree.rst. Run 26
+       (runs/26_release_1_2.rst): idle 8.2%, partial 56.4%, full load 19.60 mW against 19.46 mW (clock network
+       +0.30 mW, registers +0.06 mW, combinational -0.22 mW).
    * - R18
      - Spare scan flops with clock, D, SI and SE tied lie on no chain, and the scan check counts every SDFH
        instance as a scan flop, so it fails. The kit has no 2:1 mux, so that spare kind can't be placed.
@@ -330,4 +335,4 @@ run or check that covers each case, and what is still open.
        them (a placed copy with one spare flop taken off its chain fails it: "the chains hold 8680 of 8681 scan
        flops"); the final floorplan check holds 8,681 of
        8,681 scan flops on the chains; sign-off's structure and size checks pass with the spares and need no
-       [[allow]] row.
+       [[allow]] row. Run 26 repeats every one of these on release 1.2's database.

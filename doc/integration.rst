@@ -331,7 +331,7 @@ the cells of the unit that a fix would most likely touch, one or two clusters a 
 and the notch. Each cluster holds four INVx1, three each of NAND2x1 and NOR2x1, two each of AND2x2, OR2x2, AO22x1
 and SDFHx1, and one each of INVx2, BUFx2, AOI22x1, OAI22x1, XOR2x1, TIEHIx1 and TIELOx1; every gate input and
 every flop's D is tied to the cluster's TIELOx1. The gates and ties are marked dont_touch, so a fix clears that
-mark on the spares it uses. The clusters' centres after global placement, from run 23, are below. Spare instance
+mark on the spares it uses. The clusters' centres after global placement, from run 26 (release 1.2's closing run), are below. Spare instance
 names begin with ``spare_`` and the cluster's name (``spare_lane0_0_nand2x1_1``, for example).
 
 .. list-table::
@@ -343,31 +343,31 @@ names begin with ``spare_`` and the cluster's name (``spare_lane0_0_nand2x1_1``,
      - centre (x, y), um
    * - lane0_0, lane0_1
      - lane 0
-     - (32.5, 43.0), (80.0, 15.0)
+     - (32.5, 42.7), (80.0, 15.3)
    * - lane1_0, lane1_1
      - lane 1
-     - (51.3, 85.4), (94.5, 64.5)
+     - (50.6, 85.5), (95.2, 69.0)
    * - xbar_0
      - crossbar
-     - (44.5, 71.6)
+     - (43.0, 74.0)
    * - sequencer_0
      - sequencer
-     - (112.8, 19.6)
+     - (111.6, 19.6)
    * - stream_in_0
      - stream in
-     - (9.4, 90.7)
+     - (8.7, 92.7)
    * - stream_out_0
      - stream out
-     - (16.1, 130.2)
+     - (15.3, 129.3)
    * - regs_0
      - registers
-     - (115.6, 2.3)
+     - (115.5, 2.2)
    * - exch_rx_0
      - exchange in
-     - (129.5, 45.1)
+     - (129.8, 43.9)
    * - exch_tx_0, exch_tx_1
      - exchange out
-     - (43.7, 111.5), (53.6, 135.2)
+     - (43.8, 111.8), (53.0, 135.4)
 
 A fix takes its cells from the cluster nearest the logic that it changes, and the changed nets are then routed again
 incrementally, as in the flow's ECO route step.

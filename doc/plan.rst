@@ -1080,8 +1080,8 @@ Clock tree
 Slew and fanout
    The flow repairs slew to 10% under the Liberty limit (0.32 ns) on its placement estimate. On nets of many loads
    the routed slew came out about twice that estimate: run 25's one electrical miss was a placement buffer of 108
-   loads that read 0.158 ns estimated and 0.328 ns routed at FF, and the five nets of 95 to 108 loads had the five
-   highest routed slews, while no net of 64 loads or fewer came above 0.215 ns. The flow's constraints therefore
+   loads that read 0.158 ns estimated and 0.328 ns routed at FF, the five highest routed slews were all on nets of
+   95 to 108 loads, and no net of 64 loads or fewer came above 0.208 ns. The flow's constraints therefore
    bound fanout at 64 loads, so that repair splits such nets before the tree. The bound is the flow's alone;
    sign-off judges slew as before. Setup is repaired to 15 ps rather than 5, since run 25 closed at +6 ps in the
    flow's view after global route and read +15.3 ps at sign-off, on the edge of the target below.

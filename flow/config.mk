@@ -57,7 +57,7 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 # repair
 # Slews are repaired to 10% under the Liberty limit. Runs 23a and 25 had 22 and 40 pins at 0.327 ns at FF on one
 # BUFx10 net of 108 loads, against the limit of 0.32 ns, which the flow's estimate had passed at half that slew;
-# the flow's constraints now bound fanout at 64 loads (constraints/flow.sdc), where routed slews stayed under 0.22 ns.
+# the flow's constraints now bound fanout at 64 loads (constraints/flow.sdc), where routed slews stayed under 0.21 ns.
 export SLEW_MARGIN = 10
 
 # placement

@@ -6,13 +6,14 @@ runs three local radix-2 stages per axis on two butterfly lanes, and trades half
 over the torus router in each exchange round. The block is one flat hard macro in ASAP7 at 889 ps: about 50,000
 placed cells and eight fakeram7_128x64 macros inside an L-shaped outline whose northeast quarter is left to the router.
 
-![floorplan of run 15](runs/floorplan.png)
+![floorplan of run 26, release 1.2](runs/floorplan_1_2.png)
 
-The picture is run 15's final database drawn by scripts/floorplan_png.py: the L with the router's notch, the six
-brick macros in two columns, the two exchange macros under the notch, and the standard cells coloured by unit. On
-this run the placer put lane 0 through the channel between the brick columns and the crossbar just north of it,
-where the plan has the crossbar in the channel and lane 0 north of it (gates without a unit's name take the unit of the logic they
-drive). The routed GDS of the same run is in runs/layout.png. The RTL is frozen, and with it the outline: a
+The picture is run 26's final database (release 1.2) drawn by scripts/floorplan_png.py: the L with the router's
+notch, the six brick macros in two columns, the two exchange macros under the notch, the standard cells coloured
+by unit and the twelve spare-cell clusters in black. The placer put lane 0 through the channel between the brick
+columns with the crossbar north of it, where the plan has the crossbar in the channel and lane 0 north of it (gates
+without a unit's name take the unit of the logic they drive). The routed GDS of the same run is in
+runs/layout_1_2.png; release 1.0's pictures (run 15) are runs/floorplan.png and runs/layout.png. The RTL is frozen, and with it the outline: a
 158 um bounding square, 24,964 um2 of die and an L-shaped core of 18,214 um2 (the specification, section RTL
 freeze).
 
@@ -22,17 +23,31 @@ freeze).
 |---|---|---|---|
 | 1.0 | 0af8de1 | the engine as frozen at RTL freeze, routed and closed by the flow | run 16: `make signoff` from a fresh clone of that commit, SIGNOFF PASS (27 checks); `signoff run --release` on its build, SIGNOFF PASS (29 checks) |
 | 1.1 (open: one check, a fault of the sign-off command) | 12afd4a | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 21: `make signoff` from a fresh clone of that commit, exit 0: release 1.0 SIGNOFF PASS (28 checks), release 1.1 SIGNOFF OPEN (28 checks pass, the rtl check open with "2280 of 8306 registers' next states differ from the RTL" and "246 of 592 macro inputs differ from the RTL", where `--seed 2` proves all six items on the same files), every own check passing on both; `signoff run --release` on its build: release 1.0 SIGNOFF PASS (29 checks), release 1.1 SIGNOFF FAIL on the open rtl item alone (29 checks pass); run 20 repeated by run 21 |
-
-| 1.2 (in progress, not signed off) | main | the credit-overflow logic in the RTL, built again from RTL: hold repair with the kit's hold buffers, the clock tree's outliers mended, 300 spare cells, synthesis that keeps the RTL's register names; release 1.0's outline, pins and pin order | not yet: run 25 passed 27 sign-off checks and every goal and failed electrical (slew at FF on one net, listed in signoff/pending); the closing run (`make signoff` from a fresh clone of the release commit) is still to come |
+| 1.2 | c6d9973 | the credit-overflow logic in the RTL, built again from RTL: hold repair with the kit's hold buffers, the clock tree's outliers mended, 300 spare cells, synthesis that keeps the RTL's register names; release 1.0's outline, pins and pin order | run 26: `make signoff` from a fresh clone of that commit, exit 0, SIGNOFF PASS (28 checks, lock among them) with an empty pending list and every own check passing; `signoff run --release` on its build, beside the locked limits: SIGNOFF PASS (29 checks, record 28 of 28) |
 
 A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
-with the repository, so the table above is the record. Release 1.2 is built on main from RTL that carries the
+with the repository, so the table above is the record. Release 1.2 is built from RTL that carries the
 credit-overflow logic itself. Release 1.1's ECO folder (eco/credit_overflow), its sign-off configuration and its
-make targets left main with release 1.2, so release 1.1 is built from a clone of commit 12afd4a.
+make targets left main with release 1.2, so release 1.1 is built from a clone of commit 12afd4a. Main's later
+commits change records and documents only, unless a record says otherwise.
 
 ## Targets and results
 
-Status: **release 1.0, SIGNOFF PASS** (commit 0af8de1). Run 16 is `make signoff` from a fresh clone
+Status: **release 1.2, SIGNOFF PASS** (commit c6d9973). Run 26 is `make signoff` from a fresh clone of that commit
+with an empty build folder and an empty HOME, at 12 threads: synthesis, floorplan, placement, clock tree, a
+detailed route that ends with no violation after six passes, the final database with its ECO stage (four cfg_clk
+root cells and 18 flops swapped in threshold voltage), the GDS and the hand-off views, `signoff run --record` and
+every own check. It exited 0 after 1 h 42 min. Sign-off passed 28 checks with an empty pending list, lock (3 of 3)
+and rtl with its default draw among them; frozen, antenna, rebuilt, levels, faults and record have nothing to
+judge in such a run. Every release 1.2 goal passed: setup +28.99 ps at SS (goal at least +15), hold +7.58 ps at FF
+(at least +3.5), clock_skew_ns 68.7 ps (at most 120), cfg_clk +2.4 ps from core_clk's mean (within 10). The own
+checks counted 1,117 hold cells (1,026 after the tree, 91 after global route; release 1.0: 3,452) and 47,911
+placed cells with the 300 spares aside (release 1.0: 50,280), and found the final database's die, core and pins
+and the hand-off LEF's size and pins equal to release 1.1's. `signoff run --release` on run 26's build, beside the
+locked limits, ended in SIGNOFF PASS with 29 checks (lock 3 of 3, record 28 of 28 against the runs/signoff.csv that run 26 wrote, committed with the record). The record is runs/26_release_1_2.rst, with its before-and-after table against
+release 1.0.
+
+Release 1.0, SIGNOFF PASS (commit 0af8de1). Run 16 is `make signoff` from a fresh clone
 of that commit in an empty folder, at 12 threads: synthesis, floorplan, placement, clock tree, a detailed route
 that ends with no violation, the final database with its ECO stage (which timed the block as sign-off does and
 found nothing to fix), the GDS and the hand-off views, `signoff run --record` and every own check. It exited 0
@@ -70,49 +85,29 @@ earlier builds. With `--seed 2` the check proves all six items on the same files
 Release 1.1's signoff/pending lists the item as a fault of the check ('tool:'), with equivalence and the bench on
 the final netlist standing in. The records are runs/17_eco_route.rst (runs 17 to 19) and runs/20_release_1_1.rst (runs 20 and 21).
 
-**Release 1.2, in progress on main, not signed off.** The RTL and bench now carry the credit-overflow logic
-themselves (the lock holds them), and the block is built again from RTL with the same outline, pins and pin order.
-Runs 22 and 23 (runs/22_release_1_2_tree.rst) judged the flow's changes at the clock tree and global route, one
-cause at a time. Hold repair takes the kit's HB4xp67 and an input's own port buffer becomes a hold buffer where it
-misses hold, the ungated registers' tree is balanced as a whole, far or late registers move to nearer nets, the
-chains are ordered by clock leaf after the tree, 300 spare cells stand in twelve clusters with 24 spare flops on
-the chains, and synthesis keeps the RTL's register names. On run 23a (8 threads, not a fresh clone) the hold
-cells fell from release 1.0's 3,452 to 1,147 (1,081 after the tree, 66 after global route) and the placed cells
-to 47,801 (spares aside), and sign-off passed 26 checks, the rtl check with its default draw among them. It
-failed three: 22 pins 2% over the slew limit at FF on one placement buffer's net, hold at FF +3.15 ps against the
-+3.5 ps floor (the routed block read 16.4 ps worse than the flow's view), and clock_skew_ns 128.3 ps against 120,
-with cfg_clk 13.8 ps after core_clk's mean. The flow now repairs slews to 10% under the limit, its ECO stage
-mends hold on the routed block to the +3.5 ps floor (a hold margin of 20 ps in the flow instead took 6,610 hold
-cells after the tree, run 24, and was taken back to 12 ps), and it mends the clock by threshold-voltage swaps:
-on a copy of run 23a's final database (run 23d) it brought clock_skew_ns to 112.0 ps and cfg_clk to +2.6 ps, hold
-at FF to +5.64 ps and setup at SS to +30.3 ps, and sign-off passed every goal. Every own check passed on run 23a's
-database (scan shift through 8 chains with 8,681 flops, the spare flops among them; gating 98.0%; SLVT 4.8%; the
-final floorplan check; idle 8.1% and partial 56.4% of full load; full load 19.51 mW of standard cells against
-release 1.0's 19.46 mW, by group in the record). Run 25 made the tree, routes and final stage of the present flow
-on the placement of a fresh clone (run 24), at 12 threads: 1,106 hold cells and 47,785 placed cells, and sign-off
-passed 27 checks and every goal (setup +15.27 ps at SS, hold +8.30 ps at FF, clock_skew_ns 88.2 ps, cfg_clk
-+2.9 ps from core_clk's mean). It failed one, electrical: 40 pins 2.4% over the slew limit at FF, all on one
-placement buffer's net of 108 loads, as on run 23a; signoff/pending lists it with the fix planned for the next run.
-No run has yet made release 1.2 from a clean checkout with `make signoff`.
+Release 1.2's flow was judged step by step before its closing run: runs 22 to 25 (runs/22_release_1_2_tree.rst)
+took the flow's changes at the clock tree and global route one cause at a time, and run 25, the present flow but
+for the fanout bound, passed 27 sign-off checks and failed electrical on one 108-load net's slew at FF (0.3276 ns
+against 0.32). Run 26 bounds fanout at 64 loads in the flow's constraints and repairs setup to 15 ps.
 
-| target | limit | measured (run 16, equal to run 15; runs 20 and 21 repeat every figure but the mutant counts) | check |
-|---|---|---|---|
-| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload |
-| bit-exact against the model | every beat and flit | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass; mutants 28 of 30 and 19 of 20, the three survivors proved to change no port (`make mutant-proofs`); 29 of 30 in run 20 and 30 of 30 in run 21, where the check set mutant 15 aside by its own rule and judged mutant 13 a survivor in one run and equivalent in the other | signoff coverage, mutants |
-| core_clk | 889 ps at SS with 5% OCV, extracted | setup +22.9 ps at SS; hold +3.5 ps at FF and +17.3 ps at SS, in func and shift | signoff slack |
-| port registers near their clock's mean | 44.45 ps (5% of the period) | 26.4 ps | signoff clocks |
-| clock-pin slew | 60 ps at TT | 37.5 ps | signoff clocks |
-| die area (outline fixed at RTL freeze) | at most 24,964 um2 | 24,964 um2, the 158 um square around the L | signoff goals |
-| utilization over the L at first placement | 53% | 53.3%; 56.7% on the final database, which has no bound; signoff reads 42.5% of the square | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells | 8.4% synthesized, 4.5% final | scripts/vt_share.py |
-| flops behind clock gates | at least 90% | 98.2% in the synthesized and final netlists | scripts/gating_share.py |
-| scan chains | 8, each shifting, lockup latches where the clock changes | 8 chains holding all 8,654 scan flops, 6 lockup latches | scripts/scan_shift_check.py |
-| idle power | at most 15% of full load | 7.8% of full-load standard-cell power | scripts/power_loads.py |
-| partial-load power | at most 60% of full load | 56.2%; stretched rounds 81.7%, no target | scripts/power_loads.py |
-| full-load power | reported | 60.6 mW at TT on test=workload, 41.4 mW of it the macros (estimate) | signoff power |
-| static IR drop per rail | 3% | 1.64% (worst rail) | signoff ir |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | signoff routing, drc, lvs |
+| target | limit | release 1.2 (run 26) | release 1.0 (run 16, equal to run 15; runs 20 and 21 repeat every figure but the mutant counts) | check |
+|---|---|---|---|---|
+| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload |
+| bit-exact against the model | every beat and flit | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass: 99.8% lines, 99.3% branches; mutants 30 of 30 caught (the check set 4 aside by its rule and judged 2 equivalent, mutant 13 among them) and 19 of 20 (survivor 110, as in releases 1.0 and 1.1) | pass; mutants 28 of 30 and 19 of 20, the three survivors proved to change no port (`make mutant-proofs`); 29 of 30 in run 20 and 30 of 30 in run 21, where the check set mutant 15 aside by its own rule and judged mutant 13 a survivor in one run and equivalent in the other | signoff coverage, mutants |
+| core_clk | 889 ps at SS with 5% OCV, extracted | setup +28.99 ps at SS; hold +7.58 ps at FF and +25.0 ps at SS, in func and shift | setup +22.9 ps at SS; hold +3.5 ps at FF and +17.3 ps at SS, in func and shift | signoff slack |
+| port registers near their clock's mean | 44.45 ps (5% of the period) | 19.2 ps | 26.4 ps | signoff clocks |
+| clock-pin slew | 60 ps at TT | 43.6 ps | 37.5 ps | signoff clocks |
+| die area (outline fixed at RTL freeze) | at most 24,964 um2 | 24,964 um2, the same square and L | 24,964 um2, the 158 um square around the L | signoff goals |
+| utilization over the L at first placement | 53% | 53.4%; 56.1% on the final database; signoff reads 42.1% of the square | 53.3%; 56.7% on the final database, which has no bound; signoff reads 42.5% of the square | scripts/check_floorplan.tcl |
+| SLVT share | at most 25% of cells | 8.4% synthesized, 4.7% final | 8.4% synthesized, 4.5% final | scripts/vt_share.py |
+| flops behind clock gates | at least 90% | 98.2% synthesized, 98.0% final (the 24 spare flops are ungated) | 98.2% in the synthesized and final netlists | scripts/gating_share.py |
+| scan chains | 8, each shifting, lockup latches where the clock changes | 8 chains holding all 8,681 scan flops (the 24 spare flops among them), 6 lockup latches | 8 chains holding all 8,654 scan flops, 6 lockup latches | scripts/scan_shift_check.py |
+| idle power | at most 15% of full load | 8.2% of full-load standard-cell power | 7.8% of full-load standard-cell power | scripts/power_loads.py |
+| partial-load power | at most 60% of full load | 56.4%; stretched rounds 81.7%, no target | 56.2%; stretched rounds 81.7%, no target | scripts/power_loads.py |
+| full-load power | reported | 60.7 mW at TT on test=workload, 41.4 mW of it the macros (estimate); standard cells 19.60 mW against 19.46 | 60.6 mW at TT on test=workload, 41.4 mW of it the macros (estimate) | signoff power |
+| static IR drop per rail | 3% | 1.61% (worst rail) | 1.64% (worst rail) | signoff ir |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | signoff routing, drc, lvs |
 
 Figures that rest on the fakeram7_128x64 model, which has a typical view only, are estimates. The block is flat,
 so flat timing across a hierarchy does not apply. The exchange link's protocol is model-checked with Murphi
@@ -136,20 +131,29 @@ synthesized and 4.5% final, the reset check on the patched RTL, the final floorp
 fails as a fault of the check (release 1.1's signoff/pending), so `signoff run --release` fails on that open item alone (runs 20
 and 21).
 
-Release 1.2: open until its closing run. Runs 23a, 23d and 25 cover review findings R16 to R18 (doc/design_review.rst),
-and the release's targets are sign-off goals (setup at least +15 ps, hold at least +3.5 ps, clock_skew_ns at most
-120 ps, cfg_clk within 10 ps of core_clk's mean) or own checks (scripts/hold_cells.tcl: at most 1,700 hold cells
-and 48,600 placed cells, spares aside). The die, core and all 695 pins of run 23d's final database equal those of
-release 1.1's floorplan built again from its commit (scripts/compare_pins.tcl, `make compare-pins`); the LEF
-file itself was not compared. The ECO stage's route half routed 58 nets with 27 hold buffers to no violation on a
-copy of run 23d's database with a stiffer hold uncertainty (run 23e), whose stage then stopped on three hold
-endpoints at +2.62 ps that its fix session read as mended; the fix session's hold margin was raised to 8 ps for
-that (run 25's ECO stage mended its one hold miss with it), and the same copy at 8 ps took 285 hold buffers and
-573 nets to route again, a route that had not ended when this record was written. Open: the slew at FF on one
-net (run 25, signoff/pending), and the closing run. CI (`.ci/run` on a clean clone with an empty HOME) exited 0
-after 463 s at b35b7ec and 468 s at 7c4c568, beside runs 24 and 25, and after 485 s at 77ce7a3.
+Release 1.2: signed off by run 26 (SIGNOFF PASS, empty pending list, every own check passing). Runs 23a, 23d,
+25 and 26 cover review findings R16 to R18 (doc/design_review.rst). The release's targets are sign-off goals
+(setup at least +15 ps, hold at least +3.5 ps, clock_skew_ns at most 120 ps, cfg_clk within 10 ps of core_clk's
+mean) or own checks (scripts/hold_cells.tcl: at most 1,700 hold cells and 48,600 placed cells, spares aside;
+scripts/compare_pins.tcl: the final database's die, core and pins and the hand-off LEF's size and pins against
+release 1.1's floorplan built again from its commit). Open or not done for release 1.2:
 
-Known weaknesses of release 1.0, left as they are there (release 1.2 works on the first four):
+- The hand-off LEF was compared with release 1.1's die and pins, not with release 1.1's LEF file, which only a
+  full run of release 1.1's ECO would write again.
+- The ECO stage's route half (buffers and incremental routing on the routed block) routed 58 nets with 27 hold
+  buffers to no violation on a copy of run 23d's database with a stiffer hold uncertainty (run 23e); at the fix
+  session's present 8 ps hold margin the same copy took 285 buffers and 573 nets, a route that was stopped
+  unfinished. Run 26 needed only the stage's threshold-voltage swaps.
+- The flow's global-route hold repair uses BUFx2 (91 on run 26), since the flow's global-route step sets the cells
+  it may use again before its repair.
+- Full-load standard-cell power is 19.60 mW against release 1.0's 19.46 mW: the clock network rose by 0.30 mW and
+  combinational power fell by 0.22 mW (run 26's record, by group).
+- The hold margin at FF is +7.58 ps at sign-off; the block's hold inside a chip is not timed here.
+
+CI (`.ci/run` on a clean clone with an empty HOME) exited 0 after 463 s at b35b7ec and 468 s at 7c4c568, beside
+runs 24 and 25, and after 485 s at 77ce7a3.
+
+Known weaknesses of release 1.0, left as they are there (release 1.2 mends the first three, and its own ECO stage carries the fourth's fix):
 
 - Repair after the tree still adds about 3,300 hold buffers (46,814 to 50,099 cells). Balancing the gated branches
   halved their spread but not this count, which the flow's hold margin of 12 ps sets on short register-to-register
