@@ -3,8 +3,8 @@
 The engine computes one node's share of the 3D FFT for the long-range electrostatics of a 512-node
 molecular-dynamics machine. Each node holds an 8x8x8 brick of the 64^3 grid (its cyclic share on every axis),
 runs three local radix-2 stages per axis on two butterfly lanes, and trades half its brick with a partner node
-over the torus router in each exchange round. The block is one flat hard macro in ASAP7 at 889 ps: about 50,000
-placed cells and eight fakeram7_128x64 macros inside an L-shaped outline whose northeast quarter is left to the router.
+over the torus router in each exchange round. The block is one flat hard macro in ASAP7 at 889 ps: about 48,000
+placed cells (47,911 in release 1.2, spares aside) and eight fakeram7_128x64 macros inside an L-shaped outline whose northeast quarter is left to the router.
 
 ![floorplan of run 26, release 1.2](runs/floorplan_1_2.png)
 
@@ -28,8 +28,9 @@ freeze).
 A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
 with the repository, so the table above is the record. Release 1.2 is built from RTL that carries the
 credit-overflow logic itself. Release 1.1's ECO folder (eco/credit_overflow), its sign-off configuration and its
-make targets left main with release 1.2, so release 1.1 is built from a clone of commit 12afd4a. Main's later
-commits change records and documents only, unless a record says otherwise.
+make targets left main with release 1.2, so release 1.1 is built from a clone of commit 12afd4a. Main's commits
+after c6d9973 change records, documents and comment lines only, and a stage's hash leaves comment lines out, so
+`make signoff` on main builds release 1.2 again.
 
 ## Targets and results
 
@@ -151,7 +152,8 @@ release 1.1's floorplan built again from its commit). Open or not done for relea
 - The hold margin at FF is +7.58 ps at sign-off; the block's hold inside a chip is not timed here.
 
 CI (`.ci/run` on a clean clone with an empty HOME) exited 0 after 463 s at b35b7ec and 468 s at 7c4c568, beside
-runs 24 and 25, and after 485 s at 77ce7a3.
+runs 24 and 25, after 485 s at 77ce7a3, and after 520 s at bd28bbb (release 1.2's flow, beside run 26's release
+check).
 
 Known weaknesses of release 1.0, left as they are there (release 1.2 mends the first three, and its own ECO stage carries the fourth's fix):
 
