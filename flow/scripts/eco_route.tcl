@@ -154,55 +154,14 @@ foreach net [$block getNets] {
 }
 utl::info FLW 978 "[dict size $held_rules] kept nets without their non-default rule while routing."
 
-# nets named by the markers of a router's DRC report, by their odb names
-proc marker_nets {block report} {
-  set nets [dict create]
-  set file [open $report]
-  foreach line [split [read $file] \n] {
-    if {![regexp {^\s*srcs:} $line]} continue
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} { set net [$block findNet [string map {[ \\[ ] \\]} $name]] }
-      if {$net ne "NULL"} { dict set nets [$net getName] $net }
-    }
-  }
-  close $file
-  return [dict values $nets]
-}
-
-# a net routed again is routed under its own rule
-proc restore_rule {net} {
-  upvar 1 held_rules held_rules
-  if {[dict exists $held_rules [$net getName]]} {
-    $net setNonDefaultRule [dict get $held_rules [$net getName]]
-    dict unset held_rules [$net getName]
-  }
-}
-
 set route_args [list -output_drc ${output_root}_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -drc_report_iter_step 5 -verbose 1]
 set attempt 1
-set reroutes 0
 while {1} {
   utl::teeStringBegin
   set failed [catch {detailed_route {*}$route_args} message]
   set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    # Markers that the passes could not clear lie between a changed net and a kept net whose wiring hems it in
-    # (run 27: 19 M2 shorts, each with a new hold buffer's net, after 672 nets were routed again). The kept nets
-    # of those markers lose their wiring as well, and the router runs again, at most twice.
-    set left [drt::detailed_route_num_drvs]
-    if {$left == 0 || $reroutes == 2} break
-    set marked [marker_nets $block ${output_root}_drc.rpt]
-    if {![llength $marked]} break
-    foreach net $marked {
-      destroy_wire $net
-      restore_rule $net
-    }
-    utl::warn FLW 981 "$left DRC violations left after detailed route, routing their [llength $marked] nets again."
-    incr reroutes
-    continue
-  }
+  if {!$failed} break
   if {$message ne "DRT-1231" || $attempt == 3} { error $message }
 
   # The router can stop on a pin without access point on a net that repair
@@ -215,7 +174,11 @@ while {1} {
       if {$net eq "NULL"} continue
       destroy_wire $net
       lappend blocked [$net getName]
-      restore_rule $net
+      # routed again, so under its own rule
+      if {[dict exists $held_rules [$net getName]]} {
+        $net setNonDefaultRule [dict get $held_rules [$net getName]]
+        dict unset held_rules [$net getName]
+      }
     }
   }
   if {![llength $blocked]} { utl::error FLW 964 "DRT-1231 names no pin of this block." }
