@@ -204,3 +204,41 @@ and 6 cores (13 minutes)::
 
 The record check compared 28 figures with the runs/signoff.csv that run 26's ``--record`` wrote, which is the file
 committed with this record.
+
+Runs 27 and 27a: the ECO stage's route half on a copy of run 26's final database
+---------------------------------------------------------------------------------
+
+Release 1.2's ECO stage carries release 1.1's fix for the router's stall (the non-default rules of kept nets held
+off while it routes), and run 23e showed its route half routing 58 nets to no violation on a copy of run 23d's
+database. Run 27 ran the whole stage (flow/scripts/eco_stage.sh, 12 threads) on a copy of run 26's final database,
+with core_clk's hold uncertainty raised from 8 to 16 ps in that copy's constraints only (functional mode; the shift
+mode's SDC sets its own), so that swaps alone could not mend hold. Round 0 found hold at -0.42 ps at FF on 106
+endpoints, made 1,877 hold swaps, then 337 hold buffers, and routed 672 nets again (22 minutes)::
+
+    [INFO FLW-0970] hold: 1877 threshold-voltage swaps
+    [INFO RSZ-0032] Inserted 337 hold buffers.
+    [INFO FLW-0963] 2551 changes so far, 672 nets to route again.
+    [INFO FLW-0978] 216 kept nets without their non-default rule while routing.
+    [INFO DRT-0199]   Number of violations = 163.
+    [INFO DRT-0199]   Number of violations = 22.
+    [ERROR DRT-1231] Pin u_exch_tx.g_entry\[5\].data\[74\]$_DFF_P_/SI does not have access point
+    [WARNING FLW-0965] DRT-1231 on _05415_, routing those nets again.
+    [INFO DRT-0199]   Number of violations = 182.
+    [INFO DRT-0199]   Number of violations = 41.
+    [INFO DRT-0199]   Number of violations = 37.
+    [INFO DRT-0199]   Number of violations = 19.
+    [ERROR FLW-0968] The ECO route left 19 DRC violations.
+
+The stage stopped there, as it must, and left the database as it was. The 19 markers are all on M2: 16 shorts and
+3 end-of-line keep-outs, spread over the die, 32 nets in all, each marker with the net of a new hold buffer on one
+side; three of the other sides are clock-tree leaf nets. (The setup figure that the fix session printed after the
+swaps, -1058 ps, is the one release 1.0's trial and run 23e also printed and is not traced; the resizer found no
+setup violation.) None of the markers is the rail spacing that the held-off rules cure, so that fix held.
+
+Commit e5b14b5 then sent the nets of markers left after the route, kept nets too, through the router again, at
+most twice. Run 27a repeated run 27 with it (43 minutes): the same 672 nets, the same 19 markers, then twice
+"19 DRC violations left after detailed route, routing their 32 nets again", and both times the passes ended on
+the same 19 markers in the same places. The rip-up mended nothing, and commit e895b79 took it back. What pins the
+markers was not found: the fix session's database is not written when the stage stops, so the markers' cells were
+not inspected. A fix of 27 hold buffers and 58 nets routed clean on run 23d's database (run 23e); one of several
+hundred hold buffers on run 26's did not, and would need the route stage run again.

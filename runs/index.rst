@@ -45,6 +45,8 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)   over
 24   22_release_1_2_tree     tree       n/a          n/a        n/a         n/a          n/a    n/a          fresh clone, hold margin 20 ps (stopped)
 25   22_release_1_2_tree     sign-off   +15.27       0          +8.30 (FF)  0            0      7,242        margin 12 ps, slew margin, ECO clock swaps
 26   26_release_1_2          sign-off   +28.99       0          +7.58 (FF)  0            0      7,248        release 1.2: make signoff, fresh clone, fanout 64
+27   26_release_1_2          ECO route  +28.99       0          -0.42 (FF)  n/a          19     n/a          ECO route half on run 26 with a stiffer hold (failed)
+27a  26_release_1_2          ECO route  +28.99       0          -0.42 (FF)  n/a          19     n/a          run 27 with the markers' nets routed again (taken back)
 ===  ======================  =========  ===========  =========  ==========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -84,3 +86,6 @@ tree rows give the flow's view), run 23a carried on to sign-off, and run 23d is 
 copy of run 23a's final database.
 Run 26 is release 1.2: ``make signoff`` from a fresh clone of the release commit, with the fanout bound of 64 loads
 and setup repaired to 15 ps, and ``signoff run --release`` on its build.
+Runs 27 and 27a are the ECO stage's route half on a copy of run 26's final database with core_clk's hold
+uncertainty raised in the copy; their WNS and hold are the stage's first check, before its fix, and DRC the
+router's markers when the stage stopped.

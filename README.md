@@ -29,7 +29,8 @@ A release is found by its commit. Release 1.0 was marked with a tag in its worki
 with the repository, so the table above is the record. Release 1.2 is built from RTL that carries the
 credit-overflow logic itself. Release 1.1's ECO folder (eco/credit_overflow), its sign-off configuration and its
 make targets left main with release 1.2, so release 1.1 is built from a clone of commit 12afd4a. Main's commits
-after c6d9973 change records, documents and comment lines only, and a stage's hash leaves comment lines out, so
+after c6d9973 change records, documents and comment lines only (one change to the ECO route was made and taken
+back, run 27a), and a stage's hash leaves comment lines out, so
 `make signoff` on main builds release 1.2 again.
 
 ## Targets and results
@@ -142,9 +143,11 @@ release 1.1's floorplan built again from its commit). Open or not done for relea
 - The hand-off LEF was compared with release 1.1's die and pins, not with release 1.1's LEF file, which only a
   full run of release 1.1's ECO would write again.
 - The ECO stage's route half (buffers and incremental routing on the routed block) routed 58 nets with 27 hold
-  buffers to no violation on a copy of run 23d's database with a stiffer hold uncertainty (run 23e); at the fix
-  session's present 8 ps hold margin the same copy took 285 buffers and 573 nets, a route that was stopped
-  unfinished. Run 26 needed only the stage's threshold-voltage swaps.
+  buffers to no violation on a copy of run 23d's database with a stiffer hold uncertainty (run 23e). On a copy of
+  run 26's final database with core_clk's hold uncertainty raised to 16 ps (run 27) it inserted 337 hold buffers,
+  routed 672 nets again and stopped, as it must, on 19 M2 markers that stayed where they were when their 32 nets
+  were routed again twice (run 27a, a change taken back); their cause was not found. Run 26 itself needed only
+  the stage's threshold-voltage swaps. The runs are in runs/26_release_1_2.rst.
 - The flow's global-route hold repair uses BUFx2 (91 on run 26), since the flow's global-route step sets the cells
   it may use again before its repair.
 - Full-load standard-cell power is 19.60 mW against release 1.0's 19.46 mW: the clock network rose by 0.30 mW and
