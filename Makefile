@@ -340,3 +340,43 @@ signoff: final views
 	$(MAKE) check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final -o final -o place
 	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power, build/read_views"
 
+
+# Release 1.3: the metal-only transform_done ECO on release 1.2's final database
+# rtl/, tb/ and the flow stay release 1.2's. The ECO's RTL and bench changes are patches applied to copies under
+# build/transform_done/src, and its layout work runs in a build folder of its own.
+eco_dir     := eco/transform_done
+eco_work    := build/transform_done
+eco_src     := $(eco_work)/src
+eco_patches := $(wildcard $(eco_dir)/rtl.patch $(eco_dir)/bench.patch)
+eco_flow    := $(CURDIR)/$(eco_work)/flow
+eco_results := $(eco_flow)/results/asap7/fft_engine/base
+eco_rtl     := $(addprefix $(CURDIR)/$(eco_src)/rtl/,$(notdir $(rtl_files)))
+eco_config  := signoff/fft_engine_transform_done.toml
+eco_design  := $(eco_dir)/design.json
+eco_orfs    := make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(design_config) \
+  WORK_HOME=$(eco_flow) NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(eco_rtl)' DONT_USE_CELLS='$(dont_use)'
+
+.PHONY: eco-sources eco-synth ci-eco-bench
+eco-sources:
+	rm -rf $(eco_src) && mkdir -p $(eco_src)
+	cp -r rtl tb $(eco_src)/
+	for patch in $(eco_patches); do patch -s -p1 -d $(eco_src) < $$patch || exit 1; done
+
+# release 1.3's design and bench checks on the patched copies, in CI beside release 1.2's
+ci-eco-bench: eco-sources
+	$(lower_priority) $(SIGNOFF) run $(eco_config) --only design,bench
+
+ci-parts: ci-eco-bench
+
+# synthesis of the patched RTL as the flow synthesizes release 1.2: the netlist that equivalence compares with
+eco-synth: eco-sources
+	@mkdir -p $(eco_work)/stamps
+	@hash=$$( { for file in $(eco_rtl) flow/config.mk constraints/flow.sdc flow/scripts/synth_names.tcl; do \
+	  sed '/^[[:space:]]*#/d' $$file; done; echo "$(eco_orfs)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(eco_work)/stamps/synth ] && [ "$$(cat $(eco_work)/stamps/synth)" = "$$hash" ]; then \
+	  echo "eco-synth is up to date"; \
+	else \
+	  rm -f $(eco_work)/stamps/synth && $(eco_orfs) do-yosys-canonicalize do-yosys do-1_synth && \
+	  echo $$hash > $(eco_work)/stamps/synth; \
+	fi
+	cp $(eco_results)/1_2_yosys.v $(eco_work)/synth.v
