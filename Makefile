@@ -353,8 +353,10 @@ eco_results := $(eco_flow)/results/asap7/fft_engine/base
 eco_rtl     := $(addprefix $(CURDIR)/$(eco_src)/rtl/,$(notdir $(rtl_files)))
 eco_config  := signoff/fft_engine_transform_done.toml
 eco_design  := $(eco_dir)/design.json
+# The router repeats its result only at a fixed thread count, so the ECO runs at 8 threads whatever NUM_CORES is.
+ECO_CORES   ?= 8
 eco_orfs    := make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(design_config) \
-  WORK_HOME=$(eco_flow) NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(eco_rtl)' DONT_USE_CELLS='$(dont_use)'
+  WORK_HOME=$(eco_flow) NUM_CORES=$(ECO_CORES) VERILOG_FILES='$(eco_rtl)' DONT_USE_CELLS='$(dont_use)'
 
 .PHONY: eco-sources eco-synth ci-eco-bench
 eco-sources:
@@ -380,3 +382,93 @@ eco-synth: eco-sources
 	  echo $$hash > $(eco_work)/stamps/synth; \
 	fi
 	cp $(eco_results)/1_2_yosys.v $(eco_work)/synth.v
+
+# The ECO session on a copy of release 1.2's final database (eco/transform_done/eco.tcl), then the flow's final
+# report and the GDS. The copy is the start that the frozen check compares with, and no stage writes it.
+eco_inputs := $(eco_work)/start.odb $(addprefix $(eco_dir)/,eco.tcl netlist.tcl) $(scripts)/grt_layers.tcl \
+  $(layout_inputs) $(scripts)/upper_layer_rc.tcl
+eco_reports := $(eco_flow)/reports/asap7/fft_engine/base/eco_transform_done
+# The flow's run target hides the tool's exit status behind tee, so the session's result file is checked.
+eco_session_steps := rm -f $(eco_results)/6_1_fill.odb && \
+  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/$(eco_dir)/eco.tcl RUN_LOG_NAME_STEM=6_eco_transform_done && \
+  test -f $(eco_results)/6_1_fill.odb && $(eco_orfs) do-6_report && $(eco_orfs) do-gds
+
+.PHONY: eco-start eco
+eco-start: final
+	@mkdir -p $(eco_work)
+	cmp -s $(flow_handoff)/final.odb $(eco_work)/start.odb || cp $(flow_handoff)/final.odb $(eco_work)/start.odb
+
+eco: eco-start
+	@mkdir -p $(eco_results) $(eco_work)/stamps
+	@hash=$$( { for file in $(eco_inputs); do echo $$file; case $$file in *.odb) sha256sum < $$file ;; \
+	  *) sed '/^[[:space:]]*#/d' $$file ;; esac; done; echo "$(eco_orfs)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(eco_work)/stamps/eco ] && [ "$$(cat $(eco_work)/stamps/eco)" = "$$hash" ]; then \
+	  echo "eco is up to date"; \
+	else \
+	  rm -f $(eco_work)/stamps/eco && cp $(flow_handoff)/final.sdc $(eco_results)/6_1_fill.sdc && \
+	  cp $(flow_handoff)/final.sdc $(eco_results)/6_final.sdc && \
+	  export ECO_START=$(CURDIR)/$(eco_work)/start.odb ECO_OUT=$(eco_results)/6_1_fill.odb ECO_REPORTS=$(eco_reports) && \
+	  $(eco_session_steps) && echo $$hash > $(eco_work)/stamps/eco; \
+	fi
+	NAMES_IN_ODB=$(eco_results)/6_final.odb NAMES_OUT_ODB=$(eco_work)/final.odb \
+	  NAMES_OUT_VERILOG=$(eco_work)/final.v $(OPENROAD) -no_init -exit flow/scripts/verilog_names.tcl
+	cp $(eco_results)/6_final.gds $(eco_work)/final.gds
+	cp $(eco_results)/6_final.sdc $(eco_work)/final.sdc
+	cp $(eco_results)/6_final.spef $(eco_work)/final.spef
+	cp $(eco_reports)/changes.txt $(eco_work)/eco_changes.txt
+	ECO_START=$(eco_work)/start.odb ECO_FINAL=$(eco_work)/final.odb ECO_CHANGES=$(eco_work)/eco_changes.txt \
+	  ECO_MASKS=$(eco_work)/masks.txt $(OPENROAD) -no_init -exit $(eco_dir)/masks.tcl
+
+# Release 1.3's hand-off views, written and read back as release 1.2's are, in build/transform_done/views
+eco_views := $(eco_work)/views
+eco_view_settings := flow_work=$(eco_flow) flow_handoff=$(eco_work) views_dir=$(eco_views) \
+  signoff_spef=build/signoff/fft_engine_transform_done/parasitics
+
+.PHONY: eco-views eco-read-views eco-own-checks eco-power eco-compare-lef test-eco-compare-lef eco-picture eco-signoff
+eco-views: eco
+	$(MAKE) views -o final $(eco_view_settings)
+
+eco-read-views:
+	$(MAKE) read-views test-read-views views_dir=$(eco_views) read_views_work=$(eco_work)/read_views \
+	  damaged_views=$(eco_work)/read_views_damaged
+
+# the hand-off LEF's size and pins against release 1.2's LEF of the same run, and a copy with one pin moved by a
+# track, which must fail
+eco-compare-lef:
+	python3 scripts/compare_lef.py $(views_dir)/fft_engine.lef $(eco_views)/fft_engine.lef
+
+test-eco-compare-lef:
+	! python3 scripts/compare_lef.py $(views_dir)/fft_engine.lef $(eco_views)/fft_engine.lef --move-pin exch_in_valid \
+	  > $(eco_work)/compare_lef_bad.log
+	grep -q "^FAIL: compare_lef: 1 pins differ .*exch_in_valid" $(eco_work)/compare_lef_bad.log
+	@echo "compare_lef rejects a LEF with a pin moved by a track"
+
+# the own checks on the patched RTL and its synthesis, each with its failing case
+eco-own-checks: eco-synth
+	python3 scripts/reset_x_check.py --design $(eco_design) --work $(eco_work)/reset_x
+	! python3 scripts/reset_x_check.py --design $(eco_design) --work $(eco_work)/reset_x_bad --skip-reset > /dev/null
+	python3 scripts/gating_share.py $(eco_work)/synth.v
+	python3 scripts/vt_share.py $(eco_work)/synth.v
+
+eco-power:
+	python3 scripts/power_loads.py --design $(eco_design) --odb $(eco_work)/final.odb --work $(eco_work)/power
+	! python3 scripts/power_loads.py --design $(eco_design) --odb $(eco_work)/final.odb --work $(eco_work)/power \
+	  --reports-only --swap-windows > $(eco_work)/power/swapped.txt
+	grep -q "^FAIL: power_idle" $(eco_work)/power/swapped.txt
+
+# the used spares and the new nets on the layout
+eco-picture:
+	$(OPENROAD) -python -no_init -exit $(eco_dir)/picture.py $(eco_work)/final.odb $(eco_work)/eco_changes.txt \
+	  runs/eco_1_3.png
+
+# sign-off of release 1.3 and the own checks on its database
+eco-signoff: eco eco-synth eco-views
+	$(SIGNOFF) run $(eco_config) --record
+	$(MAKE) eco-own-checks
+	python3 scripts/gating_share.py $(eco_work)/final.v
+	python3 scripts/vt_share.py $(eco_work)/final.v
+	python3 scripts/scan_shift_check.py $(eco_work)/final.odb --design $(eco_design) --work $(eco_work)/scan_shift
+	$(MAKE) eco-power eco-read-views eco-compare-lef test-eco-compare-lef
+	HOLD_ODB=$(eco_work)/final.odb HOLD_STAGE=final HOLD_MAX=1700 PLACED_MAX=48600 $(hold_count)
+	$(MAKE) check-floorplan-final test-check-floorplan-final -o final flow_handoff=$(eco_work)
+	@echo "release 1.3 sign-off reports: build/signoff/fft_engine_transform_done/report.json; own checks under $(eco_work)"
