@@ -416,8 +416,8 @@ eco: eco-start
 	cp $(eco_results)/6_final.sdc $(eco_work)/final.sdc
 	cp $(eco_results)/6_final.spef $(eco_work)/final.spef
 	cp $(eco_reports)/changes.txt $(eco_work)/eco_changes.txt
-	ECO_START=$(eco_work)/start.odb ECO_FINAL=$(eco_work)/final.odb ECO_CHANGES=$(eco_work)/eco_changes.txt \
-	  ECO_MASKS=$(eco_work)/masks.txt $(OPENROAD) -no_init -exit $(eco_dir)/masks.tcl
+	$(OPENROAD) -python -no_init -exit $(eco_dir)/masks.py $(flow_handoff)/final.gds $(eco_work)/final.gds --report $(eco_work)/masks.txt \
+	  --added $(eco_work)/masks_added.gds
 
 # Release 1.3's hand-off views, written and read back as release 1.2's are, in build/transform_done/views
 eco_views := $(eco_work)/views
@@ -459,7 +459,7 @@ eco-power:
 # the used spares and the new nets on the layout
 eco-picture:
 	$(OPENROAD) -python -no_init -exit $(eco_dir)/picture.py $(eco_work)/final.odb $(eco_work)/eco_changes.txt \
-	  runs/eco_1_3.png
+	  $(eco_work)/masks_added.gds runs/eco_1_3.png
 
 # sign-off of release 1.3 and the own checks on its database
 eco-signoff: eco eco-synth eco-views

@@ -299,7 +299,7 @@ Map
      - STATUS
      - RO, W1C
      - [0] busy (RO), [1] config_error (RO), [8] header_error, [9] brick_length_error, [10] core_reset_seen,
-       [11] credit_overflow (W1C)
+       [11] credit_overflow, [12] transform_done (W1C; bit 12 from release 1.3)
      - 0, then 0x400
    * - 0x01C
      - DONE_COUNT
@@ -327,6 +327,9 @@ AXIS_ORDER is not an arrangement of 0, 1 and 2, or when a NODE coordinate is not
 example NODE.x = 8 with AXIS_SIZE.x = 1, 8 nodes). header_error, brick_length_error and credit_overflow set on
 the events above.
 core_reset_seen sets in the first cycle after the core domain leaves reset, so STATUS reads 0x400 after power-up.
+transform_done sets at the edge at which DONE_COUNT counts a finished transform, which is also the edge at which
+busy falls, so a STATUS read that returns busy 0 after a transform returns transform_done 1. Software clears it
+and polls it instead of keeping DONE_COUNT's last value.
 Writing 1 to a W1C bit clears it and writing 0 leaves it. Clearing header_error leaves BAD_HEADER as it is, and
 only a core reset clears BAD_HEADER.
 
@@ -423,8 +426,12 @@ Where requests meet
        flit, or of a credit overflow, is set at the second core_clk edge after the edge that
        samples the flit or the pulse at the port. An event set at the clear's edge or later stays, since the
        event wins over a clear at the same edge, so a flit sampled one core_clk edge before that cfg_clk edge
-       leaves header_error set, and an overflowing pulse sampled then leaves credit_overflow set. Only events set
-       before the clear's edge are cleared.
+       leaves header_error set, and an overflowing pulse sampled then leaves credit_overflow set. A transform that
+       finishes at the clear's edge or later leaves transform_done set. Only events set before the clear's edge are
+       cleared, and a STATUS read accepted before the first cycle of BVALID returns the flags as they were.
+   * - cfg reset during a W1C write
+     - A write that the reset drops before the edge that would raise BVALID clears nothing. The flags keep their
+       values, since they live in the core domain.
    * - two flits dropped before BAD_HEADER is read
      - BAD_HEADER holds the later one.
    * - CTRL.enable cleared while a brick loads
@@ -462,14 +469,18 @@ Where requests meet
 Releases
 ========
 
-This document describes release 1.2. The three releases have the same ports and register map, and differ only in
-the handling of a credit overflow.
+This document describes release 1.3. The four releases have the same ports and register map, and differ only in
+the handling of a credit overflow and in STATUS bit 12.
 
-=======  ====================  ===============================================================================
-release  commit                credit overflow
-=======  ====================  ===============================================================================
-1.0      0af8de1 (tag v1.0)    STATUS bit 11 reads 0. An overflowing pulse is counted, so the channel's count
-                               wraps to 0, the channel loses 32 credits and the transform hangs in its next round.
-1.1      12afd4a               as described above, made as an ECO on release 1.0's layout
-1.2      main                  as described above, in the RTL
-=======  ====================  ===============================================================================
+=======  ====================  ==========================================================  =====================
+release  commit                credit overflow                                             STATUS.transform_done
+=======  ====================  ==========================================================  =====================
+1.0      0af8de1 (tag v1.0)    STATUS bit 11 reads 0. An overflowing pulse is counted, so  bit 12 reads 0
+                               the channel's count wraps to 0, the channel loses 32
+                               credits and the transform hangs in its next round.
+1.1      12afd4a               as described above, made as an ECO on release 1.0's layout  bit 12 reads 0
+1.2      c6d9973               as described above, in the RTL                              bit 12 reads 0
+1.3      main                  as in release 1.2                                           as described above,
+                                                                                           a metal-only ECO on
+                                                                                           release 1.2's layout
+=======  ====================  ==========================================================  =====================

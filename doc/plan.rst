@@ -1021,10 +1021,14 @@ Releases
      - 12afd4a
      - release 1.0 with the credit-overflow logic added as an ECO on its final database
    * - 1.2
-     - main
+     - c6d9973
      - the block built again from RTL, with the credit-overflow logic in the RTL
+   * - 1.3
+     - main
+     - release 1.2 with STATUS.transform_done added as a metal-only ECO on its final database, from its spare cells
 
-Each release is built from a clone of its commit. This specification describes release 1.2.
+Each release is built from a clone of its commit, and ``make`` on main still builds release 1.2. This
+specification describes release 1.3.
 
 Release 1.1
 -----------
@@ -1152,3 +1156,81 @@ saved is 48,528). Setup may give up part of release 1.0's margin to the slower h
    * - full-load standard-cell power at TT, test=workload
      - 19.46 mW
      - reported by group beside release 1.0's, and a group that rises has a reason
+
+Release 1.3
+-----------
+
+Release 1.3 adds STATUS.transform_done (fft_engine interface, Registers), a sticky flag that software can poll and
+clear as it clears the other flags, instead of keeping DONE_COUNT's last value. It is made as a chip team makes a
+fix after the base layers are cut: in the metal and via layers alone, from release 1.2's spare cells, on a copy of
+release 1.2's final database. No cell is added, removed, moved, resized or swapped in threshold voltage, and the
+fill stays. rtl/, tb/, the flow and release 1.2's sign-off configuration stay as they are, so ``make`` still builds
+release 1.2 and the lock holds. The RTL and bench changes are patches in eco/transform_done, applied to copies.
+
+Logic
+   The flag and a helper register are the two spare flops of the register block's cluster (regs_0). Both are on
+   ungated core_clk leaves without a reset, so the core reset goes into the flag's next state, and each is read from
+   QN, which also drives the next scan input of its chain. No cfg_clk register can be made, so the clear comes into
+   the core domain from the cfg domain's write decode. That decode (STATUS address, byte 1's strobe, data bit 12 and
+   cfg_rst_n) is high in the cfg_clk cycle before the write commits. Clearing on it directly would let a read accepted
+   before BVALID return 0, and a write that a cfg reset drops would still clear the flag (review findings R20 and
+   R21). The helper holds the decode for one core edge, and the flag clears where the held decode meets the write's
+   response, at the first core edge after the commit, where bits 8 to 11 clear too::
+
+      armed <= cfg_rst_n & status_write & write_data[12]
+      flag  <= core_rst_sync_n & (finish | (flag & ~(armed & write_response)))
+      axil_rdata[12] <= ... | (read address is STATUS) & flag
+
+   The set term is the sequencer's finish, the same term that counts DONE_COUNT, so the finish wins over a clear at
+   the same edge. The read path ORs the flag into the data term of axil_rdata[12], whose other term already holds
+   the cfg reset and the address ranges that read 0. The cluster gives three NOR2, an AO22, an OR2 and an AND2 for
+   this, and the other 292 spares stay as they are.
+
+Nets
+   Every net is found from the RTL names of the registers around it: the decode from the gate in front of
+   clear_credit_overflow, the finish and the core reset from the gate in front of DONE_COUNT bit 0, the STATUS read
+   select beside credit_overflow_flag in the read mux, and the read data term of axil_rdata[12]. Where a signal is
+   buffered, the copy driven nearest the cluster is used, so that the nets routed again stay small. The script
+   stops if a gate it expects is of another kind or a cone lacks the register that it should hold.
+
+Route
+   Release 1.2's ECO route can't serve, because it takes the fill out, repairs with new and resized cells,
+   legalizes and fills again (review finding R19). The ECO has a route session of its own: the edits go between
+   the start and end of an incremental global route, only the edited nets (the cluster's tie net among them) are
+   routed again, the kept nets' non-default rules are held off during the route as in release 1.2, and nothing is
+   repaired, legalized or filled. When the route stops on markers it writes its database beside the marker report.
+   A timing miss that the change causes is mended with spare cells (a spare BUFx2 or an inverter pair as a delay)
+   or with routing.
+
+Sign-off
+   signoff/fft_engine_transform_done.toml has release 1.2's limits and goals, goals of 0 on added, removed, moved
+   and resized cells, and a [frozen] table against the copy of release 1.2's final database (base layers, clock
+   tree, ports, pins, pin order and outline kept). ``make signoff`` builds release 1.2 from RTL and signs it off,
+   then makes the ECO and signs that off with every own check. The record lists each changed metal and via layer
+   with its count of changed shapes (``eco/transform_done/masks.py`` on the two GDS files) and the nets routed
+   again, and the hand-off LEF is compared with release 1.2's LEF written in the same run.
+
+The targets of release 1.3 are those of release 1.2, with these added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 22 34
+
+   * - target
+     - release 1.2 (run 26)
+     - release 1.3
+   * - cells added, removed, moved, resized
+     - (a rebuild)
+     - 0, 0, 0, 0
+   * - base layers, clock tree, ports, pins, pin order, outline
+     - (a rebuild)
+     - kept
+   * - spare cells used
+     - none
+     - as few as the function needs, each named in the change list
+   * - masks changed
+     - all
+     - metal and via layers only, each listed with its count of changed shapes
+   * - hand-off LEF
+     - size and pins of release 1.1
+     - size and pins equal to release 1.2's LEF of the same run
