@@ -327,7 +327,8 @@ test-read-views:
 picture: final
 	$(OPENROAD) -python -no_init -exit scripts/floorplan_png.py $(flow_handoff)/final.odb runs/floorplan.png
 
-# the whole flow from a clean checkout to GDS, the sign-off command and the project's own checks
+# the whole flow from a clean checkout to GDS, the sign-off command and the project's own checks, for release 1.2
+# and then for release 1.3, the ECO on release 1.2's final database
 signoff: final views
 	$(SIGNOFF) run $(config) --record
 	$(MAKE) own-checks
@@ -339,6 +340,7 @@ signoff: final views
 	$(MAKE) read-views test-read-views compare-lef test-compare-lef
 	$(MAKE) check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final -o final -o place
 	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power, build/read_views"
+	$(MAKE) eco-signoff -o final
 
 
 # Release 1.3: the metal-only transform_done ECO on release 1.2's final database
@@ -416,8 +418,17 @@ eco: eco-start
 	cp $(eco_results)/6_final.sdc $(eco_work)/final.sdc
 	cp $(eco_results)/6_final.spef $(eco_work)/final.spef
 	cp $(eco_reports)/changes.txt $(eco_work)/eco_changes.txt
-	$(OPENROAD) -python -no_init -exit $(eco_dir)/masks.py $(flow_handoff)/final.gds $(eco_work)/final.gds --report $(eco_work)/masks.txt \
-	  --added $(eco_work)/masks_added.gds
+	$(OPENROAD) -python -no_init -exit $(eco_dir)/masks.py $(flow_handoff)/final.gds $(eco_work)/final.gds \
+	  --report $(eco_work)/masks.txt --added $(eco_work)/masks_added.gds
+
+# The masks comparison must fail on a copy of the final GDS with one cell moved by a site.
+.PHONY: test-eco-masks
+test-eco-masks:
+	! $(OPENROAD) -python -no_init -exit $(eco_dir)/masks.py $(flow_handoff)/final.gds $(eco_work)/final.gds \
+	  --report $(eco_work)/masks_bad.txt --move-cell > $(eco_work)/masks_bad.log 2>&1
+	grep -q "^cell instances: .* 1 removed or moved, 1 added or moved" $(eco_work)/masks_bad.log
+	grep -q "^FAIL: masks: a layer below M1 or a cell instance changed" $(eco_work)/masks_bad.log
+	@echo "masks rejects a cell moved by a site"
 
 # Release 1.3's hand-off views, written and read back as release 1.2's are, in build/transform_done/views
 eco_views := $(eco_work)/views
@@ -459,7 +470,7 @@ eco-power:
 # the used spares and the new nets on the layout
 eco-picture:
 	$(OPENROAD) -python -no_init -exit $(eco_dir)/picture.py $(eco_work)/final.odb $(eco_work)/eco_changes.txt \
-	  $(eco_work)/masks_added.gds runs/eco_1_3.png
+	  $(eco_work)/masks_added.gds $(eco_work)/eco.png
 
 # sign-off of release 1.3 and the own checks on its database
 eco-signoff: eco eco-synth eco-views
@@ -468,7 +479,8 @@ eco-signoff: eco eco-synth eco-views
 	python3 scripts/gating_share.py $(eco_work)/final.v
 	python3 scripts/vt_share.py $(eco_work)/final.v
 	python3 scripts/scan_shift_check.py $(eco_work)/final.odb --design $(eco_design) --work $(eco_work)/scan_shift
-	$(MAKE) eco-power eco-read-views eco-compare-lef test-eco-compare-lef
+	$(MAKE) eco-power eco-read-views eco-compare-lef test-eco-compare-lef test-eco-masks
 	HOLD_ODB=$(eco_work)/final.odb HOLD_STAGE=final HOLD_MAX=1700 PLACED_MAX=48600 $(hold_count)
 	$(MAKE) check-floorplan-final test-check-floorplan-final -o final flow_handoff=$(eco_work)
+	$(MAKE) eco-picture
 	@echo "release 1.3 sign-off reports: build/signoff/fft_engine_transform_done/report.json; own checks under $(eco_work)"

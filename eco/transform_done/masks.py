@@ -37,9 +37,9 @@ def via_cell(cell, layout):
     return found and cell.child_cells() == 0
 
 
-def read(path):
+def read(path, move_cell=False):
     """{(layer, datatype): Counter of shapes} of the top cell, via cells expanded, and a Counter of cell
-    instances."""
+    instances; move_cell moves the first cell instance by 0.054 um, one placement site, for the failing case."""
     layout = kdb.Layout()
     try:
         layout.read(path)
@@ -61,6 +61,11 @@ def read(path):
                 shapes[key][value] += 1
 
     cells = collections.Counter()
+    if move_cell:
+        for instance in top.each_inst():
+            if instance.cell.cell_index() not in vias:
+                instance.transform(kdb.Trans(round(0.054 / layout.dbu), 0))
+                break
     for instance in top.each_inst():
         child = instance.cell
         for trans in instance.cell_inst.each_cplx_trans():
@@ -81,10 +86,11 @@ def main():
     parser.add_argument("final", help="release 1.3's final GDS")
     parser.add_argument("--report", required=True, help="the table of changed layers")
     parser.add_argument("--added", help="a GDS of the shapes that the change added, for the picture")
+    parser.add_argument("--move-cell", action="store_true", help="move one cell of the final GDS first (failing case)")
     args = parser.parse_args()
 
     start_shapes, start_cells, dbu = read(args.start)
-    final_shapes, final_cells, _ = read(args.final)
+    final_shapes, final_cells, _ = read(args.final, args.move_cell)
 
     failed = False
     lines = ["layer      start shapes   final shapes   removed   added"]

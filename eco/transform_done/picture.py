@@ -78,10 +78,13 @@ def main():
     wires.read(args.added)
     wire_box = kdb.Box()
     wire_shapes = 0
+    # the GDS has a finer database unit than the database
+    to_picture = kdb.ICplxTrans(wires.dbu / layout.dbu)
     for index in wires.layer_indexes():
         for shape in wires.top_cell().shapes(index).each():
-            top.shapes(layers["wire"]).insert(shape)
-            wire_box += shape.bbox()
+            polygon = shape.polygon.transformed(to_picture)
+            top.shapes(layers["wire"]).insert(polygon)
+            wire_box += polygon.bbox()
             wire_shapes += 1
     if wire_box.empty():
         sys.exit(f"FAIL: {args.added} holds no shape")
