@@ -166,6 +166,18 @@ proc drive {inst pin name} {
   return $net
 }
 
+# A net led through spare cells in series, each taking it on the given inputs; the cells' other inputs stay tied,
+# so an XOR2 or an OR2 passes it and an AO22 fed on all four inputs buffers it.
+proc through {net cells name} {
+  set index 0
+  foreach {kind number pins} $cells {
+    set gate [spare $kind $number]
+    foreach pin $pins { rewire $gate $pin $net }
+    set net [drive $gate Y ${name}_[incr index]]
+  }
+  return $net
+}
+
 set cluster spare_regs_0
 
 # nets of release 1.2's logic
@@ -254,7 +266,7 @@ set armed_qn [pin_net $armed QN]
 set gate [spare nor2x1 0]
 rewire $gate A [nearest_copy $data12_n $cluster_x $cluster_y]
 rewire $gate B [nearest_copy $status_write_n $cluster_x $cluster_y]
-rewire $armed D [drive $gate Y transform_done_clear_request]
+set request [drive $gate Y transform_done_clear_request]
 
 # clear = armed & write_response
 set gate [spare nor2x1 1]
@@ -273,11 +285,20 @@ set dropped [drive $gate Y transform_done_dropped]
 set gate [spare nor2x1 2]
 rewire $gate A [nearest_copy $core_reset $cluster_x $cluster_y]
 rewire $gate B $dropped
-rewire $flag D [drive $gate Y transform_done_next]
+set next [drive $gate Y transform_done_next]
+
+# Hold delays
+# The hops between the clocks carry 48 ps of hold uncertainty (the ports may arrive 40 ps apart), and the first
+# routed change (run 29) missed hold at FF by 22.4 ps from write_data[12] into the helper, by 8.3 ps from
+# write_response into the flag and by 3.6 ps from the flag into axil_rdata[12]. Each of the three gets spare cells
+# in series in front of its endpoint; setup has over 500 ps on each.
+rewire $armed D [through $request {xor2x1 0 A bufx2 0 A ao22x1 1 {A1 A2 B1 B2}} transform_done_clear_request_delay]
+rewire $flag D [through $next {invx1 0 A invx1 1 A or2x2 1 A} transform_done_next_delay]
+set read_flag [through $flag_qn {invx1 2 A nand2x1 0 {A B}} transform_done_read_flag]
 
 # STATUS read: axil_rdata[12] = NOR(P, Q & ~(select & flag))
 set gate [spare or2x2 0]
-rewire $gate A $flag_qn
+rewire $gate A $read_flag
 rewire $gate B [nearest_copy $select_n $cluster_x $cluster_y]
 set masked [drive $gate Y transform_done_read_n]
 set gate [spare and2x2 1]
