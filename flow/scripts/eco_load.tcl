@@ -115,9 +115,14 @@ proc cfg_offset {} {
   return [expr {[dict get $means WC cfg_clk] - [dict get $means WC core_clk]}]
 }
 
-# worst slack of a check (setup or hold) over the loaded corners, in ps
+# Worst slack of a check (setup or hold) over the loaded corners, in ps, from the worst path end. OpenSTA's running
+# worst slack can go stale after replace_cell: once a swapped flop's D pin lies at a lower level than the pins
+# queried next, it kept that pin with a required time of 0 (setup -1058 ps, the pin's own slack being +75 ps).
 proc worst_slack {check} {
-  return [sta::time_sta_ui [sta::worst_slack_cmd [expr {$check eq "setup" ? "max" : "min"}]]]
+  set ends [find_timing_paths -path_delay [expr {$check eq "setup" ? "max" : "min"}] -sort_by_slack \
+    -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} { return 1e30 }
+  return [sta::time_sta_ui [[lindex $ends 0] slack]]
 }
 
 # path ends below a slack in ps, one per endpoint, the worst first
