@@ -336,3 +336,58 @@ run or check that covers each case, and what is still open.
        flops"); the final floorplan check holds 8,681 of
        8,681 scan flops on the chains; sign-off's structure and size checks pass with the spares and need no
        [[allow]] row. Run 26 repeats every one of these on release 1.2's database.
+
+Release 1.3 review
+==================
+
+The plan of the metal-only ECO (the fft_engine specification, Release 1.3) met three findings before its scripts
+were written. The review found the rest sound: the register cluster's two spare flops hold the flag and the
+helper, and its gates cover the reset, hold and read terms; back-to-back writes leave the decode low for at least
+four core edges; byte 1's strobe is already in the decode; the core reset built into D clears the flag at its
+first edge; the new hops have a full core_clk period; and the frozen table rightly leaves logic and netlist out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R19
+     - Release 1.2's ECO route takes out the fill, runs repair_design and repair_timing (hold to an 8 ps margin,
+       above the +7.58 ps of run 26, so it would add hold buffers as run 27 did), legalizes and fills again, and
+       builds its list of nets from snapshots taken after the point where the edits would go, so rewired pins
+       stay open. Frozen base layers and the zero goals on added and resized cells fail, or routing finds opens.
+     - high
+     - The ECO has a route session of its own (eco/transform_done/eco.tcl): edits between the start and end of an
+       incremental global route, only the edited nets (the tie net too) routed again, the kept nets'
+       non-default rules held off, no repair, legalization or fill.
+     - Run 29 (runs/29_release_1_3_trial.rst): 16 nets routed again to 0 violations in three passes, no
+       antenna violation, the session's own comparison of every cell's master, place, orientation and status
+       before and after, frozen with base layers, clock tree, ports, pins, pin order and outline kept (cells
+       added, removed, resized and moved 0), and the masks comparison of the two GDS files (112,865 cell
+       instances kept, only M1 to M6 and V1 to V5 changed).
+   * - R20
+     - With the clear taken from status_write and a helper flop that remembers the first edge, a W1C write whose
+       address and data arrive at cfg edge E clears the flag at core edge E+1, before it commits at E+2. A
+       STATUS read accepted in that cycle returns bit 12 as 0, where a read accepted before the write's response
+       must return the old value; bits 8 to 11 clear at E+3.
+     - medium
+     - The clear acts at the edge at which bits 8 to 11 clear, the first after the commit: the helper flop holds
+       the decode and is qualified by the write's response.
+     - ``test=regs`` in release 1.3's bench: a STATUS read accepted at every cfg edge from before the handshake to
+       eight edges after BVALID, for four W1C writes with two read phases and data with or after the address;
+       five W1C writes swept so that the finish falls two and one edges before, at, and one and two edges after
+       the clearing edge. A copy of the RTL that clears on the decode directly fails it (read at the BVALID edge:
+       transform_done 0, expected 1), and one whose finish loses to the clear fails the sweep.
+   * - R21
+     - A cfg reset that falls during such a write leaves status_write high until the next cfg edge, so the
+       first-edge clear acts while the write itself is dropped and no response follows. The flag clears on a
+       cfg reset alone.
+     - medium
+     - Covered by R20's fix: a dropped write never raises the response, so it clears nothing.
+     - ``test=regs`` in release 1.3's bench: a cfg reset asserted in each core cycle from the write's request to
+       the edge before its commit (four positions, eight with the data late) raises no BVALID and leaves the flag
+       set. A copy of the RTL whose clear takes the held decode without the response fails it.
