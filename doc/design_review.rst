@@ -364,7 +364,7 @@ first edge; the new hops have a full core_clk period; and the frozen table right
      - The ECO has a route session of its own (eco/transform_done/eco.tcl): edits between the start and end of an
        incremental global route, only the edited nets (the tie net too) routed again, the kept nets'
        non-default rules held off, no repair, legalization or fill.
-     - Run 29 (runs/29_release_1_3_trial.rst): 16 nets routed again to 0 violations in three passes, no
+     - Runs 30 and 31 (runs/28_release_1_3.rst): 16 and 24 nets routed again to 0 violations, no
        antenna violation, the session's own comparison of every cell's master, place, orientation and status
        before and after, frozen with base layers, clock tree, ports, pins, pin order and outline kept (cells
        added, removed, resized and moved 0), and the masks comparison of the two GDS files (112,865 cell

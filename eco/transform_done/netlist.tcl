@@ -289,7 +289,7 @@ set next [drive $gate Y transform_done_next]
 
 # Hold delays
 # The hops between the clocks carry 48 ps of hold uncertainty (the ports may arrive 40 ps apart), and the first
-# routed change (run 29) missed hold at FF by 22.4 ps from write_data[12] into the helper, by 8.3 ps from
+# routed change (run 30) missed hold at FF by 22.4 ps from write_data[12] into the helper, by 8.3 ps from
 # write_response into the flag and by 3.6 ps from the flag into axil_rdata[12]. Each of the three gets spare cells
 # in series in front of its endpoint; setup has over 500 ps on each.
 rewire $armed D [through $request {xor2x1 0 A bufx2 0 A ao22x1 1 {A1 A2 B1 B2}} transform_done_clear_request_delay]
