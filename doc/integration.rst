@@ -25,8 +25,11 @@ This page describes release 1.2, which is built from RTL with the credit-overflo
      - 12afd4a
      - release 1.0 with the credit-overflow logic added as an ECO on its final database
    * - 1.2
-     - main
+     - c6d9973
      - the block built again from RTL, with that logic in the RTL and spare cells for metal-only fixes
+   * - 1.3
+     - main
+     - release 1.2 with STATUS.transform_done added in the metal and via layers from 16 spare cells
 
 Until release 1.2's runs are recorded, figures measured on the layout are release 1.0's and come from run 15 in the
 table of runs (``make signoff``, SIGNOFF PASS). Run 16, the same command from a fresh clone of release 1.0,
@@ -368,6 +371,12 @@ names begin with ``spare_`` and the cluster's name (``spare_lane0_0_nand2x1_1``,
    * - exch_tx_0, exch_tx_1
      - exchange out
      - (43.8, 111.8), (53.0, 135.4)
+
+Release 1.3 used 16 of regs_0's 25 spares for STATUS.transform_done: both SDFHx1, the three NOR2x1, both AO22x1,
+both OR2x2, both AND2x2, three INVx1, one NAND2x1, the BUFx2 and the XOR2x1 (build/transform_done/eco_changes.txt
+lists each pin that it moved). regs_0 has one INVx1, the INVx2, two NAND2x1, the AOI22x1, the OAI22x1 and its ties
+left, and the other eleven clusters are untouched. Release 1.3's pins, pin order, outline and hand-off LEF are
+release 1.2's, so the block drops into the chip's floorplan unchanged.
 
 A fix takes its cells from the cluster nearest the logic that it changes, and the changed nets are then routed again
 incrementally, as in the flow's ECO route step.

@@ -1184,7 +1184,10 @@ Logic
    The set term is the sequencer's finish, the same term that counts DONE_COUNT, so the finish wins over a clear at
    the same edge. The read path ORs the flag into the data term of axil_rdata[12], whose other term already holds
    the cfg reset and the address ranges that read 0. The cluster gives three NOR2, an AO22, an OR2 and an AND2 for
-   this, and the other 292 spares stay as they are.
+   this. The three hops between the clocks (the decode into the helper, the response into the flag and the flag
+   into axil_rdata[12]) missed hold at FF when first routed (run 30), because paths between the clocks carry 48 ps
+   of hold uncertainty, so eight more of the cluster's spares stand in front of those endpoints as delays. The
+   ECO uses 16 spares, and the other 284 stay as they are.
 
 Nets
    Every net is found from the RTL names of the registers around it: the decode from the gate in front of

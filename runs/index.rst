@@ -47,6 +47,11 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)   over
 26   26_release_1_2          sign-off   +28.99       0          +7.58 (FF)  0            0      7,248        release 1.2: make signoff, fresh clone, fanout 64
 27   26_release_1_2          ECO route  +28.99       0          -0.42 (FF)  n/a          19     n/a          ECO route half on run 26 with a stiffer hold (failed)
 27a  26_release_1_2          ECO route  +28.99       0          -0.42 (FF)  n/a          19     n/a          run 27 with the markers' nets routed again (taken back)
+28   28_release_1_3          sign-off   +28.99       0          +7.58 (FF)  0            0      7,248        release 1.2 again, fresh clone, this machine
+29   28_release_1_3          ECO        n/a          n/a        n/a         n/a          n/a    7,248        netlist change on run 28's global route, unrouted
+30   28_release_1_3          ECO        +29.01       0          -22.35 (FF) 0            0      7,248        ECO routed, 8 spares: hold misses between clocks
+31   28_release_1_3          ECO        +29.01       0          +6.81 (FF)  0            0      7,248        ECO with hold delays, 16 spares
+32   28_release_1_3          sign-off   +29.01       0          +6.81 (FF)  0            0      7,248        release 1.3: make signoff, fresh clone
 ===  ======================  =========  ===========  =========  ==========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -89,3 +94,8 @@ and setup repaired to 15 ps, and ``signoff run --release`` on its build.
 Runs 27 and 27a are the ECO stage's route half on a copy of run 26's final database with core_clk's hold
 uncertainty raised in the copy; their WNS and hold are the stage's first check, before its fix, and DRC the
 router's markers when the stage stopped.
+Runs 28 to 32 are release 1.3's. Run 28 built release 1.2 again from a fresh clone on a machine that kept none of
+the earlier builds and repeated run 26. Runs 29 to 31 are release 1.3's ECO on copies of run 28's databases
+(run 29 unrouted, checked by frozen, equiv and rtl only), with sign-off figures, and run 32 is ``make signoff``
+from a fresh clone of the release commit: release 1.2 from RTL and then the ECO, each signed off. The area of the
+ECO rows is release 1.2's, since no cell changed.

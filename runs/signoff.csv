@@ -50,3 +50,29 @@ fft_engine_credit_overflow,setup_slack_ns,0.022965
 fft_engine_credit_overflow,synth_cells,45461
 fft_engine_credit_overflow,timed_endpoints,36656
 fft_engine_credit_overflow,wire_length_um,282974
+fft_engine_transform_done,bench_cycles,2762
+fft_engine_transform_done,bench_full_begin_ns,2754.57
+fft_engine_transform_done,bench_full_end_ns,10134.2
+fft_engine_transform_done,bench_idle_begin_ns,146.341
+fft_engine_transform_done,bench_idle_end_ns,1035.34
+fft_engine_transform_done,bench_latency_cycles,3032
+fft_engine_transform_done,bench_partial_begin_ns,1038.9
+fft_engine_transform_done,bench_partial_end_ns,10746.8
+fft_engine_transform_done,bench_stretched_begin_ns,3544
+fft_engine_transform_done,bench_stretched_cycles,3655
+fft_engine_transform_done,bench_stretched_end_ns,13291.9
+fft_engine_transform_done,bench_transform_cycles,2767
+fft_engine_transform_done,cell_area_um2,7248
+fft_engine_transform_done,cfg_clk_offset_ns,0.00295912
+fft_engine_transform_done,core_area_um2,24270.5
+fft_engine_transform_done,die_area_um2,24964
+fft_engine_transform_done,excepted_endpoints,16
+fft_engine_transform_done,exceptions,8
+fft_engine_transform_done,hold_slack_ns,0.00681
+fft_engine_transform_done,max_delays_ns,10.889
+fft_engine_transform_done,period_ns,0.889
+fft_engine_transform_done,power_mw,60.7269
+fft_engine_transform_done,setup_slack_ns,0.029014
+fft_engine_transform_done,synth_cells,45432
+fft_engine_transform_done,timed_endpoints,36708
+fft_engine_transform_done,wire_length_um,287337

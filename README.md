@@ -23,19 +23,44 @@ freeze).
 |---|---|---|---|
 | 1.0 | 0af8de1 | the engine as frozen at RTL freeze, routed and closed by the flow | run 16: `make signoff` from a fresh clone of that commit, SIGNOFF PASS (27 checks); `signoff run --release` on its build, SIGNOFF PASS (29 checks) |
 | 1.1 (open: one check, a fault of the sign-off command) | 12afd4a | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 21: `make signoff` from a fresh clone of that commit, exit 0: release 1.0 SIGNOFF PASS (28 checks), release 1.1 SIGNOFF OPEN (28 checks pass, the rtl check open with "2280 of 8306 registers' next states differ from the RTL" and "246 of 592 macro inputs differ from the RTL", where `--seed 2` proves all six items on the same files), every own check passing on both; `signoff run --release` on its build: release 1.0 SIGNOFF PASS (29 checks), release 1.1 SIGNOFF FAIL on the open rtl item alone (29 checks pass); run 20 repeated by run 21 |
-| 1.2 | c6d9973 | the credit-overflow logic in the RTL, built again from RTL: hold repair with the kit's hold buffers, the clock tree's outliers mended, 300 spare cells, synthesis that keeps the RTL's register names; release 1.0's outline, pins and pin order | run 26: `make signoff` from a fresh clone of that commit, exit 0, SIGNOFF PASS (28 checks, lock among them) with an empty pending list and every own check passing; `signoff run --release` on its build, beside the locked limits: SIGNOFF PASS (29 checks, record 28 of 28) |
+| 1.2 | c6d9973 | the credit-overflow logic in the RTL, built again from RTL: hold repair with the kit's hold buffers, the clock tree's outliers mended, 300 spare cells, synthesis that keeps the RTL's register names; release 1.0's outline, pins and pin order | run 26: `make signoff` from a fresh clone of that commit, exit 0, SIGNOFF PASS (28 checks, lock among them) with an empty pending list and every own check passing; `signoff run --release` on its build, beside the locked limits: SIGNOFF PASS (29 checks, record 28 of 28); run 28 repeats it on this machine |
+| 1.3 | c7806b1 | release 1.2 with STATUS.transform_done (bit 12, W1C), made as a metal-only ECO on release 1.2's final database from 16 of its spare cells: no cell added, removed, moved or resized, only M1 to M6 and V1 to V5 changed | run 32: `make signoff` from a fresh clone of that commit, exit 0: release 1.2 SIGNOFF PASS (28 checks) and release 1.3 SIGNOFF PASS (29 checks, frozen and goals among them), both with an empty pending list and every own check passing on both databases; `signoff run --release` on its build, beside the locked limits: release 1.2 SIGNOFF PASS (29 checks, record 28 of 28), release 1.3 SIGNOFF PASS (30 checks, record 28 of 28) |
 
 A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
 with the repository, so the table above is the record. Release 1.2 is built from RTL that carries the
 credit-overflow logic itself. Release 1.1's ECO folder (eco/credit_overflow), its sign-off configuration and its
-make targets left main with release 1.2, so release 1.1 is built from a clone of commit 12afd4a. Main's commits
-after c6d9973 change records, documents and comment lines only (one change to the ECO route was made and taken
-back, run 27a), and a stage's hash leaves comment lines out, so
-`make signoff` on main builds release 1.2 again.
+make targets left main with release 1.2, so release 1.1 is built from a clone of commit 12afd4a.
+
+Release 1.3 is a change on release 1.2's layout, so rtl/, tb/ and release 1.2's sign-off configuration stay
+release 1.2's, and `make` on main builds release 1.2. Its RTL and bench changes are patches in eco/transform_done,
+applied to copies under build/transform_done/src, and `make signoff` builds release 1.2 from RTL, signs it off,
+then makes the ECO on a copy of its final database (`make eco`) and signs that off with
+signoff/fft_engine_transform_done.toml. The one change to release 1.2's flow since c6d9973 is the ECO stage's
+worst-slack figure (commit f778498, runs/28_release_1_3.rst), and run 32's release 1.2 database shows that the
+change leaves the database as it was.
 
 ## Targets and results
 
-Status: **release 1.2, SIGNOFF PASS** (commit c6d9973). Run 26 is `make signoff` from a fresh clone of that commit
+Status: **release 1.3, SIGNOFF PASS** (commit c7806b1). Run 32 is `make signoff` from a fresh clone of that commit with an empty build folder and
+an empty HOME: release 1.2 from RTL and its sign-off (SIGNOFF PASS, 28 checks, every figure as run 28 and run 26,
+its final DEF, netlist and GDS shapes equal to run 28's), then the ECO on a copy of that final database and its
+sign-off. The ECO (eco/transform_done/eco.tcl) used 16 of the register cluster's spares, rewired 43 pins and routed
+24 nets again to no violation (28, 1, 0 in three passes); it changed M1 to M6 and V1 to V5 and nothing below
+(build/transform_done/masks.txt, in the record). Release 1.3's sign-off passed 29 checks with an empty pending
+list: frozen (base layers, clock tree, ports, pins, pin order and outline with 0 changes; cells added, removed,
+moved and resized 0), equivalence with the resynthesized patched RTL, rtl with its default draw, gatesim with the
+new bench on the final netlist, and every goal: setup +29.01 ps at SS, hold +6.81 ps at FF, clock_skew_ns
+68.7 ps, cfg_clk +3.0 ps. Its hand-off LEF equals release 1.2's LEF of the same run in size and pins. The record is
+runs/28_release_1_3.rst, with the change list, the masks, and a before-and-after table against release 1.2.
+
+![release 1.3's ECO: used spares and new wiring](runs/eco_1_3_close.png)
+
+The close-up is run 32's final database near the register block's corner, drawn by eco/transform_done/picture.py:
+the 16 spare cells that the ECO used in red (the cluster's other nine lie under them), the sequencer cluster's spares in orange and
+the wiring that the ECO added in blue (the shapes that the masks comparison counts as added). runs/eco_1_3.png is
+the whole die.
+
+Release 1.2, SIGNOFF PASS (commit c6d9973). Run 26 is `make signoff` from a fresh clone of that commit
 with an empty build folder and an empty HOME, at 12 threads: synthesis, floorplan, placement, clock tree, a
 detailed route that ends with no violation after six passes, the final database with its ECO stage (four cfg_clk
 root cells and 18 flops swapped in threshold voltage), the GDS and the hand-off views, `signoff run --record` and
@@ -92,30 +117,51 @@ took the flow's changes at the clock tree and global route one cause at a time, 
 for the fanout bound, passed 27 sign-off checks and failed electrical on one 108-load net's slew at FF (0.3276 ns
 against 0.32). Run 26 bounds fanout at 64 loads in the flow's constraints and repairs setup to 15 ps.
 
-| target | limit | release 1.2 (run 26) | release 1.0 (run 16, equal to run 15; runs 20 and 21 repeat every figure but the mutant counts) | check |
-|---|---|---|---|---|
-| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload |
-| bit-exact against the model | every beat and flit | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass: 99.8% lines, 99.3% branches; mutants 30 of 30 caught (the check set 4 aside by its rule and judged 2 equivalent, mutant 13 among them) and 19 of 20 (survivor 110, as in releases 1.0 and 1.1) | pass; mutants 28 of 30 and 19 of 20, the three survivors proved to change no port (`make mutant-proofs`); 29 of 30 in run 20 and 30 of 30 in run 21, where the check set mutant 15 aside by its own rule and judged mutant 13 a survivor in one run and equivalent in the other | signoff coverage, mutants |
-| core_clk | 889 ps at SS with 5% OCV, extracted | setup +28.99 ps at SS; hold +7.58 ps at FF and +25.0 ps at SS, in func and shift | setup +22.9 ps at SS; hold +3.5 ps at FF and +17.3 ps at SS, in func and shift | signoff slack |
-| port registers near their clock's mean | 44.45 ps (5% of the period) | 19.2 ps | 26.4 ps | signoff clocks |
-| clock-pin slew | 60 ps at TT | 43.6 ps | 37.5 ps | signoff clocks |
-| die area (outline fixed at RTL freeze) | at most 24,964 um2 | 24,964 um2, the same square and L | 24,964 um2, the 158 um square around the L | signoff goals |
-| utilization over the L at first placement | 53% | 53.4%; 56.1% on the final database; signoff reads 42.1% of the square | 53.3%; 56.7% on the final database, which has no bound; signoff reads 42.5% of the square | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells | 8.4% synthesized, 4.7% final | 8.4% synthesized, 4.5% final | scripts/vt_share.py |
-| flops behind clock gates | at least 90% | 98.2% synthesized, 98.0% final (the 24 spare flops are ungated) | 98.2% in the synthesized and final netlists | scripts/gating_share.py |
-| scan chains | 8, each shifting, lockup latches where the clock changes | 8 chains holding all 8,681 scan flops (the 24 spare flops among them), 6 lockup latches | 8 chains holding all 8,654 scan flops, 6 lockup latches | scripts/scan_shift_check.py |
-| idle power | at most 15% of full load | 8.2% of full-load standard-cell power | 7.8% of full-load standard-cell power | scripts/power_loads.py |
-| partial-load power | at most 60% of full load | 56.4%; stretched rounds 81.7%, no target | 56.2%; stretched rounds 81.7%, no target | scripts/power_loads.py |
-| full-load power | reported | 60.7 mW at TT on test=workload, 41.4 mW of it the macros (estimate); standard cells 19.60 mW against 19.46 | 60.6 mW at TT on test=workload, 41.4 mW of it the macros (estimate) | signoff power |
-| static IR drop per rail | 3% | 1.61% (worst rail) | 1.64% (worst rail) | signoff ir |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | signoff routing, drc, lvs |
+| target | limit | release 1.3 (run 32) | release 1.2 (run 26) | release 1.0 (run 16, equal to run 15; runs 20 and 21 repeat every figure but the mutant counts) | check |
+|---|---|---|---|---|---|
+| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | 2,767 cycles between transforms, CYCLES register 2,762 | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload |
+| bit-exact against the model | every beat and flit | 12 bench runs pass, test=regs with the transform_done checks; gate level on the synthesized and final netlists, 24 of 24 | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass: 99.8% lines, 99.3% branches; mutants 30 of 30 and 19 of 20 (survivor 110); no mutant of the draw fell on the new lines, and 18 of 19 hand-made mutants of them fail the bench (the one left is listed below) | pass: 99.8% lines, 99.3% branches; mutants 30 of 30 caught (the check set 4 aside by its rule and judged 2 equivalent, mutant 13 among them) and 19 of 20 (survivor 110, as in releases 1.0 and 1.1) | pass; mutants 28 of 30 and 19 of 20, the three survivors proved to change no port (`make mutant-proofs`); 29 of 30 in run 20 and 30 of 30 in run 21, where the check set mutant 15 aside by its own rule and judged mutant 13 a survivor in one run and equivalent in the other | signoff coverage, mutants |
+| core_clk | 889 ps at SS with 5% OCV, extracted | setup +29.01 ps at SS; hold +6.81 ps at FF and +25.1 ps at SS, in func and shift | setup +28.99 ps at SS; hold +7.58 ps at FF and +25.0 ps at SS, in func and shift | setup +22.9 ps at SS; hold +3.5 ps at FF and +17.3 ps at SS, in func and shift | signoff slack |
+| port registers near their clock's mean | 44.45 ps (5% of the period) | 19.2 ps | 19.2 ps | 26.4 ps | signoff clocks |
+| clock-pin slew | 60 ps at TT | 43.6 ps | 43.6 ps | 37.5 ps | signoff clocks |
+| die area (outline fixed at RTL freeze) | at most 24,964 um2 | 24,964 um2, release 1.2's outline (frozen) | 24,964 um2, the same square and L | 24,964 um2, the 158 um square around the L | signoff goals |
+| utilization over the L at first placement | 53% | release 1.2's cells and places (frozen) | 53.4%; 56.1% on the final database; signoff reads 42.1% of the square | 53.3%; 56.7% on the final database, which has no bound; signoff reads 42.5% of the square | scripts/check_floorplan.tcl |
+| SLVT share | at most 25% of cells | 7.1% in the patched RTL's own synthesis (the netlist that equivalence compares with), 4.7% final | 8.4% synthesized, 4.7% final | 8.4% synthesized, 4.5% final | scripts/vt_share.py |
+| flops behind clock gates | at least 90% | 98.2% synthesized, 98.0% final (the two used spare flops are ungated, as before) | 98.2% synthesized, 98.0% final (the 24 spare flops are ungated) | 98.2% in the synthesized and final netlists | scripts/gating_share.py |
+| scan chains | 8, each shifting, lockup latches where the clock changes | 8 chains holding all 8,681 scan flops, the two used spare flops in their places | 8 chains holding all 8,681 scan flops (the 24 spare flops among them), 6 lockup latches | 8 chains holding all 8,654 scan flops, 6 lockup latches | scripts/scan_shift_check.py |
+| idle power | at most 15% of full load | 8.2% of full-load standard-cell power | 8.2% of full-load standard-cell power | 7.8% of full-load standard-cell power | scripts/power_loads.py |
+| partial-load power | at most 60% of full load | 56.4%; stretched rounds 81.7%, no target | 56.4%; stretched rounds 81.7%, no target | 56.2%; stretched rounds 81.7%, no target | scripts/power_loads.py |
+| full-load power | reported | 60.7 mW at TT on test=workload; standard cells 19.601 mW, by group beside release 1.2's in runs/28_release_1_3.rst | 60.7 mW at TT on test=workload, 41.4 mW of it the macros (estimate); standard cells 19.60 mW against 19.46 | 60.6 mW at TT on test=workload, 41.4 mW of it the macros (estimate) | signoff power |
+| static IR drop per rail | 3% | 1.61% (worst rail) | 1.61% (worst rail) | 1.64% (worst rail) | signoff ir |
+| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | signoff routing, drc, lvs |
+| clock_skew_ns; cfg_clk against core_clk's mean | at most 120 ps; within 10 ps (goals of releases 1.2 and 1.3) | 68.7 ps; +3.0 ps | 68.7 ps; +2.4 ps | 158 ps; +16 ps | signoff goals |
+| cells added, removed, moved, resized | 0 each (release 1.3) | 0, 0, 0, 0; the wiring of 240 nets changed | (a rebuild) | (the first build) | signoff frozen, goals |
+| base layers, clock tree, ports, pins, pin order, outline | kept (release 1.3) | kept; masks changed: M1 to M6 and V1 to V5 only, all 112,865 cell instances of the GDS in place | (a rebuild) | (the first build) | signoff frozen, eco/transform_done/masks.py |
+| hand-off LEF | the release before's size and pins | equal to release 1.2's LEF of the same run | equal to release 1.1's die and pins | (the first) | scripts/compare_lef.py, scripts/compare_pins.tcl |
 
 Figures that rest on the fakeram7_128x64 model, which has a typical view only, are estimates. The block is flat,
 so flat timing across a hierarchy does not apply. The exchange link's protocol is model-checked with Murphi
 (`make model`, outside CI).
 
 ## Closed and open
+
+Release 1.3: signed off by run 32 (SIGNOFF PASS, empty pending list, every own check passing on its database). Review findings R19 to R21 are covered by runs 30 and 31 and by the bench's
+transform_done checks (doc/design_review.rst). Its targets are release 1.2's goals, goals of 0 on added, removed,
+moved and resized cells, the frozen table and own checks: the masks comparison (eco/transform_done/masks.py, with a
+failing copy that moves one cell by a site) and the LEF comparison with release 1.2's LEF of the same run
+(scripts/compare_lef.py, with a failing copy that moves one pin by a track). Open or not done for release 1.3:
+
+- The sign-off draw of mutants put none on the new lines. Of 19 mutants of them made by hand (stuck at 0 or 1, or
+  inverted, on scratch copies), 18 fail the bench. The one that passes drops the cfg_rst_n term from the helper's
+  decode. We believe it can't be caught at the ports, since a write that a cfg reset drops never raises the
+  response that the clear also needs, but no proof was run. The term stays, because the decode net that the ECO
+  taps holds it and equivalence pairs the helper's next state with it.
+- The ECO's hold delays are spare cells used as delays (an XOR2 and an OR2 with their tied inputs, an AO22 fed on
+  all four inputs, a NAND2 on both inputs, inverters), since the register cluster has one BUFx2. Hold at FF is
+  +6.81 ps on the flag's read path, against release 1.2's +7.58 ps.
+- The STATUS read path and the clear cross between the clocks as the other flags do, with no synchronizer, since
+  cfg_clk is core_clk divided by two and both are timed as one family.
 
 Release 1.0: every target in the table is met and signed off. What could not be checked is listed in the
 integration notes (doc/integration.rst, What was not checked): the SRAM's typical-only model and empty GDS, a kit
@@ -141,17 +187,23 @@ scripts/compare_pins.tcl: the final database's die, core and pins and the hand-o
 release 1.1's floorplan built again from its commit). Open or not done for release 1.2:
 
 - The hand-off LEF was compared with release 1.1's die and pins, not with release 1.1's LEF file, which only a
-  full run of release 1.1's ECO would write again.
+  full run of release 1.1's ECO would write again. Release 1.3's LEF is compared with release 1.2's LEF file.
 - The ECO stage's route half (buffers and incremental routing on the routed block) routed 58 nets with 27 hold
   buffers to no violation on a copy of run 23d's database with a stiffer hold uncertainty (run 23e). On a copy of
   run 26's final database with core_clk's hold uncertainty raised to 16 ps (run 27) it inserted 337 hold buffers,
   routed 672 nets again and stopped, as it must, on 19 M2 markers that stayed where they were when their 32 nets
   were routed again twice (run 27a, a change taken back); their cause was not found. Run 26 itself needed only
-  the stage's threshold-voltage swaps. The runs are in runs/26_release_1_2.rst.
+  the stage's threshold-voltage swaps. The runs are in runs/26_release_1_2.rst. Release 1.3's own route session
+  writes its database beside the marker report when it stops, but release 1.2's stage still does not, and the
+  markers were not read.
+- The ECO stage's fix session printed a setup figure near -1 ns after many swaps (runs 16, 23e and 27). It was a
+  stale value of OpenSTA's running worst slack after replace_cell (runs/28_release_1_3.rst), and the stage now takes
+  the figure from the worst path end (commit f778498).
 - The flow's global-route hold repair uses BUFx2 (91 on run 26), since the flow's global-route step sets the cells
   it may use again before its repair.
 - Full-load standard-cell power is 19.60 mW against release 1.0's 19.46 mW: the clock network rose by 0.30 mW and
   combinational power fell by 0.22 mW (run 26's record, by group).
+- The placer split lane 0 and lane 1 each into two regions (runs/floorplan_1_2.png).
 - The hold margin at FF is +7.58 ps at sign-off; the block's hold inside a chip is not timed here.
 
 CI (`.ci/run` on a clean clone with an empty HOME) exited 0 after 463 s at b35b7ec and 468 s at 7c4c568, beside
@@ -193,7 +245,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs, eight jobs side by side: sign-off of the lock, design, bench, coverage and mutants; the bench with assertions (and its failing case); the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks; the Makefile's variables each assigned once (and its failing case) |
+| `make test` | what CI runs, eight jobs side by side: sign-off of the lock, design, bench, coverage and mutants, and of release 1.3's design and bench on the patched copies; the bench with assertions (and its failing case); the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks; the Makefile's variables each assigned once (and its failing case) |
 | `make model` | regenerates the test vectors in tests/cases/ from the model, and runs the Murphi models of the exchange link |
 | `make model-check` | the model against a floating-point 3D DFT of the whole grid |
 | `make cts`, `make route`, `make final` | the clock tree, routing, and the final database with its ECO stage and the GDS |
@@ -207,7 +259,10 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make compare-pins` | the final database's die, core and pins against release 1.1's floorplan, built from its commit (with `test-compare-pins` its failing case) |
 | `make compare-lef` | the hand-off LEF's size and pins (build/views, after `make views`) against release 1.1's die and pins from the same floorplan (with `test-compare-lef` its failing case) |
 | `make picture` | the floorplan picture above, from the final database |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks |
+| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks, for release 1.2 and then for release 1.3 |
+| `make eco` | release 1.3's ECO on a copy of the final database (build/transform_done/start.odb): eco/transform_done/eco.tcl rewires the spares and routes the edited nets, the flow's final report and the GDS follow, and eco/transform_done/masks.py lists the changed layers (build/transform_done/masks.txt) |
+| `make eco-sources`, `make eco-synth` | the patched copies of the RTL and bench under build/transform_done/src, and their synthesis, which equivalence compares with |
+| `make eco-signoff` | release 1.3's views, `signoff run signoff/fft_engine_transform_done.toml --record` and the own checks on its database, with `eco-compare-lef` (the LEF against release 1.2's), `test-eco-masks` and the picture |
 
 ## Layout of the repository
 
@@ -223,3 +278,4 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | the specification (plan.rst), the interface, the design review and the integration notes |
 | runs/ | the table of runs and a record of each run that decided something |
+| eco/transform_done/ | release 1.3's RTL and bench patches, design description, ECO session, masks comparison and picture |
