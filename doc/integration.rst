@@ -31,9 +31,10 @@ This page describes release 1.2, which is built from RTL with the credit-overflo
      - main
      - release 1.2 with STATUS.transform_done added in the metal and via layers from 16 spare cells
 
-Until release 1.2's runs are recorded, figures measured on the layout are release 1.0's and come from run 15 in the
-table of runs (``make signoff``, SIGNOFF PASS). Run 16, the same command from a fresh clone of release 1.0,
-repeated every one of them, and so did runs 20 and 21, which also built release 1.1.
+Figures measured on the layout that name no run are release 1.0's and come from run 15 in the table of runs
+(``make signoff``, SIGNOFF PASS). Run 16, the same command from a fresh clone of release 1.0, repeated every one of
+them, and so did runs 20 and 21, which also built release 1.1. Release 1.2's figures are in the record of run 26,
+and release 1.3's, with release 1.2's beside them, in the record of runs 28 to 32.
 
 Clocks
 ======
