@@ -1,11 +1,21 @@
 #!/bin/bash
-# Equivalence proofs of the surviving mutants: run.sh WORK_DIR [RTL_DIR]
+# Equivalence proofs of the surviving mutants: run.sh WORK_DIR [RTL_DIR [CHECK...]]
 set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 repo=$(cd "$here/../.." && pwd)
-work=${1:?usage: run.sh WORK_DIR [RTL_DIR]}
+work=${1:?usage: run.sh WORK_DIR [RTL_DIR [CHECK...]]}
 rtl=$(cd "${2:-$repo/rtl}" && pwd)
+
+# Checks, by default those of release 1.2's RTL
+shift $(($# < 2 ? $# : 2))
+checks_asked=${*:-lane_rounding rx_header_gate tx_point_staging}
+for check in $checks_asked; do
+  if [ ! -d "$here/$check" ]; then
+    echo "FAIL: no check $check in $here"
+    exit 1
+  fi
+done
 
 # Tools
 for tool in yosys sby yosys-smtbmc yices-smt2 patch timeout; do
@@ -41,12 +51,49 @@ prepare() {
   fi
 }
 
-prepare lane_rounding mutant fft_lane || exit 1
-prepare lane_rounding wrong fft_lane || exit 1
-prepare rx_header_gate mutant fft_exch_rx || exit 1
-prepare rx_header_gate wrong fft_exch_rx || exit 1
-prepare tx_point_staging mutant fft_exch_tx || exit 1
-prepare tx_point_staging wrong fft_exch_tx || exit 1
+# transform_done's two registers, cut from fft_engine.sv as one module, so that the proof runs on the RTL's
+# own lines
+flag_registers() {
+  local dir=$work/transform_done_clear/$1
+  local body
+
+  body=$(sed -n '/^  logic transform_done_clear_armed;$/,/^  end$/p' "$work/rtl/fft_engine.sv")
+  if ! grep -q "transform_done_clear_armed <=" <<< "$body" || ! grep -q "transform_done_flag <=" <<< "$body"; then
+    echo "FAIL: no transform_done registers in rtl/fft_engine.sv"
+    return 1
+  fi
+  {
+    echo "module transform_done_flag ("
+    echo "  input  logic core_clk,"
+    echo "  input  logic core_rst_sync_n,"
+    echo "  input  logic transform_finish,"
+    echo "  input  logic transform_done_clear_request,"
+    echo "  input  logic write_responding,"
+    echo "  output logic transform_done_flag"
+    echo ");"
+    echo "$body"
+    echo "endmodule"
+  } > "$dir/transform_done_flag.sv"
+}
+
+for check in $checks_asked; do
+  case $check in
+    lane_rounding) module=fft_lane ;;
+    rx_header_gate) module=fft_exch_rx ;;
+    tx_point_staging) module=fft_exch_tx ;;
+    transform_done_clear) module=fft_regs ;;
+    *)
+      echo "FAIL: no module known for check $check"
+      exit 1
+      ;;
+  esac
+  prepare $check mutant $module || exit 1
+  prepare $check wrong $module || exit 1
+  if [ $check = transform_done_clear ]; then
+    flag_registers mutant || exit 1
+    flag_registers wrong || exit 1
+  fi
+done
 
 # Outcome against expectation
 failures=0
@@ -105,20 +152,35 @@ run_sby() {
   verdict "$check $variant $task" "$expected" "$outcome" $((SECONDS - start)) "$detail"
 }
 
-# Mutant 13, rounding in fft_lane
-run_equiv lane_rounding mutant pass
-run_equiv lane_rounding wrong fail
-
-# Mutant 15, header clock gate in fft_exch_rx
-run_sby rx_header_gate mutant proof pass
-run_sby rx_header_gate wrong proof fail
-run_sby rx_header_gate wrong ports fail
-
-# Mutant 109, point 3 staging in fft_exch_tx
-run_sby tx_point_staging mutant proof pass
-run_sby tx_point_staging mutant cover pass
-run_sby tx_point_staging wrong proof fail
-run_sby tx_point_staging wrong ports fail
+for check in $checks_asked; do
+  case $check in
+    lane_rounding)
+      # Mutant 13, rounding in fft_lane
+      run_equiv lane_rounding mutant pass
+      run_equiv lane_rounding wrong fail
+      ;;
+    rx_header_gate)
+      # Mutant 15, header clock gate in fft_exch_rx
+      run_sby rx_header_gate mutant proof pass
+      run_sby rx_header_gate wrong proof fail
+      run_sby rx_header_gate wrong ports fail
+      ;;
+    tx_point_staging)
+      # Mutant 109, point 3 staging in fft_exch_tx
+      run_sby tx_point_staging mutant proof pass
+      run_sby tx_point_staging mutant cover pass
+      run_sby tx_point_staging wrong proof fail
+      run_sby tx_point_staging wrong ports fail
+      ;;
+    transform_done_clear)
+      # Release 1.3, cfg_rst_n dropped from the transform_done clear decode in fft_regs
+      run_sby transform_done_clear mutant proof pass
+      run_sby transform_done_clear mutant cover pass
+      run_sby transform_done_clear wrong proof fail
+      run_sby transform_done_clear wrong ports fail
+      ;;
+  esac
+done
 
 # Result
 if [ $failures -ne 0 ]; then
