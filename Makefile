@@ -366,6 +366,14 @@ eco-sources:
 	cp -r rtl tb $(eco_src)/
 	for patch in $(eco_patches); do patch -s -p1 -d $(eco_src) < $$patch || exit 1; done
 
+# the mutant proofs on the patched RTL: release 1.2's three and the one on the clear decode of transform_done
+# (outside CI: about two minutes)
+.PHONY: eco-mutant-proofs
+eco_mutant_proofs_work := build/eco_mutant_proofs
+eco-mutant-proofs: eco-sources
+	formal/mutants/run.sh $(eco_mutant_proofs_work) $(eco_src)/rtl lane_rounding rx_header_gate tx_point_staging \
+	  transform_done_clear
+
 # release 1.3's design and bench checks on the patched copies, in CI beside release 1.2's
 ci-eco-bench: eco-sources
 	$(lower_priority) $(SIGNOFF) run $(eco_config) --only design,bench
