@@ -1,7 +1,7 @@
 // Register file and transform_done flag against their mutated copies, outputs compared every step
 // The rest of the engine sees fft_regs only through its outputs, and the flag only through STATUS. While those
 // are equal in both copies, the rest behaves the same and returns the same core-domain status, so leaving that
-// status free but shared covers every value that the engine can give it.
+// status free but equal in both copies covers every value that the engine can give it.
 module miter (
   input  logic        core_clk,
   input  logic        cfg_clk,
