@@ -154,9 +154,11 @@ failing copy that moves one cell by a site) and the LEF comparison with release 
 
 - The sign-off draw of mutants put none on the new lines. Of 19 mutants of them made by hand (stuck at 0 or 1, or
   inverted, on scratch copies), 18 fail the bench. The one that passes drops the cfg_rst_n term from the helper's
-  decode. We believe it can't be caught at the ports, since a write that a cfg reset drops never raises the
-  response that the clear also needs, but no proof was run. The term stays, because the decode net that the ECO
-  taps holds it and equivalence pairs the helper's next state with it.
+  decode. `make eco-mutant-proofs` proves by k-induction on the patched RTL that it changes no output of fft_regs
+  and no value of the flag (formal/mutants/transform_done_clear, 13 of 13 checks as expected). Its opposite
+  change, status_write dropped from the decode, fails at the STATUS read data. The proof assumes both resets at
+  power-up, as the integration notes require, and function mode (scan_en and test_mode low). The term stays,
+  because the decode net that the ECO taps holds it and equivalence pairs the helper's next state with it.
 - The ECO's hold delays are spare cells used as delays (an XOR2 and an OR2 with their tied inputs, an AO22 fed on
   all four inputs, a NAND2 on both inputs, inverters), since the register cluster has one BUFx2. Hold at FF is
   +6.81 ps on the flag's read path, against release 1.2's +7.58 ps.
@@ -256,6 +258,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make bench-assertions` | the twelve bench runs with the RTL's own assertions compiled in (the sign-off bench check builds without them), and with `test-bench-assertions` its failing case |
 | `make make-vars-check` | checks that the Makefile gives each variable one value, since a recipe reads the last one, even one written below it (release 1.1's first `make signoff` from a fresh clone stopped on such a pair, run 20), and that a copy with a second assignment fails |
 | `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
+| `make eco-mutant-proofs` | the same proofs on release 1.3's patched RTL, with the proof on the clear decode of transform_done (outside CI) |
 | `make hold-cells` | hold cells by kind of endpoint after the tree, after global route and on the final database, and the placed cells, against release 1.2's bounds (with `test-hold-cells` its failing case) |
 | `make compare-pins` | the final database's die, core and pins against release 1.1's floorplan, built from its commit (with `test-compare-pins` its failing case) |
 | `make compare-lef` | the hand-off LEF's size and pins (build/views, after `make views`) against release 1.1's die and pins from the same floorplan (with `test-compare-lef` its failing case) |
