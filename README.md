@@ -121,7 +121,7 @@ against 0.32). Run 26 bounds fanout at 64 loads in the flow's constraints and re
 |---|---|---|---|---|---|
 | forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | 2,767 cycles between transforms, CYCLES register 2,762 | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload |
 | bit-exact against the model | every beat and flit | 12 bench runs pass, test=regs with the transform_done checks; gate level on the synthesized and final netlists, 24 of 24 | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass: 99.8% lines, 99.3% branches; mutants 30 of 30 and 19 of 20 (survivor 110); no mutant of the draw fell on the new lines, and 18 of 19 hand-made mutants of them fail the bench (the one left is listed below) | pass: 99.8% lines, 99.3% branches; mutants 30 of 30 caught (the check set 4 aside by its rule and judged 2 equivalent, mutant 13 among them) and 19 of 20 (survivor 110, as in releases 1.0 and 1.1) | pass; mutants 28 of 30 and 19 of 20, the three survivors proved to change no port (`make mutant-proofs`); 29 of 30 in run 20 and 30 of 30 in run 21, where the check set mutant 15 aside by its own rule and judged mutant 13 a survivor in one run and equivalent in the other | signoff coverage, mutants |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass: 99.8% lines, 99.3% branches; mutants 30 of 30 and 19 of 20 (survivor 110); no mutant of the draw fell on the new lines, and 18 of 19 hand-made mutants of them fail the bench, and the one left is proved to change no port (`make eco-mutant-proofs`) | pass: 99.8% lines, 99.3% branches; mutants 30 of 30 caught (the check set 4 aside by its rule and judged 2 equivalent, mutant 13 among them) and 19 of 20 (survivor 110, as in releases 1.0 and 1.1) | pass; mutants 28 of 30 and 19 of 20, the three survivors proved to change no port (`make mutant-proofs`); 29 of 30 in run 20 and 30 of 30 in run 21, where the check set mutant 15 aside by its own rule and judged mutant 13 a survivor in one run and equivalent in the other | signoff coverage, mutants |
 | core_clk | 889 ps at SS with 5% OCV, extracted | setup +29.01 ps at SS; hold +6.81 ps at FF and +25.1 ps at SS, in func and shift | setup +28.99 ps at SS; hold +7.58 ps at FF and +25.0 ps at SS, in func and shift | setup +22.9 ps at SS; hold +3.5 ps at FF and +17.3 ps at SS, in func and shift | signoff slack |
 | port registers near their clock's mean | 44.45 ps (5% of the period) | 19.2 ps | 19.2 ps | 26.4 ps | signoff clocks |
 | clock-pin slew | 60 ps at TT | 43.6 ps | 43.6 ps | 37.5 ps | signoff clocks |
