@@ -480,6 +480,13 @@ eco-picture:
 	$(OPENROAD) -python -no_init -exit $(eco_dir)/picture.py $(eco_work)/final.odb $(eco_work)/eco_changes.txt \
 	  $(eco_work)/masks_added.gds $(eco_work)/eco.png
 
+# clock sink arrivals at SS of release 1.2's and release 1.3's sign-off timing, by clock and by sink, with
+# cfg_clk's offset from core_clk's mean (after make signoff; outside it)
+.PHONY: eco-clock-sinks
+eco-clock-sinks:
+	python3 scripts/clock_sinks_diff.py build/signoff/fft_engine/timing/func/SS/sta.tsv \
+	  build/signoff/fft_engine_transform_done/timing/func/SS/sta.tsv --show 0.3
+
 # sign-off of release 1.3 and the own checks on its database
 eco-signoff: eco eco-synth eco-views
 	$(SIGNOFF) run $(eco_config) --record
