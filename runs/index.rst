@@ -52,6 +52,8 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)   over
 30   28_release_1_3          ECO        +29.01       0          -22.35 (FF) 0            0      7,248        ECO routed, 8 spares: hold misses between clocks
 31   28_release_1_3          ECO        +29.01       0          +6.81 (FF)  0            0      7,248        ECO with hold delays, 16 spares
 32   28_release_1_3          sign-off   +29.01       0          +6.81 (FF)  0            0      7,248        release 1.3: make signoff, fresh clone
+33   33_release_1_3_repeat   sign-off   +29.01       0          +6.81 (FF)  0            0      7,248        release 1.3 again, fresh clone, new machine
+34   33_release_1_3_repeat   sign-off   n/a          n/a        n/a         n/a          n/a    n/a          release 1.1 rebuilt, its rtl check again (open)
 ===  ======================  =========  ===========  =========  ==========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -99,3 +101,6 @@ the earlier builds and repeated run 26. Runs 29 to 31 are release 1.3's ECO on c
 (run 29 unrouted, checked by frozen, equiv and rtl only), with sign-off figures, and run 32 is ``make signoff``
 from a fresh clone of the release commit: release 1.2 from RTL and then the ECO, each signed off. The area of the
 ECO rows is release 1.2's, since no cell changed.
+Run 33 is the same command as run 32 on a new machine that kept none of the earlier builds, and run 34 rebuilt
+release 1.1 from its commit there to run its open rtl check again; run 34's row has no figures, since it
+changed nothing that the table tracks.

@@ -22,9 +22,9 @@ freeze).
 | release | commit | what it holds | signed off by |
 |---|---|---|---|
 | 1.0 | 0af8de1 | the engine as frozen at RTL freeze, routed and closed by the flow | run 16: `make signoff` from a fresh clone of that commit, SIGNOFF PASS (27 checks); `signoff run --release` on its build, SIGNOFF PASS (29 checks) |
-| 1.1 (open: one check, a fault of the sign-off command) | 12afd4a | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 21: `make signoff` from a fresh clone of that commit, exit 0: release 1.0 SIGNOFF PASS (28 checks), release 1.1 SIGNOFF OPEN (28 checks pass, the rtl check open with "2280 of 8306 registers' next states differ from the RTL" and "246 of 592 macro inputs differ from the RTL", where `--seed 2` proves all six items on the same files), every own check passing on both; `signoff run --release` on its build: release 1.0 SIGNOFF PASS (29 checks), release 1.1 SIGNOFF FAIL on the open rtl item alone (29 checks pass); run 20 repeated by run 21 |
+| 1.1 (open: one check, a fault of the sign-off command) | 12afd4a | release 1.0 with the credit-overflow ECO: STATUS.credit_overflow (bit 11) and a transmit credit count that no longer wraps, made on release 1.0's final database | run 21: `make signoff` from a fresh clone of that commit, exit 0: release 1.0 SIGNOFF PASS (28 checks), release 1.1 SIGNOFF OPEN (28 checks pass, the rtl check open with "2280 of 8306 registers' next states differ from the RTL" and "246 of 592 macro inputs differ from the RTL", where `--seed 2` proves all six items on the same files), every own check passing on both; `signoff run --release` on its build: release 1.0 SIGNOFF PASS (29 checks), release 1.1 SIGNOFF FAIL on the open rtl item alone (29 checks pass); run 20 repeated by run 21; run 34 rebuilt it on a new machine and the rtl check gave the same counts |
 | 1.2 | c6d9973 | the credit-overflow logic in the RTL, built again from RTL: hold repair with the kit's hold buffers, the clock tree's outliers mended, 300 spare cells, synthesis that keeps the RTL's register names; release 1.0's outline, pins and pin order | run 26: `make signoff` from a fresh clone of that commit, exit 0, SIGNOFF PASS (28 checks, lock among them) with an empty pending list and every own check passing; `signoff run --release` on its build, beside the locked limits: SIGNOFF PASS (29 checks, record 28 of 28); run 28 repeats it on this machine |
-| 1.3 | c7806b1 | release 1.2 with STATUS.transform_done (bit 12, W1C), made as a metal-only ECO on release 1.2's final database from 16 of its spare cells: no cell added, removed, moved or resized, only M1 to M6 and V1 to V5 changed | run 32: `make signoff` from a fresh clone of that commit, exit 0: release 1.2 SIGNOFF PASS (28 checks) and release 1.3 SIGNOFF PASS (29 checks, frozen and goals among them), both with an empty pending list and every own check passing on both databases; `signoff run --release` on its build, beside the locked limits: release 1.2 SIGNOFF PASS (29 checks, record 28 of 28), release 1.3 SIGNOFF PASS (30 checks, record 28 of 28) |
+| 1.3 | c7806b1 | release 1.2 with STATUS.transform_done (bit 12, W1C), made as a metal-only ECO on release 1.2's final database from 16 of its spare cells: no cell added, removed, moved or resized, only M1 to M6 and V1 to V5 changed | run 32: `make signoff` from a fresh clone of that commit, exit 0: release 1.2 SIGNOFF PASS (28 checks) and release 1.3 SIGNOFF PASS (29 checks, frozen and goals among them), both with an empty pending list and every own check passing on both databases; `signoff run --release` on its build, beside the locked limits: release 1.2 SIGNOFF PASS (29 checks, record 28 of 28), release 1.3 SIGNOFF PASS (30 checks, record 28 of 28); run 33 repeats it on a new machine, with the same figures and `--release` results |
 
 A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
 with the repository, so the table above is the record. Release 1.2 is built from RTL that carries the
@@ -52,6 +52,10 @@ moved and resized 0), equivalence with the resynthesized patched RTL, rtl with i
 new bench on the final netlist, and every goal: setup +29.01 ps at SS, hold +6.81 ps at FF, clock_skew_ns
 68.7 ps, cfg_clk +3.0 ps. Its hand-off LEF equals release 1.2's LEF of the same run in size and pins. The record is
 runs/28_release_1_3.rst, with the change list, the masks, and a before-and-after table against release 1.2.
+Run 33 is the same command in a fresh clone of ae93f55 on a machine that kept none of these builds: it exited 0
+after 2 h 34 min with the same change list, router counts, masks and figures (`--record` left runs/signoff.csv
+unchanged), and `signoff run --release` on its build passed for release 1.2 (29 checks) and release 1.3 (30
+checks), record 28 of 28 each (runs/33_release_1_3_repeat.rst).
 
 ![release 1.3's ECO: used spares and new wiring](runs/eco_1_3_close.png)
 
@@ -108,7 +112,8 @@ placement kept; cells added 62, removed 0, moved 0 as the plan counted), and equ
 patched RTL, but not the rtl check. With its default draw that check pairs and proves every register of the ECO's
 logic, but reports "2280 of 8306 registers' next states differ from the RTL" and "246 of 592 macro inputs differ
 from the RTL", all outside the ECO's logic. It did so in four runs, the last on a machine that kept none of the
-earlier builds. With `--seed 2` the check proves all six items on the same files, as it does for release 1.0.
+earlier builds, and again in run 34 (runs/33_release_1_3_repeat.rst), a rebuild of 12afd4a on a new machine with the
+same sign-off command, tried once more as a fault of the check should be. With `--seed 2` the check proves all six items on the same files, as it does for release 1.0.
 Release 1.1's signoff/pending lists the item as a fault of the check ('tool:'), with equivalence and the bench on
 the final netlist standing in. The records are runs/17_eco_route.rst (runs 17 to 19) and runs/20_release_1_1.rst (runs 20 and 21).
 
@@ -164,6 +169,11 @@ failing copy that moves one cell by a site) and the LEF comparison with release 
   +6.81 ps on the flag's read path, against release 1.2's +7.58 ps.
 - The STATUS read path and the clear cross between the clocks as the other flags do, with no synchronizer, since
   cfg_clk is core_clk divided by two and both are timed as one family.
+- cfg_clk's offset from core_clk's mean rose from +2.4 to +3.0 ps at SS although no clock cell or clock net
+  changed. Run 33 traced it (`make eco-clock-sinks`): the new net transform_done_read_data couples 1.2 fF into
+  clknet_leaf_1_cfg_clk, the leaf of the register block's control, clear and read-data clock gates, whose
+  capacitance rose from 4.18 to 5.15 fF, so every cfg_clk sink arrives 0.13 to 1.35 ps later. Leaf nets carry no
+  non-default rule, so a new signal wire may run beside them at the minimum spacing, as release 1.2's wires may.
 
 Release 1.0: every target in the table is met and signed off. What could not be checked is listed in the
 integration notes (doc/integration.rst, What was not checked): the SRAM's typical-only model and empty GDS, a kit
