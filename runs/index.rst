@@ -9,52 +9,52 @@ the overflow of a global route in brackets where one was run. Area is that
 of the standard cells and taps. DRC is counted only once a run is routed. The rows of runs 12 to 16 give the
 sign-off figures: extracted parasitics, propagated clocks, every corner, with DRC the detailed router's count.
 
-===  ======================  =========  ===========  =========  ==========  ===========  =====  ===========  ========================================
-run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)   overflow     DRC    area (um2)   what changed
-===  ======================  =========  ===========  =========  ==========  ===========  =====  ===========  ========================================
-1    02_first_placement      placement  0            0          -27         13%          n/a    6,759        first full-size run, outline 150 um
-2    03_outline_158          placement  0            0          -26         10%          n/a    6,775        outline 158 um, test inputs multicycle
-3    04_row_under_notch      placement  0            0          -26         9% (GRT 0)   n/a    6,778        no row under the notch
-4    04_row_under_notch      placement  -6.0         -11.9      -26         9% (GRT 0)   n/a    6,745        RTL update, same flow
-5    05_latest_rtl           placement  -35.5        -416       -26         11% (GRT 0)  n/a    6,780        RTL update, same flow
-6    06_pins_after_cts       global rt  n/a          n/a        -48         (GRT 0)      n/a    7,890        tree and global route on run 5
-7    07_tree_and_route       global rt  +5.1         0          +11.2       0            n/a    7,985        macro clocks 60 ps early, cfg_clk delayed; detailed route stopped
-10   09_chain_order          placement  +29.1        0          n/a         (RUDY)       n/a    6,794        exch_read_next fix, chains by clock net
-11   11_chains_routed        global rt  +3.3         0          +11.9       0            n/a    7,448        run 10 through the tree and global route
-12   12_first_full_pass      sign-off   -31.6        -250       -7.6 (FF)   0            537    7,336        lockups, macro buffers, port alignment, to GDS
-13   13_clean_route          sign-off   +26.8        0          -4.1 (FF)   0            0      7,338        route to pass 12, scan port buffers, make signoff
-14   13_clean_route          sign-off   +26.8        0          +0.18 (FF)  0            0      7,338        six threshold-voltage swaps on run 13
-15   15_closing_run          sign-off   +22.9        0          +3.5 (FF)   0            0      7,349        W1C fix, balanced gated branches, ECO stage
-16   16_release              sign-off   +22.9        0          +3.5 (FF)   0            0      7,349        release 1.0: make signoff from a fresh clone
-17   17_eco_route            ECO route  n/a          n/a        n/a         n/a          660    7,349        ECO route session on release 1.0's unchanged database
-17b  17_eco_route            ECO route  n/a          n/a        n/a         n/a          0      7,349        run 17 with the non-default rules held off
-18   17_eco_route            ECO        +22.96       0          +3.33 (FF)  n/a          0      7,355        release 1.1 ECO: 62 cells, 150 nets routed again
-19   17_eco_route            sign-off   +22.97       0          +3.33 (FF)  n/a          0      7,355        release 1.1 sign-off of run 18: rtl check fails
-20   20_release_1_1          sign-off   +22.9        0          +3.5 (FF)   0            0      7,349        make signoff, fresh clone: release 1.0 as run 16
-20   20_release_1_1          sign-off   +22.97       0          +3.33 (FF)  n/a          0      7,355        and release 1.1 as runs 18 and 19 (rtl open)
-21   20_release_1_1          sign-off   +22.97       0          +3.33 (FF)  n/a          0      7,355        run 20 again without a stop, both releases
-22   22_release_1_2_tree     tree       n/a          n/a        n/a         n/a          n/a    n/a          release 1.2's RTL through release 1.0's flow
-22a  22_release_1_2_tree     tree       n/a          n/a        n/a         n/a          n/a    n/a          HB4 hold cells, four pins a net, slew upsizing
-22b  22_release_1_2_tree     tree       n/a          n/a        n/a         n/a          n/a    n/a          port buffers as hold cells, chains by leaf
-23   22_release_1_2_tree     tree       +4.65        n/a        +10.67      n/a          n/a    n/a          register names, 300 spare cells
-23a  22_release_1_2_tree     sign-off   +35.1        0          +3.15 (FF)  0            0      7,242        ungated tree balanced; slew, hold, range miss
-23b  22_release_1_2_tree     tree       n/a          n/a        n/a         n/a          n/a    n/a          late-sink step (taken out)
-23c  22_release_1_2_tree     tree       -4.2         n/a        n/a         n/a          n/a    n/a          leaves of 25 um (taken out)
-23d  22_release_1_2_tree     sign-off   +30.3        0          +5.64 (FF)  n/a          0      7,242        ECO stage clock swaps on run 23a
-23e  22_release_1_2_tree     ECO route  +30.95       0          +2.62 (FF)  n/a          0      n/a          ECO route half with a stiffer hold uncertainty
-24   22_release_1_2_tree     tree       n/a          n/a        n/a         n/a          n/a    n/a          fresh clone, hold margin 20 ps (stopped)
-25   22_release_1_2_tree     sign-off   +15.27       0          +8.30 (FF)  0            0      7,242        margin 12 ps, slew margin, ECO clock swaps
-26   26_release_1_2          sign-off   +28.99       0          +7.58 (FF)  0            0      7,248        release 1.2: make signoff, fresh clone, fanout 64
-27   26_release_1_2          ECO route  +28.99       0          -0.42 (FF)  n/a          19     n/a          ECO route half on run 26 with a stiffer hold (failed)
-27a  26_release_1_2          ECO route  +28.99       0          -0.42 (FF)  n/a          19     n/a          run 27 with the markers' nets routed again (taken back)
-28   28_release_1_3          sign-off   +28.99       0          +7.58 (FF)  0            0      7,248        release 1.2 again, fresh clone, this machine
-29   28_release_1_3          ECO        n/a          n/a        n/a         n/a          n/a    7,248        netlist change on run 28's global route, unrouted
-30   28_release_1_3          ECO        +29.01       0          -22.35 (FF) 0            0      7,248        ECO routed, 8 spares: hold misses between clocks
-31   28_release_1_3          ECO        +29.01       0          +6.81 (FF)  0            0      7,248        ECO with hold delays, 16 spares
-32   28_release_1_3          sign-off   +29.01       0          +6.81 (FF)  0            0      7,248        release 1.3: make signoff, fresh clone
-33   33_release_1_3_repeat   sign-off   +29.01       0          +6.81 (FF)  0            0      7,248        release 1.3 again, fresh clone, new machine
-34   33_release_1_3_repeat   sign-off   n/a          n/a        n/a         n/a          n/a    n/a          release 1.1 rebuilt, its rtl check again (open)
-===  ======================  =========  ===========  =========  ==========  ===========  =====  ===========  ========================================
+===  ======================  =========  ===========  =========  ===========  ===========  =====  ===========  ========================================
+run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)    overflow     DRC    area (um2)   what changed
+===  ======================  =========  ===========  =========  ===========  ===========  =====  ===========  ========================================
+1    02_first_placement      placement  0            0          -27          13%          n/a    6,759        first full-size run, outline 150 um
+2    03_outline_158          placement  0            0          -26          10%          n/a    6,775        outline 158 um, test inputs multicycle
+3    04_row_under_notch      placement  0            0          -26          9% (GRT 0)   n/a    6,778        no row under the notch
+4    04_row_under_notch      placement  -6.0         -11.9      -26          9% (GRT 0)   n/a    6,745        RTL update, same flow
+5    05_latest_rtl           placement  -35.5        -416       -26          11% (GRT 0)  n/a    6,780        RTL update, same flow
+6    06_pins_after_cts       global rt  n/a          n/a        -48          (GRT 0)      n/a    7,890        tree and global route on run 5
+7    07_tree_and_route       global rt  +5.1         0          +11.2        0            n/a    7,985        macro clocks 60 ps early, cfg_clk delayed; detailed route stopped
+10   09_chain_order          placement  +29.1        0          n/a          (RUDY)       n/a    6,794        exch_read_next fix, chains by clock net
+11   11_chains_routed        global rt  +3.3         0          +11.9        0            n/a    7,448        run 10 through the tree and global route
+12   12_first_full_pass      sign-off   -31.6        -250       -7.6 (FF)    0            537    7,336        lockups, macro buffers, port alignment, to GDS
+13   13_clean_route          sign-off   +26.8        0          -4.1 (FF)    0            0      7,338        route to pass 12, scan port buffers, make signoff
+14   13_clean_route          sign-off   +26.8        0          +0.18 (FF)   0            0      7,338        six threshold-voltage swaps on run 13
+15   15_closing_run          sign-off   +22.9        0          +3.5 (FF)    0            0      7,349        W1C fix, balanced gated branches, ECO stage
+16   16_release              sign-off   +22.9        0          +3.5 (FF)    0            0      7,349        release 1.0: make signoff from a fresh clone
+17   17_eco_route            ECO route  n/a          n/a        n/a          n/a          660    7,349        ECO route session on release 1.0's unchanged database
+17b  17_eco_route            ECO route  n/a          n/a        n/a          n/a          0      7,349        run 17 with the non-default rules held off
+18   17_eco_route            ECO        +22.96       0          +3.33 (FF)   n/a          0      7,355        release 1.1 ECO: 62 cells, 150 nets routed again
+19   17_eco_route            sign-off   +22.97       0          +3.33 (FF)   n/a          0      7,355        release 1.1 sign-off of run 18: rtl check fails
+20   20_release_1_1          sign-off   +22.9        0          +3.5 (FF)    0            0      7,349        make signoff, fresh clone: release 1.0 as run 16
+20   20_release_1_1          sign-off   +22.97       0          +3.33 (FF)   n/a          0      7,355        and release 1.1 as runs 18 and 19 (rtl open)
+21   20_release_1_1          sign-off   +22.97       0          +3.33 (FF)   n/a          0      7,355        run 20 again without a stop, both releases
+22   22_release_1_2_tree     tree       n/a          n/a        n/a          n/a          n/a    n/a          release 1.2's RTL through release 1.0's flow
+22a  22_release_1_2_tree     tree       n/a          n/a        n/a          n/a          n/a    n/a          HB4 hold cells, four pins a net, slew upsizing
+22b  22_release_1_2_tree     tree       n/a          n/a        n/a          n/a          n/a    n/a          port buffers as hold cells, chains by leaf
+23   22_release_1_2_tree     tree       +4.65        n/a        +10.67       n/a          n/a    n/a          register names, 300 spare cells
+23a  22_release_1_2_tree     sign-off   +35.1        0          +3.15 (FF)   0            0      7,242        ungated tree balanced; slew, hold, range miss
+23b  22_release_1_2_tree     tree       n/a          n/a        n/a          n/a          n/a    n/a          late-sink step (taken out)
+23c  22_release_1_2_tree     tree       -4.2         n/a        n/a          n/a          n/a    n/a          leaves of 25 um (taken out)
+23d  22_release_1_2_tree     sign-off   +30.3        0          +5.64 (FF)   n/a          0      7,242        ECO stage clock swaps on run 23a
+23e  22_release_1_2_tree     ECO route  +30.95       0          +2.62 (FF)   n/a          0      n/a          ECO route half with a stiffer hold uncertainty
+24   22_release_1_2_tree     tree       n/a          n/a        n/a          n/a          n/a    n/a          fresh clone, hold margin 20 ps (stopped)
+25   22_release_1_2_tree     sign-off   +15.27       0          +8.30 (FF)   0            0      7,242        margin 12 ps, slew margin, ECO clock swaps
+26   26_release_1_2          sign-off   +28.99       0          +7.58 (FF)   0            0      7,248        release 1.2: make signoff, fresh clone, fanout 64
+27   26_release_1_2          ECO route  +28.99       0          -0.42 (FF)   n/a          19     n/a          ECO route half on run 26 with a stiffer hold (failed)
+27a  26_release_1_2          ECO route  +28.99       0          -0.42 (FF)   n/a          19     n/a          run 27 with the markers' nets routed again (taken back)
+28   28_release_1_3          sign-off   +28.99       0          +7.58 (FF)   0            0      7,248        release 1.2 again, fresh clone, this machine
+29   28_release_1_3          ECO        n/a          n/a        n/a          n/a          n/a    7,248        netlist change on run 28's global route, unrouted
+30   28_release_1_3          ECO        +29.01       0          -22.35 (FF)  0            0      7,248        ECO routed, 8 spares: hold misses between clocks
+31   28_release_1_3          ECO        +29.01       0          +6.81 (FF)   0            0      7,248        ECO with hold delays, 16 spares
+32   28_release_1_3          sign-off   +29.01       0          +6.81 (FF)   0            0      7,248        release 1.3: make signoff, fresh clone
+33   33_release_1_3_repeat   sign-off   +29.01       0          +6.81 (FF)   0            0      7,248        release 1.3 again, fresh clone, new machine
+34   33_release_1_3_repeat   sign-off   n/a          n/a        n/a          n/a          n/a    n/a          release 1.1 rebuilt, its rtl check again (open)
+===  ======================  =========  ===========  =========  ===========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
 
