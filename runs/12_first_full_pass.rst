@@ -93,32 +93,32 @@ failure. All three were mended, and the run was repeated on the same layout; run
             fail port_skew/func/SS/core_clk: 0.056466 ns (at most 0.04445), u_sequencer.read_pair[1]$_SDFF_PN0_/CLK at 0.3848, mean 0.3283; 2 of 584 port registers over
     SIGNOFF OPEN fft_engine (not signed off): 22 passed; open: routing, drc, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-==================  ========  ===============================================================================
-check               verdict   what it found on run 12
-==================  ========  ===============================================================================
-lock, design,       pass      bench 16 of 16 runs, coverage over 90%, mutants 29 of 30 and 19 of 20
+===================  ========  ===============================================================================
+check                verdict   what it found on run 12
+===================  ========  ===============================================================================
+lock, design,        pass      bench 16 of 16 runs, coverage over 90%, mutants 29 of 30 and 19 of 20
 bench, coverage,
 mutants
-gatesim             pass      24 of 24, on the synthesized and the final netlist
-equiv, rtl          pass      final netlist equal to the synthesized one and to the RTL, with scan_en = 0
-structure           pass      6 lockup latches, 21 unread inputs and 4 constant outputs, all listed
-crossings           pass      reset scheme in func mode; core_clk and cfg_clk timed together
-placement, macros,  pass      utilisation 42.5% of the bounding square (53% of the L, as planned)
+gatesim              pass      24 of 24, on the synthesized and the final netlist
+equiv, rtl           pass      final netlist equal to the synthesized one and to the RTL, with scan_en = 0
+structure            pass      6 lockup latches, 21 unread inputs and 4 constant outputs, all listed
+crossings            pass      reset scheme in func mode; core_clk and cfg_clk timed together
+placement, macros,   pass      utilisation 42.5% of the bounding square (53% of the L, as planned)
 grid
-power, ir           pass      60.7 mW on test=workload at TT (41.4 mW of it the eight macros at 2 mW each
-                              by the specification, plus their Liberty); drop 1.61% on VDD, 1.38% on VSS
-corners, parasitics pass      SS with max RC, FF with min RC, TT; every loaded net annotated
-sdc, constrained,   pass
+power, ir            pass      60.7 mW on test=workload at TT (41.4 mW of it the eight macros at 2 mW each
+                               by the specification, plus their Liberty); drop 1.61% on VDD, 1.38% on VSS
+corners, parasitics  pass      SS with max RC, FF with min RC, TT; every loaded net annotated
+sdc, constrained,    pass
 exceptions
-clocks              fail      2 of 584 port registers over 44.45 ps (5% of the period) from core_clk's mean
-                              at SS: u_sequencer.read_pair[1] at +56.5 ps. Clock slew 44.8 ps at TT (limit 60)
-slack               fail      setup -31.6 ps at SS in func (17 endpoints); hold -7.6 ps at FF (3 endpoints)
-electrical          fail      45 to 47 pins over 320 ps of slew on long nets; 8 scan ports with no buffer
-routing             open      537 router violations after the capped third pass
-drc                 fail      17 markers in M4 and V4 rules at the router's unfinished spots
-lvs                 fail      10 shorts, where the router left them
-goals               pass      bench_transform_cycles 2,767 against 2,800
-==================  ========  ===============================================================================
+clocks               fail      2 of 584 port registers over 44.45 ps (5% of the period) from core_clk's mean
+                               at SS: u_sequencer.read_pair[1] at +56.5 ps. Clock slew 44.8 ps at TT (limit 60)
+slack                fail      setup -31.6 ps at SS in func (17 endpoints); hold -7.6 ps at FF (3 endpoints)
+electrical           fail      45 to 47 pins over 320 ps of slew on long nets; 8 scan ports with no buffer
+routing              open      537 router violations after the capped third pass
+drc                  fail      17 markers in M4 and V4 rules at the router's unfinished spots
+lvs                  fail      10 shorts, where the router left them
+goals                pass      bench_transform_cycles 2,767 against 2,800
+===================  ========  ===============================================================================
 
 Every failure stands in signoff/pending with its figure. The own checks on the final database: scan shift
 passes on all eight chains (with the six lockup latches), 98.2% of the flops are gated, and SLVT cells are

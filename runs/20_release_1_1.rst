@@ -59,7 +59,7 @@ release 1.1: final report, ECO timing stage, GDS          9 min         19:11
 release 1.1: synthesis of the patched RTL, views          6 min         19:17
 release 1.1: signoff run --record                         13 min        19:30
 release 1.1: own checks                                   14 min        19:43, exit 0
-whole run                                                 2 h 47 min of work (1 h 12 min, then 1 h 35 min)
+whole run of work (1 h 12 min, then 1 h 35 min)           2 h 47 min
 ========================================================  ============  =====================
 
 Repeatability
