@@ -368,7 +368,8 @@ first edge; the new hops have a full core_clk period; and the frozen table right
        antenna violation, the session's own comparison of every cell's master, place, orientation and status
        before and after, frozen with base layers, clock tree, ports, pins, pin order and outline kept (cells
        added, removed, resized and moved 0), and the masks comparison of the two GDS files (112,865 cell
-       instances kept, only M1 to M6 and V1 to V5 changed).
+       instances kept, only M1 to M6 and V1 to V5 changed). Run 33 (runs/33_release_1_3_repeat.rst) repeated
+       it on a new machine with the same change list, router counts and masks.
    * - R20
      - With the clear taken from status_write and a helper flop that remembers the first edge, a W1C write whose
        address and data arrive at cfg edge E clears the flag at core edge E+1, before it commits at E+2. A
@@ -391,3 +392,6 @@ first edge; the new hops have a full core_clk period; and the frozen table right
      - ``test=regs`` in release 1.3's bench: a cfg reset asserted in each core cycle from the write's request to
        the edge before its commit (four positions, eight with the data late) raises no BVALID and leaves the flag
        set. A copy of the RTL whose clear takes the held decode without the response fails it.
+       ``make eco-mutant-proofs`` (formal/mutants/transform_done_clear) proves by k-induction that the flag and
+       every output of fft_regs stay the same with the cfg_rst_n term taken out of the decode, so the response
+       alone keeps a dropped write from clearing the flag.
