@@ -269,6 +269,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make make-vars-check` | checks that the Makefile gives each variable one value, since a recipe reads the last one, even one written below it (release 1.1's first `make signoff` from a fresh clone stopped on such a pair, run 20), and that a copy with a second assignment fails |
 | `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
 | `make eco-mutant-proofs` | the same proofs on release 1.3's patched RTL, with the proof on the clear decode of transform_done (outside CI) |
+| `make eco-clock-sinks` | clock sink arrivals at SS of release 1.2's and release 1.3's sign-off timing compared by clock and sink, with cfg_clk's offset (after `make signoff`) |
 | `make hold-cells` | hold cells by kind of endpoint after the tree, after global route and on the final database, and the placed cells, against release 1.2's bounds (with `test-hold-cells` its failing case) |
 | `make compare-pins` | the final database's die, core and pins against release 1.1's floorplan, built from its commit (with `test-compare-pins` its failing case) |
 | `make compare-lef` | the hand-off LEF's size and pins (build/views, after `make views`) against release 1.1's die and pins from the same floorplan (with `test-compare-lef` its failing case) |
