@@ -221,6 +221,8 @@ release 1.1's floorplan built again from its commit). Open or not done for relea
 CI (`.ci/run` on a clean clone with an empty HOME) exited 0 after 463 s at b35b7ec and 468 s at 7c4c568, beside
 runs 24 and 25, after 485 s at 77ce7a3, after 520 s at bd28bbb (release 1.2's flow), after 536 s at 28ae4a9, after
 520 s at d95cae4 (with release 1.3's design and bench on the patched copies) and after 430 s at f5ce3f4 (the release record).
+On the new machine of run 33 it exited 0 after 590 s at ae93f55 (beside runs 33 and 34, with `env -i`) and after
+460 s at 26424b7 (alone).
 
 Known weaknesses of release 1.0, left as they are there (release 1.2 mends the first three, and its own ECO stage carries the fourth's fix):
 
