@@ -187,9 +187,17 @@ while {1} {
 }
 set violations [drt::detailed_route_num_drvs]
 utl::info FLW 966 "$violations DRC violations after detailed route."
-if {$violations > 0} { utl::error FLW 968 "The ECO route left $violations DRC violations." }
+
+# A stopped route leaves its database beside the marker report, so that the markers can be read on it
+if {$violations > 0} {
+  write_db ${output_root}_stopped.odb
+  utl::error FLW 968 "The ECO route left $violations DRC violations (${output_root}_drc.rpt, database ${output_root}_stopped.odb)."
+}
 check_antennas -report_file ${output_root}_antennas.log
-if {![design_is_routed]} { utl::error FLW 967 "Nets are left unrouted." }
+if {![design_is_routed]} {
+  write_db ${output_root}_stopped.odb
+  utl::error FLW 967 "Nets are left unrouted (database ${output_root}_stopped.odb)."
+}
 dict for {name rule} $held_rules { [$block findNet $name] setNonDefaultRule $rule }
 
 # fill and supplies
