@@ -69,17 +69,27 @@ repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbo
 
 # legalize only new and resized cells
 set locked {}
+set fresh {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $cells_before $name]} continue
-  if {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
+  set name [$inst getName]
+  if {[dict exists $cells_before $name]
+      && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  } else {
+    lappend fresh $inst
+  }
 }
 global_route -start_incremental
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+
+# Hold buffers legalized hard against kept cells left 19 M2 markers that no router pass cleared, 17 of them inside
+# a new buffer's outline (run 35). With a free site on each side of every new or resized cell the same change
+# routed clean (run 35b).
+foreach inst $fresh { dpl::set_padding_inst $inst 1 1 }
+utl::info FLW 982 "[llength $fresh] new or resized cells legalized with a free site each side."
 if {[catch {detailed_placement} message]} {
   # No room near some changed cells: their neighbours move as well, and the
   # nets of every moved cell are routed again below.
