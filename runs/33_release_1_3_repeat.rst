@@ -1,11 +1,12 @@
-Release 1.3 on a new machine (runs 33 and 34)
+Release 1.3 on a new machine (runs 33 to 35b)
 =============================================
 
 The machine that ran runs 28 to 32 was replaced, and its build folders went with it. Run 33 repeats the closing
 run of release 1.3 on the new machine from committed files alone. Run 34 builds release 1.1 again, to rerun the
 rtl check that release 1.1's pending list holds against the sign-off command. The record also traces the 0.6 ps
 move of cfg_clk's offset that run 32 left open, and gives the proof of the one hand-made mutant of release 1.3
-that the bench does not catch.
+that the bench does not catch. Runs 35 and 35b take up release 1.2's ECO stage, whose route half had stopped on
+19 markers in run 27.
 
 Run 33: make signoff from a fresh clone
 ---------------------------------------
@@ -115,3 +116,66 @@ run 34, since the make stops at the failing sign-off, and its figures were not c
 
 What was not checked: run 33's final databases were compared with run 32's through the figures that ``--record``
 writes, the change list and the masks counts, not byte for byte, since run 32's build folder is gone.
+
+Runs 35 and 35b: release 1.2's ECO route with several hundred hold buffers
+--------------------------------------------------------------------------
+
+Release 1.2's ECO stage stopped in run 27 on 19 M2 markers after inserting 337 hold buffers, and the cause was not
+found because the stopped route wrote no database. Commit 57d25e7 makes the route write it beside its marker
+report when it stops. Run 35 repeats run 27 on a copy of run 33's release 1.2 build (flow/scripts/eco_stage.sh at
+12 threads, core_clk's hold uncertainty raised from 8 to 16 ps in the copy's constraints only). It repeated run 27
+line for line: hold -0.42 ps at FF on 106 endpoints, 1,877 threshold-voltage swaps, 337 hold buffers, 672 nets to
+route, the DRT-1231 retry on _05415_, and 19 markers::
+
+    [INFO DRT-0199]   Number of violations = 19.
+    [ERROR FLW-0968] The ECO route left 19 DRC violations (.../eco/round0_func_drc.rpt, database .../eco/round0_func_stopped.odb)
+
+scripts/eco_markers.py read the markers on the stopped database::
+
+    Short on M2 at (79.879, 57.996) - (79.979, 58.014): net:net6422 net:net7150
+        cell hold7151 BUFx2_ASAP7_75t_R at (79.812, 57.780), 0.270 um wide
+        net net6422 (SIGNAL): 2 pins, _58020_/A hold6423/Y
+        net net7150 (SIGNAL): 2 pins, u_xbar.lane1_a\[28\]$_DFF_P_/SI hold7151/Y
+    ...
+    19 markers, 17 inside a new hold buffer's outline
+
+Each marker is a short or end-of-line keep-out of a few tens of nanometres on one of the cell row's M2 tracks, and
+17 lie inside a new BUFx2 that the legalizer had put hard against kept cells (the padding of the flow's detailed
+placement is 0 sites). The other two are beside a new buffer's net, at a kept NAND2 and a kept clock buffer. Run
+27a had already shown that routing the marked nets again puts the markers back in the same places, so the
+router found no pin access for those buffers that clears their neighbours' kept wiring.
+
+Run 35b is run 35 with commit d35ef6e, which legalizes new and resized cells with one free site on each side (the
+kept cells stay locked, so none of them moves). The same 337 buffers and 672 nets then routed to no violation,
+with no DRT-1231 stop, and the stage passed in its second round::
+
+    [INFO FLW-0982] 337 new or resized cells legalized with a free site each side.
+    [INFO DRT-0199]   Number of violations = 168.
+    [INFO DRT-0199]   Number of violations = 17.
+    [INFO DRT-0199]   Number of violations = 25.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 1.
+    [INFO DRT-0199]   Number of violations = 0.
+    pass func BC setup 229.87 ps (0 ends) hold 7.23 ps (0 ends) ...
+    pass func WC setup 10.79 ps (0 ends) hold 26.17 ps (0 ends) ...
+    eco: round 1 passes in both modes at SS and FF
+
+====================================================  ======================  ======================
+stage figure on the copy with 16 ps of hold           run 35 (padding 0)      run 35b (one site)
+====================================================  ======================  ======================
+hold at FF before the stage (func)                    -0.42 ps, 106 ends      -0.42 ps, 106 ends
+threshold-voltage swaps, hold buffers                 1,877, 337              1,877, 337
+nets routed again                                     672                     672
+router violations after the last pass                 19 (stopped)            0
+hold at FF after the stage (func)                     not reached             +7.23 ps
+setup at SS after the stage (func)                    not reached             +10.79 ps
+====================================================  ======================  ======================
+
+Setup at SS ends at +10.79 ps, under release 1.2's 15 ps goal, because the stiffer hold uncertainty costs the
+1,877 swaps; the copy is a test of the route and no release. Run 35b was judged by the stage's own timing sessions
+only, not by sign-off, and its picture was not drawn. In run 33's own build the stage needs no buffers, so it never
+reaches the route half ("routing touched: 0"). After each of the two changes the final stage was run again in run
+33's build: its final DEF and netlist equal run 33's byte for byte, and the masks comparison finds no shape and no
+cell instance that differs in the GDS.
+

@@ -54,6 +54,8 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)    ove
 32   28_release_1_3          sign-off   +29.01       0          +6.81 (FF)   0            0      7,248        release 1.3: make signoff, fresh clone
 33   33_release_1_3_repeat   sign-off   +29.01       0          +6.81 (FF)   0            0      7,248        release 1.3 again, fresh clone, new machine
 34   33_release_1_3_repeat   sign-off   n/a          n/a        n/a          n/a          n/a    n/a          release 1.1 rebuilt, its rtl check again (open)
+35   33_release_1_3_repeat   ECO route  +28.99       0          -0.42 (FF)   n/a          19     n/a          run 27 again on run 33, stopped database written
+35b  33_release_1_3_repeat   ECO route  +10.79       0          +7.23 (FF)   n/a          0      n/a          run 35 with a free site beside each new cell
 ===  ======================  =========  ===========  =========  ===========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -104,3 +106,6 @@ ECO rows is release 1.2's, since no cell changed.
 Run 33 is the same command as run 32 on a new machine that kept none of the earlier builds, and run 34 rebuilt
 release 1.1 from its commit there to run its open rtl check again; run 34's row has no figures, since it
 changed nothing that the table tracks.
+Runs 35 and 35b are the ECO stage's route half on a copy of run 33's release 1.2 build with core_clk's hold
+uncertainty raised in the copy, as in run 27; run 35's WNS and hold are the stage's first check, as in run 27's
+row, and run 35b's are the stage's own check after the route.

@@ -205,9 +205,13 @@ release 1.1's floorplan built again from its commit). Open or not done for relea
   run 26's final database with core_clk's hold uncertainty raised to 16 ps (run 27) it inserted 337 hold buffers,
   routed 672 nets again and stopped, as it must, on 19 M2 markers that stayed where they were when their 32 nets
   were routed again twice (run 27a, a change taken back); their cause was not found. Run 26 itself needed only
-  the stage's threshold-voltage swaps. The runs are in runs/26_release_1_2.rst. Release 1.3's own route session
-  writes its database beside the marker report when it stops, but release 1.2's stage still does not, and the
-  markers were not read.
+  the stage's threshold-voltage swaps. The runs are in runs/26_release_1_2.rst. Since commit 57d25e7 the stage's
+  route writes its database when it stops, and run 35 (run 27 again on run 33's build) showed 17 of the 19
+  markers inside new hold buffers that the legalizer had put hard against kept cells. Since commit d35ef6e new and
+  resized cells keep a free site on each side, and run 35b routed the same 337 buffers and 672 nets to no
+  violation and passed the stage (runs/33_release_1_3_repeat.rst). The change is on main, after release 1.3's
+  commit; run 33's final stage, run again with it, gave the same final database, since that stage needs no buffers.
+  No full `make signoff` has run with it, and run 35b was judged by the stage's timing only.
 - The ECO stage's fix session printed a setup figure near -1 ns after many swaps (runs 16, 23e and 27). It was a
   stale value of OpenSTA's running worst slack after replace_cell (runs/28_release_1_3.rst), and the stage now takes
   the figure from the worst path end (commit f778498).
