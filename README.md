@@ -35,9 +35,12 @@ Release 1.3 is a change on release 1.2's layout, so rtl/, tb/ and release 1.2's 
 release 1.2's, and `make` on main builds release 1.2. Its RTL and bench changes are patches in eco/transform_done,
 applied to copies under build/transform_done/src, and `make signoff` builds release 1.2 from RTL, signs it off,
 then makes the ECO on a copy of its final database (`make eco`) and signs that off with
-signoff/fft_engine_transform_done.toml. The one change to release 1.2's flow since c6d9973 is the ECO stage's
-worst-slack figure (commit f778498, runs/28_release_1_3.rst), and run 32's release 1.2 database shows that the
-change leaves the database as it was.
+signoff/fft_engine_transform_done.toml. The one change to release 1.2's flow between c6d9973 and release 1.3 is
+the ECO stage's worst-slack figure (commit f778498, runs/28_release_1_3.rst), and run 32's release 1.2 database
+shows that the change leaves the database as it was. After release 1.3, main's ECO stage also writes a stopped
+route's database (57d25e7) and legalizes new cells with a free site on each side (d35ef6e). Neither reaches a
+run whose stage needs no buffers, and run 33's final stage, run again with each, gave the same final database
+(runs/33_release_1_3_repeat.rst).
 
 ## Targets and results
 
