@@ -229,7 +229,7 @@ CI (`.ci/run` on a clean clone with an empty HOME) exited 0 after 463 s at b35b7
 runs 24 and 25, after 485 s at 77ce7a3, after 520 s at bd28bbb (release 1.2's flow), after 536 s at 28ae4a9, after
 520 s at d95cae4 (with release 1.3's design and bench on the patched copies) and after 430 s at f5ce3f4 (the release record).
 On the new machine of run 33 it exited 0 after 590 s at ae93f55 (beside runs 33 and 34, with `env -i`) and after
-460 s at 26424b7 (alone).
+460 s at 26424b7 and 464 s at ef7e34e (alone).
 
 Known weaknesses of release 1.0, left as they are there (release 1.2 mends the first three, and its own ECO stage carries the fourth's fix):
 
