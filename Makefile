@@ -23,9 +23,11 @@ orfs_settings := DESIGN_CONFIG=$(design_config) WORK_HOME=$(flow_work) \
 # Makefile does not name, so a -j of the calling make must not reach it.
 orfs := make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(orfs_settings)
 
+flow_configs     := flow/config.mk
+flow_sdc         := constraints/flow.sdc
 flow_constraints := $(sort $(wildcard constraints/*.sdc))
-synth_inputs     := $(rtl_files) flow/config.mk constraints/flow.sdc flow/scripts/synth_names.tcl
-layout_inputs    := flow/config.mk $(flow_constraints)
+synth_inputs     := $(rtl_files) $(flow_configs) $(flow_sdc) flow/scripts/synth_names.tcl
+layout_inputs    := $(flow_configs) $(flow_constraints)
 
 # each stage's own hook scripts
 scripts := flow/scripts
@@ -52,7 +54,7 @@ define run_stage
 	fi
 endef
 
-.PHONY: synth floorplan place cts route final check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final clean-flow test ci model model-check own-checks early power views read-views test-read-views signoff
+.PHONY: synth floorplan place cts global-route route final check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final clean-flow test ci model model-check own-checks early power views read-views test-read-views signoff
 
 synth:
 	@test -n "$(rtl_files)" || { echo "no RTL in rtl/"; exit 1; }
@@ -71,6 +73,11 @@ place: floorplan
 cts: place
 	$(call run_stage,cts,$(cts_inputs),$(stamps)/place,do-cts)
 	cp $(flow_results)/4_cts.odb $(flow_handoff)/cts.odb
+
+# global route alone, to judge a placement and its tree before detailed routing
+global-route: cts
+	$(call run_stage,global_route,$(route_inputs),$(stamps)/cts,do-grt)
+	cp $(flow_results)/5_1_grt.odb $(flow_handoff)/grt.odb
 
 route: cts
 	$(call run_stage,route,$(route_inputs),$(stamps)/cts,do-route)
@@ -499,3 +506,69 @@ eco-signoff: eco eco-synth eco-views
 	$(MAKE) check-floorplan-final test-check-floorplan-final -o final flow_handoff=$(eco_work)
 	$(MAKE) eco-picture
 	@echo "release 1.3 sign-off reports: build/signoff/fft_engine_transform_done/report.json; own checks under $(eco_work)"
+
+
+# Release 2.0, the 1.2 GHz grade (doc/plan.rst, Release 2.0). For now its design is release 1.3's patched RTL and
+# bench, and its layout is a trial: release 1.2's floorplan and flow with the grade's constraints, in a build folder
+# of its own, through placement, the clock tree and global route.
+grade_config      := signoff/fft_engine_1g2.toml
+grade_work        := build/fft_engine_1g2
+grade_constraints := $(sort $(wildcard constraints/fft_engine_1g2/*)) constraints/derate.sdc constraints/shift.sdc \
+  designs/fft_engine_1g2.json
+grade_settings    := design_config=$(CURDIR)/flow/config_1g2.mk flow_configs='flow/config.mk flow/config_1g2.mk' \
+  flow_sdc='$(grade_constraints)' flow_constraints='$(grade_constraints)' flow_work=$(CURDIR)/$(grade_work)/flow \
+  flow_handoff=$(grade_work) rtl_files='$(eco_rtl)'
+
+grade_design      := designs/fft_engine_1g2.json
+
+.PHONY: ci-grade-bench grade-place grade-cts grade-global-route
+ci-grade-bench: eco-sources
+	$(lower_priority) $(SIGNOFF) run $(grade_config) --only lock,design,bench
+
+# Every bench run at 889 and 833 ps, on release 1.2's design and on the grade's, with the same port traffic cycle by
+# cycle and the same cycle counts; and a bench copy with core_clk fixed at 889 ps, which must fail.
+.PHONY: bench-periods test-bench-periods
+bench_periods_work := build/bench_periods
+bench-periods: eco-sources
+	$(lower_priority) python3 scripts/bench_periods.py --work $(bench_periods_work)
+	$(lower_priority) python3 scripts/bench_periods.py --design $(grade_design) --work $(bench_periods_work)
+
+test-bench-periods:
+	mkdir -p $(bench_periods_work)
+	! $(lower_priority) python3 scripts/bench_periods.py --bad-input --work $(bench_periods_work) \
+	  > $(bench_periods_work)/bad_input.txt
+	grep -q "^FAIL: bench_periods: .*full_begin_ns is [0-9.]* cycles at 0.889 ns and [0-9.]* at 0.833 ns" \
+	  $(bench_periods_work)/bad_input.txt
+	@echo "bench_periods rejects a bench whose clock ignores the period"
+
+# Each source of the grade's period fails without it: the power script on a description with no clocks, the
+# grade's constraints and flow settings in a copy of the project without the grade's description.
+.PHONY: test-period-sources
+period_sources_work := build/period_sources
+test-period-sources:
+	rm -rf $(period_sources_work) && mkdir -p $(period_sources_work)/copy
+	python3 -c 'import json, sys; design = json.load(open("design.json")); del design["clocks"]; \
+	  json.dump(design, open(sys.argv[1], "w"))' $(period_sources_work)/no_clocks.json
+	! python3 scripts/power_loads.py --design $(period_sources_work)/no_clocks.json \
+	  --work $(period_sources_work)/power > $(period_sources_work)/power.log 2>&1
+	grep -q "^FAIL: power_loads: design description .*no_clocks.json gives no period for core_clk" \
+	  $(period_sources_work)/power.log
+	cp -r constraints flow $(period_sources_work)/copy/
+	! (cd $(period_sources_work)/copy && tclsh constraints/fft_engine_1g2/periods.tcl) \
+	  > $(period_sources_work)/sdc.log 2>&1
+	grep -q "^periods: no design description designs/fft_engine_1g2.json" $(period_sources_work)/sdc.log
+	! make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(period_sources_work)/copy/flow/config_1g2.mk \
+	  print-ABC_CLOCK_PERIOD_IN_PS > $(period_sources_work)/flow.log 2>&1
+	grep -q "no period for core_clk in .*/copy/designs/fft_engine_1g2.json" $(period_sources_work)/flow.log
+	@echo "the power script, the grade's constraints and its flow settings each fail without a period"
+
+ci-parts: ci-grade-bench bench-periods test-bench-periods test-period-sources
+
+grade-place: eco-sources
+	$(MAKE) place $(grade_settings)
+
+grade-cts: eco-sources
+	$(MAKE) cts $(grade_settings)
+
+grade-global-route: eco-sources
+	$(MAKE) global-route $(grade_settings)

@@ -25,11 +25,9 @@ PARTIAL_LIMIT_PERCENT = 60.0
 ANNOTATED_MIN_PERCENT = 90.0
 BARE_NETS_MAX_PERCENT = 5.0
 SRAM_FULL_RATE_MW = 2.0
-PERIOD_PS = 889
 THREADS = 4
 
 DEFAULT_BUILD = ROOT / "build"
-DEFAULT_SDC = ROOT / "constraints" / "func.sdc"
 DEFAULT_DESIGN = ROOT / "design.json"
 
 BENCH_TOP = "fft_engine_tb"
@@ -112,6 +110,16 @@ class Design:
         self.rtl = [ROOT / name for name in description["files"]]
         self.bench = [ROOT / name for name in description["bench"]["files"]]
         self.runs = description["bench"]["plusargs"]
+
+        # core_clk's period and the functional constraints of the configuration that the description serves
+        clocks = {clock.get("port"): clock.get("period_ns") for clock in description.get("clocks") or []}
+        if not clocks.get("core_clk"):
+            raise PowerError(f"design description {shown(self.path)} gives no period for core_clk")
+        self.period_ps = round(clocks["core_clk"] * 1000)
+        sdc_files = (description.get("flow") or {}).get("sdc") or []
+        if not sdc_files:
+            raise PowerError(f"design description {shown(self.path)} names no functional SDC")
+        self.sdc = ROOT / sdc_files[0]
         rtl_folder = common_folder(description["files"])
         bench_folder = common_folder(description["bench"]["files"])
         self.includes = ["-I" + str(bench_folder), "-I" + str(rtl_folder)]
@@ -431,7 +439,7 @@ def rtl_windows(work, design, runs):
     figures = {}
     for run_name in runs:
         log_path = folder / f"{run_name}.log"
-        run([binary, f"+test={run_name}", f"+period_ns={PERIOD_PS / 1000}"], log_path)
+        run([binary, f"+test={run_name}", f"+period_ns={design.period_ps / 1000}"], log_path)
         figures[run_name] = bench_figures(log_path)
     return figures
 
@@ -497,7 +505,7 @@ def gate_simulation(work, netlist, design, windows):
             last_end = window["end_ps"]
             arguments.append(f"+power_window={window['name']}:{window['begin_ps']}:{window['end_ps']}")
         log_path = run_folder / "run.log"
-        seconds = run([binary, f"+test={run_name}", *arguments, f"+period_ns={PERIOD_PS / 1000}"], log_path)
+        seconds = run([binary, f"+test={run_name}", *arguments, f"+period_ns={design.period_ps / 1000}"], log_path)
         log(f"gate-level run {run_name}: {seconds:.0f} s")
         figures[run_name] = bench_figures(log_path)
         text = log_path.read_text()
@@ -515,7 +523,7 @@ def gate_simulation(work, netlist, design, windows):
 
 def check_activity(window):
     activity = window["activity"]
-    cycles = (window["end_ps"] - window["begin_ps"]) / PERIOD_PS
+    cycles = (window["end_ps"] - window["begin_ps"]) / window["period_ps"]
     if activity.nets == 0 or activity.toggles == 0:
         raise PowerError(f"window {window['name']}: no activity in the engine")
     if activity.clock_toggles is None or activity.clock_toggles < 1.8 * cycles:
@@ -607,7 +615,7 @@ def report_text(name, window, results):
              f"constraints  {results['sdc']}",
              f"corner       {results['corner']}, the kit's TT NLDM Liberty of every standard cell",
              f"activity     bench run +test={window['run']} on the netlist, window {window['begin_ns']:.3f} to "
-             f"{window['end_ns']:.3f} ns ({duration:.3f} ns, {window['cycles']} cycles of {PERIOD_PS} ps)",
+             f"{window['end_ns']:.3f} ns ({duration:.3f} ns, {window['cycles']} cycles of {window['period_ps']} ps)",
              f"annotation   {window['annotated_percent']:.1f}% of the pins from the window's SAIF", "",
              f"{'group':<22} {'internal':>9} {'switching':>10} {'leakage':>9} {'total':>9}",
              f"{'':<22} {'mW':>9} {'mW':>10} {'mW':>9} {'mW':>9}"]
@@ -687,15 +695,15 @@ def measure(arguments):
     started = time.monotonic()
     work = Path(arguments.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    design = Design(arguments.design)
     odb = need_file(arguments.odb or final_odb(arguments.build), "database").resolve()
-    sdc = need_file(arguments.sdc, "SDC").resolve()
+    sdc = need_file(arguments.sdc or design.sdc, "SDC").resolve()
     spef = find_spef(odb, arguments.spef, arguments.estimate, arguments.build)
     log(f"database {odb}")
     if spef:
         log(f"parasitics {spef}")
     else:
         log("parasitics estimated from placement (development only, not the final netlist)")
-    design = Design(arguments.design)
     if Path(os.path.abspath(arguments.design)) != DEFAULT_DESIGN:
         log(f"design description {shown(arguments.design)}")
 
@@ -712,7 +720,8 @@ def measure(arguments):
         if end_ns <= begin_ns:
             raise PowerError(f"window {name} of run {run_name} is empty: {begin_ns} to {end_ns} ns")
         windows.append({"name": name, "run": run_name, "begin": begin, "end": end,
-                        "begin_ps": round(begin_ns * 1000), "end_ps": round(end_ns * 1000)})
+                        "begin_ps": round(begin_ns * 1000), "end_ps": round(end_ns * 1000),
+                        "period_ps": design.period_ps})
         log(f"window {name}: run {run_name}, {begin_ns:.3f} to {end_ns:.3f} ns")
 
     netlist = write_netlist(work, odb)
@@ -740,7 +749,8 @@ def measure(arguments):
             "run": window["run"],
             "begin_ns": window["begin_ps"] / 1000,
             "end_ns": window["end_ps"] / 1000,
-            "cycles": round((window["end_ps"] - window["begin_ps"]) / PERIOD_PS),
+            "period_ps": window["period_ps"],
+            "cycles": round((window["end_ps"] - window["begin_ps"]) / window["period_ps"]),
             "annotated_percent": round(window["annotated_percent"], 2),
             "groups": {group: {kind: round(value, 4) for kind, value in power.items()}
                        for group, power in groups.items()},
@@ -781,7 +791,7 @@ def main():
     parser.add_argument("--spef", help="parasitics (default: the SPEF that the flow or signoff wrote)")
     parser.add_argument("--estimate", action="store_true",
                         help="estimate parasitics from placement, for a database before routing")
-    parser.add_argument("--sdc", default=DEFAULT_SDC, help="constraints (default: %(default)s)")
+    parser.add_argument("--sdc", help="constraints (default: the first SDC of the design description)")
     parser.add_argument("--design", type=Path, default=DEFAULT_DESIGN,
                         help="design description whose RTL and bench give the activity (default: design.json)")
     parser.add_argument("--work", type=Path, default=DEFAULT_BUILD / "power",

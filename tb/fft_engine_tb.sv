@@ -50,13 +50,26 @@ module fft_engine_tb;
   logic cfg_rst_n = 0;
   int cycle = 0;
 
-  // cfg_clk toggles on every rising edge of core_clk, so its rising edges line up with core_clk's
+  // core_clk at the run's period, low for the longer half on an odd count of picoseconds (445 and 444 ps at
+  // 889 ps). cfg_clk toggles on every rising edge of core_clk, so its rising edges line up with core_clk's.
   initial begin
+    real period_ns;
+    int period_ps;
+    int low_ps;
+    int high_ps;
+
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      $display("BENCH FAIL no +period_ns for core_clk");
+      $finish;
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    low_ps = period_ps - high_ps;
     forever begin
-      #445ps;
+      #(low_ps * 1ps);
       core_clk = 1;
       cfg_clk = !cfg_clk;
-      #444ps;
+      #(high_ps * 1ps);
       core_clk = 0;
     end
   end

@@ -1,8 +1,9 @@
 # Timing of the routed block in one mode at one corner, judged as sign-off judges it: setup slack of at least 0,
-# hold slack of at least the block's floor of +3.5 ps, and every port register within 5% of the period (44.45 ps)
-# of its clock's mean arrival. At the slow corner the clock is also compared with release 1.2's targets, with a
-# little room (core_clk's registers within 118 ps of each other, cfg_clk's mean within 8 ps of core_clk's): a
-# miss there is marked "clock open", which asks for one fix session but does not fail the stage.
+# hold slack of at least the block's floor of +3.5 ps, and every port register within 5% of core_clk's functional
+# period (44.45 ps at 889 ps) of its clock's mean arrival. At the slow corner the clock is also compared with
+# release 1.2's targets, with a little room (core_clk's registers within 118 ps of each other, cfg_clk's mean
+# within 8 ps of core_clk's): a miss there is marked "clock open", which asks for one fix session but does not fail
+# the stage.
 
 source $::env(FLOW_SCRIPTS)/eco_load.tcl
 
@@ -14,7 +15,8 @@ set hold_ends [llength [failing_ends hold $hold_floor]]
 set registers [port_registers $block]
 set offsets [port_offsets $registers [clock_means]]
 set port [lindex [lsort -real -decreasing -index 0 [lmap entry $offsets { lreplace $entry 0 0 [expr {abs([lindex $entry 0])}] }]] 0]
-set port_limit 44.45
+# core_clk's functional period from the flow's settings, in both modes
+set port_limit [expr {0.05 * $::env(ABC_CLOCK_PERIOD_IN_PS)}]
 
 foreach path_end [lrange [failing_ends hold $hold_floor] 0 9] {
   utl::info FLW 975 [format "hold %.2f ps at %s" [sta::time_sta_ui [$path_end slack]] [get_full_name [[$path_end path] pin]]]
