@@ -395,3 +395,46 @@ first edge; the new hops have a full core_clk period; and the frozen table right
        ``make eco-mutant-proofs`` (formal/mutants/transform_done_clear) proves by k-induction that the flag and
        every output of fft_regs stay the same with the cfg_rst_n term taken out of the decode, so the response
        alone keeps a dropped write from clearing the flag.
+
+Release 2.0 review
+==================
+
+The plan of the 1.2 GHz grade (the fft_engine specification, Release 2.0) met two findings before its bench and
+constraints were changed. The review found the rest sound: the inside port shares (498, 363 and 841 ps), the
+port-register window of 41.65 ps against 19.2 ps measured in release 1.2, the crossings between the clocks, the
+bank read (395 ps against 893 ps with the macros' earlier clock), the scan enable's multicycle within the 10 ns
+shift cycle, shift mode and the resets, room for each lane's region in its arm, and the spare clusters placed among
+their units' cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - The bench made core_clk with fixed delays of 445 and 444 ps and read no period argument, so no run applied a
+       configured period of 833 ps and the grade's bench check would fail on its first landing. The power script
+       also fixed the period at 889 ps, so the grade's power and IR figures would be those of the 1.125 GHz rate.
+     - high
+     - The bench takes core_clk's period from the run's ``+period_ns``, low for the longer half, and cfg_clk still
+       toggles at every rising edge of core_clk. The power script, the grade's constraints and its flow settings
+       take the period from the grade's design description and fail without it.
+     - ``make bench-periods``: all twelve runs pass at 889 and 833 ps on release 1.2's design and on the grade's,
+       with the same port traffic cycle by cycle, the same cycle figures (2,767 cycles between transforms, CYCLES
+       register 2,762) and their times in ns scaling with the period; ``make test-bench-periods`` fails on a bench
+       copy with the old fixed clock. ``signoff run signoff/fft_engine_1g2.toml --only lock,design,bench`` passes at
+       833 ps. ``make test-period-sources`` shows the power script, the grade's SDC and its flow settings each
+       failing without the period. Power at the three loads at 833 ps comes with the grade's first routed database.
+   * - R23
+     - The partner's return is a router and link delay. Held at release 1.2's 133 ns it is 160 cycles of 833 ps,
+       and the nine round waits grow by about 10 cycles each, to about 2,857 cycles against 2,800. The bench
+       can't show it, since its router model counts cycles.
+     - low
+     - The requirement stands in cycles, so the grade's bound on the partner's return is 150 cycles of 833 ps
+       (125 ns), stated in the integration notes.
+     - ``test=workload`` at 833 ps prints the same 2,767 cycles (``make bench-periods``); the integration notes,
+       section Router, carry the grade's bound.

@@ -134,6 +134,13 @@ run 15, against 2,800), the router must return each partner flit at most 150 cyc
 into a flit at our port within about 10 cycles (an estimate from the fft_engine specification, Exchange link). A
 slower router stretches the rounds and loses no data.
 
+The bound is in core_clk cycles, so it tightens in time with the clock. The 1.2 GHz grade (release 2.0, core_clk at
+833 ps) needs each partner flit back within 150 cycles of 833 ps, which is 125 ns, where the 1.125 GHz grade allows
+133 ns. A router that still takes 133 ns gives 160 cycles at 833 ps, and the nine round waits of a forward
+transform on eight nodes an axis then grow by about 10 cycles each, to about 2,857 cycles between transforms against
+the limit of 2,800. The bench's router model counts cycles, so it shows the same 2,767 cycles at both periods and
+cannot show this.
+
 STATUS.credit_overflow (bit 11, W1C) is set when the router gives a credit pulse on a channel that already holds
 31 credits, which breaks the rule above. The engine ignores the pulse, keeps the channel at 31 credits and goes on.
 The router then counts one credit more on that channel than the engine holds, so one of its slots for our flits
