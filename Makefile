@@ -572,3 +572,31 @@ grade-cts: eco-sources
 
 grade-global-route: eco-sources
 	$(MAKE) global-route $(grade_settings)
+
+# The trial's tree again from its placement, without timing repair, in a folder of its own, so that the paths are
+# read as the tree leaves them
+grade_flow         := $(grade_work)/flow/results/asap7/fft_engine/base
+grade_unrepaired   := $(grade_work)/unrepaired
+.PHONY: grade-cts-unrepaired grade-paths
+grade-cts-unrepaired: grade-place
+	rm -rf $(grade_unrepaired) && mkdir -p $(grade_unrepaired)/results/asap7/fft_engine/base
+	cp $(grade_flow)/3_place.odb $(grade_flow)/3_place.sdc $(grade_unrepaired)/results/asap7/fft_engine/base/
+	make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_1g2.mk \
+	  WORK_HOME=$(CURDIR)/$(grade_unrepaired) NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(eco_rtl)' \
+	  DONT_USE_CELLS='$(dont_use)' CTS_SKIP_REPAIR=1 do-4_1_cts
+
+# Failing setup endpoints by unit and cause (scripts/path_causes.py) on the trial's placement, its tree before and
+# after timing repair, and its global route, each in a folder under build/fft_engine_1g2/paths. After repair the
+# endpoints under the grade's +15 ps goal are listed.
+grade_paths        := $(grade_work)/paths
+path_causes        = PATHS_ODB=$(2) PATHS_SDC=$(3) PATHS_OUT=$(CURDIR)/$(grade_paths)/$(1) $(4) \
+  make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_1g2.mk \
+  WORK_HOME=$(CURDIR)/$(5) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/path_causes.tcl \
+  RUN_LOG_NAME_STEM=path_causes_$(1) > $(grade_paths)/$(1).log && \
+  python3 scripts/path_causes.py $(grade_paths)/$(1) --out $(grade_paths)/$(1).txt
+grade-paths:
+	mkdir -p $(grade_paths)
+	$(call path_causes,place,3_place.odb,3_place.sdc,,$(grade_work)/flow)
+	$(call path_causes,tree_unrepaired,4_1_cts.odb,4_cts.sdc,PATHS_PROPAGATED=1,$(grade_unrepaired))
+	$(call path_causes,tree,4_cts.odb,4_cts.sdc,PATHS_PROPAGATED=1 PATHS_SLACK_MAX=15,$(grade_work)/flow)
+	$(call path_causes,global_route,5_1_grt.odb,5_1_grt.sdc,PATHS_PROPAGATED=1 PATHS_GLOBAL_ROUTE=1 PATHS_SLACK_MAX=15,$(grade_work)/flow)

@@ -1024,11 +1024,14 @@ Releases
      - c6d9973
      - the block built again from RTL, with the credit-overflow logic in the RTL
    * - 1.3
-     - main
+     - c7806b1
      - release 1.2 with STATUS.transform_done added as a metal-only ECO on its final database, from its spare cells
+   * - 2.0
+     - main (in work)
+     - the 1.2 GHz grade: release 1.3's function built again from RTL with core_clk at 833 ps
 
 Each release is built from a clone of its commit, and ``make`` on main still builds release 1.2. This
-specification describes release 1.3.
+specification describes release 1.3, and the section Release 2.0 what the faster grade changes.
 
 Release 1.1
 -----------
@@ -1237,3 +1240,51 @@ The targets of release 1.3 are those of release 1.2, with these added.
    * - hand-off LEF
      - size and pins of release 1.1
      - size and pins equal to release 1.2's LEF of the same run
+
+
+Release 2.0
+-----------
+
+Release 2.0 is a faster grade of the same engine. core_clk runs at 1.2 GHz (833 ps) and cfg_clk at 600 MHz
+(1,666 ps), still core_clk divided by two with rising edges aligned, and scan shift stays at 100 MHz. The function
+is release 1.3's, with transform_done in the RTL, and the outline, the pins and their order are release 1.2's, so
+the block drops into the chip's floorplan unchanged. A transform keeps its 2,767 cycles and takes 2.31 us instead of
+2.46 us. The grade is built again from RTL, as release 1.2 was, and releases 1.2 and 1.3 stay buildable from
+their commit.
+
+Limits
+   Every limit of the requirements holds except the two periods. The port delays outside the block stay in
+   picoseconds (exchange 310 ps, streams 445 ps, AXI4-Lite 800 ps), because they are the router's and the
+   neighbours' own delays, which a faster grade of this block does not shorten. Inside, that leaves about 498 ps
+   for the exchange ports, 363 ps for the streams and 841 ps for AXI4-Lite, spent on the port registers beside
+   their pins. The partner's return is stated in cycles, so this grade needs partner flits within 150 cycles of
+   833 ps, which is 125 ns (review finding R23).
+
+Names
+   The sign-off level is fft_engine_1g2 (signoff/fft_engine_1g2.toml with the grade's limits), with its design
+   description in designs/fft_engine_1g2.json and its constraints by mode in constraints/fft_engine_1g2 (the shift
+   mode's are release 1.2's, since scan shift keeps its period). The top module, clocks, resets, modes and ports
+   keep their names.
+
+Periods
+   The bench makes core_clk at the period that each run is given (``+period_ns``), low for the longer half of an
+   odd count of picoseconds, so 445 and 444 ps at 889 ps and 417 and 416 ps at 833 ps. cfg_clk toggles at each
+   rising edge of core_clk. Every run keeps its cycles at both periods (review finding R22). The grade's
+   constraints, its flow settings and the power script read the periods from the grade's design description and
+   stop without them.
+
+RTL
+   For now the grade's RTL and bench are release 1.3's patched copies. An RTL change needs a report at 833 ps that
+   shows its path, and keeps what the bench checks: read to write in at most ten cycles, the same issue rules and
+   at most 2,800 cycles for the workload. Duplicating a register that fans out across both lanes (the valid bits,
+   the gate enables, the multiplier isolation and the credit stall) keeps all three.
+
+Floorplan
+   Each lane is to be placed as one region on its data path, lane 0 north of the brick channel and lane 1 east of
+   it against the inside corner, with the twiddle generator and the sequencer at the corner between them, by
+   bounds that the floorplan script writes from the units' instance names. Release 1.2's placer left each lane in
+   two regions, and the first trial at 833 ps ran on release 1.2's floorplan without bounds.
+
+The grade keeps release 1.2's own targets: at most 1,700 hold cells, setup at least +15 ps at SS and hold at least
++3.5 ps at FF in both modes, clock_skew_ns at most 120 ps, cfg_clk's mean arrival within 10 ps of core_clk's at SS,
+and the 300 spare cells in release 1.2's clusters.

@@ -1,16 +1,18 @@
 #!/usr/bin/env python3
 """Failing setup endpoints of a database by unit and by cause, from what scripts/path_causes.tcl wrote.
 
-Each failing endpoint's worst path gets one cause, tried in this order:
+Each failing endpoint's worst path (or each endpoint's under a slack that path_causes.tcl was given) gets one
+cause, tried in this order:
   macro access    launched by an SRAM macro
   fanout          a stage that drives 16 or more loads takes 20% or more of the data path
   wire length     wires take 20% or more of the data path, or its pins lie 150 um or more apart end to end
   logic depth     18 or more cells
   threshold       none of these: a short path of slow cells
 Beside the cause, 'LVT closes' says whether swapping the path's RVT cells to LVT would close it alone, and
-'SLVT closes' whether swapping its RVT and LVT cells to SLVT would, at the kit's SS delay ratios (SLVT over LVT
-0.82, over RVT 0.65, the mean of each library's middle table entry; LVT over RVT 0.79). A lane whose named cells stand in two or more separate regions is split, and a lane path whose
-cells lie in two of them is counted as crossing the split.
+'SLVT closes' whether swapping its RVT and LVT cells to SLVT would, to that slack, at the kit's SS delay ratios
+(SLVT over LVT 0.82, over RVT 0.65, the mean of each library's middle table entry; LVT over RVT 0.79). A lane
+whose named cells stand in two or more separate regions is split, and a lane path whose cells lie in two of them
+is counted as crossing the split.
 
 Usage: path_causes.py FOLDER [--compare FOLDER] [--out FILE]
 """
@@ -100,7 +102,7 @@ def read_folder(folder):
     return summary, checks, loads, cells
 
 
-def analyse(check, loads, propagated):
+def analyse(check, loads, propagated, limit):
     pins = check["source_path"]
     if len(pins) < 2:
         return None
@@ -171,8 +173,8 @@ def analyse(check, loads, propagated):
         "fanout": worst_fanout,
         "cause": cause,
         "vt_gain": gain,
-        "lvt_closes": lvt_gain >= -slack,
-        "vt_closes": gain >= -slack,
+        "lvt_closes": lvt_gain >= limit - slack,
+        "vt_closes": gain >= limit - slack,
         "vts": vts,
         "instances": instances,
     }
@@ -250,7 +252,7 @@ def report(folder):
     for check in checks:
         if check.get("type") != "check":
             continue
-        path = analyse(check, loads, propagated)
+        path = analyse(check, loads, propagated, float(summary.get("slack_max", 0)))
         if path is None:
             fail(f"path to {check.get('endpoint')} has no data path")
         paths.append(path)
@@ -263,10 +265,14 @@ def report(folder):
 
 def lines_for(folder, label):
     summary, paths, regions, vt_counts, cell_count = report(folder)
+    limit = float(summary.get("slack_max", 0))
+    failing = sum(1 for path in paths if path["slack"] < 0)
+    counted = f"{failing} failing endpoints" if limit == 0 else \
+        f"{len(paths)} endpoints under {limit:+g} ps, {failing} of them failing"
     lines = [f"{label}: {summary.get('database', folder)}",
-             f"WNS {float(summary['wns']):.1f} ps, TNS {float(summary['tns']) / 1000:.2f} ns, "
-             f"{len(paths)} failing endpoints, clocks {summary.get('clocks', '?')}, core_clk period "
-             f"{summary.get('core_clk', '?')} ps", ""]
+             f"WNS {float(summary['wns']):.1f} ps, TNS {float(summary['tns']) / 1000:.2f} ns, {counted}, clocks "
+             f"{summary.get('clocks', '?')}, parasitics from {summary.get('parasitics', 'placement')}, core_clk "
+             f"period {summary.get('core_clk', '?')} ps", ""]
     by_unit = collections.defaultdict(collections.Counter)
     closes = collections.Counter()
     lvt_closes = collections.Counter()
@@ -277,7 +283,7 @@ def lines_for(folder, label):
         if path["lvt_closes"]:
             lvt_closes[path["cause"]] += 1
     header = f"{'endpoint unit':<16}" + "".join(f"{cause:>14}" for cause in CAUSES) + f"{'all':>8}"
-    lines += ["Failing endpoints by unit and cause", header]
+    lines += [("Failing endpoints" if limit == 0 else f"Endpoints under {limit:+g} ps") + " by unit and cause", header]
     for unit in sorted(by_unit, key=lambda name: -sum(by_unit[name].values())):
         counts = by_unit[unit]
         lines.append(f"{unit:<16}" + "".join(f"{counts[cause]:>14}" for cause in CAUSES)

@@ -8,18 +8,32 @@ load_design $::env(PATHS_ODB) $::env(PATHS_SDC)
 set out $::env(PATHS_OUT)
 file mkdir $out
 
-# Parasitics from placement, also on a tree (PATHS_PROPAGATED=1), whose clocks are then propagated
+# Parasitics from placement, or from a global route made again here as the flow makes it (PATHS_GLOBAL_ROUTE=1),
+# whose routes the database does not keep. On a tree (PATHS_PROPAGATED=1) the clocks are propagated.
+proc paths_setting {name} {
+  return [expr {[info exists ::env($name)] && $::env($name)}]
+}
 set block [ord::get_db_block]
-set propagated [expr {[info exists ::env(PATHS_PROPAGATED)] && $::env(PATHS_PROPAGATED)}]
+set propagated [paths_setting PATHS_PROPAGATED]
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }
-estimate_parasitics -placement
+if {[paths_setting PATHS_GLOBAL_ROUTE]} {
+  source $::env(FLOW_SCRIPTS)/grt_layers.tcl
+  pin_access
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  estimate_parasitics -global_routing
+  set parasitics "global route"
+} else {
+  estimate_parasitics -placement
+  set parasitics placement
+}
 
 # summary at the slow corner
 set summary [open $out/summary.txt w]
 puts $summary "database $::env(PATHS_ODB)"
 puts $summary "clocks [expr {$propagated ? "propagated" : "ideal"}]"
+puts $summary "parasitics $parasitics"
 puts $summary "wns [format %.2f [worst_slack -max]]"
 puts $summary "tns [format %.2f [total_negative_slack -max]]"
 foreach clock {core_clk cfg_clk} {
@@ -27,9 +41,13 @@ foreach clock {core_clk cfg_clk} {
 }
 close $summary
 
-# worst path to each failing endpoint
-report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 -corner WC \
+# worst path to each endpoint under PATHS_SLACK_MAX ps (default 0, the failing ones)
+set slack_max [expr {[info exists ::env(PATHS_SLACK_MAX)] ? $::env(PATHS_SLACK_MAX) : 0}]
+report_checks -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $slack_max -corner WC \
   -format json > $out/paths.json
+set summary [open $out/summary.txt a]
+puts $summary "slack_max $slack_max"
+close $summary
 
 # loads of each signal net
 set channel [open $out/nets.tsv w]

@@ -307,6 +307,13 @@ estimate_parasitics -placement
 cfg_root_delay $block
 source $::env(PROJECT_SDC)
 estimate_parasitics -placement
+
+# A trial of a new clock period reads the paths as the tree leaves them, so it can stop here (CTS_SKIP_REPAIR=1)
+# and the stage writes the tree without timing repair.
+if {[info exists ::env(CTS_SKIP_REPAIR)] && $::env(CTS_SKIP_REPAIR)} {
+  utl::warn FLW 983 "Timing repair skipped: CTS_SKIP_REPAIR is set."
+  return
+}
 repair_timing_helper -setup
 
 # Hold repair takes the kit's hold buffers, which the flow's other steps may not use. An HB4xp67 gives about
