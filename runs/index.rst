@@ -56,6 +56,10 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)    ove
 34   33_release_1_3_repeat   sign-off   n/a          n/a        n/a          n/a          n/a    n/a          release 1.1 rebuilt, its rtl check again (open)
 35   33_release_1_3_repeat   ECO route  +28.99       0          -0.42 (FF)   n/a          19     n/a          run 27 again on run 33, stopped database written
 35b  33_release_1_3_repeat   ECO route  +10.79       0          +7.23 (FF)   n/a          0      n/a          run 35 with a free site beside each new cell
+36   36_grade_trial          placement  -21.8        -310       n/a          n/a          n/a    6,840        1.2 GHz grade trial: release 1.3's RTL at 833 ps
+36u  36_grade_trial          tree       -177.0       -1,660     n/a          n/a          n/a    7,221        run 36's tree without timing repair
+36   36_grade_trial          tree       +15.4        0          n/a          n/a          n/a    7,365        run 36's tree with repair (flow's view)
+36   36_grade_trial          global rt  +15.5        0          n/a          (GRT 0)      n/a    7,376        run 36's global route (flow's view)
 ===  ======================  =========  ===========  =========  ===========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -109,3 +113,7 @@ changed nothing that the table tracks.
 Runs 35 and 35b are the ECO stage's route half on a copy of run 33's release 1.2 build with core_clk's hold
 uncertainty raised in the copy, as in run 27; run 35's WNS and hold are the stage's first check, as in run 27's
 row, and run 35b's are the stage's own check after the route.
+Run 36 is the first trial of the 1.2 GHz grade: release 1.3's patched RTL with the grade's constraints at 833 ps,
+through release 1.2's floorplan and flow to global route. Its placement row is read with ideal clocks by
+scripts/path_causes.py, row 36u is the same tree stopped before timing repair, read with propagated clocks, and
+the tree and global-route rows give the flow's own worst slack after repair, against its 15 ps margin.

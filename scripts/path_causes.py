@@ -314,7 +314,7 @@ def lines_for(folder, label):
         worst = min((path["slack"] for path in crossing), default=None)
         places = ", ".join(f"{size} around ({x:.0f}, {y:.0f})" for size, (x, y) in zip(region["sizes"], region["centres"]))
         lines.append(f"{lane}: {region['cells']} named cells in {len(region['sizes'])} region(s): {places} um; "
-                     f"{len(lane_paths)} failing paths start or end in it, {len(crossing)} cross between regions"
+                     f"{len(lane_paths)} of the paths above start or end in it, {len(crossing)} cross between regions"
                      + (f" (worst {worst:.1f} ps)" if worst is not None else ""))
     lines.append("")
     known = sum(vt_counts[vt] for vt in ("L", "R", "SL"))

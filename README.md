@@ -87,7 +87,26 @@ Each item names the section of the [release history](doc/releases.rst) or the ru
 
 ## Release 2.0, the 1.2 GHz grade (in work)
 
-Release 2.0 is in work, and this section will give its targets and results once it has them.
+Release 2.0 is a faster grade of the engine, with core_clk at 833 ps (1.2 GHz) and cfg_clk at 1,666 ps, release
+1.3's function and release 1.2's outline and pins (the specification, section Release 2.0). It is in work and not
+signed off. Its sign-off configuration is signoff/fft_engine_1g2.toml, with the grade's locked limits, its design
+description designs/fft_engine_1g2.json (for now release 1.3's patched RTL and bench) and its constraints in
+constraints/fft_engine_1g2.
+
+This first step measured, before any change (record [runs/36_grade_trial.rst](runs/36_grade_trial.rst)):
+
+- The bench takes core_clk's period from each run's `+period_ns`. All twelve runs pass at 889 and 833 ps on release
+  1.2's design and on the grade's, with the same port traffic cycle by cycle and 2,767 cycles between transforms
+  (`make bench-periods`), and `signoff run signoff/fft_engine_1g2.toml --only lock,design,bench` passes at 833 ps.
+- Run 36 took release 1.3's RTL through release 1.2's floorplan and flow at 833 ps. Before timing repair the tree
+  missed by 177 ps, with 74 failing endpoints, 56 of them in the sequencer and none launched by a macro. After
+  repair, global route had no overflow and the flow's worst slack was +15.5 ps (period_min 817.5 ps), with SLVT at
+  3.5% of cells, 1,361 hold cells and 48,273 placed cells.
+- The worst paths start at the sequencer's brick-pair state, which the placer put in the brick channel beside the
+  crossbar, far from the sequencer's clock gates at the corner. Lane 1 stands in two regions, but none of its paths
+  failed. The record lists the RTL and floorplan changes that would take load off the repair.
+- For this grade the router must return partner data within 150 cycles of 833 ps, 125 ns (integration notes,
+  section Router).
 
 ## Tools
 
@@ -100,7 +119,7 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs, eight jobs side by side: sign-off of the lock, design, bench, coverage and mutants, and of release 1.3's design and bench on the patched copies; the bench with assertions (and its failing case); the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks; the Makefile's variables each assigned once (and its failing case) |
+| `make test` | what CI runs, eight jobs side by side: sign-off of the lock, design, bench, coverage and mutants, of release 1.3's design and bench on the patched copies, and of the 1.2 GHz grade's lock, design and bench at 833 ps; the bench with assertions (and its failing case); every bench run at 889 and 833 ps with the same cycles (and its failing case); the grade's period sources, each failing without a period; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks; the Makefile's variables each assigned once (and its failing case) |
 | `make model` | regenerates the test vectors in tests/cases/ from the model, and runs the Murphi models of the exchange link |
 | `make model-check` | the model against a floating-point 3D DFT of the whole grid |
 | `make cts`, `make route`, `make final` | the clock tree, routing, and the final database with its ECO stage and the GDS |
@@ -120,6 +139,9 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | `make eco` | release 1.3's ECO on a copy of the final database (build/transform_done/start.odb): eco/transform_done/eco.tcl rewires the spares and routes the edited nets, the flow's final report and the GDS follow, and eco/transform_done/masks.py lists the changed layers (build/transform_done/masks.txt) |
 | `make eco-sources`, `make eco-synth` | the patched copies of the RTL and bench under build/transform_done/src, and their synthesis, which equivalence compares with |
 | `make eco-signoff` | release 1.3's views, `signoff run signoff/fft_engine_transform_done.toml --record` and the own checks on its database, with `eco-compare-lef` (the LEF against release 1.2's), `test-eco-masks` and the picture |
+| `make bench-periods` | every bench run at 889 and 833 ps on release 1.2's design and on the grade's, with the same port traffic cycle by cycle and the same cycle counts (with `test-bench-periods` its failing case, a bench whose clock ignores the period); `test-period-sources` shows the power script, the grade's SDC and its flow settings failing without a period |
+| `make grade-place`, `make grade-cts`, `make grade-global-route` | the 1.2 GHz grade's trial: release 1.3's patched RTL with the grade's constraints through release 1.2's flow, in build/fft_engine_1g2 |
+| `make grade-cts-unrepaired`, `make grade-paths` | the trial's tree again without timing repair, and the failing setup endpoints by unit and cause at each stage (scripts/path_causes.py) |
 
 ## Layout of the repository
 
@@ -129,8 +151,9 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 | tb/ | the top-level testbench, its router model and AXI4-Lite master; unit benches in tb/unit |
 | model/ | the bit-exact model, the issue schedule and the vector generator |
 | tests/cases/ | generated vectors (each file says so) |
-| constraints/ | SDC by mode (func, shift) and the flow's own |
-| flow/ | the ORFS design configuration and the project's Tcl hooks |
+| constraints/ | SDC by mode (func, shift) and the flow's own; the 1.2 GHz grade's in constraints/fft_engine_1g2 |
+| flow/ | the ORFS design configuration (the grade's in config_1g2.mk) and the project's Tcl hooks |
+| designs/ | the 1.2 GHz grade's design description |
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | the specification (plan.rst), the interface, the design review, the integration notes and the release history (releases.rst) |
