@@ -82,8 +82,9 @@ Each item names the section of the [release history](doc/releases.rst) or the ru
 - The flow's global-route hold repair still uses BUFx2, and the placer split each lane into two regions (release
   history, Release 1.2).
 - The block's hold margin at FF (+6.81 ps in release 1.3) is not timed inside a chip.
-- CI passes in 464 s on a clean clone at ef7e34e, and in 490 s at 78979a1 with the 1.2 GHz grade's checks added. The 20-minute aim holds only while no other large job shares the
-  machine (release history, Continuous integration).
+- CI passes in 464 s on a clean clone at ef7e34e, and in 490 s at 78979a1 with the 1.2 GHz grade's checks added.
+  The 20-minute aim holds only while no other large job shares the machine (release history, Continuous
+  integration).
 
 ## Release 2.0, the 1.2 GHz grade (in work)
 
