@@ -5,10 +5,10 @@ NUM_CORES ?= 12
 OPENROAD  ?= openroad
 
 design_config := $(CURDIR)/flow/config.mk
-flow_work     := $(CURDIR)/build/flow
+flow_work     := $(CURDIR)/build/fft_engine_1g2/flow
 flow_results  := $(flow_work)/results/asap7/fft_engine/base
 stamps        := $(flow_work)/stamps
-flow_handoff  := build/fft_engine
+flow_handoff  := build/fft_engine_1g2
 
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command
 # line. DFFHQx4 has no scan twin.
@@ -23,9 +23,12 @@ orfs_settings := DESIGN_CONFIG=$(design_config) WORK_HOME=$(flow_work) \
 # Makefile does not name, so a -j of the calling make must not reach it.
 orfs := make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(orfs_settings)
 
-flow_configs     := flow/config.mk
-flow_sdc         := constraints/flow.sdc
-flow_constraints := $(sort $(wildcard constraints/*.sdc))
+# Every file that the flow's SDC reads: the periods come from the design description, and the port budgets use
+# the sign-off command's own SDC procedures.
+flow_configs     := flow/config.mk designs/fft_engine_1g2.json
+flow_sdc         := constraints/flow.sdc constraints/block.sdc constraints/periods.tcl constraints/derate.sdc \
+  /opt/signoff/sdc.tcl
+flow_constraints := $(sort $(wildcard constraints/*.sdc constraints/*.tcl)) /opt/signoff/sdc.tcl
 synth_inputs     := $(rtl_files) $(flow_configs) $(flow_sdc) flow/scripts/synth_names.tcl
 layout_inputs    := $(flow_configs) $(flow_constraints)
 
@@ -34,7 +37,7 @@ scripts := flow/scripts
 floorplan_inputs := $(layout_inputs) $(addprefix $(scripts)/,outline.tcl pins.tcl floorplan.tcl scan_replace.tcl macros.tcl pdn.tcl)
 place_inputs     := $(layout_inputs) $(addprefix $(scripts)/,scan_stitch.tcl spares.tcl)
 cts_inputs       := $(layout_inputs) $(addprefix $(scripts)/,cts_pre.tcl cts_post.tcl port_clocks.tcl clock_slew.tcl scan_order.tcl)
-route_inputs     := $(layout_inputs) $(scripts)/grt_layers.tcl
+route_inputs     := $(layout_inputs) $(addprefix $(scripts)/,grt_pre.tcl grt_layers.tcl)
 final_inputs     := $(layout_inputs) $(scripts)/upper_layer_rc.tcl
 
 # A stage runs again when the content of its inputs, its settings or the stage
@@ -132,7 +135,7 @@ clean-flow:
 
 # Checks that CI runs on every landing (the README's test command)
 SIGNOFF ?= signoff
-config := signoff/fft_engine.toml
+config := signoff/fft_engine_1g2.toml
 
 test: ci
 
@@ -223,35 +226,34 @@ test-hold-cells: final
 	grep -q "^FAIL: hold_cells: [0-9]* hold cells, above 1700" $(flow_handoff)/hold_cells_bad.log
 	@echo "hold_cells rejects 2,000 more hold cells"
 
-# The die, core and every pin's shapes of the final database against release 1.1's, whose ECO kept release 1.0's
-# floorplan: release 1.1's floorplan is built from its commit in a clone of its own. The comparison must fail on a
-# copy with one pin moved by a track.
+# The die, core and every pin's shapes of the final database against release 1.2's, whose outline, pins and pin
+# order this release keeps and whose ECO (release 1.3) kept them too: release 1.2's floorplan is built from its
+# commit in a clone of its own. The comparison must fail on a copy with one pin moved by a track.
 .PHONY: compare-pins test-compare-pins
-release_1_1 := build/release_1_1
-release_1_1_floorplan := $(release_1_1)/build/fft_engine/floorplan.odb
-compare_pins := PINS_REFERENCE=$(release_1_1_floorplan) PINS_ODB=$(flow_handoff)/final.odb $(OPENROAD) -no_init -exit \
+release_1_2 := build/release_1_2
+release_1_2_floorplan := $(release_1_2)/build/fft_engine/floorplan.odb
+compare_pins := PINS_REFERENCE=$(release_1_2_floorplan) PINS_ODB=$(flow_handoff)/final.odb $(OPENROAD) -no_init -exit \
   scripts/compare_pins.tcl
-$(release_1_1_floorplan):
-	rm -rf $(release_1_1) && git clone -q . $(release_1_1) && git -C $(release_1_1) checkout -q 12afd4a
-	$(MAKE) -C $(release_1_1) floorplan
+$(release_1_2_floorplan):
+	rm -rf $(release_1_2) && git clone -q . $(release_1_2) && git -C $(release_1_2) checkout -q c7806b1
+	$(MAKE) -C $(release_1_2) floorplan
 
-compare-pins: final $(release_1_1_floorplan)
+compare-pins: final $(release_1_2_floorplan)
 	$(compare_pins)
 
-test-compare-pins: final $(release_1_1_floorplan)
+test-compare-pins: final $(release_1_2_floorplan)
 	! PINS_BAD_INPUT=1 $(compare_pins) > $(flow_handoff)/compare_pins_bad.log 2>&1
 	grep -q "^FAIL: compare_pins: 1 pins differ .*exch_in_valid" $(flow_handoff)/compare_pins_bad.log
 	@echo "compare_pins rejects a pin moved by a track"
 
-# The hand-off LEF's size and pins against release 1.1's die and pins (its floorplan, as above); make views first.
-# Release 1.1's own LEF comes only from its full ECO run, which this does not repeat. The comparison must fail on a
-# copy of the LEF with one pin moved by a track.
+# The hand-off LEF's size and pins against release 1.2's die and pins (its floorplan, as above), which release
+# 1.3's LEF kept; make views first. The comparison must fail on a copy of the LEF with one pin moved by a track.
 .PHONY: compare-lef test-compare-lef
-compare_lef := PINS_REFERENCE=$(release_1_1_floorplan) $(OPENROAD) -no_init -exit scripts/compare_pins.tcl
-compare-lef: $(release_1_1_floorplan)
+compare_lef := PINS_REFERENCE=$(release_1_2_floorplan) $(OPENROAD) -no_init -exit scripts/compare_pins.tcl
+compare-lef: $(release_1_2_floorplan)
 	PINS_LEF=$(views_dir)/fft_engine.lef $(compare_lef)
 
-test-compare-lef: $(release_1_1_floorplan)
+test-compare-lef: $(release_1_2_floorplan)
 	awk '{ if ($$0 == "  PIN exch_in_valid") pin = 1; if ($$0 == "  END exch_in_valid") pin = 0; \
 	  if (pin && $$1 == "RECT" && !moved) { $$3 = sprintf("%.3f", $$3 + 0.036); $$5 = sprintf("%.3f", $$5 + 0.036); moved = 1 } \
 	  print }' $(views_dir)/fft_engine.lef > $(flow_handoff)/compare_lef_bad.lef
@@ -276,7 +278,7 @@ power: final
 # else the final SPEF for all, and an SDC a mode that stands alone (scripts/views_sdc.tcl).
 views_results := $(flow_work)/results/asap7/fft_engine/views
 views_dir     := build/views
-signoff_spef  := build/signoff/fft_engine/parasitics
+signoff_spef  := build/signoff/fft_engine_1g2/parasitics
 views: final
 	rm -rf $(views_results) && mkdir -p $(views_results)
 	ln -s $(flow_results)/6_final.odb $(flow_results)/6_final.spef $(views_results)/
@@ -334,8 +336,7 @@ test-read-views:
 picture: final
 	$(OPENROAD) -python -no_init -exit scripts/floorplan_png.py $(flow_handoff)/final.odb runs/floorplan.png
 
-# the whole flow from a clean checkout to GDS, the sign-off command and the project's own checks, for release 1.2
-# and then for release 1.3, the ECO on release 1.2's final database
+# the whole flow from a clean checkout to GDS, the sign-off command and the project's own checks
 signoff: final views
 	$(SIGNOFF) run $(config) --record
 	$(MAKE) own-checks
@@ -346,257 +347,116 @@ signoff: final views
 	$(MAKE) hold-cells test-hold-cells compare-pins test-compare-pins -o final
 	$(MAKE) read-views test-read-views compare-lef test-compare-lef
 	$(MAKE) check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final -o final -o place
-	@echo "sign-off reports: build/signoff/fft_engine/report.json; own checks: build/scan_shift, build/power, build/read_views"
-	$(MAKE) eco-signoff -o final
+	$(MAKE) test-masks -o final
+	@echo "sign-off reports: build/signoff/fft_engine_1g2/report.json; own checks: build/scan_shift, build/power, build/read_views"
 
+# Every unit bench of tb/unit on rtl/, four Verilator threads in all, and then each bench on a hand-made mutant of
+# its unit, which it must fail (scripts/unit_benches.py --mutants runs both)
+.PHONY: unit-benches test-unit-benches
+unit_benches_work := build/unit_benches
+unit-benches:
+	$(lower_priority) python3 scripts/unit_benches.py --work $(unit_benches_work)
 
-# Release 1.3: the metal-only transform_done ECO on release 1.2's final database
-# rtl/, tb/ and the flow stay release 1.2's. The ECO's RTL and bench changes are patches applied to copies under
-# build/transform_done/src, and its layout work runs in a build folder of its own.
-eco_dir     := eco/transform_done
-eco_work    := build/transform_done
-eco_src     := $(eco_work)/src
-eco_patches := $(wildcard $(eco_dir)/rtl.patch $(eco_dir)/bench.patch)
-eco_flow    := $(CURDIR)/$(eco_work)/flow
-eco_results := $(eco_flow)/results/asap7/fft_engine/base
-eco_rtl     := $(addprefix $(CURDIR)/$(eco_src)/rtl/,$(notdir $(rtl_files)))
-eco_config  := signoff/fft_engine_transform_done.toml
-eco_design  := $(eco_dir)/design.json
-# The router repeats its result only at a fixed thread count, so the ECO runs at 8 threads whatever NUM_CORES is.
-ECO_CORES   ?= 8
-eco_orfs    := make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(design_config) \
-  WORK_HOME=$(eco_flow) NUM_CORES=$(ECO_CORES) VERILOG_FILES='$(eco_rtl)' DONT_USE_CELLS='$(dont_use)'
+test-unit-benches:
+	$(lower_priority) python3 scripts/unit_benches.py --mutants --work $(unit_benches_work)_mutants
 
-.PHONY: eco-sources eco-synth ci-eco-bench
-eco-sources:
-	rm -rf $(eco_src) && mkdir -p $(eco_src)
-	cp -r rtl tb $(eco_src)/
-	for patch in $(eco_patches); do patch -s -p1 -d $(eco_src) < $$patch || exit 1; done
+ci-parts: test-unit-benches
 
-# the mutant proofs on the patched RTL: release 1.2's three and the one on the clear decode of transform_done
-# (outside CI: about two minutes)
-.PHONY: eco-mutant-proofs
-eco_mutant_proofs_work := build/eco_mutant_proofs
-eco-mutant-proofs: eco-sources
-	formal/mutants/run.sh $(eco_mutant_proofs_work) $(eco_src)/rtl lane_rounding rx_header_gate tx_point_staging \
-	  transform_done_clear
+# Metal-only ECO on a copy of the final database, for a fix after tape-out (release 1.3 added
+# STATUS.transform_done so): the edit script ECO_EDITS rewires spare cells (eco/metal_only.tcl), only the edited
+# nets are routed again, and the flow's final report and GDS follow in build/metal_eco. The masks comparison then
+# lists the layers that changed and fails on any changed cell instance or shape below M1. No fix is due in this
+# release; test-masks shows the comparison failing on a copy of the final GDS with one cell moved by a site.
+metal_eco         := build/metal_eco
+metal_eco_flow    := $(CURDIR)/$(metal_eco)/flow
+metal_eco_results := $(metal_eco_flow)/results/asap7/fft_engine/base
+.PHONY: metal-eco test-masks
+metal-eco: final
+	@test -n "$(ECO_EDITS)" || { echo "metal-eco: give the edit script as ECO_EDITS"; exit 1; }
+	rm -rf $(metal_eco) && mkdir -p $(metal_eco_results)
+	cp $(flow_handoff)/final.odb $(metal_eco)/start.odb
+	cp $(flow_handoff)/final.sdc $(metal_eco_results)/6_1_fill.sdc
+	cp $(flow_handoff)/final.sdc $(metal_eco_results)/6_final.sdc
+	ECO_START=$(CURDIR)/$(metal_eco)/start.odb ECO_OUT=$(metal_eco_results)/6_1_fill.odb \
+	  ECO_REPORTS=$(CURDIR)/$(metal_eco)/reports ECO_EDITS=$(abspath $(ECO_EDITS)) \
+	  make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(subst WORK_HOME=$(flow_work),WORK_HOME=$(metal_eco_flow),$(orfs_settings)) \
+	  run RUN_SCRIPT=$(CURDIR)/eco/metal_only.tcl RUN_LOG_NAME_STEM=6_metal_eco
+	test -f $(metal_eco_results)/6_1_fill.odb
+	make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile $(subst WORK_HOME=$(flow_work),WORK_HOME=$(metal_eco_flow),$(orfs_settings)) \
+	  do-6_report do-gds
+	$(OPENROAD) -python -no_init -exit eco/masks.py $(flow_handoff)/final.gds $(metal_eco_results)/6_final.gds \
+	  --report $(metal_eco)/masks.txt --added $(metal_eco)/masks_added.gds
 
-# release 1.3's design and bench checks on the patched copies, in CI beside release 1.2's
-ci-eco-bench: eco-sources
-	$(lower_priority) $(SIGNOFF) run $(eco_config) --only design,bench
+test-masks: final
+	$(OPENROAD) -python -no_init -exit eco/masks.py $(flow_handoff)/final.gds $(flow_handoff)/final.gds \
+	  --report $(flow_handoff)/masks_same.txt
+	! $(OPENROAD) -python -no_init -exit eco/masks.py $(flow_handoff)/final.gds $(flow_handoff)/final.gds \
+	  --report $(flow_handoff)/masks_bad.txt --move-cell > $(flow_handoff)/masks_bad.log 2>&1
+	grep -q "^cell instances: .* 1 removed or moved, 1 added or moved" $(flow_handoff)/masks_bad.log
+	grep -q "^FAIL: masks: a layer below M1 or a cell instance changed" $(flow_handoff)/masks_bad.log
+	@echo "masks passes the final GDS against itself and rejects a cell moved by a site"
 
-ci-parts: ci-eco-bench
-
-# synthesis of the patched RTL as the flow synthesizes release 1.2: the netlist that equivalence compares with
-eco-synth: eco-sources
-	@mkdir -p $(eco_work)/stamps
-	@hash=$$( { for file in $(eco_rtl) flow/config.mk constraints/flow.sdc flow/scripts/synth_names.tcl; do \
-	  sed '/^[[:space:]]*#/d' $$file; done; echo "$(eco_orfs)"; } | sha256sum | cut -c1-64 ); \
-	if [ -f $(eco_work)/stamps/synth ] && [ "$$(cat $(eco_work)/stamps/synth)" = "$$hash" ]; then \
-	  echo "eco-synth is up to date"; \
-	else \
-	  rm -f $(eco_work)/stamps/synth && $(eco_orfs) do-yosys-canonicalize do-yosys do-1_synth && \
-	  echo $$hash > $(eco_work)/stamps/synth; \
-	fi
-	cp $(eco_results)/1_2_yosys.v $(eco_work)/synth.v
-
-# The ECO session on a copy of release 1.2's final database (eco/transform_done/eco.tcl), then the flow's final
-# report and the GDS. The copy is the start that the frozen check compares with, and no stage writes it.
-eco_inputs := $(eco_work)/start.odb $(addprefix $(eco_dir)/,eco.tcl netlist.tcl) $(scripts)/grt_layers.tcl \
-  $(layout_inputs) $(scripts)/upper_layer_rc.tcl
-eco_reports := $(eco_flow)/reports/asap7/fft_engine/base/eco_transform_done
-# The flow's run target hides the tool's exit status behind tee, so the session's result file is checked.
-eco_session_steps := rm -f $(eco_results)/6_1_fill.odb && \
-  $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/$(eco_dir)/eco.tcl RUN_LOG_NAME_STEM=6_eco_transform_done && \
-  test -f $(eco_results)/6_1_fill.odb && $(eco_orfs) do-6_report && $(eco_orfs) do-gds
-
-.PHONY: eco-start eco
-eco-start: final
-	@mkdir -p $(eco_work)
-	cmp -s $(flow_handoff)/final.odb $(eco_work)/start.odb || cp $(flow_handoff)/final.odb $(eco_work)/start.odb
-
-eco: eco-start
-	@mkdir -p $(eco_results) $(eco_work)/stamps
-	@hash=$$( { for file in $(eco_inputs); do echo $$file; case $$file in *.odb) sha256sum < $$file ;; \
-	  *) sed '/^[[:space:]]*#/d' $$file ;; esac; done; echo "$(eco_orfs)"; } | sha256sum | cut -c1-64 ); \
-	if [ -f $(eco_work)/stamps/eco ] && [ "$$(cat $(eco_work)/stamps/eco)" = "$$hash" ]; then \
-	  echo "eco is up to date"; \
-	else \
-	  rm -f $(eco_work)/stamps/eco && cp $(flow_handoff)/final.sdc $(eco_results)/6_1_fill.sdc && \
-	  cp $(flow_handoff)/final.sdc $(eco_results)/6_final.sdc && \
-	  export ECO_START=$(CURDIR)/$(eco_work)/start.odb ECO_OUT=$(eco_results)/6_1_fill.odb ECO_REPORTS=$(eco_reports) && \
-	  $(eco_session_steps) && echo $$hash > $(eco_work)/stamps/eco; \
-	fi
-	NAMES_IN_ODB=$(eco_results)/6_final.odb NAMES_OUT_ODB=$(eco_work)/final.odb \
-	  NAMES_OUT_VERILOG=$(eco_work)/final.v $(OPENROAD) -no_init -exit flow/scripts/verilog_names.tcl
-	cp $(eco_results)/6_final.gds $(eco_work)/final.gds
-	cp $(eco_results)/6_final.sdc $(eco_work)/final.sdc
-	cp $(eco_results)/6_final.spef $(eco_work)/final.spef
-	cp $(eco_reports)/changes.txt $(eco_work)/eco_changes.txt
-	$(OPENROAD) -python -no_init -exit $(eco_dir)/masks.py $(flow_handoff)/final.gds $(eco_work)/final.gds \
-	  --report $(eco_work)/masks.txt --added $(eco_work)/masks_added.gds
-
-# The masks comparison must fail on a copy of the final GDS with one cell moved by a site.
-.PHONY: test-eco-masks
-test-eco-masks:
-	! $(OPENROAD) -python -no_init -exit $(eco_dir)/masks.py $(flow_handoff)/final.gds $(eco_work)/final.gds \
-	  --report $(eco_work)/masks_bad.txt --move-cell > $(eco_work)/masks_bad.log 2>&1
-	grep -q "^cell instances: .* 1 removed or moved, 1 added or moved" $(eco_work)/masks_bad.log
-	grep -q "^FAIL: masks: a layer below M1 or a cell instance changed" $(eco_work)/masks_bad.log
-	@echo "masks rejects a cell moved by a site"
-
-# Release 1.3's hand-off views, written and read back as release 1.2's are, in build/transform_done/views
-eco_views := $(eco_work)/views
-eco_view_settings := flow_work=$(eco_flow) flow_handoff=$(eco_work) views_dir=$(eco_views) \
-  signoff_spef=build/signoff/fft_engine_transform_done/parasitics
-
-.PHONY: eco-views eco-read-views eco-own-checks eco-power eco-compare-lef test-eco-compare-lef eco-picture eco-signoff
-eco-views: eco
-	$(MAKE) views -o final $(eco_view_settings)
-
-eco-read-views:
-	$(MAKE) read-views test-read-views views_dir=$(eco_views) read_views_work=$(eco_work)/read_views \
-	  damaged_views=$(eco_work)/read_views_damaged
-
-# the hand-off LEF's size and pins against release 1.2's LEF of the same run, and a copy with one pin moved by a
-# track, which must fail
-eco-compare-lef:
-	python3 scripts/compare_lef.py $(views_dir)/fft_engine.lef $(eco_views)/fft_engine.lef
-
-test-eco-compare-lef:
-	! python3 scripts/compare_lef.py $(views_dir)/fft_engine.lef $(eco_views)/fft_engine.lef --move-pin exch_in_valid \
-	  > $(eco_work)/compare_lef_bad.log
-	grep -q "^FAIL: compare_lef: 1 pins differ .*exch_in_valid" $(eco_work)/compare_lef_bad.log
-	@echo "compare_lef rejects a LEF with a pin moved by a track"
-
-# the own checks on the patched RTL and its synthesis, each with its failing case
-eco-own-checks: eco-synth
-	python3 scripts/reset_x_check.py --design $(eco_design) --work $(eco_work)/reset_x
-	! python3 scripts/reset_x_check.py --design $(eco_design) --work $(eco_work)/reset_x_bad --skip-reset > /dev/null
-	python3 scripts/gating_share.py $(eco_work)/synth.v
-	python3 scripts/vt_share.py $(eco_work)/synth.v
-
-eco-power:
-	python3 scripts/power_loads.py --design $(eco_design) --odb $(eco_work)/final.odb --work $(eco_work)/power
-	! python3 scripts/power_loads.py --design $(eco_design) --odb $(eco_work)/final.odb --work $(eco_work)/power \
-	  --reports-only --swap-windows > $(eco_work)/power/swapped.txt
-	grep -q "^FAIL: power_idle" $(eco_work)/power/swapped.txt
-
-# the used spares and the new nets on the layout
-eco-picture:
-	$(OPENROAD) -python -no_init -exit $(eco_dir)/picture.py $(eco_work)/final.odb $(eco_work)/eco_changes.txt \
-	  $(eco_work)/masks_added.gds $(eco_work)/eco.png
-
-# clock sink arrivals at SS of release 1.2's and release 1.3's sign-off timing, by clock and by sink, with
-# cfg_clk's offset from core_clk's mean (after make signoff; outside it)
-.PHONY: eco-clock-sinks
-eco-clock-sinks:
-	python3 scripts/clock_sinks_diff.py build/signoff/fft_engine/timing/func/SS/sta.tsv \
-	  build/signoff/fft_engine_transform_done/timing/func/SS/sta.tsv --show 0.3
-
-# sign-off of release 1.3 and the own checks on its database
-eco-signoff: eco eco-synth eco-views
-	$(SIGNOFF) run $(eco_config) --record
-	$(MAKE) eco-own-checks
-	python3 scripts/gating_share.py $(eco_work)/final.v
-	python3 scripts/vt_share.py $(eco_work)/final.v
-	python3 scripts/scan_shift_check.py $(eco_work)/final.odb --design $(eco_design) --work $(eco_work)/scan_shift
-	$(MAKE) eco-power eco-read-views eco-compare-lef test-eco-compare-lef test-eco-masks
-	HOLD_ODB=$(eco_work)/final.odb HOLD_STAGE=final HOLD_MAX=1700 PLACED_MAX=48600 $(hold_count)
-	$(MAKE) check-floorplan-final test-check-floorplan-final -o final flow_handoff=$(eco_work)
-	$(MAKE) eco-picture
-	@echo "release 1.3 sign-off reports: build/signoff/fft_engine_transform_done/report.json; own checks under $(eco_work)"
-
-
-# Release 2.0, the 1.2 GHz grade (doc/plan.rst, Release 2.0). For now its design is release 1.3's patched RTL and
-# bench, and its layout is a trial: release 1.2's floorplan and flow with the grade's constraints, in a build folder
-# of its own, through placement, the clock tree and global route.
-grade_config      := signoff/fft_engine_1g2.toml
-grade_work        := build/fft_engine_1g2
-grade_constraints := $(sort $(wildcard constraints/fft_engine_1g2/*)) constraints/derate.sdc constraints/shift.sdc \
-  designs/fft_engine_1g2.json
-grade_settings    := design_config=$(CURDIR)/flow/config_1g2.mk flow_configs='flow/config.mk flow/config_1g2.mk' \
-  flow_sdc='$(grade_constraints)' flow_constraints='$(grade_constraints)' flow_work=$(CURDIR)/$(grade_work)/flow \
-  flow_handoff=$(grade_work) rtl_files='$(eco_rtl)'
-
-grade_design      := designs/fft_engine_1g2.json
-
-.PHONY: ci-grade-bench grade-place grade-cts grade-global-route
-ci-grade-bench: eco-sources
-	$(lower_priority) $(SIGNOFF) run $(grade_config) --only lock,design,bench
-
-# Every bench run at 889 and 833 ps, on release 1.2's design and on the grade's, with the same port traffic cycle by
-# cycle and the same cycle counts; and a bench copy with core_clk fixed at 889 ps, which must fail.
+# Every bench run at 889 and 833 ps with the same port traffic cycle by cycle and the same cycle counts, and a
+# bench copy with core_clk fixed at 889 ps, which must fail.
 .PHONY: bench-periods test-bench-periods
+design_description := designs/fft_engine_1g2.json
 bench_periods_work := build/bench_periods
-bench-periods: eco-sources
-	$(lower_priority) python3 scripts/bench_periods.py --work $(bench_periods_work)
-	$(lower_priority) python3 scripts/bench_periods.py --design $(grade_design) --work $(bench_periods_work)
+bench-periods:
+	$(lower_priority) python3 scripts/bench_periods.py --design $(design_description) --work $(bench_periods_work)
 
 test-bench-periods:
 	mkdir -p $(bench_periods_work)
-	! $(lower_priority) python3 scripts/bench_periods.py --bad-input --work $(bench_periods_work) \
-	  > $(bench_periods_work)/bad_input.txt
+	! $(lower_priority) python3 scripts/bench_periods.py --design $(design_description) --bad-input \
+	  --work $(bench_periods_work) > $(bench_periods_work)/bad_input.txt
 	grep -q "^FAIL: bench_periods: .*full_begin_ns is [0-9.]* cycles at 0.889 ns and [0-9.]* at 0.833 ns" \
 	  $(bench_periods_work)/bad_input.txt
 	@echo "bench_periods rejects a bench whose clock ignores the period"
 
-# Each source of the grade's period fails without it: the power script on a description with no clocks, the
-# grade's constraints and flow settings in a copy of the project without the grade's description.
+# Each source of the period fails without it: the power script on a description with no clocks, the constraints
+# and the flow settings in a copy of the project without the design description.
 .PHONY: test-period-sources
 period_sources_work := build/period_sources
 test-period-sources:
 	rm -rf $(period_sources_work) && mkdir -p $(period_sources_work)/copy
-	python3 -c 'import json, sys; design = json.load(open("design.json")); del design["clocks"]; \
-	  json.dump(design, open(sys.argv[1], "w"))' $(period_sources_work)/no_clocks.json
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); del design["clocks"]; \
+	  json.dump(design, open(sys.argv[2], "w"))' $(design_description) $(period_sources_work)/no_clocks.json
 	! python3 scripts/power_loads.py --design $(period_sources_work)/no_clocks.json \
 	  --work $(period_sources_work)/power > $(period_sources_work)/power.log 2>&1
 	grep -q "^FAIL: power_loads: design description .*no_clocks.json gives no period for core_clk" \
 	  $(period_sources_work)/power.log
 	cp -r constraints flow $(period_sources_work)/copy/
-	! (cd $(period_sources_work)/copy && tclsh constraints/fft_engine_1g2/periods.tcl) \
-	  > $(period_sources_work)/sdc.log 2>&1
+	! (cd $(period_sources_work)/copy && tclsh constraints/periods.tcl) > $(period_sources_work)/sdc.log 2>&1
 	grep -q "^periods: no design description designs/fft_engine_1g2.json" $(period_sources_work)/sdc.log
-	! make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(period_sources_work)/copy/flow/config_1g2.mk \
+	! make --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(period_sources_work)/copy/flow/config.mk \
 	  print-ABC_CLOCK_PERIOD_IN_PS > $(period_sources_work)/flow.log 2>&1
 	grep -q "no period for core_clk in .*/copy/designs/fft_engine_1g2.json" $(period_sources_work)/flow.log
-	@echo "the power script, the grade's constraints and its flow settings each fail without a period"
+	@echo "the power script, the constraints and the flow settings each fail without a period"
 
-ci-parts: ci-grade-bench bench-periods test-bench-periods test-period-sources
+ci-parts: bench-periods test-bench-periods test-period-sources
 
-grade-place: eco-sources
-	$(MAKE) place $(grade_settings)
-
-grade-cts: eco-sources
-	$(MAKE) cts $(grade_settings)
-
-grade-global-route: eco-sources
-	$(MAKE) global-route $(grade_settings)
-
-# The trial's tree again from its placement, without timing repair, in a folder of its own, so that the paths are
-# read as the tree leaves them
-grade_flow         := $(grade_work)/flow/results/asap7/fft_engine/base
-grade_unrepaired   := $(grade_work)/unrepaired
-.PHONY: grade-cts-unrepaired grade-paths
-grade-cts-unrepaired: grade-place
-	rm -rf $(grade_unrepaired) && mkdir -p $(grade_unrepaired)/results/asap7/fft_engine/base
-	cp $(grade_flow)/3_place.odb $(grade_flow)/3_place.sdc $(grade_unrepaired)/results/asap7/fft_engine/base/
-	make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_1g2.mk \
-	  WORK_HOME=$(CURDIR)/$(grade_unrepaired) NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(eco_rtl)' \
+# The tree again from the placement, without timing repair, in a folder of its own, so that the paths are read as
+# the tree leaves them
+unrepaired := $(flow_handoff)/unrepaired
+.PHONY: cts-unrepaired paths
+cts-unrepaired: place
+	rm -rf $(unrepaired) && mkdir -p $(unrepaired)/results/asap7/fft_engine/base
+	cp $(flow_results)/3_place.odb $(flow_results)/3_place.sdc $(unrepaired)/results/asap7/fft_engine/base/
+	make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(design_config) \
+	  WORK_HOME=$(CURDIR)/$(unrepaired) NUM_CORES=$(NUM_CORES) VERILOG_FILES='$(rtl_files)' \
 	  DONT_USE_CELLS='$(dont_use)' CTS_SKIP_REPAIR=1 do-4_1_cts
 
-# Failing setup endpoints by unit and cause (scripts/path_causes.py) on the trial's placement, its tree before and
-# after timing repair, and its global route, each in a folder under build/fft_engine_1g2/paths. After repair the
-# endpoints under the grade's +15 ps goal are listed.
-grade_paths        := $(grade_work)/paths
-path_causes        = PATHS_ODB=$(2) PATHS_SDC=$(3) PATHS_OUT=$(CURDIR)/$(grade_paths)/$(1) $(4) \
-  make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config_1g2.mk \
-  WORK_HOME=$(CURDIR)/$(5) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/path_causes.tcl \
-  RUN_LOG_NAME_STEM=path_causes_$(1) > $(grade_paths)/$(1).log && \
-  python3 scripts/path_causes.py $(grade_paths)/$(1) --out $(grade_paths)/$(1).txt
-grade-paths:
-	mkdir -p $(grade_paths)
-	$(call path_causes,place,3_place.odb,3_place.sdc,,$(grade_work)/flow)
-	$(call path_causes,tree_unrepaired,4_1_cts.odb,4_cts.sdc,PATHS_PROPAGATED=1,$(grade_unrepaired))
-	$(call path_causes,tree,4_cts.odb,4_cts.sdc,PATHS_PROPAGATED=1 PATHS_SLACK_MAX=15,$(grade_work)/flow)
-	$(call path_causes,global_route,5_1_grt.odb,5_1_grt.sdc,PATHS_PROPAGATED=1 PATHS_GLOBAL_ROUTE=1 PATHS_SLACK_MAX=15,$(grade_work)/flow)
+# Failing setup endpoints by unit and cause (scripts/path_causes.py) on the placement, the tree before and after
+# timing repair, and the global route, each in a folder under build/fft_engine_1g2/paths. After repair the
+# endpoints under the +15 ps goal are listed. Run cts-unrepaired and global-route first.
+paths_dir   := $(flow_handoff)/paths
+path_causes = PATHS_ODB=$(2) PATHS_SDC=$(3) PATHS_OUT=$(CURDIR)/$(paths_dir)/$(1) $(4) \
+  make -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(design_config) \
+  WORK_HOME=$(5) NUM_CORES=4 run RUN_SCRIPT=$(CURDIR)/scripts/path_causes.tcl \
+  RUN_LOG_NAME_STEM=path_causes_$(1) > $(paths_dir)/$(1).log && \
+  python3 scripts/path_causes.py $(paths_dir)/$(1) --out $(paths_dir)/$(1).txt
+paths:
+	mkdir -p $(paths_dir)
+	$(call path_causes,place,3_place.odb,3_place.sdc,,$(flow_work))
+	$(call path_causes,tree_unrepaired,4_1_cts.odb,4_cts.sdc,PATHS_PROPAGATED=1,$(CURDIR)/$(unrepaired))
+	$(call path_causes,tree,4_cts.odb,4_cts.sdc,PATHS_PROPAGATED=1 PATHS_SLACK_MAX=15,$(flow_work))
+	$(call path_causes,global_route,5_1_grt.odb,5_1_grt.sdc,PATHS_PROPAGATED=1 PATHS_GLOBAL_ROUTE=1 PATHS_SLACK_MAX=15,$(flow_work))

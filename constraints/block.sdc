@@ -1,5 +1,8 @@
+# Clock periods from the grade's design description
+source constraints/periods.tcl
+
 # core_clk
-create_clock -name core_clk -period 889 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -70,5 +73,5 @@ set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
 # synchronizer in their own domain, so only the assertion path is bounded.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock cfg_clk [get_ports cfg_rst_n]
-set_max_delay -ignore_clock_latency 889 -from [get_ports {core_rst_n cfg_rst_n}]
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {core_rst_n cfg_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n cfg_rst_n}]

@@ -1,5 +1,10 @@
 # scan_en and test_mode are left free here, so that the flow times and repairs
-# the shift paths along with the functional ones.
+# the shift paths along with the functional ones. Sign-off's functional mode
+# times scan_in to SI and every flop-to-SI hop at core_clk as well, since the
+# scan flops' SI checks do not depend on SE, so those paths are no extra here.
+# What the flow times beyond sign-off's two modes is scan_en and test_mode
+# themselves (held constant in both modes), as multicycle paths below, which
+# keeps their repair to the SE pins and the synchronizers' bypass small.
 source constraints/block.sdc
 
 # test controls, core_clk

@@ -1,19 +1,19 @@
 {
   "top": "fft_engine",
   "files": [
-    "build/transform_done/src/rtl/clock_gate.sv",
-    "build/transform_done/src/rtl/reset_sync.sv",
-    "build/transform_done/src/rtl/sram_128x64.sv",
-    "build/transform_done/src/rtl/fft_lane.sv",
-    "build/transform_done/src/rtl/fft_twiddle.sv",
-    "build/transform_done/src/rtl/fft_sequencer.sv",
-    "build/transform_done/src/rtl/fft_xbar.sv",
-    "build/transform_done/src/rtl/fft_exch_tx.sv",
-    "build/transform_done/src/rtl/fft_exch_rx.sv",
-    "build/transform_done/src/rtl/fft_stream_in.sv",
-    "build/transform_done/src/rtl/fft_stream_out.sv",
-    "build/transform_done/src/rtl/fft_regs.sv",
-    "build/transform_done/src/rtl/fft_engine.sv"
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_128x64.sv",
+    "rtl/fft_lane.sv",
+    "rtl/fft_twiddle.sv",
+    "rtl/fft_sequencer.sv",
+    "rtl/fft_xbar.sv",
+    "rtl/fft_exch_tx.sv",
+    "rtl/fft_exch_rx.sv",
+    "rtl/fft_stream_in.sv",
+    "rtl/fft_stream_out.sv",
+    "rtl/fft_regs.sv",
+    "rtl/fft_engine.sv"
   ],
   "inc": [],
   "clocks": [
@@ -43,9 +43,9 @@
   "bench": {
     "top": "fft_engine_tb",
     "files": [
-      "build/transform_done/src/tb/axil_master.sv",
-      "build/transform_done/src/tb/router_model.sv",
-      "build/transform_done/src/tb/fft_engine_tb.sv"
+      "tb/axil_master.sv",
+      "tb/router_model.sv",
+      "tb/fft_engine_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -75,9 +75,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config_1g2.mk",
+    "config": "flow/config.mk",
     "sdc": [
-      "constraints/fft_engine_1g2/func.sdc"
+      "constraints/func.sdc"
     ]
   },
   "goal": {

@@ -20,6 +20,13 @@ export BC_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
+# core_clk's period, from the design description that the constraints and the power script also read
+DESIGN_DESCRIPTION := $(PROJECT_DIR)/designs/fft_engine_1g2.json
+CORE_PERIOD_PS := $(shell python3 -c 'import json, sys; clocks = {clock["port"]: clock["period_ns"] for clock in json.load(open(sys.argv[1]))["clocks"]}; print(round(clocks["core_clk"] * 1000))' $(DESIGN_DESCRIPTION) 2>/dev/null)
+ifeq ($(CORE_PERIOD_PS),)
+$(error no period for core_clk in $(DESIGN_DESCRIPTION))
+endif
+
 # synthesis
 # With no adder map and no generic ABC pass in the coarse steps, ABC's speed
 # script maps the lanes' products for delay. It left 18% of the cells in
@@ -30,7 +37,7 @@ export SYNTH_HIERARCHICAL     = 0
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
 export ABC_AREA               = 0
-export ABC_CLOCK_PERIOD_IN_PS = 889
+export ABC_CLOCK_PERIOD_IN_PS = $(CORE_PERIOD_PS)
 export SYNTH_CANONICALIZE_TCL = $(FLOW_SCRIPTS)/synth_names.tcl
 
 # floorplan
@@ -71,7 +78,7 @@ export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 # Signals stay on M1 to M7, and M1 is left to the cells' own pins.
 export MIN_ROUTING_LAYER    = M2
 export MAX_ROUTING_LAYER    = M7
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 
 # Run 12 stopped the router after its third pass (passes 0 to 2 took 1 h 55 min at 8 threads, with 12,065,
 # 1,036 and 537 violations after them). The route now runs on to pass 12 at most, so that one stubborn spot

@@ -83,6 +83,10 @@ module fft_engine (
   logic        clear_brick_length_error;
   logic        clear_core_reset_seen;
   logic        clear_credit_overflow;
+  logic        transform_done_flag;
+  logic        transform_done_clear_request;
+  logic        write_responding;
+  logic        transform_finish;
 
   fft_regs u_regs (
     .cfg_clk(cfg_clk),
@@ -125,7 +129,10 @@ module fft_engine (
     .clear_header_error(clear_header_error),
     .clear_brick_length_error(clear_brick_length_error),
     .clear_core_reset_seen(clear_core_reset_seen),
-    .clear_credit_overflow(clear_credit_overflow)
+    .clear_credit_overflow(clear_credit_overflow),
+    .status_transform_done(transform_done_flag),
+    .transform_done_clear_request(transform_done_clear_request),
+    .write_responding(write_responding)
   );
 
   // sequencer
@@ -221,7 +228,8 @@ module fft_engine (
     .write_busy(write_busy),
     .busy(busy),
     .done_count(done_count),
-    .cycles(cycles)
+    .cycles(cycles),
+    .transform_finish(transform_finish)
   );
 
   // twiddles, arriving with the operands in cycle 2
@@ -550,6 +558,19 @@ module fft_engine (
         credit_overflow_flag <= 1'b0;
       end
     end
+  end
+
+  // STATUS.transform_done (release 1.3, a metal-only change from the spare cells)
+  // Both registers are spare flops: ungated core_clk, no reset, so the core reset is built into the flag's next
+  // state. The clear request (the write decode of bit 12 with byte 1's strobe) is held for one core edge by
+  // transform_done_clear_armed; the flag clears where the held request meets the write's response, which is the
+  // first core edge after the commit, the edge at which bits 8 to 11 clear. A write that a cfg reset drops raises
+  // no response and clears nothing. A transform that finishes at the clearing edge sets the flag: the finish wins.
+  logic transform_done_clear_armed;
+
+  always_ff @(posedge core_clk) begin
+    transform_done_clear_armed <= transform_done_clear_request;
+    transform_done_flag <= core_rst_sync_n && (transform_finish || (transform_done_flag && !(transform_done_clear_armed && write_responding)));
   end
 
 endmodule

@@ -42,13 +42,16 @@ module fft_regs (
   input  logic        status_brick_length_error,
   input  logic        status_core_reset_seen,
   input  logic        status_credit_overflow,
+  input  logic        status_transform_done,
   input  logic [31:0] done_count,
   input  logic [31:0] cycles,
   input  logic [8:0]  bad_header,
   output logic        clear_header_error,
   output logic        clear_brick_length_error,
   output logic        clear_core_reset_seen,
-  output logic        clear_credit_overflow
+  output logic        clear_credit_overflow,
+  output logic        transform_done_clear_request,
+  output logic        write_responding
 );
 
   // register map
@@ -346,6 +349,12 @@ module fft_regs (
     end
   end
 
+  // STATUS.transform_done lives in the core domain. Its clear request is the write decode of bit 12, high in the
+  // cfg_clk cycle before the write commits; the core acts on it only once the write's response is up, so that a
+  // read accepted before the response returns the old value and a write that a cfg reset drops clears nothing.
+  assign transform_done_clear_request = cfg_rst_n & status_write & write_data[12];
+  assign write_responding = write_response;
+
   // read select
   assign read_address = {axil_araddr[11:2], 2'b00};
   assign scale_value = {9'd0, cfg_scale[20:14], 1'b0, cfg_scale[13:7], 1'b0, cfg_scale[6:0]};
@@ -365,7 +374,7 @@ module fft_regs (
       OFFSET_SCALE:
         read_value = scale_value;
       OFFSET_STATUS:
-        read_value = {20'd0, status_credit_overflow, status_core_reset_seen, status_brick_length_error, status_header_error, 6'd0, cfg_config_error, status_busy};
+        read_value = {19'd0, status_transform_done, status_credit_overflow, status_core_reset_seen, status_brick_length_error, status_header_error, 6'd0, cfg_config_error, status_busy};
       OFFSET_DONE_COUNT:
         read_value = done_count;
       OFFSET_CYCLES:

@@ -64,7 +64,8 @@ module fft_sequencer (
 
   output logic        busy,
   output logic [31:0] done_count,
-  output logic [31:0] cycles
+  output logic [31:0] cycles,
+  output logic        transform_finish
 );
 
   localparam logic [2:0] PAIR_FREE = 3'd0;
@@ -107,7 +108,11 @@ module fft_sequencer (
   logic        state_enable;
 
   // pair roles
+  // Two equal copies of the pair states, written from the same next state. pair_state decodes the load pair for
+  // the crossbar in the brick channel, and issue_pair_state every decision of the sequencer at the corner, so
+  // that neither drives wire across the block. The flow marks both copies keep, or synthesis would merge them.
   logic [2:0]  pair_state [3];
+  logic [2:0]  issue_pair_state [3];
   logic [2:0]  pair_state_next [3];
   logic        pair_clock;
   logic        pair_enable;
@@ -138,24 +143,24 @@ module fft_sequencer (
     free_pair = 2'd0;
     second_free_pair = 2'd0;
     for (int p = 2; p >= 0; p--) begin
-      if (pair_state[p] == PAIR_LOADING) begin
+      if (issue_pair_state[p] == PAIR_LOADING) begin
         any_loading = 1'b1;
         loading_pair = 2'(p);
       end
-      if (pair_state[p] == PAIR_LOADED) begin
+      if (issue_pair_state[p] == PAIR_LOADED) begin
         any_loaded = 1'b1;
         loaded_pair = 2'(p);
       end
-      if (pair_state[p] == PAIR_DRAINING) begin
+      if (issue_pair_state[p] == PAIR_DRAINING) begin
         any_draining = 1'b1;
       end
-      if (pair_state[p] == PAIR_RESULT) begin
+      if (issue_pair_state[p] == PAIR_RESULT) begin
         any_result = 1'b1;
         result_pair = 2'(p);
       end
     end
     for (int p = 2; p >= 0; p--) begin
-      if (pair_state[p] == PAIR_FREE) begin
+      if (issue_pair_state[p] == PAIR_FREE) begin
         two_free = any_free;
         second_free_pair = free_pair;
         any_free = 1'b1;
@@ -837,6 +842,8 @@ module fft_sequencer (
   logic        transform_last;
   assign transform_last = last_group && last_of_axis && (axis_index == 2'd2);
   assign finish = (state == ST_FINISH) && !pipe_busy && !issue_valid && !write_busy;
+  // DONE_COUNT counts a transform at the edge where finish is high; STATUS.transform_done sets at the same edge
+  assign transform_finish = finish;
 
   assign state_enable = start || setup_a || setup_b || last_group || finish || (state != ST_IDLE) || !rst_n;
 
@@ -882,7 +889,7 @@ module fft_sequencer (
   // pair roles
   always_comb begin
     for (int p = 0; p < 3; p++) begin
-      pair_state_next[p] = pair_state[p];
+      pair_state_next[p] = issue_pair_state[p];
     end
     if (load_done && any_loading) begin
       pair_state_next[loading_pair] = PAIR_LOADED;
@@ -912,12 +919,14 @@ module fft_sequencer (
     if (!rst_n) begin
       for (int p = 0; p < 3; p++) begin
         pair_state[p] <= PAIR_FREE;
+        issue_pair_state[p] <= PAIR_FREE;
       end
       drain_pair <= 2'd0;
       drain_start <= 1'b0;
     end else begin
       for (int p = 0; p < 3; p++) begin
         pair_state[p] <= pair_state_next[p];
+        issue_pair_state[p] <= pair_state_next[p];
       end
       drain_start <= !any_draining && any_result && !drain_done;
       if (!any_draining && any_result) begin
@@ -926,8 +935,28 @@ module fft_sequencer (
     end
   end
 
-  assign load_allow = any_loading && cfg_enable;
-  assign load_pair = loading_pair;
+  // load side, from the crossbar's copy
+  logic        load_any;
+
+  always_comb begin
+    load_any = 1'b0;
+    load_pair = 2'd0;
+    for (int p = 2; p >= 0; p--) begin
+      if (pair_state[p] == PAIR_LOADING) begin
+        load_any = 1'b1;
+        load_pair = 2'(p);
+      end
+    end
+  end
+
+  assign load_allow = load_any && cfg_enable;
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (pair_state == issue_pair_state)
+      else $error("fft_sequencer: the two copies of the pair states differ");
+    end
+  end
 
   // counts for the status registers
   logic        count_clock;

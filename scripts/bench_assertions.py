@@ -137,10 +137,10 @@ arguments = parser.parse_args()
 started = time.monotonic()
 
 # design and bench
-design = json.loads((ROOT / "design.json").read_text())
+design = json.loads((ROOT / "designs/fft_engine_1g2.json").read_text())
 bench = design.get("bench") or {}
 if not bench.get("top") or not bench.get("files") or not bench.get("plusargs"):
-    fail("design.json names no bench top, files or plusargs")
+    fail("the design description names no bench top, files or plusargs")
 rtl = design["files"]
 for source in rtl + MODELS + bench["files"]:
     if not (ROOT / source).is_file():
@@ -159,7 +159,7 @@ seconds = 10 * (bench.get("seconds") or 60)
 assertions = sum(len(re.findall(r"\bassert\s*\(", (ROOT / source).read_text())) for source in rtl)
 if assertions == 0:
     fail("the RTL holds no immediate assertion")
-print(f"read design.json: {len(rtl)} RTL files with {assertions} immediate assertions, bench {bench['top']}, "
+print(f"read designs/fft_engine_1g2.json: {len(rtl)} RTL files with {assertions} immediate assertions, bench {bench['top']}, "
       f"{len(bench['plusargs'])} runs")
 if shutil.which("verilator") is None:
     fail("verilator is not installed")

@@ -80,7 +80,7 @@ def run(binary, plusargs, period_ns, logs):
 
 
 parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-parser.add_argument("--design", default="design.json", help="design description (default: design.json)")
+parser.add_argument("--design", default="designs/fft_engine_1g2.json", help="design description")
 parser.add_argument("--periods", nargs="+", type=float, default=[0.889, 0.833], help="core_clk periods in ns")
 parser.add_argument("--work", default="build/bench_periods", help="work folder")
 parser.add_argument("--bad-input", action="store_true", help="a bench copy with core_clk fixed at 889 ps")

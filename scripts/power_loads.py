@@ -28,7 +28,7 @@ SRAM_FULL_RATE_MW = 2.0
 THREADS = 4
 
 DEFAULT_BUILD = ROOT / "build"
-DEFAULT_DESIGN = ROOT / "design.json"
+DEFAULT_DESIGN = ROOT / "designs/fft_engine_1g2.json"
 
 BENCH_TOP = "fft_engine_tb"
 SCOPE = "fft_engine_tb/dut"
@@ -366,7 +366,7 @@ def window_saif(start_path, raw_path, out_path, begin_ps, end_ps):
 # Steps
 
 def final_odb(build):
-    return Path(build) / "fft_engine" / "final.odb"
+    return Path(build) / "fft_engine_1g2" / "final.odb"
 
 
 def signoff_parasitics(odb, build):
@@ -793,7 +793,7 @@ def main():
                         help="estimate parasitics from placement, for a database before routing")
     parser.add_argument("--sdc", help="constraints (default: the first SDC of the design description)")
     parser.add_argument("--design", type=Path, default=DEFAULT_DESIGN,
-                        help="design description whose RTL and bench give the activity (default: design.json)")
+                        help="design description whose RTL and bench give the activity (default: designs/fft_engine_1g2.json)")
     parser.add_argument("--work", type=Path, default=DEFAULT_BUILD / "power",
                         help="folder of the reports and the runs behind them (default: %(default)s); "
                              "another database needs a folder of its own, or its reports replace these")

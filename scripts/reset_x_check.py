@@ -57,8 +57,8 @@ def output_ports(top_file):
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--skip-reset", action="store_true",
                     help="never assert either reset (a case that must fail)")
-parser.add_argument("--design", type=Path, default=ROOT / "design.json",
-                    help="design description, whose files are named from the project root (default design.json)")
+parser.add_argument("--design", type=Path, default=ROOT / "designs/fft_engine_1g2.json",
+                    help="design description, whose files are named from the project root (default designs/fft_engine_1g2.json)")
 parser.add_argument("--work", type=Path, default=ROOT / "build" / "reset_x",
                     help="work folder (default build/reset_x)")
 arguments = parser.parse_args()

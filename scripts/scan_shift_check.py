@@ -51,14 +51,14 @@ def run(command, log, timeout, **options):
 
 
 parser = argparse.ArgumentParser(description=__doc__)
-parser.add_argument("database", nargs="?", default=str(ROOT / "build" / "fft_engine" / "final.odb"),
-                    help="OpenROAD database (default build/fft_engine/final.odb)")
+parser.add_argument("database", nargs="?", default=str(ROOT / "build" / "fft_engine_1g2" / "final.odb"),
+                    help="OpenROAD database (default build/fft_engine_1g2/final.odb)")
 parser.add_argument("--break-chain", type=int, metavar="N",
                     help="swap the SI pins of two flops of chain N in the simulated copy of the netlist, "
                          "a case that must fail")
 parser.add_argument("--seed", type=int, default=1, help="seed of the shifted pattern (default 1)")
-parser.add_argument("--design", type=Path, default=ROOT / "design.json",
-                    help="design description, for the top and the bench's models folder (default design.json)")
+parser.add_argument("--design", type=Path, default=ROOT / "designs/fft_engine_1g2.json",
+                    help="design description, for the top and the bench's models folder (default designs/fft_engine_1g2.json)")
 parser.add_argument("--work", type=Path, default=ROOT / "build" / "scan_shift",
                     help="work folder (default build/scan_shift)")
 arguments = parser.parse_args()

@@ -1,5 +1,4 @@
-# Sign-off configuration of release 2.0, the 1.2 GHz grade of the engine, flat, in ASAP7. Its design is for now
-# release 1.3's patched RTL and bench, which make eco-sources writes, with the grade's clocks.
+# Sign-off configuration of release 2.0, the 1.2 GHz grade of the engine, flat, in ASAP7.
 include = "signoff/fft_engine_1g2.limits.toml"
 design = "designs/fft_engine_1g2.json"
 
@@ -20,7 +19,7 @@ model = ["tb/models/fakeram7_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/fft_engine_1g2/func.sdc"]
+sdc = ["constraints/func.sdc"]
 
 [[mode]]
 name = "shift"

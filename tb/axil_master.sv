@@ -167,14 +167,19 @@ module axil_master (
       awaddr = request_write_address;
       wdata = request_write_data;
       wstrb = request_strobe;
-      araddr = request_read_address;
+      if (request_read) begin
+        araddr = request_read_address;
+      end
 
+      // A write alone leaves the read channels to overlapping_read
       while (!(aw_done && w_done && b_done && ar_done && r_done)) begin
         awvalid = !aw_done && count >= request_address_delay;
         wvalid = !w_done && count >= request_data_delay;
         bready = !b_done && b_wait == 0;
-        arvalid = !ar_done;
-        rready = !r_done && r_wait == 0;
+        if (request_read) begin
+          arvalid = !ar_done;
+          rready = !r_done && r_wait == 0;
+        end
         tick();
         if (!rst_n) begin
           aborted = 1;
@@ -221,8 +226,10 @@ module axil_master (
       awvalid = 0;
       wvalid = 0;
       bready = 0;
-      arvalid = 0;
-      rready = 0;
+      if (request_read) begin
+        arvalid = 0;
+        rready = 0;
+      end
       aw_pending = 0;
       w_pending = 0;
       ar_pending = 0;
@@ -247,6 +254,40 @@ module axil_master (
     read_data = result_read_data;
     write_response = result_write_response;
     read_response = result_read_response;
+  endtask
+
+  // A read on the read channels alone, so that it can be accepted while a write of the process above is open.
+  // It holds rready high, and a reset drops it with data 0.
+  task automatic overlapping_read(input logic [11:0] address, output logic [31:0] data);
+    bit done;
+    int count;
+
+    data = 0;
+    done = 0;
+    count = 0;
+    araddr = address;
+    arvalid = 1;
+    rready = 1;
+    while (!done) begin
+      tick();
+      if (!rst_n) begin
+        break;
+      end
+      if (ar_taken) begin
+        arvalid = 0;
+      end
+      if (r_taken) begin
+        done = 1;
+        data = r_data;
+      end
+      count++;
+      if (count > 200) begin
+        fail($sformatf("overlapping read of %03h not finished after 200 cycles", address));
+        break;
+      end
+    end
+    arvalid = 0;
+    rready = 0;
   endtask
 
   task automatic write(input logic [11:0] address, input logic [31:0] data);

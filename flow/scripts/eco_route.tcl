@@ -65,7 +65,11 @@ set pins_before [net_pins $block]
 # first, and timing is repaired on the result.
 repair_design -slew_margin [eco_setting ECO_SLEW_MARGIN 10] -cap_margin [eco_setting ECO_CAP_MARGIN 10]
 repair_timing -setup -setup_margin $setup_margin -verbose
+# hold with the kit's hold buffers, as at every other stage
+set hold_buffers [get_lib_cells HB*xp67_ASAP7_75t_*]
+unset_dont_use $hold_buffers
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+set_dont_use $hold_buffers
 
 # legalize only new and resized cells
 set locked {}

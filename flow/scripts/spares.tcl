@@ -19,7 +19,9 @@ set spare_units {
 
 # one cluster, with a TIELO for its inputs
 # The kinds follow release 1.1's change (inverters, NAND2 and NOR2 most, AND2 and flops next), at the smallest
-# drive that the flow allows. AO22x1 with an inverter stands in for a 2:1 mux, which the kit lacks.
+# drive that the flow allows. AO22x1 with an inverter stands in for a 2:1 mux, which the kit lacks. Two of the
+# kit's hold buffers, a short and a long one, give a metal-only hold fix its delay cells (release 1.3 had to build
+# them from logic spares).
 set spare_kinds {
   INVx1_ASAP7_75t_L   4
   INVx2_ASAP7_75t_L   1
@@ -33,6 +35,8 @@ set spare_kinds {
   OAI22x1_ASAP7_75t_L 1
   XOR2x1_ASAP7_75t_L  1
   TIEHIx1_ASAP7_75t_L 1
+  HB1xp67_ASAP7_75t_L 1
+  HB4xp67_ASAP7_75t_L 1
   SDFHx1_ASAP7_75t_L  2
 }
 

@@ -6,3 +6,7 @@
 yosys proc
 memory_collect
 memory_map
+
+# The sequencer holds two equal copies of its pair states, written from one next state, so that each copy sits
+# beside its own loads. opt_merge merges equal flops unless both carry keep, so both copies are marked.
+yosys setattr -set keep 1 w:*pair_state %ci1:+\$dff\[Q\] t:\$dff %i

@@ -648,17 +648,18 @@ module fft_exch_rx_tb;
     if (errors_seen != expected_errors) begin
       report_failure($sformatf("%0d header errors, expected %0d", errors_seen, expected_errors));
     end
-    $display("fft_exch_rx: %0d flits written, %0d header errors, %0d older flits after newer ones, %0d failures",
-             passed, errors_seen, interleaved, failed);
-    if (failed != 0) begin
-      $fatal(1, "fft_exch_rx_tb failed");
+    if (failed == 0 && passed > 0) begin
+      $display("PASS fft_exch_rx_tb (%0d flits written, %0d header errors, %0d older flits after newer ones)",
+               passed, errors_seen, interleaved);
+    end else begin
+      $fatal(1, "FAIL fft_exch_rx_tb: %0d failures, %0d flits written", failed, passed);
     end
     $finish;
   end
 
   initial begin
     #20000000;
-    $fatal(1, "fft_exch_rx_tb: timeout at cycle %0d", cycle);
+    $fatal(1, "FAIL fft_exch_rx_tb: timeout at cycle %0d", cycle);
   end
 
 endmodule

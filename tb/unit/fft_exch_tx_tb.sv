@@ -440,16 +440,17 @@ module fft_exch_tx_tb;
     if (flit_sent != flit_count) begin
       report_failure($sformatf("%0d flits left in the FIFO", flit_count - flit_sent));
     end
-    $display("fft_exch_tx: %0d flits checked, %0d failures", passed, failed);
-    if (failed != 0 || passed < 3000) begin
-      $fatal(1, "fft_exch_tx_tb failed");
+    if (failed == 0 && passed >= 3000) begin
+      $display("PASS fft_exch_tx_tb (%0d flits checked)", passed);
+    end else begin
+      $fatal(1, "FAIL fft_exch_tx_tb: %0d failures, %0d flits checked", failed, passed);
     end
     $finish;
   end
 
   initial begin
     #10000000;
-    $fatal(1, "fft_exch_tx_tb: timeout at cycle %0d", cycle);
+    $fatal(1, "FAIL fft_exch_tx_tb: timeout at cycle %0d", cycle);
   end
 
 endmodule

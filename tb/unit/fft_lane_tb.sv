@@ -180,9 +180,10 @@ module fft_lane_tb;
     if (vector_count == 0) begin
       report_failure("no vectors read");
     end
-    $display("fft_lane: %0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "fft_lane_tb failed");
+    if (failed == 0) begin
+      $display("PASS fft_lane_tb (%0d butterflies)", passed);
+    end else begin
+      $fatal(1, "FAIL fft_lane_tb: %0d of %0d butterflies failed", failed, passed + failed);
     end
     $finish;
   end

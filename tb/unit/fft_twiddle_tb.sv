@@ -131,9 +131,13 @@ module fft_twiddle_tb;
     if (passed != vector_count) begin
       report_failure($sformatf("%0d of %0d vectors checked", passed, vector_count));
     end
-    $display("fft_twiddle: %0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "fft_twiddle_tb failed");
+    if (vector_count == 0) begin
+      report_failure("no vectors read");
+    end
+    if (failed == 0) begin
+      $display("PASS fft_twiddle_tb (%0d vectors)", passed);
+    end else begin
+      $fatal(1, "FAIL fft_twiddle_tb: %0d failures, %0d of %0d vectors passed", failed, passed, vector_count);
     end
     $finish;
   end

@@ -103,9 +103,10 @@ module sram_128x64_tb;
     if (passed == 0) begin
       failed = failed + 1;
     end
-    $display("sram_128x64: %0d passed, %0d failed", passed, failed);
-    if (failed != 0) begin
-      $fatal(1, "sram_128x64_tb failed");
+    if (failed == 0) begin
+      $display("PASS sram_128x64_tb (%0d reads)", passed);
+    end else begin
+      $fatal(1, "FAIL sram_128x64_tb: %0d of %0d reads failed", failed, passed + failed);
     end
     $finish;
   end

@@ -1,9 +1,11 @@
-# Release 1.3's metal-only ECO on a copy of release 1.2's final database: spare cells rewired between the start
-# and end of an incremental global route, and only the edited nets routed again. No repair, legalization or fill
-# runs, so every cell keeps its master and place.
-#   ECO_START ECO_OUT ECO_REPORTS
+# Metal-only ECO on a copy of the final database: spare cells rewired by the edit script ECO_EDITS between the
+# start and end of an incremental global route, and only the edited nets routed again. No repair, legalization or
+# fill runs, so every cell keeps its master and place. Release 1.3 added STATUS.transform_done so.
+#   ECO_START ECO_OUT ECO_REPORTS ECO_EDITS
+#
+# The edit script works on $block, lists each rewired pin in eco_changes as {spare pin old_net new_net}, and names
+# each net whose pins changed in the dict eco_touched.
 
-set here [file dirname [info script]]
 set reports $::env(ECO_REPORTS)
 file mkdir $reports
 read_db $::env(ECO_START)
@@ -23,7 +25,9 @@ set cells_before [cell_states $block]
 # edits inside the incremental global route
 source $::env(FLOW_SCRIPTS)/grt_layers.tcl
 global_route -start_incremental
-source $here/netlist.tcl
+set eco_changes {}
+set eco_touched [dict create]
+source $::env(ECO_EDITS)
 
 foreach name [dict keys $eco_touched] {
   set net [$block findNet $name]

@@ -1,4 +1,4 @@
-"""Masks that release 1.3's ECO changed: the shapes of each layer of the final GDS against release 1.2's, with the
+"""Masks that a metal-only ECO changed: the shapes of each layer of the ECO's GDS against the start's, with the
 cells of both. A metal-only change keeps every cell instance and every shape below M1."""
 import argparse
 import collections
@@ -82,8 +82,8 @@ def read(path, move_cell=False):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("start", help="release 1.2's final GDS")
-    parser.add_argument("final", help="release 1.3's final GDS")
+    parser.add_argument("start", help="the final GDS that the ECO started from")
+    parser.add_argument("final", help="the ECO's GDS")
     parser.add_argument("--report", required=True, help="the table of changed layers")
     parser.add_argument("--added", help="a GDS of the shapes that the change added, for the picture")
     parser.add_argument("--move-cell", action="store_true", help="move one cell of the final GDS first (failing case)")

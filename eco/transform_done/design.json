@@ -1,91 +1,0 @@
-{
-  "top": "fft_engine",
-  "files": [
-    "build/transform_done/src/rtl/clock_gate.sv",
-    "build/transform_done/src/rtl/reset_sync.sv",
-    "build/transform_done/src/rtl/sram_128x64.sv",
-    "build/transform_done/src/rtl/fft_lane.sv",
-    "build/transform_done/src/rtl/fft_twiddle.sv",
-    "build/transform_done/src/rtl/fft_sequencer.sv",
-    "build/transform_done/src/rtl/fft_xbar.sv",
-    "build/transform_done/src/rtl/fft_exch_tx.sv",
-    "build/transform_done/src/rtl/fft_exch_rx.sv",
-    "build/transform_done/src/rtl/fft_stream_in.sv",
-    "build/transform_done/src/rtl/fft_stream_out.sv",
-    "build/transform_done/src/rtl/fft_regs.sv",
-    "build/transform_done/src/rtl/fft_engine.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 0.889,
-      "target_ns": 0.889
-    },
-    {
-      "port": "cfg_clk",
-      "period_ns": 1.778,
-      "target_ns": 1.778
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "cfg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "fft_engine_tb",
-    "files": [
-      "build/transform_done/src/tb/axil_master.sv",
-      "build/transform_done/src/tb/router_model.sv",
-      "build/transform_done/src/tb/fft_engine_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+test=workload",
-      "+test=inverse",
-      "+test=mixed",
-      "+test=saturation",
-      "+test=line",
-      "+test=stalls",
-      "+test=partners",
-      "+test=core_reset",
-      "+test=cfg_reset",
-      "+test=regs",
-      "+test=idle_partial",
-      "+test=stretched"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/fft_model.py",
-  "macros": [
-    "fakeram7_128x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_transform_cycles",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
