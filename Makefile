@@ -77,13 +77,13 @@ cts: place
 	$(call run_stage,cts,$(cts_inputs),$(stamps)/place,do-cts)
 	cp $(flow_results)/4_cts.odb $(flow_handoff)/cts.odb
 
-# global route alone, to judge a placement and its tree before detailed routing
+# global route, to judge a placement and its tree before the detailed route starts from it
 global-route: cts
 	$(call run_stage,global_route,$(route_inputs),$(stamps)/cts,do-grt)
 	cp $(flow_results)/5_1_grt.odb $(flow_handoff)/grt.odb
 
-route: cts
-	$(call run_stage,route,$(route_inputs),$(stamps)/cts,do-route)
+route: global-route
+	$(call run_stage,route,$(route_inputs),$(stamps)/global_route,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	cp $(flow_results)/5_route.odb $(flow_handoff)/routed.odb
 
 # The final stage ends with the ECO stage (flow/scripts/eco_stage.sh): the routed block is timed in both modes at
@@ -177,7 +177,7 @@ model-check:
 .PHONY: bench-assertions test-bench-assertions
 bench_assertions_work := build/bench_assertions
 
-# the bench with the RTL's own assertions compiled in, since the sign-off bench check builds without --assert
+# the bench with the RTL's own assertions compiled in (--assert), each failure named by its file and line
 bench-assertions:
 	$(lower_priority) python3 scripts/bench_assertions.py $(bench_assertions_work)
 
@@ -195,7 +195,7 @@ model:
 	$(MAKE) -C model/murphi
 
 # equivalence proofs of the surviving mutants, each also run on its opposite change, which must fail (outside CI:
-# about four minutes)
+# about two minutes)
 .PHONY: mutant-proofs
 mutant_proofs_work := build/mutant_proofs
 mutant-proofs:
@@ -349,6 +349,19 @@ signoff: final views
 	$(MAKE) check-floorplan test-check-floorplan check-floorplan-final test-check-floorplan-final -o final -o place
 	$(MAKE) test-masks -o final
 	@echo "sign-off reports: build/signoff/fft_engine_1g2/report.json; own checks: build/scan_shift, build/power, build/read_views"
+
+# The sequencer's two copies of the pair states are equal in every state reachable from reset (k-induction), and a
+# copy with one next state broken must fail (a few seconds). The hand-made mutants of the two copies are each caught
+# by the top bench built without assertions or proved to change no port of fft_sequencer (outside CI: about ten
+# minutes).
+.PHONY: pair-state-proof pair-state-mutants
+pair-state-proof:
+	$(lower_priority) formal/pair_state_copies/run.sh build/pair_state_copies/proof
+
+ci-parts: pair-state-proof
+
+pair-state-mutants:
+	formal/pair_state_copies/mutants/run.sh build/pair_state_copies/mutants
 
 # Every unit bench of tb/unit on rtl/, four Verilator threads in all, and then each bench on a hand-made mutant of
 # its unit, which it must fail (scripts/unit_benches.py --mutants runs both)

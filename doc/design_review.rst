@@ -361,7 +361,7 @@ first edge; the new hops have a full core_clk period; and the frozen table right
        builds its list of nets from snapshots taken after the point where the edits would go, so rewired pins
        stay open. Frozen base layers and the zero goals on added and resized cells fail, or routing finds opens.
      - high
-     - The ECO has a route session of its own (eco/transform_done/eco.tcl): edits between the start and end of an
+     - The ECO has a route session of its own (eco/transform_done/eco.tcl, now eco/metal_only.tcl): edits between the start and end of an
        incremental global route, only the edited nets (the tie net too) routed again, the kept nets'
        non-default rules held off, no repair, legalization or fill.
      - Runs 30 and 31 (runs/28_release_1_3.rst): 16 and 24 nets routed again to 0 violations, no
@@ -404,7 +404,7 @@ constraints were changed. The review found the rest sound: the inside port share
 port-register window of 41.65 ps against 19.2 ps measured in release 1.2, the crossings between the clocks, the
 bank read (395 ps against 893 ps with the macros' earlier clock), the scan enable's multicycle within the 10 ns
 shift cycle, shift mode and the resets, room for each lane's region in its arm, and the spare clusters placed among
-their units' cells.
+their units' cells. The release's own trial runs then found four more cases in what it changes (R24 to R27).
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +438,46 @@ their units' cells.
        (125 ns), stated in the integration notes.
      - ``test=workload`` at 833 ps prints the same 2,767 cycles (``make bench-periods``); the integration notes,
        section Router, carry the grade's bound.
+   * - R24
+     - The sequencer's two copies of the brick-pair states are equal flops, written from the same next state on
+       the same clock with the same reset. Yosys's opt_merge merges equal flops unless both carry keep, so
+       synthesis leaves one set of nine flops for both the crossbar's load side in the brick channel and the
+       sequencer's decisions at the corner, as run 36 had. Run 36's worst path before the tree's repair ran
+       about 230 um from that set to the sequencer's clock gates (-177.0 ps).
+     - medium
+     - The synthesis script (flow/scripts/synth_names.tcl) marks both copies keep.
+     - The netlist's count of nine flops of each copy (u_sequencer.pair_state[0..8] and
+       u_sequencer.issue_pair_state[0..8]). ``make pair-state-proof`` (in CI) proves the copies equal in every
+       state reachable from reset by k-induction and fails at step 9 on a copy with one next state broken.
+   * - R25
+     - Global route's step sets the flow's cell list again and then repairs setup and hold in one call, in which
+       the kit's hold buffers are not allowed, so its hold repair inserts BUFx2. It inserted 91 in release 1.2
+       (run 26) and 76 in run 36, where one HB4xp67 does the work of about 2.8 BUFx2 at FF (R16, estimate).
+     - low
+     - flow/scripts/grt_pre.tcl splits the stage's repair into setup on the flow's cell list and then hold with the
+       kit's hold buffers (HB*xp67) freed. The final ECO stage's route (flow/scripts/eco_route.tcl) frees them
+       for its hold repair too.
+     - The hold cells by kind of cell after global route (scripts/hold_cells.tcl). Run 37's global-route repair
+       inserted 121 hold buffers, all of them HB*xp67.
+   * - R26
+     - A metal-only hold fix finds no delay cell among the spares. Release 1.2's clusters hold one BUFx2 each and
+       no hold buffer, so release 1.3's three hold misses between the clocks took eight of the register
+       cluster's logic spares wired as delays (an XOR2 and an OR2 with their tied inputs, an AO22 fed on all four
+       inputs, a NAND2 on both inputs, inverters). Hold at FF ended at +6.81 ps on the flag's read path, against
+       release 1.2's +7.58 ps.
+     - low
+     - Each of the 12 clusters gains an HB1xp67 and an HB4xp67, a short and a long hold delay.
+     - The spare count, 324 cells in 12 clusters of 27, against release 1.2's 300.
+   * - R27
+     - Unit bounds that the global placer can't honour. With lane 0, lane 1, and the sequencer and twiddle
+       generator at the corner bounded as inclusive, exclusive or suggested regions, OpenROAD's global placer
+       counts the other regions' and the top level's movable cells against each region's free area. It computes
+       a negative target density (GPL-0302, -0.33 for lane 0 and -0.12 for the corner, and -1.2 with a larger
+       lane 0 box) and diverges (GPL-0305). Set after global placement instead, the bounds leave 2,070, 1,934 and
+       2,839 cells outside, beyond the detailed placer's reach of 500 sites and 100 rows, and it stops with
+       DPL-0017.
+     - medium
+     - None. The bounds are dropped, and the flow places the lanes without bounds, as in release 1.2. In run 37
+       lane 0 stands in one region and lane 1 still in two.
+     - Run 37's trial (runs/37_bounds.tcl and runs/37_bounds_trial.tcl), with the placers' messages and each
+       unit's cells inside and outside its bound.

@@ -8,8 +8,10 @@ that notch, next to the exchange pins. This page gives what the block needs from
 are specified in the fft_engine interface, and the floorplan, clocking and timing budgets in the fft_engine
 specification.
 
-This page describes release 1.2, which is built from RTL with the credit-overflow logic in it. It keeps release
-1.0's outline, pins and pin order, so the block fits the chip's floorplan as before.
+This page describes release 2.0, the 1.2 GHz grade, with core_clk at 833 ps and cfg_clk at 1,666 ps. It is built
+again from RTL with release 1.3's function, STATUS.transform_done now in the RTL, and keeps the outline, pins and
+pin order of every release before it, so the block fits the chip's floorplan as before. Release 2.0 is in work and
+not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -28,13 +30,17 @@ This page describes release 1.2, which is built from RTL with the credit-overflo
      - c6d9973
      - the block built again from RTL, with that logic in the RTL and spare cells for metal-only fixes
    * - 1.3
-     - main
+     - c7806b1
      - release 1.2 with STATUS.transform_done added in the metal and via layers from 16 spare cells
+   * - 2.0
+     - main (in work)
+     - release 1.3's function built again from RTL at 833 ps, with two hold buffers added to every spare cluster
 
 Figures measured on the layout that name no run are release 1.0's and come from run 15 in the table of runs
 (``make signoff``, SIGNOFF PASS). Run 16, the same command from a fresh clone of release 1.0, repeated every one of
 them, and so did runs 20 and 21, which also built release 1.1. Release 1.2's figures are in the record of run 26,
-and release 1.3's, with release 1.2's beside them, in the record of runs 28 to 32.
+and release 1.3's, with release 1.2's beside them, in the record of runs 28 to 32. The layout figures of release
+2.0 are in the record of run 37.
 
 Clocks
 ======
@@ -47,14 +53,14 @@ Clocks
      - function mode
      - scan shift
      - at the pins
-     - mean arrival at the registers, run 15 (SS, TT, FF)
+     - mean arrival at the registers, release 1.0 (run 15; SS, TT, FF)
    * - ``core_clk``
-     - 889 ps
+     - 833 ps
      - 10 ns (100 MHz)
      - reference
      - 325, 236, 186 ps
    * - ``cfg_clk``
-     - 1,778 ps, core_clk divided by two, rising edges aligned
+     - 1,666 ps, core_clk divided by two, rising edges aligned
      - 10 ns, the same clock as core_clk
      - within 40 ps of core_clk, either way
      - 341, 247, 193 ps
@@ -68,12 +74,45 @@ and in both modes, and carry that skew as extra uncertainty on every path betwee
 The pins are 1.68 um apart on the south edge (x = 36.96 and 38.64 um in run 15's LEF) and can be routed as a
 matched pair.
 
-Inside, both trees are built to the same mean insertion delay (run 15: cfg_clk 16 ps after core_clk at SS and 7 ps at
-FF), and the eight macros are
-clocked about 60 ps before their address and data registers. The outside delays that the fft_engine specification
-(Timing budget) gives each interface count from the mean arrival at the block's registers in the table above.
-They hold as stated when the chip clocks the neighbouring registers at that time, which means that its tree is
-balanced to the block's insertion delay. The Liberty views carry the exact arcs (see Timing views).
+Inside, both trees are built to the same mean insertion delay, and the eight macros are clocked about 60 ps before
+their address and data registers. Release 1.0 left cfg_clk 16 ps after core_clk at SS and 7 ps at FF (run 15).
+Since release 1.2 sign-off holds cfg_clk's mean arrival within 10 ps of core_clk's at SS.
+
+Port delays
+===========
+
+The delays outside the block are those of releases 1.0 to 1.3, because they are the router's and the neighbours'
+own delays, which a faster grade of this block does not shorten. The block keeps the rest of the period, less
+25 ps of setup uncertainty, for its port registers beside the pins (the fft_engine specification, section Release
+2.0). In function mode scan_in and scan_out have the streams' budget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - clock
+     - period
+     - outside the block
+     - inside the block
+   * - exchange
+     - core_clk
+     - 833 ps
+     - 310 ps
+     - about 498 ps
+   * - streams
+     - core_clk
+     - 833 ps
+     - 445 ps
+     - about 363 ps
+   * - AXI4-Lite
+     - cfg_clk
+     - 1,666 ps
+     - 800 ps
+     - about 841 ps
+
+The outside delays count from the mean arrival at the block's registers. They hold as stated when the chip clocks
+the neighbouring registers at that time, which means that its tree is balanced to the block's insertion delay. The
+Liberty views carry the exact arcs (see Timing views).
 
 Resets
 ======
@@ -130,16 +169,15 @@ directions. The fft_engine interface (Exchange link) gives the rules in full. Th
 The engine drops a flit whose header does not match the round that it expects on that channel, flags it in
 STATUS.header_error and BAD_HEADER, and gives its credit back only when the flit used one. A dropped flit is never
 written. For the throughput that the specification promises (2,767 cycles between transforms on test=workload,
-run 15, against 2,800), the router must return each partner flit at most 150 cycles after ours and turn a credit
-into a flit at our port within about 10 cycles (an estimate from the fft_engine specification, Exchange link). A
-slower router stretches the rounds and loses no data.
+against 2,800, at 833 ps as at 889 ps in ``make bench-periods``), the router must return each partner flit at most
+150 cycles after ours and turn a credit into a flit at our port within about 10 cycles (an estimate from the
+fft_engine specification, Exchange link). A slower router stretches the rounds and loses no data.
 
-The bound is in core_clk cycles, so it tightens in time with the clock. The 1.2 GHz grade (release 2.0, core_clk at
-833 ps) needs each partner flit back within 150 cycles of 833 ps, which is 125 ns, where the 1.125 GHz grade allows
-133 ns. A router that still takes 133 ns gives 160 cycles at 833 ps, and the nine round waits of a forward
-transform on eight nodes an axis then grow by about 10 cycles each, to about 2,857 cycles between transforms against
-the limit of 2,800. The bench's router model counts cycles, so it shows the same 2,767 cycles at both periods and
-cannot show this.
+The bound is in core_clk cycles, so it tightens in time with the clock. Release 2.0 needs each partner flit back
+within 150 cycles of 833 ps, which is 125 ns, where releases 1.0 to 1.3 at 889 ps allow 133 ns. A router that
+still takes 133 ns gives 160 cycles at 833 ps, and the nine round waits of a forward transform on eight nodes an
+axis then grow by about 10 cycles each, to about 2,857 cycles between transforms against the limit of 2,800. The
+bench's router model counts cycles, so it shows the same 2,767 cycles at both periods and cannot show this.
 
 STATUS.credit_overflow (bit 11, W1C) is set when the router gives a credit pulse on a channel that already holds
 31 credits, which breaks the rule above. The engine ignores the pulse, keeps the channel at 31 credits and goes on.
@@ -153,7 +191,9 @@ Pins and notch
 ==============
 
 The 695 signal pins are spread evenly along their stretch of edge, on every other track of the edge's layer. The
-positions below are those of run 15's LEF, in um from the block's southwest corner.
+positions below are those of run 15's LEF, in um from the block's southwest corner, and releases 1.1 to 1.3 kept
+them. Release 2.0's final database and hand-off LEF are compared with release 1.2's floorplan, built from
+commit c7806b1 in a clone of its own (``make compare-pins`` and ``make compare-lef``).
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +284,8 @@ Power
 
 The loads are those of the fft_engine specification (Power plan). Standard-cell power was computed by the
 project's power-load script at TT (0.7 V, 25 C) from the final netlist with the flow's parasitics, using the
-activity of the testbench runs named in the table (run 15, reports in build/power/).
+activity of the testbench runs named in the table. The figures below are release 1.0's at 889 ps (run 15,
+reports in build/power/).
 
 .. list-table::
    :header-rows: 1
@@ -324,6 +365,8 @@ Sign-off and the project's own checks judge the spares as design cells.
      - inverting and-or and or-and terms of four inputs
    * - XOR2x1
      - a comparison, a parity term or an inversion under control of a signal
+   * - HB1xp67, HB4xp67
+     - a hold delay, short or long, for a path that a fix leaves short of hold
    * - TIEHIx1, TIELOx1
      - a constant for a pin that a fix ties off
    * - SDFHx1
@@ -337,13 +380,16 @@ logic in front of D, for example an AO22x1 mux that returns the flop's own value
 enable is low. Its only output is inverted (QN) and also drives the next scan input on its chain, so a fix adds its
 loads to that net and takes the inversion into account.
 
-The spares stand in twelve clusters of 25 cells, placed by flow/scripts/spares.tcl after global placement among
-the cells of the unit that a fix would most likely touch, one or two clusters a unit, at least 5 um from the macros
-and the notch. Each cluster holds four INVx1, three each of NAND2x1 and NOR2x1, two each of AND2x2, OR2x2, AO22x1
-and SDFHx1, and one each of INVx2, BUFx2, AOI22x1, OAI22x1, XOR2x1, TIEHIx1 and TIELOx1; every gate input and
-every flop's D is tied to the cluster's TIELOx1. The gates and ties are marked dont_touch, so a fix clears that
-mark on the spares it uses. The clusters' centres after global placement, from run 26 (release 1.2's closing run), are below. Spare instance
-names begin with ``spare_`` and the cluster's name (``spare_lane0_0_nand2x1_1``, for example).
+The spares stand in twelve clusters of 27 cells, 324 in all, placed by flow/scripts/spares.tcl after global
+placement among the cells of the unit that a fix would most likely touch, one or two clusters a unit, at least
+5 um from the macros and the notch. Each cluster holds four INVx1, three each of NAND2x1 and NOR2x1, two each of
+AND2x2, OR2x2, AO22x1 and SDFHx1, and one each of INVx2, BUFx2, AOI22x1, OAI22x1, XOR2x1, HB1xp67, HB4xp67,
+TIEHIx1 and TIELOx1. Every gate input and every flop's D is tied to the cluster's TIELOx1. The two hold buffers
+are new in release 2.0, because release 1.3 had to build its hold delays from logic spares. The gates and ties are
+marked dont_touch, so a fix clears that mark on the spares it uses. The clusters' centres after global placement
+in run 26 (release 1.2's closing run) are below. Release 2.0 places its clusters by the same script among the
+same units, at centres that follow its own placement. Spare instance names begin with ``spare_`` and the
+cluster's name (``spare_lane0_0_nand2x1_1``, for example).
 
 .. list-table::
    :header-rows: 1
@@ -380,19 +426,24 @@ names begin with ``spare_`` and the cluster's name (``spare_lane0_0_nand2x1_1``,
      - exchange out
      - (43.8, 111.8), (53.0, 135.4)
 
-Release 1.3 used 16 of regs_0's 25 spares for STATUS.transform_done: both SDFHx1, the three NOR2x1, both AO22x1,
-both OR2x2, both AND2x2, three INVx1, one NAND2x1, the BUFx2 and the XOR2x1 (build/transform_done/eco_changes.txt
-lists each pin that it moved). regs_0 has one INVx1, the INVx2, two NAND2x1, the AOI22x1, the OAI22x1 and its ties
-left, and the other eleven clusters are untouched. Release 1.3's pins, pin order, outline and hand-off LEF are
-release 1.2's, so the block drops into the chip's floorplan unchanged.
+Release 1.3 used 16 of release 1.2's regs_0 spares for STATUS.transform_done. Release 2.0 holds that logic in
+its RTL, so all of its spares are free.
 
-A fix takes its cells from the cluster nearest the logic that it changes, and the changed nets are then routed again
-incrementally, as in the flow's ECO route step.
+A metal-only fix takes its cells from the cluster nearest the logic that it changes. It is written as an edit
+script on the final database, which rewires spares and the nets of cells already in the design, and
+``make metal-eco ECO_EDITS=script`` runs it on a copy of that database (eco/metal_only.tcl). The edits are made
+between the start and the end of an incremental global route, and only the edited nets are routed again. No
+repair, legalization or fill runs, so every cell keeps its master and its place. The flow's final report and the
+GDS follow in build/metal_eco, and the masks comparison (eco/masks.py) lists the layers that changed and fails on
+any changed cell instance or any changed shape below M1. ``make test-masks`` shows it failing on a copy of the
+final GDS with one cell moved by a site. A hold miss that the fix causes is mended with the cluster's HB1xp67 or
+HB4xp67, or with routing. Release 1.3 was made in the same way on a copy of release 1.2's final database. No
+metal-only fix has been made on release 2.0.
 
 Timing views
 ============
 
-The hand-off Liberty has two corners, fft_engine_WC.lib at SS (0.63 V, 100 C) and fft_engine_BC.lib at FF
+The hand-off Liberty has two corners, fft_engine_SS.lib at SS (0.63 V, 100 C) and fft_engine_FF.lib at FF
 (0.77 V, 0 C), and no typical view. Each was written in an OpenROAD session of its own, so that each keeps its own
 corner's delays, from the final database with its parasitics and the final SDC. The views are written from that SDC
 without its set_driving_cell, because the timing-model writer would otherwise count the input driver, clock pins
@@ -423,10 +474,11 @@ macro in a small wrapper and as the netlist with its SPEF, in each mode.
 Hand-off views
 ==============
 
-``make signoff`` builds every view from a clean checkout into build/fft_engine/ (``make final`` and ``make views``
-alone build the layout and the views). Releases 1.0 and 1.1 are built from clones of their commits (0af8de1 and
-12afd4a), with the make targets that each commit's README names. The ports and pins of the three releases are the
-same. The README gives the sign-off status and the measured figures.
+``make signoff`` builds release 2.0 from a clean checkout and gathers every view in build/views (``make final``
+and ``make views`` alone build the layout and the views, and ``make power`` the power reports in build/power).
+Releases 1.0 to 1.3 are built from clones of their commits (0af8de1, 12afd4a, c6d9973 and c7806b1), with the make
+targets that each commit's README names. The ports and pins of the five releases are the same. The README gives
+the sign-off status and the measured figures.
 
 .. list-table::
    :header-rows: 1
@@ -442,14 +494,18 @@ same. The README gives the sign-off status and the measured figures.
    * - netlist
      - the final Verilog netlist, with names that Verilog accepts
    * - SPEF
-     - parasitics of the final layout
+     - parasitics of the final layout, one file a corner (SS, TT and FF) where sign-off has extracted them from the
+       final database, else the flow's final SPEF for every corner
    * - SDC
-     - the constraints of the modes func and shift, and the flow's final.sdc
+     - one file for each of the modes func and shift, standing alone
    * - power reports
      - full, partial, idle and stretched-round load at TT (``make power``)
 
 What was not checked
 ====================
+
+This list was written for release 1.0's sign-off (run 15), and its figures are that run's. Release 2.0 has not
+been signed off.
 
 - The SRAM model is typical only, and its GDS is empty. Timing and power through the macros are estimates, and
   DRC and LVS take the macros as black boxes with their LEF pins.
@@ -467,6 +523,6 @@ What was not checked
 - IR drop is static only, and power was computed at TT only.
 - The abstract writer's LEF obstructs the whole 158 um square. scripts/views_lef.tcl writes the hand-off LEF with
   the obstructions over the L, after checking on the database that nothing lies in the notch.
-- Nothing is listed as pending. Run 15's clock sinks span 303 to 461 ps at SS (sign-off's clock_skew_ns, 158 ps),
-  set by two late registers, and repair after the tree adds about 3,300 hold buffers. Release 1.0 had no limit on
-  either, and release 1.2 sets targets on both (the fft_engine specification, Release 1.2).
+- Release 1.0 listed nothing as pending. Run 15's clock sinks span 303 to 461 ps at SS (sign-off's clock_skew_ns,
+  158 ps), set by two late registers, and repair after the tree adds about 3,300 hold buffers. Release 1.0 had no
+  limit on either, and release 1.2 sets targets on both (the fft_engine specification, Release 1.2).

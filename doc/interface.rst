@@ -23,12 +23,12 @@ Ports
      - in
      - 1
      -
-     - core clock, 889 ps
+     - core clock, 833 ps
    * - ``cfg_clk``
      - in
      - 1
      -
-     - core_clk divided by two, rising edges aligned
+     - core_clk divided by two, rising edges aligned, 1,666 ps
    * - ``core_rst_n``
      - in
      - 1
@@ -469,8 +469,9 @@ Where requests meet
 Releases
 ========
 
-This document describes release 1.3. The four releases have the same ports and register map, and differ only in
-the handling of a credit overflow and in STATUS bit 12.
+This document describes release 2.0, the 1.2 GHz grade, whose core_clk runs at 833 ps and cfg_clk at 1,666 ps.
+Releases 1.0 to 1.3 run them at 889 and 1,778 ps. The five releases have the same ports and register map, and
+differ only in the clock periods, in the handling of a credit overflow and in STATUS bit 12.
 
 =======  ====================  ==========================================================  =====================
 release  commit                credit overflow                                             STATUS.transform_done
@@ -480,7 +481,9 @@ release  commit                credit overflow                                  
                                credits and the transform hangs in its next round.
 1.1      12afd4a               as described above, made as an ECO on release 1.0's layout  bit 12 reads 0
 1.2      c6d9973               as described above, in the RTL                              bit 12 reads 0
-1.3      main                  as in release 1.2                                           as described above,
+1.3      c7806b1               as in release 1.2                                           as described above,
                                                                                            a metal-only ECO on
                                                                                            release 1.2's layout
+2.0      main (in work)        as in release 1.2                                           as described above,
+                                                                                           in the RTL
 =======  ====================  ==========================================================  =====================

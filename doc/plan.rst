@@ -10,8 +10,8 @@ exchange rounds. In a round the node trades half its brick with one partner over
 its half of the butterflies.
 
 Two butterfly lanes each finish one butterfly a cycle, so a stage of 256 butterflies takes 128 cycles. Three
-pairs of 128x64 macros hold bricks and two more hold partner data. The block runs at 1.125 GHz in ASAP7, is
-implemented flat and is handed to chip integration as one hard macro. What is seen at the ports and registers is
+pairs of 128x64 macros hold bricks and two more hold partner data. The block ran at 1.125 GHz in ASAP7 up to
+release 1.3, and release 2.0 is its 1.2 GHz grade (section Release 2.0). It is implemented flat and is handed to chip integration as one hard macro. What is seen at the ports and registers is
 specified in the fft_engine interface, and the bit-exact model in model/ is the executable form of the rules below.
 
 .. list-table:: Units
@@ -1030,8 +1030,8 @@ Releases
      - main (in work)
      - the 1.2 GHz grade: release 1.3's function built again from RTL with core_clk at 833 ps
 
-Each release is built from a clone of its commit, and ``make`` on main still builds release 1.2. This
-specification describes release 1.3, and the section Release 2.0 what the faster grade changes.
+Releases 1.0 to 1.3 are built from clones of their commits, and ``make`` on main builds release 2.0. The sections
+before Release 2.0 give the design at 889 ps, and the section Release 2.0 what the faster grade changes.
 
 Release 1.1
 -----------
@@ -1249,8 +1249,8 @@ Release 2.0 is a faster grade of the same engine. core_clk runs at 1.2 GHz (833 
 (1,666 ps), still core_clk divided by two with rising edges aligned, and scan shift stays at 100 MHz. The function
 is release 1.3's, with transform_done in the RTL, and the outline, the pins and their order are release 1.2's, so
 the block drops into the chip's floorplan unchanged. A transform keeps its 2,767 cycles and takes 2.31 us instead of
-2.46 us. The grade is built again from RTL, as release 1.2 was, and releases 1.2 and 1.3 stay buildable from
-their commit.
+2.46 us. The grade is built again from RTL, as release 1.2 was. ``make`` on main builds it, and releases 1.0 to 1.3
+are built from clones of their commits.
 
 Limits
    Every limit of the requirements holds except the two periods. The port delays outside the block stay in
@@ -1261,30 +1261,121 @@ Limits
    833 ps, which is 125 ns (review finding R23).
 
 Names
-   The sign-off level is fft_engine_1g2 (signoff/fft_engine_1g2.toml with the grade's limits), with its design
-   description in designs/fft_engine_1g2.json and its constraints by mode in constraints/fft_engine_1g2 (the shift
-   mode's are release 1.2's, since scan shift keeps its period). The top module, clocks, resets, modes and ports
-   keep their names.
+   The sign-off level is fft_engine_1g2, configured in signoff/fft_engine_1g2.toml with the grade's locked limits.
+   Its design description, designs/fft_engine_1g2.json, names rtl/ and tb/ and gives both periods. The constraints
+   are in constraints/ (block.sdc, func.sdc, shift.sdc, flow.sdc and derate.sdc), and periods.tcl reads both
+   periods from the design description for them. The shift mode's SDC is release 1.2's, since scan shift keeps its
+   period. The flow settings are in flow/config.mk. Release 1.2's sign-off configuration and release 1.3's ECO
+   folder and configuration have left main. signoff/fft_engine.limits.toml stays, because it is a locked copy. The
+   metal-only ECO session stays as eco/metal_only.tcl, with its masks comparison eco/masks.py. The top module,
+   clocks, resets, modes and ports keep their names.
 
 Periods
    The bench makes core_clk at the period that each run is given (``+period_ns``), low for the longer half of an
    odd count of picoseconds, so 445 and 444 ps at 889 ps and 417 and 416 ps at 833 ps. cfg_clk toggles at each
-   rising edge of core_clk. Every run keeps its cycles at both periods (review finding R22). The grade's
-   constraints, its flow settings and the power script read the periods from the grade's design description and
-   stop without them.
+   rising edge of core_clk. Every run keeps its cycles at both periods (review finding R22). The constraints, the
+   flow settings and the power script read the periods from the design description and stop without them.
 
-RTL
-   For now the grade's RTL and bench are release 1.3's patched copies. An RTL change needs a report at 833 ps that
-   shows its path, and keeps what the bench checks: read to write in at most ten cycles, the same issue rules and
-   at most 2,800 cycles for the workload. Duplicating a register that fans out across both lanes (the valid bits,
-   the gate enables, the multiplier isolation and the credit stall) keeps all three.
+RTL and bench
+   The RTL is release 1.3's with the transform_done patch folded in, and tb/ is release 1.3's patched bench with
+   the period change, the bench locked for this release. An RTL change needs a report at 833 ps that shows its
+   path, and keeps what the bench checks: read to write in at most ten cycles, the same issue rules and at most
+   2,800 cycles for the workload.
+
+   The one RTL change is a second copy of the brick-pair states in fft_sequencer. In run 36 the placer put the
+   nine pair_state flops in the brick channel beside the crossbar that they steer, about 230 um of wire from the
+   sequencer's clock gates at the corner, and 38 of the 74 paths that failed before the tree's repair started
+   there. Now pair_state decodes only load_pair and load_allow, the crossbar's load side in the brick channel,
+   and issue_pair_state serves every other decision of the sequencer at the corner. Both are written from the
+   same next state on the same gated clock, so no cycle changes. The bench's figures at 833 ps are unchanged,
+   with 2,767 cycles between transforms and CYCLES 2,762 in test=workload.
+
+   Yosys's opt_merge merges equal flops unless both carry keep, so the synthesis script
+   (flow/scripts/synth_names.tcl) marks both copies keep. The netlist has nine flops of each
+   (u_sequencer.pair_state[0..8] and u_sequencer.issue_pair_state[0..8]), with the synchronous reset as logic in
+   front of D. The copies are proved equal in every state reachable from reset by k-induction over 4 steps
+   (``make pair-state-proof``, in CI), and the proof fails at step 9 on a copy with one next state broken. The
+   RTL asserts them equal (``make bench-assertions``). Eight mutants of the copies were made by hand
+   (``make pair-state-mutants``). Five are caught by the top bench built without assertions. The other three
+   widen a copy's enable or clock, which only rewrites the value that it already holds, and are proved to change
+   no port of fft_sequencer.
+
+   The unit benches run again on rtl/ in CI (``make unit-benches`` and ``make test-unit-benches``). All eight
+   pass, and each fails on a hand-made mutant of its unit. fft_regs's bench now also drives an fft_engine
+   instance to check STATUS.transform_done: set, W1C clear, a clear and a finish in the same cycle, and each
+   domain's reset.
+
+Timing
+   Run 37, the grade's first full run, placed the new RTL at WNS -24.1 ps with ideal clocks, with 3 failing
+   endpoints, all in lane 0 and all of threshold voltage. Run 36 had -21.8 ps there, with 25 failing endpoints,
+   all in the sequencer. The tree's repair in run 37 worked on 58 setup endpoints with 13 buffers and 26 resized
+   cells (17 of them by threshold voltage), where run 36's used 43 buffers and 47 resized cells. Global route
+   had no overflow (M2 49.6%, M3 44.0% used). Its repair worked on 102 setup endpoints with 35 buffers and 33
+   resized cells, and the flow's worst setup slack was then +14.87 ps, with 51,337 standard-cell instances.
 
 Floorplan
-   Each lane is to be placed as one region on its data path, lane 0 north of the brick channel and lane 1 east of
-   it against the inside corner, with the twiddle generator and the sequencer at the corner between them, by
-   bounds that the floorplan script writes from the units' instance names. Release 1.2's placer left each lane in
-   two regions, and the first trial at 833 ps ran on release 1.2's floorplan without bounds.
+   The lanes are placed by the flow without bounds, as in release 1.2. We planned to place each lane as one
+   region on its data path, and run 37's trial (runs/37_bounds.tcl and runs/37_bounds_trial.tcl) tried the
+   bounds below. A gate without a unit's name joins a unit when all that it reaches belongs to that unit.
+
+   .. list-table:: Unit bounds of run 37's trial, and the cells of its global placement inside and outside them
+      :header-rows: 1
+      :widths: 40 30 15 15
+
+      * - unit
+        - bound, x by y (um)
+        - inside
+        - outside
+      * - lane 0, north of the brick macros
+        - 17.8 to 79.0 by 75.9 to 109.9
+        - 6,144
+        - 2,070
+      * - lane 1, east of the east brick column
+        - 76.5 to 130.5 by 1.1 to 39.5
+        - 6,294
+        - 1,934
+      * - sequencer and twiddle generator, at the corner
+        - 76.5 to 103.4 by 39.5 to 79.1
+        - 604
+        - 2,839
+
+   The first attempt gave the bounds to the global placer. With inclusive, exclusive or suggested regions alike,
+   OpenROAD's global placer computed a negative target density for each region (GPL-0302, -0.33 for lane 0 and
+   -0.12 for the corner, and -1.2 with a larger lane 0 box) and then diverged (GPL-0305). It counts the movable
+   cells of the other regions and of the top level against each region's free area. The second attempt set the
+   bounds after global placement, so that detailed placement would move the strays in. The detailed placer
+   stopped with DPL-0017 (it cannot place ``u_twiddle.valid_fold$_DFF_P_``), because the strays lie beyond its
+   reach of 500 sites and 100 rows.
+
+   So the bounds are dropped. In run 37 lane 0 stands in one region around (53, 78) um, and lane 1 still in two,
+   619 named cells around (105, 19) um and 372 around (42, 22) um. No failing path crossed between lane 1's
+   regions in run 36.
+
+Hold repair
+   The kit's hold buffers (HB*xp67) serve hold repair at every stage. After the tree they do so as in release
+   1.2. Global route's step sets the flow's cell list again before it repairs setup and hold in one call, so
+   release 1.2 inserted 91 BUFx2 there and run 36 inserted 76. flow/scripts/grt_pre.tcl splits that repair into
+   setup on the flow's cell list and then hold with the hold buffers freed. The final ECO stage's route
+   (flow/scripts/eco_route.tcl) frees them for its hold repair too. In run 37 the tree's repair turned 322 input
+   port buffers into hold buffers and inserted 318 hold buffers (run 36: 1,155), and global route's repair
+   inserted 121, all of them the kit's hold buffers.
+
+Spare cells
+   Each of the 12 clusters gains an HB1xp67 and an HB4xp67, a short and a long hold delay, so that a metal-only
+   fix has delay cells. Release 1.3 had to build its hold delays from logic spares, because its cluster held one
+   BUFx2. That makes 324 spare cells, against release 1.2's 300. ``make metal-eco ECO_EDITS=script`` runs a
+   metal-only fix on a copy of the final database, and ``make test-masks`` shows the masks comparison failing on
+   a copy of the final GDS with one cell moved by a site. No metal-only fix is due in this release.
+
+Constraints
+   The flow's SDC leaves scan_en and test_mode free, where sign-off's two modes hold them constant. Sign-off's
+   functional mode still times scan_in to SI and every hop from a flop to SI at core_clk, because the scan flops'
+   SI checks do not depend on SE (release 1.2's sign-off timing lists scan_in[1] to u_lane0.slice_sum[3][14]/SI
+   at +121 ps). The only paths that the flow times beyond sign-off's two modes are therefore those from scan_en
+   and test_mode themselves, which it times as multicycle paths. We keep them so that the SE pins and the
+   synchronizers' bypass get repaired at all.
 
 The grade keeps release 1.2's own targets: at most 1,700 hold cells, setup at least +15 ps at SS and hold at least
-+3.5 ps at FF in both modes, clock_skew_ns at most 120 ps, cfg_clk's mean arrival within 10 ps of core_clk's at SS,
-and the 300 spare cells in release 1.2's clusters.
++3.5 ps at FF in both modes, clock_skew_ns at most 120 ps, and cfg_clk's mean arrival within 10 ps of core_clk's at
+SS. It is signed off when ``make signoff`` from a clean checkout builds it from RTL and ends in SIGNOFF PASS with an
+empty pending list.

@@ -2,9 +2,9 @@
 Release history
 ===============
 
-The fft_engine is one flat hard macro in ASAP7 at 889 ps, handed to the chip as one block. It has had four
-releases. Every release keeps release 1.0's outline, pins and pin order, so each one drops into the chip's
-floorplan unchanged.
+The fft_engine is one flat hard macro in ASAP7, handed to the chip as one block. It has had four releases at
+889 ps, and release 2.0, the 1.2 GHz grade at 833 ps, is in work. Every release keeps release 1.0's outline, pins
+and pin order, so each one drops into the chip's floorplan unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -47,12 +47,25 @@ floorplan unchanged.
        own check passing on both databases; ``signoff run --release`` on its build, beside the locked limits:
        release 1.2 SIGNOFF PASS (29 checks, record 28 of 28), release 1.3 SIGNOFF PASS (30 checks, record 28 of
        28); run 33 repeats it on a new machine, with the same figures and ``--release`` results
+   * - 2.0
+     - main
+     - the 1.2 GHz grade, with core_clk at 833 ps and cfg_clk at 1,666 ps, release 1.3's function with
+       STATUS.transform_done in the RTL, built again from RTL with a second copy of the sequencer's brick-pair
+       states, hold repair with the kit's hold buffers at every stage and 324 spare cells, in release 1.0's
+       outline, pins and pin order
+     - in work, not signed off
 
 A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
 with the repository, so the table above is the record. Release 1.2 is built from RTL that carries the
 credit-overflow logic itself. Release 1.1's ECO folder (eco/credit_overflow), its sign-off configuration and its
 make targets left main with release 1.2, so release 1.1 is built from a clone of commit 12afd4a. The README's table
 of targets gives every signed-off release's measured figures beside the limits.
+
+``make`` on main now builds release 2.0. Release 1.2's sign-off configuration and release 1.3's ECO folder and
+configuration have left main, so releases 1.0 to 1.3 are each built from a clone of their commit (0af8de1,
+12afd4a, c6d9973 and c7806b1), with the make targets that the commit's README names. In such a clone the lock
+check compares the release's files with release 2.0's lock, so it fails on tb, which release 2.0 changed, as
+release 1.0's failed on rtl in run 34.
 
 Release 1.0
 ===========

@@ -7,9 +7,9 @@ repo=$(cd "$here/../.." && pwd)
 work=${1:?usage: run.sh WORK_DIR [RTL_DIR [CHECK...]]}
 rtl=$(cd "${2:-$repo/rtl}" && pwd)
 
-# Checks, by default those of release 1.2's RTL
+# Checks, by default every one
 shift $(($# < 2 ? $# : 2))
-checks_asked=${*:-lane_rounding rx_header_gate tx_point_staging}
+checks_asked=${*:-lane_rounding rx_header_gate tx_point_staging transform_done_clear}
 for check in $checks_asked; do
   if [ ! -d "$here/$check" ]; then
     echo "FAIL: no check $check in $here"
@@ -104,9 +104,9 @@ verdict() {
 
   checks=$((checks + 1))
   if [ "$outcome" = "$expected" ]; then
-    printf "ok    %-32s %-6s as expected  %4d s  %s\n" "$name" "$outcome" "$seconds" "$detail"
+    printf "ok    %-34s %-6s as expected  %4d s  %s\n" "$name" "$outcome" "$seconds" "$detail"
   else
-    printf "FAIL  %-32s %-6s expected %-4s %4d s  %s\n" "$name" "$outcome" "$expected" "$seconds" "$detail"
+    printf "FAIL  %-34s %-6s expected %-4s %4d s  %s\n" "$name" "$outcome" "$expected" "$seconds" "$detail"
     failures=$((failures + 1))
   fi
 }
