@@ -95,7 +95,9 @@ for tool in ("iverilog", "vvp"):
         fail(f"{tool} is not installed")
 work.mkdir(parents=True, exist_ok=True)
 image = shown(work / "reset_x.vvp")
-compile_command = ["iverilog", "-g2012", "-o", image, "-s", "reset_x_tb"] + sources
+# Icarus cannot elaborate the sequencer's assertion, which compares the two copies of the pair states as whole
+# arrays, and this check judges no assertion, so assertions are left out of the build.
+compile_command = ["iverilog", "-g2012", "-gno-assertions", "-o", image, "-s", "reset_x_tb"] + sources
 print("compile:", " ".join(compile_command))
 result = subprocess.run(compile_command, cwd=ROOT, capture_output=True, text=True)
 (work / "compile.log").write_text(result.stdout + result.stderr)
