@@ -363,6 +363,15 @@ ci-parts: pair-state-proof
 pair-state-mutants:
 	formal/pair_state_copies/mutants/run.sh build/pair_state_copies/mutants
 
+# Today's sequencer equals release 1.3's (read from commit c7806b1 and its ECO patch) at every output port in every
+# state reachable from reset (k-induction), and a copy whose issue_pair_state runs a cycle late must fail (under a
+# minute; needs the repository's history)
+.PHONY: sequencer-ports-proof
+sequencer-ports-proof:
+	$(lower_priority) formal/sequencer_ports/run.sh build/sequencer_ports
+
+ci-parts: sequencer-ports-proof
+
 # Every unit bench of tb/unit on rtl/, four Verilator threads in all, and then each bench on a hand-made mutant of
 # its unit, which it must fail (scripts/unit_benches.py --mutants runs both)
 .PHONY: unit-benches test-unit-benches
