@@ -193,13 +193,23 @@ proc port_clocks::align {block window reach_um} {
 
   # A port register behind a clock gate moves to the net below the same gate that arrives nearest its
   # clock's mean. The gate itself stays, since its branch was balanced as a whole (balance_gates); moving it
-  # for a few of its registers put u_sequencer.u_walk_gate's 95 um branch 35 ps early on run 14.
+  # for a few of its registers put u_sequencer.u_walk_gate's 95 um branch 35 ps early on run 14. A gate whose
+  # registers are all on port paths is the exception: it moves as a whole, like a free-running register, since
+  # the nets below it arrive together. On run 37's tree u_exch_tx.u_gate_output's 136 output registers stood
+  # +62 ps from the mean before the first alignment and +92 ps after the last, with no net below the gate
+  # early enough.
   set moved 0
   set delayed 0
   set ::port_clocks::failed 0
   set taken [dict create]
   set groups [dict create]
   set below [dict create]
+  set gate_counts [gate_offsets $block $means]
+  set port_counts [dict create]
+  foreach name $registers {
+    set gate [gate_of [$block findInst $name]]
+    if {$gate ne ""} { dict incr port_counts [$gate getName] }
+  }
   foreach name $registers {
     set inst [$block findInst $name]
     set found [arrival $name CLK]
@@ -210,6 +220,14 @@ proc port_clocks::align {block window reach_um} {
     if {$gate eq ""} {
       dict set groups [list free $name] clock $clock
       dict set groups [list free $name] offsets [list $off]
+      continue
+    }
+    set gate_name [$gate getName]
+    if {[dict get $port_counts $gate_name] == [lindex [dict get $gate_counts $gate_name] 1]} {
+      set key [list gate $gate_name]
+      set offsets [expr {[dict exists $groups $key] ? [dict get $groups $key offsets] : {}}]
+      dict set groups $key clock $clock
+      dict set groups $key offsets [linsert $offsets end $off]
       continue
     }
     if {abs($off) <= $window} continue
@@ -226,7 +244,7 @@ proc port_clocks::align {block window reach_um} {
   }
   estimate_parasitics -placement
 
-  # a free-running register alone
+  # a free-running register alone, or a gate whose registers are all port registers
   set free [dict create core_clk [free_nets $block core_clk] cfg_clk [free_nets $block cfg_clk]]
   dict for {key group} $groups {
     lassign $key kind name
