@@ -100,6 +100,8 @@ final: route
 	cp $(flow_results)/6_final.sdc $(flow_handoff)/final.sdc
 	cp $(flow_results)/6_final.spef $(flow_handoff)/final.spef
 	cp $(flow_results)/eco/changes.txt $(flow_handoff)/eco_changes.txt
+	rm -f $(flow_handoff)/eco_misses.txt
+	if [ -f $(flow_results)/eco/misses.txt ]; then cp $(flow_results)/eco/misses.txt $(flow_handoff)/eco_misses.txt; fi
 
 check-floorplan: place
 	CHECK_STAGE=placed CHECK_ODB=$(flow_handoff)/placed.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl

@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # ECO stage on the final database. Each round times the block in both modes at SS and FF as sign-off does
 # (eco_check.tcl, one session each), and each mode that misses gets a fix session (eco_fix.tcl). After three
-# rounds a remaining miss fails the stage. The result replaces 6_final.odb, .def and, when nets were routed
-# again, .spef, and the changes are listed in eco/changes.txt.
+# rounds a remaining miss is written to eco/misses.txt and left to sign-off. The result replaces 6_final.odb, .def
+# and, when nets were routed again, .spef, and the changes are listed in eco/changes.txt.
 #   eco_stage.sh RESULTS_DIR ORFS_COMMAND...
 set -euo pipefail
 
@@ -57,9 +57,12 @@ for round in 0 1 2 3; do
     echo "eco: round $round passes in both modes at SS and FF"
     break
   fi
+  # What three rounds leave is for sign-off to judge: the stage goes on to the GDS from its best database, and
+  # the last round's lines stay in eco/misses.txt.
   if [ $round -eq 3 ]; then
-    echo "eco: misses remain after three rounds"
-    exit 1
+    cat "$work"/check_${round}_*.txt > "$work/misses.txt"
+    echo "eco: misses remain after three rounds (eco/misses.txt)"
+    break
   fi
   for mode in func shift; do
     grep -q "^fail $mode \|^pass $mode .* clock open" "$work"/check_${round}_${mode}_*.txt || continue

@@ -120,43 +120,41 @@ and Python 3 with NumPy; `make model` also installs Debian's rumur for the Murph
 
 | command | what it does |
 |---|---|
-| `make test` | what CI runs, eight jobs side by side: sign-off of the lock, design, bench, coverage and mutants, of release 1.3's design and bench on the patched copies, and of the 1.2 GHz grade's lock, design and bench at 833 ps; the bench with assertions (and its failing case); every bench run at 889 and 833 ps with the same cycles (and its failing case); the grade's period sources, each failing without a period; the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks; the Makefile's variables each assigned once (and its failing case) |
+| `make test` | what CI runs, eight jobs side by side: sign-off of the lock, design, bench, coverage and mutants at 833 ps; the bench with assertions (and its failing case); every bench run at 889 and 833 ps with the same cycles (and its failing case); the period sources, each failing without a period; the unit benches and their mutants; the proofs of the sequencer's two pair-state copies and of its ports against release 1.3's (each with its failing case); the flow through placement; `signoff run --early` on the placed database; the floorplan and scan check (and its failing case); the model check and the own checks; the Makefile's variables each assigned once (and its failing case) |
 | `make model` | regenerates the test vectors in tests/cases/ from the model, and runs the Murphi models of the exchange link |
 | `make model-check` | the model against a floating-point 3D DFT of the whole grid |
-| `make cts`, `make route`, `make final` | the clock tree, routing, and the final database with its ECO stage and the GDS |
-| `make synth`, `make floorplan`, `make place` | the flow by stage, each saving its database under build/; a stage runs again only when its own inputs' content changes |
+| `make synth`, `make floorplan`, `make place` | the flow by stage, each saving its database under build/fft_engine_1g2; a stage runs again only when its own inputs' content changes |
+| `make cts`, `make global-route`, `make route`, `make final` | the clock tree, global route, detailed route from the global-route database, and the final database with its ECO stage and the GDS |
+| `make cts-unrepaired`, `make paths` | the tree again without timing repair, and the failing setup endpoints by unit and cause at placement, tree and global route (scripts/path_causes.py) |
 | `make power` | power reports at idle, partial, full load and with stretched rounds in build/power/, and the ratios checked against their limits |
 | `make views`, `make read-views` | the hand-off views in build/views/ (GDS, LEF, Liberty at SS and FF, netlist, SPEF, a stand-alone SDC for each mode), and their read-back in a fresh OpenROAD session as a macro and as a netlist |
-| `make bench-assertions` | the twelve bench runs with the RTL's own assertions compiled in (the sign-off bench check builds without them), and with `test-bench-assertions` its failing case |
+| `make bench-assertions` | the twelve bench runs with the RTL's own assertions compiled in, and with `test-bench-assertions` its failing case |
+| `make bench-periods` | every bench run at 889 and 833 ps with the same port traffic cycle by cycle and the same cycle counts (with `test-bench-periods` its failing case); `test-period-sources` shows the power script, the SDC and the flow settings failing without a period |
+| `make unit-benches`, `make test-unit-benches` | the unit benches of tb/unit on rtl/, and each one failing on a hand-made mutant of its unit |
+| `make pair-state-proof`, `make pair-state-mutants` | the sequencer's two pair-state copies equal in every reachable state (k-induction), and the hand-made mutants of the copies, each caught by the bench or proved to change no port (outside CI) |
+| `make sequencer-ports-proof` | the sequencer equal to release 1.3's at every output port (k-induction, release 1.3's read from its commit) |
 | `make make-vars-check` | checks that the Makefile gives each variable one value, since a recipe reads the last one, even one written below it (release 1.1's first `make signoff` from a fresh clone stopped on such a pair, run 20), and that a copy with a second assignment fails |
 | `make mutant-proofs` | the formal proofs that the surviving mutants change no port (outside CI) |
-| `make eco-mutant-proofs` | the same proofs on release 1.3's patched RTL, with the proof on the clear decode of transform_done (outside CI) |
-| `make eco-clock-sinks` | clock sink arrivals at SS of release 1.2's and release 1.3's sign-off timing compared by clock and sink, with cfg_clk's offset (after `make signoff`) |
-| `make hold-cells` | hold cells by kind of endpoint after the tree, after global route and on the final database, and the placed cells, against release 1.2's bounds (with `test-hold-cells` its failing case) |
-| `make compare-pins` | the final database's die, core and pins against release 1.1's floorplan, built from its commit (with `test-compare-pins` its failing case) |
-| `make compare-lef` | the hand-off LEF's size and pins (build/views, after `make views`) against release 1.1's die and pins from the same floorplan (with `test-compare-lef` its failing case) |
+| `make hold-cells` | hold cells by kind of endpoint and by master after the tree, after global route and on the final database, and the placed cells, against the bounds of 1,700 and 48,600 (with `test-hold-cells` its failing case) |
+| `make compare-pins`, `make compare-lef` | the final database's die, core and pins, and the hand-off LEF's size and pins, against release 1.2's floorplan, built from commit c7806b1 in a clone of its own (each with its failing case) |
+| `make metal-eco ECO_EDITS=script`, `make test-masks` | a metal-only fix on a copy of the final database (eco/metal_only.tcl) with the masks comparison (eco/masks.py), and that comparison failing on a copy of the final GDS with one cell moved by a site |
 | `make picture` | the floorplan picture above, from the final database |
-| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks, for release 1.2 and then for release 1.3 |
-| `make eco` | release 1.3's ECO on a copy of the final database (build/transform_done/start.odb): eco/transform_done/eco.tcl rewires the spares and routes the edited nets, the flow's final report and the GDS follow, and eco/transform_done/masks.py lists the changed layers (build/transform_done/masks.txt) |
-| `make eco-sources`, `make eco-synth` | the patched copies of the RTL and bench under build/transform_done/src, and their synthesis, which equivalence compares with |
-| `make eco-signoff` | release 1.3's views, `signoff run signoff/fft_engine_transform_done.toml --record` and the own checks on its database, with `eco-compare-lef` (the LEF against release 1.2's), `test-eco-masks` and the picture |
-| `make bench-periods` | every bench run at 889 and 833 ps on release 1.2's design and on the grade's, with the same port traffic cycle by cycle and the same cycle counts (with `test-bench-periods` its failing case, a bench whose clock ignores the period); `test-period-sources` shows the power script, the grade's SDC and its flow settings failing without a period |
-| `make grade-place`, `make grade-cts`, `make grade-global-route` | the 1.2 GHz grade's trial: release 1.3's patched RTL with the grade's constraints through release 1.2's flow, in build/fft_engine_1g2 |
-| `make grade-cts-unrepaired`, `make grade-paths` | the trial's tree again without timing repair, and the failing setup endpoints by unit and cause at each stage (scripts/path_causes.py) |
+| `make signoff` | the whole flow from a clean checkout to GDS, then `signoff run --record` and the project's own checks |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | rtl/ | the SystemVerilog of the engine, one module per file |
-| tb/ | the top-level testbench, its router model and AXI4-Lite master; unit benches in tb/unit |
+| tb/ | the top-level testbench, its router model and AXI4-Lite master (equal to the bench locked for release 2.0); unit benches in tb/unit |
 | model/ | the bit-exact model, the issue schedule and the vector generator |
 | tests/cases/ | generated vectors (each file says so) |
-| constraints/ | SDC by mode (func, shift) and the flow's own; the 1.2 GHz grade's in constraints/fft_engine_1g2 |
-| flow/ | the ORFS design configuration (the grade's in config_1g2.mk) and the project's Tcl hooks |
-| designs/ | the 1.2 GHz grade's design description |
+| constraints/ | SDC by mode (func, shift), the flow's own, and periods.tcl, which reads both periods from the design description |
+| flow/ | the ORFS design configuration and the project's Tcl hooks |
+| designs/ | the design description, fft_engine_1g2.json |
+| formal/ | the mutant proofs, the proof of the two pair-state copies and the sequencer's port proof |
+| eco/ | the metal-only ECO session and the masks comparison |
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration, the locked limits and the pending list |
 | doc/ | the specification (plan.rst), the interface, the design review, the integration notes and the release history (releases.rst) |
 | runs/ | the table of runs and a record of each run that decided something |
-| eco/transform_done/ | release 1.3's RTL and bench patches, design description, ECO session, masks comparison and picture |
