@@ -35,7 +35,10 @@ if {$eco_corners eq "WC"} {
     [get_full_name $earliest_pin] [get_full_name $latest_pin] $offset]
 }
 
-set verdict [expr {$setup >= 0 && $hold >= $hold_floor && [lindex $port 0] <= $port_limit ? "pass" : "fail"}]
+# Setup must reach the release's own floor, the flow's setup margin (+15 ps at SS): run 38's routed block read
+# +13.52 ps, which passed a floor of 0 and left the goal to fail at sign-off.
+set setup_floor [eco_setting SETUP_SLACK_MARGIN 0]
+set verdict [expr {$setup >= $setup_floor && $hold >= $hold_floor && [lindex $port 0] <= $port_limit ? "pass" : "fail"}]
 if {!$clock_ok} { append clock_text " clock open" }
 set line [format "%s %s %s setup %.2f ps (%d ends) hold %.2f ps (%d ends) port %.1f ps (%s, %d registers)%s" \
   $verdict $eco_mode $eco_corners $setup $setup_ends $hold $hold_ends [lindex $port 0] [lindex $port 1] [llength $registers] \

@@ -7,7 +7,8 @@ source $::env(FLOW_SCRIPTS)/eco_load.tcl
 # floor (doc/plan.rst, Release 1.2). With both corners loaded this session read hold up to 2.4 ps kinder than the
 # check at FF (run 23e), and at a 5 ps margin three endpoints stayed at +2.62 ps through three rounds.
 set hold_margin [eco_setting ECO_HOLD_MARGIN 8]
-set setup_margin [eco_setting ECO_SETUP_MARGIN 2]
+# Setup is mended to 2 ps above the check's floor, the flow's setup margin.
+set setup_margin [eco_setting ECO_SETUP_MARGIN [expr {[eco_setting SETUP_SLACK_MARGIN 0] + 2}]]
 set port_bound [eco_setting ECO_PORT_BOUND 40]
 set slvt_cap [eco_setting ECO_SLVT_CAP 20]
 set output_odb [eco_setting ECO_OUT_ODB]
