@@ -92,6 +92,13 @@ proc swap {inst master reason} {
   lappend ::changes "swapped [$inst getName] $old [$master getName] $reason"
 }
 
+# a path end by name: a register's pin, or an output port (run 38's first setup path ended at brick_in_tready)
+proc end_object {name} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins]} { return $pins }
+  return [get_ports $name]
+}
+
 # {endpoint {cells}} of each end under a slack: the cells of its worst path from the endpoint back, without the
 # endpoint's own register and clock cells. Names only, because path ends do not survive a netlist change.
 proc failing_paths {check below} {
@@ -219,7 +226,7 @@ utl::info FLW 972 [format "port skew: %d threshold-voltage swaps, worst port reg
 # stays above the margin and SLVT stays under its cap.
 set swaps 0
 foreach target [failing_paths setup $setup_margin] {
-  set end_pin [get_pins [lindex $target 0]]
+  set end_pin [end_object [lindex $target 0]]
   foreach name [lindex $target 1] {
     set inst [$block findInst $name]
     if {[get_property $end_pin slack_max] >= $setup_margin} break
@@ -244,7 +251,7 @@ utl::info FLW 971 "setup: $swaps threshold-voltage swaps"
 # slack through them stays above the margin.
 set swaps 0
 foreach target [failing_paths hold $hold_margin] {
-  set end_pin [get_pins [lindex $target 0]]
+  set end_pin [end_object [lindex $target 0]]
   foreach name [lindex $target 1] {
     set inst [$block findInst $name]
     if {[get_property $end_pin slack_min] >= $hold_margin} break
