@@ -390,7 +390,8 @@ ci-parts: test-unit-benches
 # STATUS.transform_done so): the edit script ECO_EDITS rewires spare cells (eco/metal_only.tcl), only the edited
 # nets are routed again, and the flow's final report and GDS follow in build/metal_eco. The masks comparison then
 # lists the layers that changed and fails on any changed cell instance or shape below M1. No fix is due in this
-# release; test-masks shows the comparison failing on a copy of the final GDS with one cell moved by a site.
+# release; test-masks shows the comparison failing on the final GDS against itself (nothing changed) and on a copy
+# with one cell moved by a site.
 metal_eco         := build/metal_eco
 metal_eco_flow    := $(CURDIR)/$(metal_eco)/flow
 metal_eco_results := $(metal_eco_flow)/results/asap7/fft_engine/base
@@ -412,13 +413,14 @@ metal-eco: final
 	  --report $(metal_eco)/masks.txt --added $(metal_eco)/masks_added.gds
 
 test-masks: final
-	$(OPENROAD) -python -no_init -exit eco/masks.py $(flow_handoff)/final.gds $(flow_handoff)/final.gds \
-	  --report $(flow_handoff)/masks_same.txt
+	! $(OPENROAD) -python -no_init -exit eco/masks.py $(flow_handoff)/final.gds $(flow_handoff)/final.gds \
+	  --report $(flow_handoff)/masks_same.txt > $(flow_handoff)/masks_same.log 2>&1
+	grep -q "^FAIL: masks: no layer changed" $(flow_handoff)/masks_same.log
 	! $(OPENROAD) -python -no_init -exit eco/masks.py $(flow_handoff)/final.gds $(flow_handoff)/final.gds \
 	  --report $(flow_handoff)/masks_bad.txt --move-cell > $(flow_handoff)/masks_bad.log 2>&1
 	grep -q "^cell instances: .* 1 removed or moved, 1 added or moved" $(flow_handoff)/masks_bad.log
 	grep -q "^FAIL: masks: a layer below M1 or a cell instance changed" $(flow_handoff)/masks_bad.log
-	@echo "masks passes the final GDS against itself and rejects a cell moved by a site"
+	@echo "masks rejects a GDS with no change and one with a cell moved by a site"
 
 # Every bench run at 889 and 833 ps with the same port traffic cycle by cycle and the same cycle counts, and a
 # bench copy with core_clk fixed at 889 ps, which must fail.
