@@ -404,7 +404,7 @@ constraints were changed. The review found the rest sound: the inside port share
 port-register window of 41.65 ps against 19.2 ps measured in release 1.2, the crossings between the clocks, the
 bank read (395 ps against 893 ps with the macros' earlier clock), the scan enable's multicycle within the 10 ns
 shift cycle, shift mode and the resets, room for each lane's region in its arm, and the spare clusters placed among
-their units' cells. The release's own trial runs then found four more cases in what it changes (R24 to R27).
+their units' cells. The release's own trial runs then found six more cases in what it changes (R24 to R29).
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +447,7 @@ their units' cells. The release's own trial runs then found four more cases in w
      - medium
      - The synthesis script (flow/scripts/synth_names.tcl) marks both copies keep.
      - The netlist's count of nine flops of each copy (u_sequencer.pair_state[0..8] and
-       u_sequencer.issue_pair_state[0..8]). ``make pair-state-proof`` (in CI) proves the copies equal in every
+       u_sequencer.issue_pair_state[0..8], runs 37 and 38). ``make pair-state-proof`` (in CI) proves the copies equal in every
        state reachable from reset by k-induction and fails at step 9 on a copy with one next state broken.
    * - R25
      - Global route's step sets the flow's cell list again and then repairs setup and hold in one call, in which
@@ -458,7 +458,8 @@ their units' cells. The release's own trial runs then found four more cases in w
        kit's hold buffers (HB*xp67) freed. The final ECO stage's route (flow/scripts/eco_route.tcl) frees them
        for its hold repair too.
      - The hold cells by kind of cell after global route (scripts/hold_cells.tcl). Run 37's global-route repair
-       inserted 121 hold buffers, all of them HB*xp67.
+       inserted 121 hold buffers and run 38's 109, all of them HB*xp67; run 38's final count is 1,442 HB4xp67 and
+       one BUFx4 that global route's setup repair resized from a hold buffer.
    * - R26
      - A metal-only hold fix finds no delay cell among the spares. Release 1.2's clusters hold one BUFx2 each and
        no hold buffer, so release 1.3's three hold misses between the clocks took eight of the register
@@ -467,7 +468,7 @@ their units' cells. The release's own trial runs then found four more cases in w
        release 1.2's +7.58 ps.
      - low
      - Each of the 12 clusters gains an HB1xp67 and an HB4xp67, a short and a long hold delay.
-     - The spare count, 324 cells in 12 clusters of 27, against release 1.2's 300.
+     - The spare count, 324 cells in 12 clusters of 27, against release 1.2's 300 (``make hold-cells``, run 38).
    * - R27
      - Unit bounds that the global placer can't honour. With lane 0, lane 1, and the sequencer and twiddle
        generator at the corner bounded as inclusive, exclusive or suggested regions, OpenROAD's global placer
@@ -481,3 +482,20 @@ their units' cells. The release's own trial runs then found four more cases in w
        lane 0 stands in one region and lane 1 still in two.
      - Run 37's trial (runs/37_bounds.tcl and runs/37_bounds_trial.tcl), with the placers' messages and each
        unit's cells inside and outside its bound.
+   * - R28
+     - The port alignment after the tree moves a gated port register only to another net below its own gate.
+       When every net below the gate arrives late, as for the 136 exchange output registers behind
+       u_exch_tx.u_gate_output at 833 ps, nothing can move: run 37's tree left them +92 ps from core_clk's mean,
+       and its routed block read 78.0 ps against the 41.65 ps window, with a clock range of 132.1 ps.
+     - high
+     - A gate whose registers are all port registers moves as a whole, to the free-running net that corrects
+       their mean (flow/scripts/port_clocks.tcl).
+     - Run 38: the gate moved to a leaf at 243 ps, the tree's worst port register came out at +29.2 ps, and
+       sign-off read 37.1 ps and a clock range of 107.5 ps.
+   * - R29
+     - The final stage's check passed setup at a floor of 0, where the release's goal is +15 ps, so a routed
+       block at +13.52 ps (run 38's first final stage) went to sign-off unmended and failed the goal there.
+     - medium
+     - The check holds setup to the flow's setup margin (+15 ps), and the fix session mends it to +17 ps
+       (flow/scripts/eco_check.tcl, eco_fix.tcl).
+     - Run 38: one threshold-voltage swap took setup to +24.64 ps at SS; sign-off read the same.

@@ -40,7 +40,7 @@ Figures measured on the layout that name no run are release 1.0's and come from 
 (``make signoff``, SIGNOFF PASS). Run 16, the same command from a fresh clone of release 1.0, repeated every one of
 them, and so did runs 20 and 21, which also built release 1.1. Release 1.2's figures are in the record of run 26,
 and release 1.3's, with release 1.2's beside them, in the record of runs 28 to 32. The layout figures of release
-2.0 are in the record of run 37.
+2.0 are in the record of runs 37 and 38.
 
 Clocks
 ======
@@ -284,8 +284,8 @@ Power
 
 The loads are those of the fft_engine specification (Power plan). Standard-cell power was computed by the
 project's power-load script at TT (0.7 V, 25 C) from the final netlist with the flow's parasitics, using the
-activity of the testbench runs named in the table. The figures below are release 1.0's at 889 ps (run 15,
-reports in build/power/).
+activity of the testbench runs named in the table. The figures below are release 2.0's at 833 ps (run 38,
+reports in build/power/), with release 1.0's at 889 ps (run 15) in brackets.
 
 .. list-table::
    :header-rows: 1
@@ -298,26 +298,26 @@ reports in build/power/).
      - limit
    * - full
      - back-to-back forward transforms (test=workload)
-     - 19.5 mW
+     - 20.9 mW (19.5)
      - 100%
      - reference
    * - partial
      - transforms at half the rate (test=idle_partial)
-     - 10.9 mW
-     - 56.2%
+     - 11.8 mW (10.9)
+     - 56.4% (56.2%)
      - at most 60%
    * - idle
      - clocks running, enable set, no brick (test=idle_partial)
-     - 1.52 mW
-     - 7.8%
+     - 1.66 mW (1.52)
+     - 7.9% (7.8%)
      - at most 15%
    * - stretched rounds
      - bricks back to back, partner flits at half rate (test=stretched)
-     - 15.9 mW
-     - 81.7%
+     - 17.0 mW (15.9)
+     - 81.6% (81.7%)
      - none
 
-Sign-off's power check gave 60.6 mW in all at TT on test=workload (run 15). Of that, 41.4 mW is the eight macros,
+Sign-off's power check gave 63.6 mW in all at TT on test=workload in run 38 (60.6 mW in run 15). Of run 15's, 41.4 mW is the eight macros,
 counted at 2 mW each when accessed every cycle, as the specification asks, plus the power in the fakeram7_128x64
 Liberty. The macro figures rest on that abstract model and are estimates. Power was computed at TT only.
 

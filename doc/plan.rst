@@ -1360,6 +1360,14 @@ Hold repair
    port buffers into hold buffers and inserted 318 hold buffers (run 36: 1,155), and global route's repair
    inserted 121, all of them the kit's hold buffers.
 
+Clock tree
+   The tree is built as in release 1.2, with one change to the port alignment after it (review finding R28). A
+   gated port register used to move only to another net below its own gate, and at 833 ps every net below
+   u_exch_tx.u_gate_output, whose 136 registers all drive output ports, arrived late: run 37's routed block read
+   78.0 ps against the window of 41.65 ps. A gate whose registers are all port registers now moves as a whole to
+   the free-running net that corrects their mean, and run 38 signed off at 37.1 ps with a clock range of
+   107.5 ps. The final stage's check holds setup to the flow's +15 ps margin and mends it to +17 ps (R29).
+
 Spare cells
    Each of the 12 clusters gains an HB1xp67 and an HB4xp67, a short and a long hold delay, so that a metal-only
    fix has delay cells. Release 1.3 had to build its hold delays from logic spares, because its cluster held one

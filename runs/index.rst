@@ -60,6 +60,13 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)    ove
 36u  36_grade_trial          tree       -177.0       -1,660     n/a          n/a          n/a    7,221        run 36's tree without timing repair
 36   36_grade_trial          tree       +15.4        0          n/a          n/a          n/a    7,365        run 36's tree with repair (flow's view)
 36   36_grade_trial          global rt  +15.5        0          n/a          (GRT 0)      n/a    7,376        run 36's global route (flow's view)
+37   37_grade_closing        placement  -24.1        -49        n/a          n/a          n/a    6,845        release 2.0 from main: second pair-state copy
+37u  37_grade_closing        tree       -74.9        -670       n/a          n/a          n/a    7,211        run 37's tree without timing repair
+37   37_grade_closing        tree       +15.8        0          +12.0        n/a          n/a    7,211        run 37's tree with repair (flow's view)
+37   37_grade_closing        global rt  +14.9        0          +12.0        (GRT 0)      n/a    7,380        hold repair by HB4xp67 at global route too
+37   37_grade_closing        ECO        +17.04       0          +8.15 (FF)   0            0      7,299        routed, three ECO rounds; port 66.2 ps, stopped
+38   37_grade_closing        global rt  +15.3        0          +12.0        (GRT 0)      n/a    7,379        gates of port registers moved as a whole
+38   37_grade_closing        sign-off   +24.64       0          +8.11 (FF)   0            0      7,298        release 2.0: make signoff, SIGNOFF PASS
 ===  ======================  =========  ===========  =========  ===========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -117,3 +124,8 @@ Run 36 is the first trial of the 1.2 GHz grade: release 1.3's patched RTL with t
 through release 1.2's floorplan and flow to global route. Its placement row is read with ideal clocks by
 scripts/path_causes.py, row 36u is the same tree stopped before timing repair, read with propagated clocks, and
 the tree and global-route rows give the flow's own worst slack after repair, against its 15 ps margin.
+Run 37 is release 2.0's first full run from main at 833 ps. Its placement, tree and global-route rows are read as
+run 36's are; its ECO row gives the final stage's last check on the routed block (sign-off's view at SS and FF,
+the area sign-off's cell area), where the stage stopped on the exchange output registers' clock.
+Run 38 is release 2.0's make signoff in a clone of the release (record of runs 37 and 38); its global-route row
+is the flow's view, and its sign-off row sign-off's, at SS and FF with extracted parasitics.
