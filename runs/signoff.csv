@@ -25,6 +25,32 @@ fft_engine,setup_slack_ns,0.02899
 fft_engine,synth_cells,45311
 fft_engine,timed_endpoints,36704
 fft_engine,wire_length_um,287204
+fft_engine_1g2,bench_cycles,2762
+fft_engine_1g2,bench_full_begin_ns,2581.05
+fft_engine_1g2,bench_full_end_ns,9495.78
+fft_engine_1g2,bench_idle_begin_ns,137.129
+fft_engine_1g2,bench_idle_end_ns,970.129
+fft_engine_1g2,bench_latency_cycles,3032
+fft_engine_1g2,bench_partial_begin_ns,973.461
+fft_engine_1g2,bench_partial_end_ns,10069.8
+fft_engine_1g2,bench_stretched_begin_ns,3320.76
+fft_engine_1g2,bench_stretched_cycles,3655
+fft_engine_1g2,bench_stretched_end_ns,12454.6
+fft_engine_1g2,bench_transform_cycles,2767
+fft_engine_1g2,cell_area_um2,7297.58
+fft_engine_1g2,cfg_clk_offset_ns,0.0051758
+fft_engine_1g2,core_area_um2,24270.5
+fft_engine_1g2,die_area_um2,24964
+fft_engine_1g2,excepted_endpoints,16
+fft_engine_1g2,exceptions,8
+fft_engine_1g2,hold_slack_ns,0.008111
+fft_engine_1g2,max_delays_ns,10.833
+fft_engine_1g2,period_ns,0.833
+fft_engine_1g2,power_mw,63.6494
+fft_engine_1g2,setup_slack_ns,0.024641
+fft_engine_1g2,synth_cells,45383
+fft_engine_1g2,timed_endpoints,36748
+fft_engine_1g2,wire_length_um,290085
 fft_engine_credit_overflow,bench_cycles,2762
 fft_engine_credit_overflow,bench_full_begin_ns,2754.57
 fft_engine_credit_overflow,bench_full_end_ns,10134.2
