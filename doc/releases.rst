@@ -3,7 +3,7 @@ Release history
 ===============
 
 The fft_engine is one flat hard macro in ASAP7, handed to the chip as one block. It has had four releases at
-889 ps, and release 2.0, the 1.2 GHz grade at 833 ps, is in work. Every release keeps release 1.0's outline, pins
+889 ps and release 2.0, the 1.2 GHz grade at 833 ps. Every release keeps release 1.0's outline, pins
 and pin order, so each one drops into the chip's floorplan unchanged.
 
 .. list-table::
@@ -48,12 +48,14 @@ and pin order, so each one drops into the chip's floorplan unchanged.
        release 1.2 SIGNOFF PASS (29 checks, record 28 of 28), release 1.3 SIGNOFF PASS (30 checks, record 28 of
        28); run 33 repeats it on a new machine, with the same figures and ``--release`` results
    * - 2.0
-     - main
+     - 9509bd8
      - the 1.2 GHz grade, with core_clk at 833 ps and cfg_clk at 1,666 ps, release 1.3's function with
        STATUS.transform_done in the RTL, built again from RTL with a second copy of the sequencer's brick-pair
        states, hold repair with the kit's hold buffers at every stage and 324 spare cells, in release 1.0's
        outline, pins and pin order
-     - in work, not signed off
+     - run 38: ``make signoff`` in a clone of the release, SIGNOFF PASS (28 checks, lock among them) with an
+       empty pending list and every own check passing; ``signoff run --release`` on its build, beside the locked
+       limits: SIGNOFF PASS (29 checks, lock passing, record 28 of 28)
 
 A release is found by its commit. Release 1.0 was marked with a tag in its working copy, and tags do not travel
 with the repository, so the table above is the record. Release 1.2 is built from RTL that carries the
@@ -351,6 +353,55 @@ These items are open or not done for release 1.3:
   capacitance rose from 4.18 to 5.15 fF, so every cfg_clk sink arrives 0.13 to 1.35 ps later. Leaf nets carry no
   non-default rule, so a new signal wire may run beside them at the minimum spacing, as release 1.2's wires may.
 
+Release 2.0
+===========
+
+Release 2.0 is the 1.2 GHz grade: core_clk at 833 ps, cfg_clk at 1,666 ps, release 1.3's function with
+STATUS.transform_done in the RTL, and release 1.2's outline, pins and pin order (the fft_engine specification,
+section Release 2.0). Its picture is runs/floorplan_2_0.png, and its routed GDS runs/layout_2_0.png, both from run
+38. The record is runs/37_grade_closing.rst.
+
+How it was closed
+-----------------
+
+Run 36 put release 1.3's RTL through release 1.2's flow at 833 ps. Run 37, the first run from main, added the
+sequencer's second copy of the brick-pair states, and the tree before repair went from -177.0 ps and 74 failing
+endpoints to -74.9 ps and 25. The unit bounds of the plan were tried and dropped (the global placer cannot place
+regions here, and the detailed placer cannot pull the strays in). Run 37's final stage stopped on the exchange
+output registers, 66.2 ps from core_clk's mean after three ECO rounds, because the port alignment could not move a
+gated register off its gate's late nets. A gate whose registers are all port registers now moves as a whole.
+
+Sign-off
+--------
+
+Run 38 is ``make signoff`` at 8 threads in a clone beside the locked files, started from a fresh clone of
+45b24df. Three fixes came in while it ran, each pulled into the same clone before ``make signoff`` went on: the
+final stage's check holds setup to +15 ps and mends it to +17 ps (2ee0530), the fix session finds a path end that
+is an output port (6794965), and test-masks expects the masks comparison to fail on a GDS against itself
+(9509bd8). Each time every stage up to the detailed route was up to date, since none of the three touched their
+inputs. The last ``make signoff`` ended with::
+
+    SIGNOFF PASS fft_engine_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and every own check passing. ``signoff run --release`` on the same build, beside the locked limits, ended in
+``SIGNOFF PASS fft_engine_1g2: 29 passed`` (lock passing, record 28 of 28 against runs/signoff.csv as the run
+wrote it). Setup is +24.64 ps at SS and hold +8.11 ps at FF in both modes, the worst port
+register 37.1 ps from its clock's mean (window 41.65 ps), clock_skew_ns 107.5 ps, cfg_clk +5.2 ps, 1,443 hold
+cells and 48,213 placed cells with 324 spares aside, SLVT 4.7%, idle 7.9% and partial load 56.4% of 20.888 mW of
+full-load standard-cell power, and 1.67% of static drop. The README's table of targets gives the rest.
+
+Closed and open
+---------------
+
+- The plan's one RTL change is in, proved and kept through synthesis. The transmit output gate's enable was
+  checked and left.
+- The unit bounds are dropped, and lane 1 still stands in two regions. Two paths between its regions were under
+  +15 ps at run 37's global route, and none fails at sign-off.
+- One of the 1,443 hold cells is a BUFx4, a hold buffer that global route's setup repair resized.
+- Run 38's databases were built by the commits named above, not by one whole run from a fresh clone of 9509bd8.
+  CI's clean clones and run 38 gave byte-identical synthesized and placed databases, so such a run is expected to
+  give the same block, but it was not made.
+
 Continuous integration
 ======================
 
@@ -373,6 +424,8 @@ f5ce3f4  430 s                    the release record
 ae93f55  590 s                    the new machine of run 33, beside runs 33 and 34, with ``env -i``
 26424b7  460 s                    the new machine of run 33, alone
 ef7e34e  464 s                    the new machine of run 33, alone
+c5c4136  626 s                    release 2.0 from main, beside run 37's detailed route
+86913a0  691 s                    release 2.0's record, beside run 38's release check
 =======  =======================  ==================================================================
 
 The flow's metrics reports are skipped in CI only (placed database byte-identical), and the checks run eight at a

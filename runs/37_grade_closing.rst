@@ -212,6 +212,12 @@ pass, where the masks comparison rightly fails when no layer changed. With test-
      - 99.8% lines, 99.3% branches; 30 of 30, 19 of 20
      - the same
 
+``signoff run --release`` on run 38's build, beside the locked limits::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       28 of 28 items passed, 0 s
+    SIGNOFF PASS fft_engine_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Full-load power rose by 6.6%, as the clock did (889/833 = 1.067), group by group. ``make compare-pins`` and
 ``make compare-lef`` found the final database's die, core and 695 pins and the hand-off LEF's size and pins equal
 to release 1.2's floorplan, built from c7806b1 in a clone of its own, and the views read back as a macro and as a

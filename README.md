@@ -1,61 +1,61 @@
-# fft_engine: distributed 3D FFT engine, ASAP7, 1.125 GHz
+# fft_engine: distributed 3D FFT engine, ASAP7, 1.2 GHz grade
 
 The engine computes one node's share of the 3D FFT for the long-range electrostatics of a 512-node
 molecular-dynamics machine. Each node holds an 8x8x8 brick of the 64^3 grid (its cyclic share on every axis),
 runs three local radix-2 stages per axis on two butterfly lanes, and trades half its brick with a partner node
-over the torus router in each exchange round. The block is one flat hard macro in ASAP7 at 889 ps: about 48,000
-placed cells (47,911 in release 1.2, spares aside) and eight fakeram7_128x64 macros inside an L-shaped outline whose northeast quarter is left to the router.
+over the torus router in each exchange round. The block is one flat hard macro in ASAP7. Release 2.0, built by
+main, is its 1.2 GHz grade: core_clk at 833 ps and cfg_clk at 1,666 ps, about 48,000 placed cells (48,213 in
+run 38, spares aside) and eight fakeram7_128x64 macros inside an L-shaped outline whose northeast quarter is left
+to the router. Releases 1.0 to 1.3 ran at 889 ps.
 
-![floorplan of run 26, release 1.2](runs/floorplan_1_2.png)
+![floorplan of run 38, release 2.0](runs/floorplan_2_0.png)
 
-Run 26's final database (release 1.2), drawn by scripts/floorplan_png.py: the L with the router's notch, the six
+Run 38's final database (release 2.0), drawn by scripts/floorplan_png.py: the L with the router's notch, the six
 brick macros in two columns, the two exchange macros under the notch, the standard cells coloured by unit and the
-twelve spare-cell clusters in black. The RTL is frozen, and with it the outline: a 158 um bounding square,
+twelve spare-cell clusters in black. The outline is the one frozen at RTL freeze: a 158 um bounding square,
 24,964 um2 of die and an L-shaped core of 18,214 um2 (the specification, section RTL freeze).
 
 ## Releases
 
 | release | commit | what it holds | signed off by |
 |---|---|---|---|
-| 1.0 | 0af8de1 | the engine as frozen at RTL freeze, routed and closed by the flow | run 16, SIGNOFF PASS (27 checks), and `signoff run --release` on its build, SIGNOFF PASS (29 checks) |
+| 1.0 | 0af8de1 | the engine as frozen at RTL freeze, routed and closed by the flow, at 889 ps | run 16, SIGNOFF PASS (27 checks), and `signoff run --release` on its build, SIGNOFF PASS (29 checks) |
 | 1.1 | 12afd4a | release 1.0 with the credit-overflow ECO (STATUS.credit_overflow, bit 11), made on release 1.0's final database | not signed off, since run 21 leaves the rtl check open as a fault of the sign-off command, with every other check passing |
 | 1.2 | c6d9973 | the credit-overflow logic in the RTL, built again from RTL with 300 spare cells, in release 1.0's outline and pins | run 26, SIGNOFF PASS (28 checks) with an empty pending list, and `signoff run --release` SIGNOFF PASS (29 checks) |
 | 1.3 | c7806b1 | release 1.2 with STATUS.transform_done (bit 12, W1C), a metal-only ECO from 16 of release 1.2's spare cells | run 32, SIGNOFF PASS for releases 1.2 and 1.3 with empty pending lists, repeated on a new machine by run 33 |
+| 2.0 | 9509bd8 | the 1.2 GHz grade (core_clk 833 ps): release 1.3's function built again from RTL with a second copy of the sequencer's brick-pair states, hold repair by the kit's hold buffers at every stage and 324 spare cells, in release 1.2's outline, pins and pin order | run 38, `make signoff`: SIGNOFF PASS (28 checks) with an empty pending list and every own check passing; `signoff run --release` on its build, beside the locked limits, SIGNOFF PASS (29 checks, record 28 of 28) |
 
 A release is found by its commit, and each one's full sign-off record is in the [release history](doc/releases.rst).
-Release 1.1 is built from a clone of commit 12afd4a. `make` on main builds release 1.2, and `make signoff` builds
-release 1.2 from RTL and then release 1.3 as an ECO on a copy of its final database.
+`make` on main builds release 2.0, and `make signoff` builds it from RTL and signs it off. Releases 1.0 to 1.3 are
+built from clones of their commits.
 
 ## Targets and results
 
-Status: **release 1.3, SIGNOFF PASS** (commit c7806b1, run 32, record
-[runs/28_release_1_3.rst](runs/28_release_1_3.rst)). Release 1.2 is signed off by run 26
-([runs/26_release_1_2.rst](runs/26_release_1_2.rst)) and release 1.0 by run 16
-([runs/16_release.rst](runs/16_release.rst)). Release 1.1 is not signed off, because its rtl check fails as a fault
-of the sign-off command ([runs/20_release_1_1.rst](runs/20_release_1_1.rst)).
+Status: **release 2.0, SIGNOFF PASS** (commit 9509bd8, run 38, record
+[runs/37_grade_closing.rst](runs/37_grade_closing.rst)), with an empty pending list. Release 1.3's figures at
+889 ps (run 32) stand beside it; the release history gives those of the earlier releases.
 
-| target | limit | release 1.3 (run 32) | release 1.2 (run 26) | release 1.0 (run 16, equal to run 15; runs 20 and 21 repeat every figure but the mutant counts) | check |
-|---|---|---|---|---|---|
-| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | 2,767 cycles between transforms, CYCLES register 2,762 | 2,767 cycles between transforms, CYCLES register 2,762 | signoff goals, test=workload |
-| bit-exact against the model | every beat and flit | 12 bench runs pass, test=regs with the transform_done checks; gate level on the synthesized and final netlists, 24 of 24 | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | 12 bench runs pass; gate level on the synthesized and final netlists, 24 of 24 | signoff bench, gatesim |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | pass: 99.8% lines, 99.3% branches; mutants 30 of 30 and 19 of 20 (survivor 110); no mutant of the draw fell on the new lines, and 18 of 19 hand-made mutants of them fail the bench, and the one left is proved to change no port (`make eco-mutant-proofs`) | pass: 99.8% lines, 99.3% branches; mutants 30 of 30 caught (the check set 4 aside by its rule and judged 2 equivalent, mutant 13 among them) and 19 of 20 (survivor 110, as in releases 1.0 and 1.1) | pass; mutants 28 of 30 and 19 of 20, the three survivors proved to change no port (`make mutant-proofs`); 29 of 30 in run 20 and 30 of 30 in run 21, where the check set mutant 15 aside by its own rule and judged mutant 13 a survivor in one run and equivalent in the other | signoff coverage, mutants |
-| core_clk | 889 ps at SS with 5% OCV, extracted | setup +29.01 ps at SS; hold +6.81 ps at FF and +25.1 ps at SS, in func and shift | setup +28.99 ps at SS; hold +7.58 ps at FF and +25.0 ps at SS, in func and shift | setup +22.9 ps at SS; hold +3.5 ps at FF and +17.3 ps at SS, in func and shift | signoff slack |
-| port registers near their clock's mean | 44.45 ps (5% of the period) | 19.2 ps | 19.2 ps | 26.4 ps | signoff clocks |
-| clock-pin slew | 60 ps at TT | 43.6 ps | 43.6 ps | 37.5 ps | signoff clocks |
-| die area (outline fixed at RTL freeze) | at most 24,964 um2 | 24,964 um2, release 1.2's outline (frozen) | 24,964 um2, the same square and L | 24,964 um2, the 158 um square around the L | signoff goals |
-| utilization over the L at first placement | 53% | release 1.2's cells and places (frozen) | 53.4%; 56.1% on the final database; signoff reads 42.1% of the square | 53.3%; 56.7% on the final database, which has no bound; signoff reads 42.5% of the square | scripts/check_floorplan.tcl |
-| SLVT share | at most 25% of cells | 7.1% in the patched RTL's own synthesis (the netlist that equivalence compares with), 4.7% final | 8.4% synthesized, 4.7% final | 8.4% synthesized, 4.5% final | scripts/vt_share.py |
-| flops behind clock gates | at least 90% | 98.2% synthesized, 98.0% final (the two used spare flops are ungated, as before) | 98.2% synthesized, 98.0% final (the 24 spare flops are ungated) | 98.2% in the synthesized and final netlists | scripts/gating_share.py |
-| scan chains | 8, each shifting, lockup latches where the clock changes | 8 chains holding all 8,681 scan flops, the two used spare flops in their places | 8 chains holding all 8,681 scan flops (the 24 spare flops among them), 6 lockup latches | 8 chains holding all 8,654 scan flops, 6 lockup latches | scripts/scan_shift_check.py |
-| idle power | at most 15% of full load | 8.2% of full-load standard-cell power | 8.2% of full-load standard-cell power | 7.8% of full-load standard-cell power | scripts/power_loads.py |
-| partial-load power | at most 60% of full load | 56.4%; stretched rounds 81.7%, no target | 56.4%; stretched rounds 81.7%, no target | 56.2%; stretched rounds 81.7%, no target | scripts/power_loads.py |
-| full-load power | reported | 60.7 mW at TT on test=workload; standard cells 19.601 mW, by group beside release 1.2's in runs/28_release_1_3.rst | 60.7 mW at TT on test=workload, 41.4 mW of it the macros (estimate); standard cells 19.60 mW against 19.46 | 60.6 mW at TT on test=workload, 41.4 mW of it the macros (estimate) | signoff power |
-| static IR drop per rail | 3% | 1.61% (worst rail) | 1.61% (worst rail) | 1.64% (worst rail) | signoff ir |
-| routing, DRC, LVS | clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | 0 router violations, 0 DRC markers in the judged rules, LVS clean | signoff routing, drc, lvs |
-| clock_skew_ns; cfg_clk against core_clk's mean | at most 120 ps; within 10 ps (goals of releases 1.2 and 1.3) | 68.7 ps; +3.0 ps | 68.7 ps; +2.4 ps | 158 ps; +16 ps | signoff goals |
-| cells added, removed, moved, resized | 0 each (release 1.3) | 0, 0, 0, 0; the wiring of 240 nets changed | (a rebuild) | (the first build) | signoff frozen, goals |
-| base layers, clock tree, ports, pins, pin order, outline | kept (release 1.3) | kept; masks changed: M1 to M6 and V1 to V5 only, all 112,865 cell instances of the GDS in place | (a rebuild) | (the first build) | signoff frozen, eco/transform_done/masks.py |
-| hand-off LEF | the release before's size and pins | equal to release 1.2's LEF of the same run | equal to release 1.1's die and pins | (the first) | scripts/compare_lef.py, scripts/compare_pins.tcl |
+| target | limit | release 2.0 at 833 ps (run 38) | release 1.3 at 889 ps (run 32) | check |
+|---|---|---|---|---|
+| forward transform, 8 nodes per axis, partners within 150 cycles | at most 2,800 cycles | 2,767 cycles between transforms, CYCLES register 2,762 | 2,767 cycles, CYCLES 2,762 | signoff goals, test=workload |
+| bit-exact against the model | every beat and flit | 12 bench runs pass at 833 ps; gate level on the synthesized and final netlists, 24 of 24 | 12 bench runs pass; gate level 24 of 24 | signoff bench, gatesim |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.8% lines, 99.3% branches; mutants 30 of 30 and 19 of 20; the 8 hand-made mutants of the two pair-state copies each caught by the bench or proved to change no port | 99.8%, 99.3%; 30 of 30 and 19 of 20 | signoff coverage, mutants; `make pair-state-mutants` |
+| setup at SS, hold at FF, both modes | at least +15 ps and +3.5 ps (goals) | setup +24.64 ps; hold +8.11 ps at FF and +22.9 ps at SS, in func and shift | +29.01 ps; +6.81 ps | signoff slack, goals |
+| port registers near their clock's mean | 5% of the period (41.65 ps) | 37.1 ps (u_core_reset.stage2) | 19.2 ps of 44.45 | signoff clocks |
+| clock_skew_ns; cfg_clk against core_clk's mean | at most 120 ps; within 10 ps (goals) | 107.5 ps; +5.2 ps | 68.7 ps; +3.0 ps | signoff goals |
+| clock-pin slew | 60 ps at TT | 48.2 ps | 43.6 ps | signoff clocks |
+| die area (outline fixed at RTL freeze) | at most 24,964 um2 | 24,964 um2, release 1.2's outline; die, core and 695 pins equal to release 1.2's floorplan | 24,964 um2 | signoff goals, `make compare-pins` |
+| utilization over the L at first placement | 53% | 53.4% (cells and taps 6,845 um2) | release 1.2's (53.4%) | scripts/check_floorplan.tcl |
+| hold cells; placed cells | at most 1,700 (own); about 48,000 | 1,443 (1,442 HB4xp67 and one BUFx4 that global route's setup repair resized); 48,213, spares aside | 1,117; 47,911 | `make hold-cells` |
+| SLVT share | at most 25% of cells | 8.5% synthesized, 4.7% final | 8.4%, 4.7% | scripts/vt_share.py |
+| flops behind clock gates | at least 90% | 98.2% synthesized, 97.9% final | 98.2%, 98.0% | scripts/gating_share.py |
+| scan chains | 8, each shifting, lockup latches where the clock changes | 8 chains holding all 8,692 scan flops, spare flops among them | 8,681 scan flops | scripts/scan_shift_check.py |
+| idle power | at most 15% of full load | 7.9% of full-load standard-cell power | 8.2% | scripts/power_loads.py |
+| partial-load power | at most 60% of full load | 56.4%; stretched rounds 81.6%, no target | 56.4% | scripts/power_loads.py |
+| full-load power | reported | 63.6 mW at TT on test=workload, 43.0 mW of it the macros (estimate); standard cells 20.888 mW (clock network 5.737, registers 7.206, combinational 7.945) against 19.601 (5.473, 6.759, 7.369), up by 6.6%, the clock's 889/833 | 60.7 mW; 19.601 mW | signoff power, scripts/power_loads.py |
+| static IR drop per rail | 3% | 1.67% (worst rail) | 1.61% | signoff ir |
+| routing, DRC, LVS | clean, signals on M1 to M7 | 0 router violations, 0 DRC markers in the judged rules, LVS clean | clean | signoff routing, drc, lvs |
+| hand-off LEF and pins | release 1.3's size and pins | 158 x 158 um, 695 signal pins, none differing from release 1.2's floorplan (c7806b1), whose pins release 1.3 kept | equal to release 1.2's | `make compare-lef` |
 
 Figures that rest on the fakeram7_128x64 model, which has a typical view only, are estimates. The block is flat,
 so flat timing across a hierarchy does not apply. The exchange link's protocol is model-checked with Murphi
@@ -65,49 +65,28 @@ so flat timing across a hierarchy does not apply. The exchange link's protocol i
 
 Each item names the section of the [release history](doc/releases.rst) or the run record that holds its detail.
 
-- Release 1.3 is signed off by run 32, and run 33 repeats it on a new machine with the same figures (release
-  history, Release 1.3; [runs/33_release_1_3_repeat.rst](runs/33_release_1_3_repeat.rst)).
-- Release 1.2 is signed off by run 26, with its hold cells cut to 1,117 and its clock range to 68.7 ps (release
-  history, Release 1.2).
-- Release 1.0 is signed off by run 16. What could not be checked is listed in the integration notes, section What
-  was not checked, and its known weaknesses in the release history, Release 1.0.
-- Release 1.1 is not signed off. The rtl check reports registers and macro inputs that differ from the RTL, all
-  outside the ECO's logic. With `--seed 2` it proves every item on the same files (release history, Release 1.1).
-- No mutant of the sign-off draw fell on release 1.3's new lines. Of 19 made by hand, 18 fail the bench and the
-  last is proved to change no port (release history, Release 1.3).
-- cfg_clk's offset from core_clk's mean rose from +2.4 to +3.0 ps in release 1.3 with no clock change, through
-  coupling from one new net into a cfg_clk leaf (release history, Release 1.3).
-- The ECO stage on main keeps a free site beside new cells and then routed 337 hold buffers clean (run 35b), but
-  no full `make signoff` has run with it yet (release history, Release 1.2).
-- The flow's global-route hold repair still uses BUFx2, and the placer split each lane into two regions (release
-  history, Release 1.2).
-- The block's hold margin at FF (+6.81 ps in release 1.3) is not timed inside a chip.
-- CI passes in 464 s on a clean clone at ef7e34e, and in 490 s at 78979a1 with the 1.2 GHz grade's checks added.
-  The 20-minute aim holds only while no other large job shares the machine (release history, Continuous
-  integration).
-
-## Release 2.0, the 1.2 GHz grade (in work)
-
-Release 2.0 is a faster grade of the engine, with core_clk at 833 ps (1.2 GHz) and cfg_clk at 1,666 ps, release
-1.3's function and release 1.2's outline and pins (the specification, section Release 2.0). It is in work and not
-signed off. Its sign-off configuration is signoff/fft_engine_1g2.toml, with the grade's locked limits, its design
-description designs/fft_engine_1g2.json (for now release 1.3's patched RTL and bench) and its constraints in
-constraints/fft_engine_1g2.
-
-This first step measured, before any change (record [runs/36_grade_trial.rst](runs/36_grade_trial.rst)):
-
-- The bench takes core_clk's period from each run's `+period_ns`. All twelve runs pass at 889 and 833 ps on release
-  1.2's design and on the grade's, with the same port traffic cycle by cycle and 2,767 cycles between transforms
-  (`make bench-periods`), and `signoff run signoff/fft_engine_1g2.toml --only lock,design,bench` passes at 833 ps.
-- Run 36 took release 1.3's RTL through release 1.2's floorplan and flow at 833 ps. Before timing repair the tree
-  missed by 177 ps, with 74 failing endpoints, 56 of them in the sequencer and none launched by a macro. After
-  repair, global route had no overflow and the flow's worst slack was +15.5 ps (period_min 817.5 ps), with SLVT at
-  3.5% of cells, 1,361 hold cells and 48,273 placed cells.
-- The worst paths start at the sequencer's brick-pair state, which the placer put in the brick channel beside the
-  crossbar, far from the sequencer's clock gates at the corner. Lane 1 stands in two regions, but none of its paths
-  failed. The record lists the RTL and floorplan changes that would take load off the repair.
-- For this grade the router must return partner data within 150 cycles of 833 ps, 125 ns (integration notes,
-  section Router).
+- Release 2.0 is signed off by run 38 ([runs/37_grade_closing.rst](runs/37_grade_closing.rst)). Run 38 was
+  started as `make signoff` in a fresh clone of 45b24df, and three fixes came in while it ran, each pulled into
+  the same clone: two to the final stage's ECO (2ee0530 and 6794965) and one to test-masks (9509bd8). Every stage
+  up to the detailed route stayed up to date through them, since none touched their inputs. The flow repeats
+  itself byte for byte at 8 threads (CI's clean clone and run 38 built run 37's synthesized and placed
+  databases), but no second whole run from a fresh clone of 9509bd8 was made.
+- The sequencer's second copy of the brick-pair states took its paths off the repair: the tree before repair
+  missed by 74.9 ps with 25 failing endpoints, against run 36's 177.0 ps and 74. It is proved equal to the first
+  copy and the sequencer equal at its ports to release 1.3's (`make pair-state-proof`, `make
+  sequencer-ports-proof`).
+- The unit bounds of the plan were tried and dropped: OpenROAD's global placer computes a negative target density
+  for each region and diverges, and bounds set after global placement leave cells beyond the detailed placer's
+  reach. Lane 1 still stands in two regions (record of runs 37 and 38, section The unit bounds).
+- The transmit output gate's enable was checked against the plan's rule and left as it is; it is not among the
+  endpoints under +15 ps at global route.
+- One hold cell is a BUFx4: a hold buffer that global route's setup repair resized. No hold repair inserted a cell
+  other than the kit's hold buffers.
+- The block's hold margin at FF (+8.11 ps) is not timed inside a chip.
+- Releases 1.0 to 1.3 are built from clones of their commits, and their lock check now compares with release
+  2.0's lock and fails on tb (release history).
+- CI passes on clean clones with env -i and an empty HOME: 626 s at c5c4136 beside run 37's detailed route, and
+  691 s at 86913a0, the release record, beside run 38's release check (release history, Continuous integration).
 
 ## Tools
 
