@@ -128,10 +128,12 @@ and a source that has raised tvalid holds it and its data until the beat moves.
 A brick is 128 beats. Beat j carries the local points 4j to 4j+3, where the local index is 64 z + 8 y + x and the
 global point that each local index holds is given in the fft_engine specification (Sharing the grid). tlast marks
 beat 127. The engine counts beats, so the 128th beat ends the brick whatever tlast says, and tlast on another beat
-or missing on beat 127 sets STATUS.brick_length_error. brick_in_tready is high only while a pair is free for
-loading, CTRL.enable is set and the core domain is out of reset, with the one exception below. It falls within two
-core_clk cycles of enable being cleared, and a beat taken in those cycles belongs to the brick as usual. At most
-one brick waits loaded, and the next one is taken once that brick's transform has started and a pair is free.
+or missing on beat 127 sets STATUS.brick_length_error. brick_length_error sets at the third core_clk edge after the
+edge that takes the beat. A beat that waits in the port's buffer (below) is judged only when a pair is free for it.
+brick_in_tready is high only while a pair is free for loading, CTRL.enable is set and the core domain is out of
+reset, with the one exception below. It falls within two core_clk cycles of enable being cleared, and a beat taken
+in those cycles belongs to the brick as usual. At most one brick waits loaded, and the next one is taken once that
+brick's transform has started and a pair is free.
 
 brick_in_tready follows the load permission one cycle late, so it may stay high for up to three beats after the
 last beat of a brick, even when no pair is free for the next one. Those beats, the first of the next brick, wait in
@@ -198,10 +200,12 @@ exch_in_credit. Each flit uses one credit. The engine raises at most one bit of 
 high cycle being one credit. It grants credits only on the channel of an open round, which is a round whose buffer
 half is free, so at most two rounds are open at a time. While both are open, the older round gets every credit that
 it still needs before the newer one gets any, because the newer round's partner may be far behind, and credits
-parked with it would keep out the flits that the lanes wait for. It keeps the credits outstanding plus the flits
-waiting in its receive FIFO at 8 or fewer, and it grants a round at most 64 credits plus one for each dropped flit
-of that round that used a credit. Credits come back one by one as flits are written into the exchange macros, so
-the credit rate never exceeds the rate at which the macros absorb data.
+parked with it would keep out the flits that the lanes wait for. A credit given back for a dropped flit is granted
+from the third cycle after the one in which the flit is at the port, and the pulse before it may still go to the
+newer round. It keeps the credits outstanding plus the flits waiting in its receive FIFO at 8 or fewer, and it
+grants a round at most 64 credits plus one for each dropped flit of that round that used a credit. Credits come
+back one by one as flits are written into the exchange macros, so the credit rate never exceeds the rate at which
+the macros absorb data.
 
 The receiver compares the whole header with the round that it expects on the flit's channel.
 
@@ -233,7 +237,9 @@ The router must therefore drive no flit and no credit pulse in any cycle in whic
 one included. While exch_ready is low it must also forget every credit that this engine granted, clear its own
 record of credits that it gave the engine, and discard the flits queued for this node and from it. After
 exch_ready rises the router gives one exch_out_credit pulse for each slot that it has free for this node's flits,
-and the engine grants receive credits afresh when a transform opens its rounds.
+up to the 31 credits that a channel holds. A router with more free slots than that on a channel holds the extra
+pulses back until the engine's count has room, as flits use its credits. The engine grants receive credits afresh
+when a transform opens its rounds.
 
 
 Registers
@@ -245,13 +251,16 @@ AXI4-Lite
 Addresses are 12-bit byte addresses of 32-bit registers, and address bits 1:0 and the prot signals are ignored.
 Every response is OKAY. Unmapped addresses read 0 and ignore writes. The port takes one write and one read at a
 time. awready and wready stay low from the handshake of their channel until the write's response has been
-accepted, and arready stays low until the read data have been accepted. The write address and data may arrive in
+accepted, and arready stays low until the read data have been accepted. Otherwise, outside a cfg reset, they are
+high, so a request is accepted in the cycle in which it is presented. The write address and data may arrive in
 either order or together, and the read and write channels are independent.
 
 A write takes effect at the cfg_clk edge that raises BVALID, which is the edge after both its address and data have
 arrived. Strobes are honoured byte by byte. A field changes only when the strobe of its byte is set, so a write
 with no strobe set changes nothing. A read returns the values that the registers hold in the cycle in which its
-address is accepted, and RVALID rises at the next edge.
+address is accepted, and RVALID rises at the next edge. Core-domain registers are read as they stand in the second
+core_clk cycle of that cfg_clk cycle. A STATUS read accepted in the first cfg_clk cycle of a W1C write's BVALID
+therefore returns the flag cleared, unless an event set it at the clear's edge or later.
 
 Map
 ---
@@ -330,8 +339,9 @@ core_reset_seen sets in the first cycle after the core domain leaves reset, so S
 transform_done sets at the edge at which DONE_COUNT counts a finished transform, which is also the edge at which
 busy falls, so a STATUS read that returns busy 0 after a transform returns transform_done 1. Software clears it
 and polls it instead of keeping DONE_COUNT's last value.
-Writing 1 to a W1C bit clears it and writing 0 leaves it. Clearing header_error leaves BAD_HEADER as it is, and
-only a core reset clears BAD_HEADER.
+Writing 1 to a W1C bit clears it and writing 0 leaves it. BAD_HEADER takes a dropped flit's header at the edge at
+which header_error sets. Clearing header_error leaves BAD_HEADER as it is, and only a core reset clears
+BAD_HEADER.
 
 CYCLES counts core_clk cycles from the one in which the first group of the transform is in the sequencer's issue
 register (cycle 0 of the lane pipeline in the fft_engine specification) to the first cycle after the edge at which
@@ -368,8 +378,8 @@ in reset, and the following hold from the moment core_rst_n falls to the release
 - A brick in the middle of its load is lost, and the next beat taken after release is beat 0 of a new brick.
 - A result in the middle of its drain stops without tlast, and the sink must drop it.
 - The registers on cfg_clk keep their values, and AXI4-Lite accesses go on. From the first core_clk edge of the
-  reset, STATUS reads busy 0 and every flag 0, and DONE_COUNT, CYCLES and BAD_HEADER read 0. core_reset_seen
-  sets after release.
+  reset, STATUS reads busy 0 and every sticky flag 0, while config_error still follows the cfg registers, and
+  DONE_COUNT, CYCLES and BAD_HEADER read 0. core_reset_seen sets after release.
 
 After release the engine waits for a fresh brick, and its sequence number starts again at 0. What keeps flits from
 before the reset out of the new transform is the router, which discards the flits queued for and from this node
@@ -484,6 +494,6 @@ release  commit                credit overflow                                  
 1.3      c7806b1               as in release 1.2                                           as described above,
                                                                                            a metal-only ECO on
                                                                                            release 1.2's layout
-2.0      main (in work)        as in release 1.2                                           as described above,
+2.0      9509bd8               as in release 1.2                                           as described above,
                                                                                            in the RTL
 =======  ====================  ==========================================================  =====================
