@@ -656,17 +656,18 @@ Energy per transform is fixed, so power follows the transform rate. The loads ar
      - clocks running, CTRL.enable set, no brick offered (the idle window of ``test=idle_partial``)
      - at most 15%
    * - stretched rounds
-     - bricks back to back with partner flits at half rate, so only the rounds slow down (not yet measured)
+     - bricks back to back with partner flits at half rate, so only the rounds slow down (``test=stretched``)
      - reported, no target
 
 Partial load at half the work gives at most 0.5 + 0.5 x 0.15 = 57.5% when idle meets its 15%. Reading partial load
 as partner data at half rate with bricks back to back instead stretches every round to 256 cycles and a transform
 to about 2,762 + 9 x 128, or 3,900 cycles, and then power is about 0.70 x 0.85 + 0.15, or 75% of full load, for any
-design (review finding R10, estimate). That case is reported as stretched rounds. It is not yet measured, because
-none of the eleven runs paces the partner flits. A run like ``test=workload`` whose router model sends each round's
-partner flits one every four cycles, with bricks back to back, would give its activity. The loads are computed at
-the typical corner from the final netlist with parasitics, using the activity of those runs, by the project's
-power-load script. signoff's power check gives full load from ``test=workload``.
+design (review finding R10, estimate). That case is reported as stretched rounds, and ``test=stretched`` gives its
+activity: the transforms of ``test=workload`` with bricks back to back, while the router model sends each round's
+partner flits at most one every four cycles. On release 2.0 (run 38) transforms then repeat every 3,655 cycles, and
+standard-cell power is 81.6% of full load. The loads are computed at the typical corner from the final netlist with
+parasitics, using the activity of those runs, by the project's power-load script. signoff's power check gives full
+load from ``test=workload``.
 
 
 Clock plan
@@ -994,13 +995,18 @@ only if every result beat and every flit we send, header and data, match the vec
      - workload, transforms 0 and 1
      - 1,000 idle cycles (enable set, no brick), then two transforms started 5,460 cycles apart, about half the
        full-load rate, printing the window of each load
+   * - ``test=stretched``
+     - workload
+     - the transforms of ``test=workload`` with bricks back to back and the partner flits of each round at most
+       one every four cycles, half our sending rate, giving the stretched-rounds activity and the cycles between
+       transforms. It fails if transforms still repeat within 2,800 cycles.
 
 signoff checks the bench on RTL and netlists, coverage, mutants, equivalence, crossings, timing at the slow and
 fast corners in the modes func and shift, the layout and the power grid. The project's own scripts cover the scan
 shift through all eight chains, the four-state reset simulation, the clock-gated flop share, the SLVT share,
-utilization and pin sides, and the power loads. Only the cycle counts under Throughput and latency have been
-measured so far, in the workload run of ``signoff run --only bench``. The timing margins, utilization and power
-ratios remain estimates until signoff's slack check, the floorplan check and the power-load script measure them.
+utilization and pin sides, and the power loads. Each release's cycle counts, timing margins, utilization and
+power ratios are measured by those checks, the cycle counts on the bench and the rest on its final layout.
+Release 2.0's are run 38's, listed in the README (Targets and results) and the record of runs 37 and 38.
 
 
 Releases
@@ -1027,8 +1033,9 @@ Releases
      - c7806b1
      - release 1.2 with STATUS.transform_done added as a metal-only ECO on its final database, from its spare cells
    * - 2.0
-     - main (in work)
-     - the 1.2 GHz grade: release 1.3's function built again from RTL with core_clk at 833 ps
+     - 9509bd8
+     - the 1.2 GHz grade: release 1.3's function built again from RTL with core_clk at 833 ps, signed off in
+       run 38
 
 Releases 1.0 to 1.3 are built from clones of their commits, and ``make`` on main builds release 2.0. The sections
 before Release 2.0 give the design at 889 ps, and the section Release 2.0 what the faster grade changes.
