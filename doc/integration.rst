@@ -159,19 +159,26 @@ directions. The fft_engine interface (Exchange link) gives the rules in full. Th
 - It sends a flit to the engine only while exch_ready is high and only on a channel on which it holds a credit
   from exch_in_credit. The engine keeps at most 8 credits outstanding.
 - It gives one exch_out_credit pulse on a channel for each slot that it frees for the engine's flits, and never
-  has more than 31 credits given and not yet used on one channel.
+  has more than 31 credits given and not yet used on one channel. A router with more free slots than that on a
+  channel holds the extra pulses back until the engine's count has room, as flits use its credits.
 - While exch_ready is low it drives no flit and no credit pulse, the last cycle of low included. It forgets every
   credit that the engine granted, clears its own record of the credits that it gave the engine, and discards the
   flits queued for this node and from it.
-- After exch_ready rises it gives one exch_out_credit pulse for each slot that it has free for this node's flits.
-  The engine grants receive credits afresh when a transform opens its rounds.
+- After exch_ready rises it gives one exch_out_credit pulse for each slot that it has free for this node's flits,
+  within the same limit of 31 a channel. The engine grants receive credits afresh when a transform opens its
+  rounds.
 
 The engine drops a flit whose header does not match the round that it expects on that channel, flags it in
 STATUS.header_error and BAD_HEADER, and gives its credit back only when the flit used one. A dropped flit is never
 written. For the throughput that the specification promises (2,767 cycles between transforms on test=workload,
 against 2,800, at 833 ps as at 889 ps in ``make bench-periods``), the router must return each partner flit at most
-150 cycles after ours and turn a credit into a flit at our port within about 10 cycles (an estimate from the
-fft_engine specification, Exchange link). A slower router stretches the rounds and loses no data.
+150 cycles after ours, turn a credit into a flit at our port within about 10 cycles (an estimate from the
+fft_engine specification, Exchange link), and free each slot for our flits within 60 cycles of the flit that
+filled it, or have more slots than that a channel and give their pulses as the engine's credits are used. A stage
+that sends makes one flit every two cycles, and the engine holds at most 31 credits a channel, so with 31 slots a
+channel each one must come back within about 62 cycles for the flits to leave without a wait. The bench's router
+model returns credits 2 to 12 cycles after each of our flits on test=workload, far inside that bound. A slower
+router stretches the rounds and loses no data.
 
 The bound is in core_clk cycles, so it tightens in time with the clock. Release 2.0 needs each partner flit back
 within 150 cycles of 833 ps, which is 125 ns, where releases 1.0 to 1.3 at 889 ps allow 133 ns. A router that
