@@ -10,8 +10,8 @@ specification.
 
 This page describes release 2.0, the 1.2 GHz grade, with core_clk at 833 ps and cfg_clk at 1,666 ps. It is built
 again from RTL with release 1.3's function, STATUS.transform_done now in the RTL, and keeps the outline, pins and
-pin order of every release before it, so the block fits the chip's floorplan as before. Release 2.0 is in work and
-not signed off.
+pin order of every release before it, so the block fits the chip's floorplan as before. Release 2.0 is commit
+9509bd8, signed off by run 38 (``make signoff``, SIGNOFF PASS with an empty pending list).
 
 .. list-table::
    :header-rows: 1
@@ -33,14 +33,17 @@ not signed off.
      - c7806b1
      - release 1.2 with STATUS.transform_done added in the metal and via layers from 16 spare cells
    * - 2.0
-     - main (in work)
-     - release 1.3's function built again from RTL at 833 ps, with two hold buffers added to every spare cluster
+     - 9509bd8
+     - release 1.3's function built again from RTL at 833 ps, with two hold buffers added to every spare cluster,
+       signed off in run 38
 
-Figures measured on the layout that name no run are release 1.0's and come from run 15 in the table of runs
-(``make signoff``, SIGNOFF PASS). Run 16, the same command from a fresh clone of release 1.0, repeated every one of
-them, and so did runs 20 and 21, which also built release 1.1. Release 1.2's figures are in the record of run 26,
-and release 1.3's, with release 1.2's beside them, in the record of runs 28 to 32. The layout figures of release
-2.0 are in the record of runs 37 and 38.
+Every figure measured on the layout names its run. Release 2.0's come from run 38, its sign-off, and from run 39,
+``make signoff`` from a fresh clone of main after the release, whose inputs to the flow equal
+9509bd8's. Run 39's ECO stage made five threshold-voltage swaps in one round, one for setup and four for hold, as
+run 38's did, and sign-off left every figure that it records unchanged. Run 39 gives the figures that run 38's
+record does not hold (the record of runs 37 and 38, and that of run 39). A figure of an earlier release names that
+release and its run: release 1.0's come from run 15, release 1.2's from run 26 and release 1.3's from runs 28 to
+32.
 
 Clocks
 ======
@@ -53,17 +56,17 @@ Clocks
      - function mode
      - scan shift
      - at the pins
-     - mean arrival at the registers, release 1.0 (run 15; SS, TT, FF)
+     - mean arrival at the registers, release 2.0 (run 39; SS, TT, FF)
    * - ``core_clk``
      - 833 ps
      - 10 ns (100 MHz)
      - reference
-     - 325, 236, 186 ps
+     - 343, 249, 198 ps
    * - ``cfg_clk``
      - 1,666 ps, core_clk divided by two, rising edges aligned
      - 10 ns, the same clock as core_clk
      - within 40 ps of core_clk, either way
-     - 341, 247, 193 ps
+     - 348, 254, 199 ps
 
 cfg_clk is not divided inside the block. The chip's clock controller divides core_clk by two and drives cfg_clk
 with its rising edges aligned to every other rising edge of core_clk, and the AXI4-Lite port gets its own clock at
@@ -71,12 +74,14 @@ the boundary. The crossings between the two domains have no synchronizer and are
 paths. The constraints allow the two clock pins to arrive up to 40 ps apart in either direction, at every corner
 and in both modes, and carry that skew as extra uncertainty on every path between the clocks (65 ps for setup and
 48 ps for hold, against 25 ps and 8 ps within a clock). The chip's clock tree must hold the two pins to that.
-The pins are 1.68 um apart on the south edge (x = 36.96 and 38.64 um in run 15's LEF) and can be routed as a
-matched pair.
+The pins are 1.68 um apart on the south edge (x = 36.96 and 38.64 um, where every release has them) and can be
+routed as a matched pair.
 
-Inside, both trees are built to the same mean insertion delay, and the eight macros are clocked about 60 ps before
-their address and data registers. Release 1.0 left cfg_clk 16 ps after core_clk at SS and 7 ps at FF (run 15).
-Since release 1.2 sign-off holds cfg_clk's mean arrival within 10 ps of core_clk's at SS.
+Inside, both trees are built to the same mean insertion delay, and the flow clocks each of the eight macros about
+60 ps before the registers' mean arrival (in run 39's tree, 300 to 331 ps at the macros' clock pins against a
+target of 316 ps, in the flow's view before routing). Sign-off holds cfg_clk's mean arrival within 10 ps of
+core_clk's at SS. Release 2.0 has cfg_clk 5.2 ps after core_clk at SS (run 38), and 4.5 ps at TT and 1.1 ps at FF
+(run 39).
 
 Port delays
 ===========
@@ -198,9 +203,9 @@ Pins and notch
 ==============
 
 The 695 signal pins are spread evenly along their stretch of edge, on every other track of the edge's layer. The
-positions below are those of run 15's LEF, in um from the block's southwest corner, and releases 1.1 to 1.3 kept
-them. Release 2.0's final database and hand-off LEF are compared with release 1.2's floorplan, built from
-commit c7806b1 in a clone of its own (``make compare-pins`` and ``make compare-lef``).
+positions below are in um from the block's southwest corner. Release 1.0 set them (run 15), and every release since
+kept them: release 2.0's final database and hand-off LEF equal release 1.2's floorplan, built from commit c7806b1
+in a clone of its own (``make compare-pins`` and ``make compare-lef`` in runs 38 and 39).
 
 .. list-table::
    :header-rows: 1
@@ -244,18 +249,19 @@ commit c7806b1 in a clone of its own (``make compare-pins`` and ``make compare-l
      - x = 81.3 to 155.7
 
 The notch spans x = 79.002 to 158 um and y = 79.110 to 158 um, with its inside corner on the placement grid. It is
-kept free of cells, wires and power on every layer, and the database holds a placement blockage and obstructions
-on M1 to M9 and the Pad layer there. The hand-off LEF has the 158 um square as its size, with obstructions over
-the L only, so the notch is free for the router. The GDS has no drawn shape in the notch. Its boundary layer
-(235/0) covers the square, and the placement blockage is written on layer 31/0 over the notch. The exchange pins lie on the block's side of the notch edges. Over its own L
-the block uses every layer up to M9, so nothing of the chip routes across it.
+kept free of cells, wires and power on every layer, and the database holds a placement blockage and obstructions on
+M1 to M9 and the Pad layer there. The hand-off LEF has the 158 um square as its size, with obstructions over the L
+only, so the notch is free for the router. The GDS has no drawn shape in the notch. Its boundary layer (235/0)
+covers the square, and the placement blockage is written on layer 31/0 over the notch. The exchange pins lie on the
+block's side of the notch edges. Over its own L the block uses every layer up to M9, so nothing of the chip routes
+across it.
 
 Supplies
 ========
 
 The block has one supply, VDD and VSS, shared by the standard cells and the macros, with no power domains. Signals
 route on M2 to M7, and M8 and M9 carry only power. The supply pins are the block's vertical M9 straps, 1.6 um wide
-at a pitch of 21.6 um for each net, from y = 1.07 um upward (run 15's LEF).
+at a pitch of 21.6 um for each net, from y = 1.07 um upward (run 39's hand-off LEF, as in every release).
 
 .. list-table::
    :header-rows: 1
@@ -282,9 +288,9 @@ must connect all fifteen for its figures to hold.
 
 The specification's static IR-drop limit is 3% per rail, and in a hierarchy that limit is shared between the
 levels, because their drops add. The block takes 3% of its supply as its share, measured from the M9 straps. The
-chip's grid must deliver the supply to the straps within whatever share the chip keeps for itself. Run 15 measured
-1.64% on VDD (11.5 mV, at u_exch1.u_macro) and 1.38% on VSS (9.7 mV, at u_brick1_ram0.u_macro), static, at
-0.7 V with 60.6 mW, the full-load power of test=workload at TT.
+chip's grid must deliver the supply to the straps within whatever share the chip keeps for itself. Run 38 measured
+1.67% on the worst rail, and run 39 the same: 1.67% on VDD (11.7 mV, at u_exch1.u_macro) and 1.43% on VSS
+(10.0 mV, at u_brick1_ram0.u_macro), static, at 0.7 V with 63.6 mW, the full-load power of test=workload at TT.
 
 Power
 =====
@@ -324,19 +330,20 @@ reports in build/power/), with release 1.0's at 889 ps (run 15) in brackets.
      - 81.6% (81.7%)
      - none
 
-Sign-off's power check gave 63.6 mW in all at TT on test=workload in run 38 (60.6 mW in run 15). Of run 15's, 41.4 mW is the eight macros,
-counted at 2 mW each when accessed every cycle, as the specification asks, plus the power in the fakeram7_128x64
-Liberty. The macro figures rest on that abstract model and are estimates. Power was computed at TT only.
+Sign-off's power check gave 63.6 mW in all at TT on test=workload in run 38 (60.6 mW in run 15). Of it, 43.0 mW is
+the eight macros (41.4 mW in run 15), counted at 2 mW each when accessed every cycle, as the specification asks,
+plus the power in the fakeram7_128x64 Liberty. The macro figures rest on that abstract model and are estimates.
+Power was computed at TT only.
 
 Scan
 ====
 
-The block is full scan, with eight chains from ``scan_in[i]`` to ``scan_out[i]`` that hold all 8,654 scan flops
-(run 15, 1,081 or 1,082 flops a chain). Each chain starts and ends near the scan pins on the south edge. Three
-chains cross between the two clock domains at their turn, and a lockup latch sits at each crossing (six in run 15),
-so the skew between the clock pins can't break the shift. The reset synchronizers' flops are not in the chains.
-Every scan flop passes its bit on inverted (it has only an inverted output), and the pattern tool must take the
-chain order and polarity from the final netlist.
+The block is full scan, with eight chains from ``scan_in[i]`` to ``scan_out[i]`` that hold all 8,692 scan flops
+(run 38), the 24 spare flops among them, with 1,086 or 1,087 flops a chain (run 39). Each chain starts and ends
+near the scan pins on the south edge. Three chains cross between the two clock domains at their turn, and a lockup
+latch sits at each crossing (six in run 39), so the skew between the clock pins can't break the shift. The reset
+synchronizers' flops are not in the chains. Every scan flop passes its bit on inverted (it has only an inverted
+output), and the pattern tool must take the chain order and polarity from the final netlist.
 
 In scan shift both clock pins carry the tester's 100 MHz clock, with the same 40 ps of skew allowed between them.
 scan_en at 1 selects the scan inputs and enables every clock gate, and test_mode at 1 holds both synchronizers
@@ -382,10 +389,10 @@ Sign-off and the project's own checks judge the spares as design cells.
 The spare flops are SDFHx1 scan flops stitched into the scan chains. Each is clocked from the nearest ungated leaf
 of the clock tree and has its D input tied low. A fix that needs a register therefore rewires only D and the
 output, and the clock, the chain and the test pins stay as they are. Every spare flop is on core_clk, so a new
-cfg_clk register can't be made from one. The flop has no reset and no clock gate, so a fix builds any reset or enable into the
-logic in front of D, for example an AO22x1 mux that returns the flop's own value through an inverter while the
-enable is low. Its only output is inverted (QN) and also drives the next scan input on its chain, so a fix adds its
-loads to that net and takes the inversion into account.
+cfg_clk register can't be made from one. The flop has no reset and no clock gate, so a fix builds any reset or
+enable into the logic in front of D, for example an AO22x1 mux that returns the flop's own value through an
+inverter while the enable is low. Its only output is inverted (QN) and also drives the next scan input on its
+chain, so a fix adds its loads to that net and takes the inversion into account.
 
 The spares stand in twelve clusters of 27 cells, 324 in all, placed by flow/scripts/spares.tcl after global
 placement among the cells of the unit that a fix would most likely touch, one or two clusters a unit, at least
@@ -394,8 +401,7 @@ AND2x2, OR2x2, AO22x1 and SDFHx1, and one each of INVx2, BUFx2, AOI22x1, OAI22x1
 TIEHIx1 and TIELOx1. Every gate input and every flop's D is tied to the cluster's TIELOx1. The two hold buffers
 are new in release 2.0, because release 1.3 had to build its hold delays from logic spares. The gates and ties are
 marked dont_touch, so a fix clears that mark on the spares it uses. The clusters' centres after global placement
-in run 26 (release 1.2's closing run) are below. Release 2.0 places its clusters by the same script among the
-same units, at centres that follow its own placement. Spare instance names begin with ``spare_`` and the
+in run 39, whose placement is run 38's, are below. Spare instance names begin with ``spare_`` and the
 cluster's name (``spare_lane0_0_nand2x1_1``, for example).
 
 .. list-table::
@@ -407,31 +413,31 @@ cluster's name (``spare_lane0_0_nand2x1_1``, for example).
      - centre (x, y), um
    * - lane0_0, lane0_1
      - lane 0
-     - (32.5, 42.7), (80.0, 15.3)
+     - (33.6, 77.6), (61.7, 83.6)
    * - lane1_0, lane1_1
      - lane 1
-     - (50.6, 85.5), (95.2, 69.0)
+     - (42.4, 21.8), (110.7, 19.8)
    * - xbar_0
      - crossbar
-     - (43.0, 74.0)
+     - (41.7, 54.2)
    * - sequencer_0
      - sequencer
-     - (111.6, 19.6)
+     - (121.3, 33.8)
    * - stream_in_0
      - stream in
-     - (8.7, 92.7)
+     - (10.0, 89.6)
    * - stream_out_0
      - stream out
-     - (15.3, 129.3)
+     - (15.1, 131.8)
    * - regs_0
      - registers
-     - (115.5, 2.2)
+     - (126.7, 2.6)
    * - exch_rx_0
      - exchange in
-     - (129.8, 43.9)
+     - (128.0, 62.1)
    * - exch_tx_0, exch_tx_1
      - exchange out
-     - (43.8, 111.8), (53.0, 135.4)
+     - (46.3, 114.7), (52.8, 136.6)
 
 Release 1.3 used 16 of release 1.2's regs_0 spares for STATUS.transform_done. Release 2.0 holds that logic in
 its RTL, so all of its spares are free.
@@ -458,8 +464,8 @@ included, into every arc. Sign-off itself drove every input from a BUFx4 and loa
 (exchange), 10 fF (streams) and 6 fF (AXI4-Lite and scan_out), and the chip's connections should stay near those.
 
 Every arc is referred to a clock pin and includes the block's insertion delay, and each clock carries its minimum
-and maximum tree path. Input constraints are single values, and output delays are tables of load. In run 14's
-views (not counted again on run 15's) 21 control outputs also have an arc from test_mode, which reaches them through the synchronized resets, and
+and maximum tree path. Input constraints are single values, and output delays are tables of load. In run 39's
+views 21 control outputs also have an arc from test_mode, which reaches them through the synchronized resets, and
 each reset pin has only a setup arc against its clock, from the release at its synchronizer. In mission mode the
 chip should hold scan_en and test_mode at 0 by case analysis, as the block's function SDC does, and treat the reset
 pins as asynchronous.
@@ -474,9 +480,9 @@ of the sequential Liberty, as scripts/read_views.tcl does, or every gated regist
 
 The fakeram7_128x64 macros have a typical view only. Flow and sign-off read it at every corner with a 10% derate
 instead of the 5% that covers on-chip variation elsewhere. Every figure for a path through a macro, in the block or
-in the views, is therefore an estimate. Run 15 signed off with setup +22.9 ps at SS and hold +3.5 ps at FF in
-both modes, with no ECO change. The views are read back in a fresh OpenROAD session by ``make read-views``, as a
-macro in a small wrapper and as the netlist with its SPEF, in each mode.
+in the views, is therefore an estimate. Run 38 signed off with setup +24.64 ps at SS and hold +8.11 ps at FF in
+both modes, after one ECO round of five threshold-voltage swaps. The views are read back in a fresh OpenROAD
+session by ``make read-views``, as a macro in a small wrapper and as the netlist with its SPEF, in each mode.
 
 Hand-off views
 ==============
@@ -511,25 +517,24 @@ the sign-off status and the measured figures.
 What was not checked
 ====================
 
-This list was written for release 1.0's sign-off (run 15), and its figures are that run's. Release 2.0 has not
-been signed off.
+This list holds for release 2.0's sign-off (run 38), and each figure names its run.
 
 - The SRAM model is typical only, and its GDS is empty. Timing and power through the macros are estimates, and
   DRC and LVS take the macros as black boxes with their LEF pins.
 - The kit has no antenna rules, and sign-off's antenna check had nothing to judge.
 - ASAP7 has no LVS deck. Sign-off traced the GDS's metal and vias to the cells' pins and extracted no device.
-- Run 15's DRC deck ran on 52 of the die's 256 windows. It found 30,387 markers in 18 rules that stock blocks
-  also break, which are not judged.
+- Sign-off's DRC deck ran on 52 of the die's 256 windows. In run 39 it found 30,025 markers in 17 rules that
+  stock blocks also break, which are not judged.
 - One set of RC rules serves both the slow and the fast corner, and wire capacitance is the same at both.
 - Only the modes func and shift are timed. A scan capture cycle is not a mode of its own.
-- The block has not been timed inside a chip. Its worst hold slack at FF is a few picoseconds (+3.5 ps on run 15,
-  a core_clk to cfg_clk crossing), measured with each input driven by a BUFx4 and the two clock pins within the
+- The block has not been timed inside a chip. Its worst hold slack at FF is a few picoseconds (+8.11 ps on run 38,
+  in both modes; in run 39 a scan path inside u_exch_tx, from g_entry[8].data[124] to the SI pin of
+  g_entry[1].data[1]), measured with each input driven by a BUFx4 and the two clock pins within the
   skew that the constraints allow. A chip's own clock tree and drivers change the slews and arrivals at those
   pins, so the chip's timing should time the block with the netlist and SPEF, or with the timing views, in its own
   context rather than rely on that margin.
 - IR drop is static only, and power was computed at TT only.
 - The abstract writer's LEF obstructs the whole 158 um square. scripts/views_lef.tcl writes the hand-off LEF with
   the obstructions over the L, after checking on the database that nothing lies in the notch.
-- Release 1.0 listed nothing as pending. Run 15's clock sinks span 303 to 461 ps at SS (sign-off's clock_skew_ns,
-  158 ps), set by two late registers, and repair after the tree adds about 3,300 hold buffers. Release 1.0 had no
-  limit on either, and release 1.2 sets targets on both (the fft_engine specification, Release 1.2).
+- Release 2.0 lists nothing as pending. Its clock sinks span 107.5 ps at SS (sign-off's clock_skew_ns, against
+  the goal of 120 ps), and it holds 1,443 hold cells against the project's bound of 1,700 (run 38).
