@@ -399,8 +399,10 @@ Closed and open
   +15 ps at run 37's global route, and none fails at sign-off.
 - One of the 1,443 hold cells is a BUFx4, a hold buffer that global route's setup repair resized.
 - Run 38's databases were built by the commits named above, not by one whole run from a fresh clone of 9509bd8.
-  CI's clean clones and run 38 gave byte-identical synthesized and placed databases, so such a run is expected to
-  give the same block, but it was not made.
+  Run 39 is that run, on a new machine: ``make signoff`` in a fresh clone of 65a19f6, whose inputs to the flow
+  equal 9509bd8's, gave SIGNOFF PASS (28 checks) with runs/signoff.csv unchanged, the same ECO round and own
+  checks' figures, and the same two pictures byte for byte, and ``signoff run --release`` on its build passed
+  (29 checks, record 28 of 28). Its record is runs/39_release_2_0_repeat.rst.
 
 Continuous integration
 ======================

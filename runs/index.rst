@@ -67,6 +67,7 @@ run  record                  stage      WNS (ps)     TNS (ps)   hold (ps)    ove
 37   37_grade_closing        ECO        +17.04       0          +8.15 (FF)   0            0      7,299        routed, three ECO rounds; port 66.2 ps, stopped
 38   37_grade_closing        global rt  +15.3        0          +12.0        (GRT 0)      n/a    7,379        gates of port registers moved as a whole
 38   37_grade_closing        sign-off   +24.64       0          +8.11 (FF)   0            0      7,298        release 2.0: make signoff, SIGNOFF PASS
+39   39_release_2_0_repeat   sign-off   +24.64       0          +8.11 (FF)   0            0      7,298        release 2.0 again: fresh clone, new machine
 ===  ======================  =========  ===========  =========  ===========  ===========  =====  ===========  ========================================
 
 Hold buffers and the worst hold at FF of the sign-off runs:
@@ -129,3 +130,5 @@ run 36's are; its ECO row gives the final stage's last check on the routed block
 the area sign-off's cell area), where the stage stopped on the exchange output registers' clock.
 Run 38 is release 2.0's make signoff in a clone of the release (record of runs 37 and 38); its global-route row
 is the flow's view, and its sign-off row sign-off's, at SS and FF with extracted parasitics.
+Run 39 is release 2.0's make signoff again, in a fresh clone on a new machine after run 38's build was lost with
+the old one (record 39_release_2_0_repeat). Its recorded figures and pictures equal run 38's.

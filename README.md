@@ -68,9 +68,10 @@ Each item names the section of the [release history](doc/releases.rst) or the ru
 - Release 2.0 is signed off by run 38 ([runs/37_grade_closing.rst](runs/37_grade_closing.rst)). Run 38 was
   started as `make signoff` in a fresh clone of 45b24df, and three fixes came in while it ran, each pulled into
   the same clone: two to the final stage's ECO (2ee0530 and 6794965) and one to test-masks (9509bd8). Every stage
-  up to the detailed route stayed up to date through them, since none touched their inputs. The flow repeats
-  itself byte for byte at 8 threads (CI's clean clone and run 38 built run 37's synthesized and placed
-  databases), but no second whole run from a fresh clone of 9509bd8 was made.
+  up to the detailed route stayed up to date through them, since none touched their inputs. Run 39 repeated it
+  as one whole `make signoff` from a fresh clone on a new machine (65a19f6, whose inputs to the flow equal
+  9509bd8's): SIGNOFF PASS with runs/signoff.csv unchanged, and `signoff run --release` SIGNOFF PASS
+  ([runs/39_release_2_0_repeat.rst](runs/39_release_2_0_repeat.rst)).
 - The sequencer's second copy of the brick-pair states took its paths off the repair: the tree before repair
   missed by 74.9 ps with 25 failing endpoints, against run 36's 177.0 ps and 74. It is proved equal to the first
   copy and the sequencer equal at its ports to release 1.3's (`make pair-state-proof`, `make
