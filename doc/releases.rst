@@ -428,6 +428,7 @@ ae93f55  590 s                    the new machine of run 33, beside runs 33 and 
 ef7e34e  464 s                    the new machine of run 33, alone
 c5c4136  626 s                    release 2.0 from main, beside run 37's detailed route
 86913a0  691 s                    release 2.0's record, beside run 38's release check
+0734657  592 s                    the new machine of run 39, alone, after run 39's records
 =======  =======================  ==================================================================
 
 The flow's metrics reports are skipped in CI only (placed database byte-identical), and the checks run eight at a

@@ -87,7 +87,8 @@ Each item names the section of the [release history](doc/releases.rst) or the ru
 - Releases 1.0 to 1.3 are built from clones of their commits, and their lock check now compares with release
   2.0's lock and fails on tb (release history).
 - CI passes on clean clones with env -i and an empty HOME: 626 s at c5c4136 beside run 37's detailed route, and
-  691 s at 86913a0, the release record, beside run 38's release check (release history, Continuous integration).
+  691 s at 86913a0, the release record, beside run 38's release check, and 592 s at 0734657 on the new machine of
+  run 39 (release history, Continuous integration).
 
 ## Tools
 
