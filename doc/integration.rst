@@ -178,12 +178,13 @@ STATUS.header_error and BAD_HEADER, and gives its credit back only when the flit
 written. For the throughput that the specification promises (2,767 cycles between transforms on test=workload,
 against 2,800, at 833 ps as at 889 ps in ``make bench-periods``), the router must return each partner flit at most
 150 cycles after ours, turn a credit into a flit at our port within about 10 cycles (an estimate from the
-fft_engine specification, Exchange link), and free each slot for our flits within 60 cycles of the flit that
-filled it, or have more slots than that a channel and give their pulses as the engine's credits are used. A stage
-that sends makes one flit every two cycles, and the engine holds at most 31 credits a channel, so with 31 slots a
-channel each one must come back within about 62 cycles for the flits to leave without a wait. The bench's router
-model returns credits 2 to 12 cycles after each of our flits on test=workload, far inside that bound. A slower
-router stretches the rounds and loses no data.
+fft_engine specification, Exchange link), and, with S slots a channel for our flits (at least 8), free each
+within 2 (S - 1) cycles of the flit that filled it, which is 60 cycles with 31 slots. A router with more than 31
+slots a channel gives their pulses as the engine's credits are used. A stage that sends makes one flit every two
+cycles, and the engine holds at most 31 credits a channel, so with 31 slots a channel each one must come back
+within about 62 cycles for the flits to leave without a wait. The bench's router model returns credits 2 to 12
+cycles after each of our flits on test=workload, far inside that bound. A slower router stretches the rounds and
+loses no data.
 
 The bound is in core_clk cycles, so it tightens in time with the clock. Release 2.0 needs each partner flit back
 within 150 cycles of 833 ps, which is 125 ns, where releases 1.0 to 1.3 at 889 ps allow 133 ns. A router that
